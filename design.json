@@ -1,0 +1,21 @@
+{
+  "top": "iriomote_mmu",
+  "files": ["rtl/mmu_pkg.sv", "rtl/reset_sync.sv", "rtl/sync_cell.sv", "rtl/clock_gate.sv",
+            "rtl/tlb_ram.sv", "rtl/walk_cache_ram.sv", "rtl/cfg_unit.sv", "rtl/xl_port.sv",
+            "rtl/walk_alloc.sv", "rtl/walker.sv", "rtl/walk_cache.sv", "rtl/axi_read_port.sv",
+            "rtl/iriomote_mmu.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
+             {"port": "clk_noc", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_noc_n", "active": "low", "sync": false}],
+  "bench": {"top": "iriomote_mmu_tb", "files": ["tb/mmu_ref_model.sv", "tb/iriomote_mmu_tb.sv"], "inc": [], "data": [],
+            "seconds": 40, "plusargs": ["+test=workload"]},
+  "spec": "doc/interface.rst",
+  "model": "tb/mmu_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/iriomote_mmu_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
