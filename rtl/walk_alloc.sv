@@ -36,4 +36,275 @@ module walk_alloc
   input  logic [NUM_WALKERS-1:0]          result_fault,
   output logic [NUM_WALKERS-1:0]          result_taken
 );
+
+  localparam int RANK_W  = $clog2(NUM_WALKERS + 1);
+  localparam int COUNT_W = $clog2((NUM_PORTS << ENTRY_W) + 1);
+
+  // ==========================================================================
+  // Request slots
+  // ==========================================================================
+
+  logic [NUM_PORTS-1:0] slot_valid;
+  logic [VPN_W-1:0]     slot_vpn     [NUM_PORTS];
+  logic [CTX_W-1:0]     slot_context [NUM_PORTS];
+  logic [ENTRY_W-1:0]   slot_entry   [NUM_PORTS];
+  logic [NUM_PORTS-1:0] port_granted;
+
+  // The port sends a request only while it holds the credit, so a slot is
+  // always empty when req_valid arrives.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+      req_credit <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~port_granted) | req_valid;
+      req_credit <= port_granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (req_valid[port]) begin
+        slot_vpn[port]     <= req_vpn[port*VPN_W +: VPN_W];
+        slot_context[port] <= req_context[port*CTX_W +: CTX_W];
+        slot_entry[port]   <= req_entry[port*ENTRY_W +: ENTRY_W];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Allocator
+  // ==========================================================================
+
+  // Port priority starts at the pointer and wraps. The pointer is kept as a
+  // thermometer, bit q set when port q is at or above the pointer.
+  logic [NUM_PORTS-1:0]   pointer_above;
+  logic [NUM_WALKERS-1:0] walker_busy;
+  logic [NUM_WALKERS-1:0] walker_free;
+
+  assign walker_free = ~walker_busy;
+
+  // Walker ranks among free walkers
+  logic [RANK_W-1:0] walker_rank [NUM_WALKERS];
+  logic [RANK_W-1:0] free_count;
+
+  always_comb begin
+    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+      walker_rank[walker] = '0;
+      for (int lower = 0; lower < walker; lower++) begin
+        walker_rank[walker] += RANK_W'(walker_free[lower]);
+      end
+    end
+    free_count = '0;
+    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+      free_count += RANK_W'(walker_free[walker]);
+    end
+  end
+
+  // Port ranks among requesting slots in round-robin order
+  logic [NUM_PORTS-1:0] port_ahead [NUM_PORTS];
+  logic [PORT_W-1:0]    port_rank  [NUM_PORTS];
+
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      port_rank[port] = '0;
+      for (int other = 0; other < NUM_PORTS; other++) begin
+        if (other < port) begin
+          port_ahead[port][other] = pointer_above[other] | ~pointer_above[port];
+        end else if (other > port) begin
+          port_ahead[port][other] = pointer_above[other] & ~pointer_above[port];
+        end else begin
+          port_ahead[port][other] = 1'b0;
+        end
+        port_rank[port] += PORT_W'(slot_valid[other] & port_ahead[port][other]);
+      end
+    end
+  end
+
+  // Grant matrix
+  // The n-th requesting port in priority order takes the n-th free walker,
+  // so every grant of the cycle is found in parallel.
+  logic [NUM_WALKERS-1:0] grant_match [NUM_PORTS];
+  logic [NUM_WALKERS-1:0] walker_granted;
+  logic [PORT_W-1:0]      walker_port [NUM_WALKERS];
+
+  always_comb begin
+    walker_granted = '0;
+    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+      walker_port[walker] = '0;
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+        grant_match[port][walker] = slot_valid[port]
+                                  & walker_free[walker]
+                                  & ~grant_hold
+                                  & (RANK_W'(port_rank[port]) == walker_rank[walker]);
+        walker_granted[walker] |= grant_match[port][walker];
+        walker_port[walker]    |= grant_match[port][walker] ? PORT_W'(port) : '0;
+      end
+      port_granted[port] = |grant_match[port];
+    end
+  end
+
+  // Next pointer at the first requesting port left without a walker
+  logic [NUM_PORTS-1:0] port_first_denied;
+  logic [NUM_PORTS-1:0] pointer_next;
+
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      port_first_denied[port] = slot_valid[port] & (RANK_W'(port_rank[port]) == free_count);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      pointer_next[port] = |port_first_denied[port:0];
+    end
+  end
+
+  logic [PORT_W-1:0] grant_port_select [NUM_WALKERS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer_above <= '1;
+      walker_busy   <= '0;
+      grant_valid   <= '0;
+    end else begin
+      if (|port_first_denied && !grant_hold) begin
+        pointer_above <= pointer_next;
+      end
+      walker_busy <= (walker_busy | walker_granted) & ~result_taken;
+      grant_valid <= walker_granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+      grant_port_select[walker] <= walker_port[walker];
+    end
+  end
+
+  // ==========================================================================
+  // Request crossbar
+  // ==========================================================================
+
+  always_comb begin
+    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+      grant_vpn[walker*VPN_W +: VPN_W]       = slot_vpn[grant_port_select[walker]];
+      grant_context[walker*CTX_W +: CTX_W]   = slot_context[grant_port_select[walker]];
+      grant_entry[walker*ENTRY_W +: ENTRY_W] = slot_entry[grant_port_select[walker]];
+      grant_port[walker*PORT_W +: PORT_W]    = grant_port_select[walker];
+    end
+  end
+
+  // ==========================================================================
+  // Return crossbar
+  // ==========================================================================
+
+  // Each port takes one result per cycle, round robin over walkers. The mask
+  // marks walkers after the last one taken for that port.
+  logic [NUM_WALKERS-1:0] return_request [NUM_PORTS];
+  logic [NUM_WALKERS-1:0] return_masked  [NUM_PORTS];
+  logic [NUM_WALKERS-1:0] return_pick    [NUM_PORTS];
+  logic [NUM_WALKERS-1:0] return_after   [NUM_PORTS];
+  logic [NUM_WALKERS-1:0] return_mask    [NUM_PORTS];
+
+  always_comb begin
+    result_taken = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+        return_request[port][walker] = result_valid[walker]
+                                     & (result_port[walker*PORT_W +: PORT_W] == PORT_W'(port));
+      end
+      return_masked[port] = return_request[port] & return_mask[port];
+      if (|return_masked[port]) begin
+        return_pick[port] = return_masked[port] & (~return_masked[port] + 1'b1);
+      end else begin
+        return_pick[port] = return_request[port] & (~return_request[port] + 1'b1);
+      end
+      return_after[port][0] = 1'b0;
+      for (int walker = 1; walker < NUM_WALKERS; walker++) begin
+        return_after[port][walker] = return_after[port][walker-1] | return_pick[port][walker-1];
+      end
+      result_taken |= return_pick[port];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_valid <= '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        return_mask[port] <= '0;
+      end
+    end else begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        rsp_valid[port] <= |return_request[port];
+        if (|return_request[port]) begin
+          return_mask[port] <= return_after[port];
+        end
+      end
+    end
+  end
+
+  // Result registers toward the ports
+  logic [ENTRY_W-1:0] return_entry [NUM_PORTS];
+  logic [PPN_W-1:0]   return_ppn   [NUM_PORTS];
+  logic [ATTR_W-1:0]  return_attr  [NUM_PORTS];
+  logic               return_fault [NUM_PORTS];
+
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      return_entry[port] = '0;
+      return_ppn[port]   = '0;
+      return_attr[port]  = '0;
+      return_fault[port] = 1'b0;
+      for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+        if (return_pick[port][walker]) begin
+          return_entry[port] |= result_entry[walker*ENTRY_W +: ENTRY_W];
+          return_ppn[port]   |= result_ppn[walker*PPN_W +: PPN_W];
+          return_attr[port]  |= result_attr[walker*ATTR_W +: ATTR_W];
+          return_fault[port] |= result_fault[walker];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      rsp_entry[port*ENTRY_W +: ENTRY_W] <= return_entry[port];
+      rsp_ppn[port*PPN_W +: PPN_W]       <= return_ppn[port];
+      rsp_attr[port*ATTR_W +: ATTR_W]    <= return_attr[port];
+      rsp_fault[port]                    <= return_fault[port];
+    end
+  end
+
+  // ==========================================================================
+  // Outstanding walks
+  // ==========================================================================
+
+  // A walk is counted from the cycle its grant reaches the walker until its
+  // port reports the fill written or dropped. The grant cycle itself is
+  // covered by grant_valid, so the count is exact in every cycle.
+  logic [COUNT_W-1:0] walk_count;
+  logic [COUNT_W-1:0] grant_count;
+  logic [COUNT_W-1:0] done_count;
+
+  always_comb begin
+    grant_count = '0;
+    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+      grant_count += COUNT_W'(grant_valid[walker]);
+    end
+    done_count = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      done_count += COUNT_W'(fill_done[port]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_count <= '0;
+    end else begin
+      walk_count <= walk_count + grant_count - done_count;
+    end
+  end
+
+  assign walks_idle = (walk_count == '0) & ~|grant_valid & ~cache_fill_pending;
+
 endmodule

@@ -42,4 +42,238 @@ module walker
   output logic                          result_fault,
   input  logic                          result_taken
 );
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_START,
+    STATE_PROBE,
+    STATE_PROBE_WAIT,
+    STATE_READ,
+    STATE_READ_WAIT,
+    STATE_FILL_WAIT,
+    STATE_DONE
+  } state_t;
+
+  state_t             state;
+  logic [1:0]         level;
+  logic [VPN_W-1:0]   walk_vpn;
+  logic [CTX_W-1:0]   walk_context;
+  logic [PORT_W-1:0]  walk_port;
+  logic [ENTRY_W-1:0] walk_entry;
+  logic [PPN_W-1:0]   table_ppn;
+  logic [ATTR_W-1:0]  leaf_attr;
+  logic               walk_fault;
+  logic               fill_valid;
+  logic [1:0]         fill_level;
+  logic [PPN_W-1:0]   fill_ppn;
+
+  // ==========================================================================
+  // Entry checks
+  // ==========================================================================
+
+  logic [PPN_W-1:0] entry_ppn;
+  logic             entry_valid;
+  logic             entry_table;
+  logic             entry_fault;
+  logic             entry_contiguous;
+  logic             at_leaf;
+  logic             context_enabled;
+  logic             fill_free;
+
+  assign entry_ppn        = mem_rsp_data[PA_W-1:12];
+  assign entry_valid      = mem_rsp_data[PTE_VALID];
+  assign entry_table      = mem_rsp_data[PTE_TABLE];
+  assign entry_contiguous = mem_rsp_data[PTE_CONTIG];
+  assign at_leaf          = (level == 2'd3);
+  assign entry_fault      = mem_rsp_error | ~entry_valid | (~at_leaf & ~entry_table);
+  assign context_enabled  = context_enable[walk_context];
+  assign fill_free        = ~fill_valid | cache_fill_ready;
+
+  // ==========================================================================
+  // Walk sequence
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state      <= STATE_IDLE;
+      level      <= '0;
+      fill_valid <= 1'b0;
+    end else begin
+      if (cache_fill_ready) begin
+        fill_valid <= 1'b0;
+      end
+
+      case (state)
+        STATE_IDLE: begin
+          if (grant_valid) begin
+            state <= STATE_START;
+          end
+        end
+
+        // Base and enable are sampled once, from the registered context
+        STATE_START: begin
+          level <= 2'd2;
+          if (context_enabled) begin
+            state <= STATE_PROBE;
+          end else begin
+            state <= STATE_DONE;
+          end
+        end
+
+        STATE_PROBE: begin
+          if (probe_ready) begin
+            state <= STATE_PROBE_WAIT;
+          end
+        end
+
+        // Probe levels 2, 1, 0 and read memory below the first hit
+        STATE_PROBE_WAIT: begin
+          if (probe_rsp_valid) begin
+            if (probe_rsp_hit) begin
+              level <= level + 2'd1;
+              state <= STATE_READ;
+            end else if (level == 2'd0) begin
+              state <= STATE_READ;
+            end else begin
+              level <= level - 2'd1;
+              state <= STATE_PROBE;
+            end
+          end
+        end
+
+        STATE_READ: begin
+          if (mem_req_ready) begin
+            state <= STATE_READ_WAIT;
+          end
+        end
+
+        STATE_READ_WAIT: begin
+          if (mem_rsp_valid) begin
+            if (entry_fault || at_leaf) begin
+              state <= STATE_DONE;
+            end else if (fill_free) begin
+              fill_valid <= 1'b1;
+              level      <= level + 2'd1;
+              state      <= STATE_READ;
+            end else begin
+              state <= STATE_FILL_WAIT;
+            end
+          end
+        end
+
+        // Only one fill is buffered, so a second table entry waits here
+        STATE_FILL_WAIT: begin
+          if (fill_free) begin
+            fill_valid <= 1'b1;
+            level      <= level + 2'd1;
+            state      <= STATE_READ;
+          end
+        end
+
+        STATE_DONE: begin
+          if (result_taken) begin
+            state <= STATE_IDLE;
+          end
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Walk data
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      walk_vpn     <= grant_vpn;
+      walk_context <= grant_context;
+      walk_port    <= grant_port;
+      walk_entry   <= grant_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      STATE_START: begin
+        table_ppn  <= context_enabled ? context_base[walk_context*PPN_W +: PPN_W] : '0;
+        leaf_attr  <= '0;
+        walk_fault <= ~context_enabled;
+      end
+
+      STATE_PROBE_WAIT: begin
+        if (probe_rsp_valid && probe_rsp_hit) begin
+          table_ppn <= probe_rsp_ppn;
+        end
+      end
+
+      STATE_READ_WAIT: begin
+        if (mem_rsp_valid) begin
+          if (entry_fault) begin
+            table_ppn  <= '0;
+            walk_fault <= 1'b1;
+          end else if (at_leaf && entry_contiguous) begin
+            table_ppn <= {entry_ppn[PPN_W-1:4], walk_vpn[3:0]};
+            leaf_attr <= mem_rsp_data[PTE_CONTIG:PTE_READ];
+          end else if (at_leaf) begin
+            table_ppn <= entry_ppn;
+            leaf_attr <= mem_rsp_data[PTE_CONTIG:PTE_READ];
+          end else begin
+            table_ppn <= entry_ppn;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // Walk-cache fill buffer
+  always_ff @(posedge clk) begin
+    if (state == STATE_READ_WAIT && mem_rsp_valid && fill_free) begin
+      fill_level <= level;
+      fill_ppn   <= entry_ppn;
+    end else if (state == STATE_FILL_WAIT && fill_free) begin
+      fill_level <= level;
+      fill_ppn   <= table_ppn;
+    end
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  always_comb begin
+    case (level)
+      2'd0:    mem_req_addr = {table_ppn, walk_vpn[35:27], 3'b000};
+      2'd1:    mem_req_addr = {table_ppn, walk_vpn[26:18], 3'b000};
+      2'd2:    mem_req_addr = {table_ppn, walk_vpn[17:9], 3'b000};
+      default: mem_req_addr = {table_ppn, walk_vpn[8:0], 3'b000};
+    endcase
+  end
+
+  assign mem_req_valid      = (state == STATE_READ);
+  assign probe_valid        = (state == STATE_PROBE);
+  assign probe_level        = level;
+  assign probe_context      = walk_context;
+  assign probe_vpn          = walk_vpn;
+  assign cache_fill_valid   = fill_valid;
+  assign cache_fill_level   = fill_level;
+  assign cache_fill_context = walk_context;
+  assign cache_fill_vpn     = walk_vpn;
+  assign cache_fill_ppn     = fill_ppn;
+
+  // The result waits for the last walk-cache fill, so an idle allocator
+  // also means that every fill has reached the walk cache.
+  assign result_valid = (state == STATE_DONE) & ~fill_valid;
+  assign result_port  = walk_port;
+  assign result_entry = walk_entry;
+  assign result_ppn   = table_ppn;
+  assign result_attr  = leaf_attr;
+  assign result_fault = walk_fault;
+
 endmodule
