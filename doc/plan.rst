@@ -1,0 +1,430 @@
+=========================
+Iriomote-MMU design plan
+=========================
+
+1 Design
+========
+
+Iriomote-MMU is the shared address-translation unit of an eight-core
+inference accelerator. Each core's DMA engine translates the pages of a
+scratchpad tile through its own port, in bursts of thousands of pages. The
+block is one flat level, ``iriomote_mmu``, in ASAP7 with metal layers M1 to
+M7, at 900 MHz. Its ports and their behaviour are specified in
+*Iriomote-MMU interface specification*.
+
+Each port keeps a private TLB, because every core holds its share of TLB
+capacity steadily and a shared TLB gains almost nothing (*mNPUsim: Evaluating
+the Effect of Sharing Resources in Multi-core NPUs*, section 4.4.2). The
+page-table walkers are pooled, because the cores' bursts of misses seldom
+coincide, so a shared pool lends a bursting core more walkers than a fixed
+share would (same paper, sections 4.2.1 and 4.4.1).
+
+A request is accepted on its port and looked up in the port's TLB. A hit is
+answered four cycles after acceptance. A miss enters the port's miss queue,
+which merges it with a queued miss to the same 4 KB page. The allocator grants
+queued misses to free walkers. A walker probes the walk cache for the deepest
+upper-level entry, reads the remaining levels over the AXI port, and returns
+the leaf through the return crossbar, which fills the port's TLB and answers
+every merged request.
+
+2 Units
+=======
+
+2.1 Units and planned cells
+---------------------------
+
+Each unit is one module. SRAMs, clock gates and synchronizers sit behind
+wrappers (``tlb_ram``, ``walk_cache_ram``, ``clock_gate``, ``sync_cell``,
+``reset_sync``). The walker count is the parameter ``NUM_WALKERS``, 8 as
+planned and 6 to 9 once the first synthesis has counted cells. The next table
+gives the planned cell counts, which are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 50 20
+
+   * - Unit
+     - Copies
+     - Contents
+     - Planned cells
+   * - ``xl_port``
+     - 8
+     - skid buffer, lookup pipeline, TLB SRAM, fill and sweep engine, miss queue, replay buffer, hit and answer queues
+     - 3,900 each
+   * - ``walk_alloc``
+     - 1
+     - request slots, round-robin allocator, request and return crossbars
+     - in the walkers' share
+   * - ``walker``
+     - 8
+     - four-level walk state, entry checks
+     - 1,700 each with its crossbar share
+   * - ``walk_cache``
+     - 1
+     - 512 upper-level entries in two SRAMs, probe and fill arbiter
+     - 1,400
+   * - ``axi_read_port``
+     - 1
+     - read arbiter, two asynchronous FIFOs, AXI master with ID table
+     - 2,500
+   * - ``cfg_unit``
+     - 1
+     - packet decoder, 16-context table, invalidation control, interrupt
+     - 1,300
+   * - scan, clock gates, resets
+     -
+     -
+     - 1,300
+   * - clock tree and hold buffers
+     -
+     - added in layout
+     - about 1,500
+
+The total is about 52,800 cells, in line with the statement of work's 52,000.
+Each walker moves the total by about 1,700 cells, so the range of 6 to 9
+walkers spans 49,400 to 54,500 cells.
+
+Ten SRAMs are used. Eight ``fakeram_256x128`` (16.72 x 84 um) hold the TLBs,
+one per port, and two ``fakeram_256x64`` (16.72 x 42 um) hold the two ways of
+the walk cache. Neither has a write mask, and read data is valid only in the
+cycle after the read, so every write carries a whole row and every read is
+registered in the next cycle.
+
+2.2 Translation port
+--------------------
+
+A TLB row holds both ways of one set. The next table gives the 64 bits of one
+way.
+
+=============== ===== =========================
+Field           Bits  Content
+=============== ===== =========================
+valid           1
+size            1     64 KB page
+context         4
+tag             28    VA[47:20]
+PPN             28    PA[39:12]
+readable        1
+writable        1
+=============== ===== =========================
+
+The set index is VA[19:12] for both page sizes, so a lookup is one SRAM read.
+A 64 KB page is entered in the set of the 4 KB page that missed. Its other
+4 KB pages need walks of their own, which the walk cache shortens to one read.
+
+The lookup pipeline has four stages. The next table follows a hit accepted at
+edge 0 to the edge at which the core takes its response.
+
+===== ===== ========================================================
+Edge  Stage Work
+===== ===== ========================================================
+0     P0    request accepted into the two-entry skid buffer
+1     P1    SRAM read of set VA[19:12] (the cycle's one SRAM operation)
+2     P2    both ways compared with context and tag, result registered
+3     P3    hit loaded into the output register (miss to the miss queue)
+4           response taken by the core
+===== ===== ========================================================
+
+The count is exactly four edges, with no spare cycle, so every stall is taken
+before acceptance. A fill, a sweep step or a replayed lookup claims its SRAM
+cycle two cycles ahead and drops ``xl_req_ready`` for the cycle that would
+have used it. A miss answer takes an output cycle that no hit will use, either
+a natural gap or one made by dropping ``xl_req_ready`` for one cycle. Only
+``xl_rsp_ready`` held low by the core can delay an accepted hit.
+
+The miss queue has four entries, one per missed request. A miss compares its
+context and VA[47:12] against the registered entries and follows a match
+instead of starting a walk. A result arriving in a cycle is bypassed into that
+cycle's merge compare, and a follower takes its leader's result when the
+result arrives or when it joins, whichever is later. A leader requests a walker
+through the port's request slot, which holds one request and returns one credit
+to the port. Every entry has room for its result, so a port takes a result at
+once and never holds a walker. A fill is a read and a write of the set, one
+fill at a time per port, and is written before the result's first answer. An
+entry is freed only once it has been answered and its fill written, so a miss
+to a page being filled merges instead of starting a second walk.
+
+A miss that finds no free entry waits in a three-entry replay buffer and is
+looked up again once an entry frees. ``xl_req_ready`` is computed so that
+every accepted lookup finds its SRAM cycle and, should it miss, a place in the
+replay buffer. Hits therefore run at full rate while misses are outstanding,
+and a port stops accepting only when its miss queue and replay buffer are
+full.
+
+2.3 Allocator and crossbars
+---------------------------
+
+Each port has one request slot in ``walk_alloc``, filled from its miss queue
+over a registered link. In one cycle the allocator grants requesting slots to
+free walkers in round-robin order over the ports, advances the round-robin
+pointer, marks the walkers busy and clears the granted slots, so the next
+cycle's requests see the result. The n-th requesting port in priority order
+takes the n-th free walker, so all grants of a cycle are found in parallel.
+The grants are registered, and the request crossbar moves each granted request
+to its walker in the next cycle under those registered selects. The return
+crossbar moves each finished result to its port, one per port per cycle in
+round-robin order over the walkers, and frees the walker in that cycle.
+
+2.4 Walkers
+-----------
+
+A walker holds one walk. It samples the context's base and enable at walk
+start, probes the walk cache for levels 2, 1 and 0 in that order, and reads
+the remaining levels through the AXI port, one read at a time. It checks each
+entry against the rules of the interface specification (section 4.2) and
+offers each table entry read with an OKAY response to the walk cache.
+
+2.5 Walk cache
+--------------
+
+The walk cache holds level-0 to level-2 table entries, tagged by context,
+level and VA prefix (VA[47:39], VA[47:30], VA[47:21]), in 256 sets of two
+ways, one way per ``fakeram_256x64``. Probes and fills share the SRAM port
+through a round-robin arbiter. Walks that start together in a cold region
+each read every level, because no walker waits for another's fill. This costs
+reads, not correctness, and is left as it is.
+
+2.6 Invalidation
+----------------
+
+INVALIDATE stops new grants and waits until no walk is outstanding. A walk
+counts as outstanding from its grant until its port has written or dropped
+its fill and its walk-cache fills are written, so results still on the return
+links are counted. All eight TLBs and the walk cache are then swept in
+parallel, each set read and rewritten with the context's entries cleared, 256
+sets in 512 cycles. Lookups wait while the sweep holds the SRAMs, and the
+sweep closes every miss-queue entry to new followers. No walk that began
+before the invalidation can fill afterwards, and no later miss is answered
+from an earlier result.
+
+2.7 AXI read port and configuration unit
+----------------------------------------
+
+The core side of ``axi_read_port`` arbitrates the walkers' reads in
+round-robin order, holds each walker's read until its response returns, and
+passes it through an asynchronous FIFO with Gray-coded pointers to the NoC
+side. The NoC side drives AR from registers, takes R into registers and
+returns the data through a second asynchronous FIFO. Its table of outstanding
+IDs drops responses to reads issued before a core reset.
+
+``cfg_unit`` decodes the packets, keeps the base and enable of 16 contexts,
+runs the invalidation and holds the fault interrupt.
+
+3 Clocks, resets and modes
+==========================
+
+The block has two asynchronous clocks, given in the next table with the
+uncertainties of the statement of work.
+
+============ ========= ============ ====== ======
+Clock        Function  Scan shift   Setup  Hold
+============ ========= ============ ====== ======
+``clk_core`` 1.111 ns  10 ns        33 ps  8 ps
+``clk_noc``  1.0 ns    10 ns        30 ps  8 ps
+============ ========= ============ ====== ======
+
+``clk_noc`` clocks the NoC side of the AXI port and ``clk_core`` everything
+else. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. Setup is checked at SS
+(0.63 V, 100 C) with 5% OCV, and hold at every corner, FF included.
+
+Each reset is asserted asynchronously and released by a two-flop
+synchronizer (``reset_sync``) in its own clock, bypassed by ``test_mode``.
+Every other flip-flop has a synchronous reset or none, because ASAP7's scan
+flip-flops have no asynchronous reset. A link reset, asserted when either pin
+is low, empties both asynchronous FIFOs. The behaviour of each reset alone is
+specified in the interface specification (section 8).
+
+4 Timing budget
+===============
+
+The next table gives the paths expected to bind at SS with 5% OCV and 33 ps
+of uncertainty, out of 1,111 ps. The SRAM figures rest on the typical-only
+SRAM model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Path
+     - Estimate
+     - Plan
+   * - TLB read and tag compare to P2
+     - 240 ps SRAM (typical view, 10% derate) and 350 ps compare
+     - one stage
+   * - Allocator grant, pointer and busy update
+     - 700 ps
+     - slots and allocator placed together, selects registered
+   * - Miss-queue merge compare and allocate
+     - 550 ps
+     - compare against registered entries
+   * - Port link to request slot, walker to port
+     - 150 ps of wire
+     - registered at both ends
+   * - Translation port to or from its register
+     - 445 ps outside, about 540 ps inside
+     - first and last stage registered
+   * - Hold into the SRAM inputs at FF
+     - 50 ps required, about 45 ps from a register
+     - SRAM clocked 20 to 30 ps early
+   * - AXI port at 1.0 GHz
+     - 500 ps outside
+     - every AXI signal registered
+
+The time left inside the block for a translation port follows from the next
+table. The flip-flop setup is an estimate at SS.
+
+=============================================== ===========
+Step                                            ps
+=============================================== ===========
+clock period                                    1,111
+less input or output delay outside the block    666
+less setup uncertainty (33)                     633
+less port-register skew (30)                    603
+less flip-flop setup (about 35)                 568
+divided by 1.05 for OCV on the path             541
+=============================================== ===========
+
+About 540 ps therefore remain for the path between a translation pin and its
+register, in either direction.
+
+The SRAM inputs need 50 ps of hold in the SRAM model, and 8 ps of hold
+uncertainty comes on top. A register next to the SRAM delivers new data about
+45 ps after the clock at FF, so each of the 1,252 SRAM inputs (138 per TLB,
+74 per walk-cache SRAM) would fall 13 ps short, and up to 22 ps with skew and
+OCV. Buffering them would take 2,500 to 6,000 cells. Instead, each SRAM clock
+pin joins the register tree one or two levels above the leaves, so the SRAM is
+clocked 20 to 30 ps before the registers that drive it, aiming at 25 ps. This
+leaves a hold margin of about 3 to 12 ps, paid from the setup slack of the
+write path, which has more than 900 ps. Long paths found at the first
+placement are fixed in the RTL until placed timing at SS, with scan, clock
+gates, OCV and uncertainty, is within 5% of the period.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+Utilization is the standard-cell area of the synthesized netlist (before scan
+replacement, buffering and the clock tree) plus the SRAM area, over the core
+area. The same measure gives the base's 52% and the shrink's 56%, and the
+routed utilization is reported beside it. The next table derives the outline
+from the plan's estimates. The outline is recomputed from the first synthesis
+and frozen at RTL freeze.
+
+============================================ ==============
+Quantity                                     Value
+============================================ ==============
+standard cells (estimate)                    6,700 um2
+eight TLB SRAMs, 16.72 x 84 um               11,236 um2
+two walk-cache SRAMs, 16.72 x 42 um          1,404 um2
+cells and SRAMs                              19,340 um2
+core area at 52%                             37,190 um2
+height, sqrt(area / 2.5)                     122 um
+width, 2.5 x height                          305 um
+============================================ ==============
+
+The shrink revision keeps the netlist and raises utilization to 56%, so its
+core is 52/56 of the base's. Its height stays at 122 um, so the east strip it
+gives up is 1 - 52/56 = 7.1% of the width, about 21.8 um. The shrink core is
+then about 283 x 122 um, a width of 2.32 times the height, and this ratio is
+the shrink's own outline target.
+
+5.2 Macro placement
+-------------------
+
+The eight TLB SRAMs stand upright along the south edge in four facing pairs.
+Their pins all lie on one long side, so the left SRAM of each pair is mirrored
+and both face the channel between them. Each channel is about 30 um wide and
+holds the pipelines of its two ports. A pair with its channel is about 63 um
+wide, so the four pairs take about 254 um of the 283 um west of the strip.
+The SRAMs are 84 um tall, which leaves a north band of about 36 um after
+halos.
+
+The walkers, allocator and crossbars occupy the north band over the middle
+of the die. The two walk-cache SRAMs lie rotated at the north edge, beside the
+AXI pins, with their pins facing south toward the walkers. The miss and fill
+buses run north over the TLB SRAMs on M5 to M7. The configuration unit lies
+toward the east edge, west of the strip.
+
+No SRAM and no north or south pin lies in the strip. A partial placement
+blockage holds the strip at about half the block's density, so that about 4%
+of the cells (estimate) lie in it and the shrink moves or resizes well under
+the fifth of the cells that it may.
+
+5.3 Pins
+--------
+
+The next table gives the pins on each edge.
+
+====== ======================================== ======
+Edge   Interfaces                               Pins
+====== ======================================== ======
+south  translation ports, ``clk_core``,          834
+       ``rst_core_n``
+north  AXI, ``clk_noc``, ``rst_noc_n``           121
+east   configuration, fault interrupt, scan      69
+west   none                                      0
+====== ======================================== ======
+
+Each port has 104 pins, and each pair of ports has its 208 pins on the south
+edge below its own SRAM pair and channel, a pitch of about 0.3 um. The AXI pins
+lie over the middle of the north edge next to the walk-cache SRAMs. The east
+pins are spread along the east edge, in an order that the shrink keeps on its
+new edge.
+
+5.4 Power grid
+--------------
+
+The standard-cell rows have M1 and M2 rails. Vertical M5 straps, horizontal
+M6 straps and vertical M7 straps complete the grid, and the M7 straps are the
+block's power pins. Over the upright TLB SRAMs the M5 straps cross the SRAMs'
+horizontal M4 supply pins. Rotated, the walk-cache SRAMs have vertical M4
+pins, parallel to M5, so a macro grid of horizontal M6 straps crosses them
+with stacked vias. The chip's M8 and M9 lie above, so the IR analysis feeds
+the M7 straps where the chip's M8 straps would cross them. The 3% static drop
+is this block's own, measured from its M7 pins. Each 256x128 SRAM counts with
+2.0 mW and each 256x64 SRAM with 1.2 mW, 18.4 mW for the ten.
+
+5.5 Clock entry
+---------------
+
+``clk_core`` enters at the south centre, among the port pins that its tree
+serves first. ``clk_noc`` enters at the
+north edge beside the AXI pins and serves only the NoC side of the AXI port.
+The SRAM clock pins are joined to the ``clk_core`` tree after it is built, one
+or two levels above the leaves (section 4).
+
+6 Test and scan
+===============
+
+Every flip-flop except the reset synchronizers is a scan flip-flop. The 16
+chains are stitched by placement within one clock domain, 15 on ``clk_core``
+and one on ``clk_noc``, so no lockup latch is needed. Clock gates are ASAP7
+ICG cells with SE on ``scan_en``. A project script shifts a pattern through
+every chain of the netlist, and a four-state simulation checks that no control
+output is unknown after each reset.
+
+7 Threshold voltages
+====================
+
+Synthesis starts from RVT and LVT cells. SLVT cells are admitted only where
+timing at SS needs them, and they make up at most 35% of the cells. A project
+script counts the share after each placement.
+
+8 Verification and sign-off
+===========================
+
+The interface specification and a SystemVerilog reference model come first,
+and a self-checking testbench is written from them separately from the RTL.
+Its workload run imitates DMA bursts on every port, with misses, merges,
+faults and a phase of pure hits, and reports the hit throughput. Every run
+reports the largest hit latency seen. The miss, merge, fill and invalidation
+protocol and the port pipeline are model-checked in Murphi before their RTL.
+
+Sign-off runs in the modes ``func`` and ``shift`` against the locked limits.
+The shrink revision is an ECO on the routed base with its own configuration,
+the same limits and a record of the frozen netlist. Project scripts measure
+what sign-off does not: utilization, SLVT share, pin sides, the outline ratio,
+scan chains and flat timing.
