@@ -1,0 +1,98 @@
+==========================
+Iriomote-MMU design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed against the statement of work before design work began,
+by working concrete cases through it and recomputing its budgets. Every
+finding had a failing case. The next table keeps each finding with its
+severity, the fix now in the plan and the interface specification (or the
+reason for none), and the test or run that covers it. Findings O concern
+ordinary operation, L limits, errors and mode changes, and B budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - With two walks outstanding, reserving a miss-queue entry for each lookup in flight let a port accept only two lookups in three cycles, and none with four walks.
+     - serious
+     - Lookups reserve a place in a three-entry replay buffer instead, and a miss without a free entry waits there.
+     - bench run test=merge (hits at one per cycle with 2 to 4 walks outstanding), bench run test=workload
+   * - O2
+     - A fill's two SRAM cycles or a queued answer after acceptance made a hit take five or six cycles.
+     - serious
+     - Every stall is taken before acceptance. Fills, sweep steps and replays claim the SRAM two cycles ahead, and answers use gaps or a one-cycle ready drop. Only response back-pressure is exempt.
+     - ``FIGURE hit_latency_cycles`` in every bench run, held to 4 by the sign-off goal, bench run test=backpressure
+   * - O3
+     - A same-page miss reaching the merge compare in the cycle of its leader's result joined after the result was copied and was never answered, or joined a freed entry.
+     - serious
+     - The arriving result is bypassed into the merge compare, and a follower takes the result when it arrives or when it joins, whichever is later.
+     - bench run test=merge, Murphi pipeline model, bench run test=model_cex
+   * - O4
+     - A miss of a page between its leader's answer and fill started a second walk.
+     - minor
+     - An entry is freed only once answered and filled, and the fill is written before the first answer.
+     - bench run test=merge, counting AXI reads
+   * - O5
+     - Four misses to one 64 KB page in consecutive cycles read 16 entries instead of 7.
+     - minor
+     - None. It costs reads, not correctness, and the interface specification states it.
+     - bench run test=workload, reporting AXI reads per walk
+   * - L1
+     - A NoC reset of one NoC cycle emptied the two sides of the FIFOs at different times, so old reads were sent and a level-1 entry was taken as a level-2 entry. A pulse shorter than a core period could be missed.
+     - serious
+     - A link reset, asserted asynchronously in both domains while either pin is low, empties both sides of both FIFOs. The ID table stays on the NoC reset alone.
+     - bench runs test=noc_reset and test=core_reset, each in mid-traffic with a request in the first cycle after release
+   * - L2
+     - An INVALIDATE accepted while a result crossed the return link saw the walkers idle, and the held fill wrote the old page after ``cfg_ready`` rose.
+     - serious
+     - A walk counts as outstanding until its port has written or dropped the fill and its walk-cache fills are written. The sweep closes miss-queue entries to new followers.
+     - bench run test=invalidate, Murphi protocol model, bench run test=model_cex
+   * - L3
+     - An error response whose data looked like a table entry was cached, and a later walk followed it to a wrong page without a fault.
+     - serious
+     - Only OKAY responses fill the walk cache.
+     - bench run test=faults (error response with table-like data, then a second miss in the region)
+   * - L4
+     - During a NoC reset every lookup stalled once the miss queue was full, although the plan said hits continue.
+     - minor
+     - The specification says that hits continue until the miss queue and replay buffer are full.
+     - bench run test=noc_reset
+   * - L5
+     - The shrink keeps the height, so its ratio is about 2.32 and a check at 2.5 fails.
+     - minor
+     - The shrink's outline is its own target, derived in the plan.
+     - floorplan check of the shrink revision
+   * - B1
+     - Routed cell area grows 8 to 24% over the synthesized netlist, so on a routed basis the shrink would sit at 58 to 61%.
+     - serious, partly accepted
+     - Utilization is defined once, on the synthesized cells and the SRAMs, for both 52% and 56%, and the routed figure is reported beside it. The routed basis was not taken.
+     - floorplan script reporting both figures, CI floorplan check of the starting figure
+   * - B2
+     - Rotated, the walk-cache SRAMs have M4 supply pins parallel to the M5 straps, so a via lands only by chance.
+     - serious
+     - A macro grid of M6 straps crosses them with stacked vias.
+     - CI flow's unconnected-supply check, sign-off's macro and power-grid checks
+   * - B3
+     - The 3% IR drop was split between the block and the chip's M8 and M9.
+     - rejected
+     - The project has one level, and the 3% is the block's own from its M7 pins. The chip's drop is the chip's budget, as the integration notes say.
+     - sign-off's IR check at 3%
+   * - B4
+     - About 1,250 SRAM inputs fell 13 to 22 ps short of hold at FF, which would take 2,500 to 6,000 buffers.
+     - serious
+     - SRAM clock pins join the register tree one or two levels above the leaves, 20 to 30 ps early, paid from the write path's setup slack.
+     - first clock-tree run, recorded in runs/ with its hold-buffer count
+   * - B5
+     - The plan's 600 ps inside the block for a translation port did not close.
+     - minor
+     - Corrected to about 540 ps after uncertainty, setup, OCV and port-register skew.
+     - sign-off's port-budget check
