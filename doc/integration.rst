@@ -45,8 +45,8 @@ other clock is still seen. The chip should follow these rules:
    arriving after it.
 2. After ``rst_core_n`` rises, wait for ``cfg_ready``, which rises once the
    SRAMs have been cleared (interface specification, section 8.2). Then send
-   SET_BASE and SET_ENABLE for each context in use. Every context is disabled after
-   reset, and lookups of a disabled context fault.
+   SET_BASE and SET_ENABLE for each context in use. Every context is disabled
+   after reset, and lookups of a disabled context fault.
 3. The cores may present requests at any time. Each port holds
    ``xl_req_ready`` low until it can accept.
 4. After a change of a context's base or page tables, send INVALIDATE of that
