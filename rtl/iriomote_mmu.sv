@@ -55,6 +55,13 @@ module iriomote_mmu
   // Scan outputs until the chains are stitched
   assign scan_out = '0;
 
+  // Handshake outputs from the units, before the reset gate
+  logic [NUM_PORTS-1:0] port_req_ready;
+  logic [NUM_PORTS-1:0] port_rsp_valid;
+  logic                 cfg_ready_reg;
+  logic                 arvalid_reg;
+  logic                 rready_reg;
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -107,6 +114,15 @@ module iriomote_mmu
   assign link_reset_core = ~link_rst_core_n;
   assign link_reset_noc  = ~link_rst_noc_n;
 
+  // Every valid and ready output is gated by its domain's synchronized
+  // reset, which is asserted asynchronously, so that no transfer can happen
+  // at the first edge after a reset pin falls.
+  assign xl_req_ready = port_req_ready & {NUM_PORTS{core_rst_n}};
+  assign xl_rsp_valid = port_rsp_valid & {NUM_PORTS{core_rst_n}};
+  assign cfg_ready    = cfg_ready_reg & core_rst_n;
+  assign axi_arvalid  = arvalid_reg & noc_rst_n;
+  assign axi_rready   = rready_reg & noc_rst_n;
+
   // ==========================================================================
   // Configuration
   // ==========================================================================
@@ -125,7 +141,7 @@ module iriomote_mmu
     .clk              (clk_core),
     .reset            (core_reset),
     .cfg_valid        (cfg_valid),
-    .cfg_ready        (cfg_ready),
+    .cfg_ready        (cfg_ready_reg),
     .cfg_data         (cfg_data),
     .cfg_fault_irq    (cfg_fault_irq),
     .context_base     (context_base),
@@ -160,11 +176,11 @@ module iriomote_mmu
       .clk              (clk_core),
       .reset            (core_reset),
       .req_valid        (xl_req_valid[port]),
-      .req_ready        (xl_req_ready[port]),
+      .req_ready        (port_req_ready[port]),
       .req_vaddr        (xl_req_vaddr[port*VA_W +: VA_W]),
       .req_context      (xl_req_context[port*CTX_W +: CTX_W]),
       .req_tag          (xl_req_tag[port*TAG_W +: TAG_W]),
-      .rsp_valid        (xl_rsp_valid[port]),
+      .rsp_valid        (port_rsp_valid[port]),
       .rsp_ready        (xl_rsp_ready[port]),
       .rsp_ppn          (xl_rsp_ppn[port*PPN_W +: PPN_W]),
       .rsp_attr         (xl_rsp_attr[port*ATTR_W +: ATTR_W]),
@@ -354,12 +370,12 @@ module iriomote_mmu
     .mem_rsp_valid   (mem_rsp_valid),
     .mem_rsp_data    (mem_rsp_data),
     .mem_rsp_error   (mem_rsp_error),
-    .axi_arvalid     (axi_arvalid),
+    .axi_arvalid     (arvalid_reg),
     .axi_arready     (axi_arready),
     .axi_araddr      (axi_araddr),
     .axi_arid        (axi_arid),
     .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
+    .axi_rready      (rready_reg),
     .axi_rdata       (axi_rdata),
     .axi_rid         (axi_rid),
     .axi_rresp       (axi_rresp),
