@@ -199,6 +199,9 @@ module xl_port
   logic [VPN_W-1:0]        replay_vpn     [REPLAY_DEPTH];
   logic [CTX_W-1:0]        replay_context [REPLAY_DEPTH];
   logic [TAG_W-1:0]        replay_tag     [REPLAY_DEPTH];
+  logic [VPN_W-1:0]        replay_head_vpn;
+  logic [CTX_W-1:0]        replay_head_context;
+  logic [TAG_W-1:0]        replay_head_tag;
   logic                    replay_busy;
   logic [1:0]              replay_index;
   logic [1:0]              replay_pick;
@@ -213,7 +216,6 @@ module xl_port
   logic                    answer_insert;
   logic [OUT_DEPTH-1:0]    out_valid;
   logic [ANSWER_W-1:0]     out_data     [OUT_DEPTH];
-  logic [ANSWER_W-1:0]     head_q;
   logic [OUT_DEPTH-1:0]    out_shifted;
   logic [OUT_DEPTH-1:0]    out_load;
   logic                    out_pop;
@@ -231,14 +233,13 @@ module xl_port
 
   // Acceptance
   logic [COUNT_W-1:0]      out_count;
-  logic [COUNT_W-1:0]      out_count_next;
   logic [COUNT_W-1:0]      skid_count;
-  logic [COUNT_W-1:0]      skid_after;
   logic [COUNT_W-1:0]      slots_free;
   logic [COUNT_W-1:0]      slots_needed;
   logic                    slot_ok;
-  logic                    latency_ok;
-  logic                    skid_ok;
+  logic                    ready_basic;
+  logic [1:0]              issue_outcome;
+  logic [1:0]              ready_outcome;
   logic                    ready_next;
 
   // ==========================================================================
@@ -323,7 +324,7 @@ module xl_port
   assign fill_request   = !fill_busy && (fill_pending != '0) && !mq_fault[fill_pick]
                           && !inval_pending && !inval_active && !sweep_start;
   assign replay_request = !replay_busy && (replay_valid != '0) && mq_has_free;
-  assign gap_request    = answer_any && !answer_insert && (gap_hold == '0);
+  assign gap_request    = answer_any && (gap_hold == '0);
 
   always_comb begin
     claim_next = CLAIM_NONE;
@@ -453,7 +454,7 @@ module xl_port
         end
         CLAIM_REPLAY: begin
           ram_enable = issue_replay;
-          ram_addr   = replay_vpn[replay_index][SET_W-1:0];
+          ram_addr   = replay_head_vpn[SET_W-1:0];
         end
         CLAIM_NONE: begin
           ram_enable = issue_skid;
@@ -502,9 +503,9 @@ module xl_port
 
   always_ff @(posedge read_gclk) begin
     if (issue_replay) begin
-      read_vpn     <= replay_vpn[replay_index];
-      read_context <= replay_context[replay_index];
-      read_tag     <= replay_tag[replay_index];
+      read_vpn     <= replay_head_vpn;
+      read_context <= replay_head_context;
+      read_tag     <= replay_head_tag;
     end else if (issue_fill) begin
       read_vpn     <= mq_vpn[fill_index];
       read_context <= mq_context[fill_index];
@@ -768,6 +769,20 @@ module xl_port
     end
   end
 
+  // Entry in flight
+  always_comb begin
+    replay_head_vpn     = replay_vpn[0];
+    replay_head_context = replay_context[0];
+    replay_head_tag     = replay_tag[0];
+    for (int j = 1; j < REPLAY_DEPTH; j++) begin
+      if (replay_index == 2'(j)) begin
+        replay_head_vpn     = replay_vpn[j];
+        replay_head_context = replay_context[j];
+        replay_head_tag     = replay_tag[j];
+      end
+    end
+  end
+
   for (genvar j = 0; j < REPLAY_DEPTH; j++) begin : g_replay
     logic             replay_gclk;
     logic [VPN_W-1:0] vpn_q;
@@ -834,35 +849,44 @@ module xl_port
       out_valid <= out_shifted | out_load;
   end
 
-  // The head is the output register
-  always_ff @(posedge clk) begin
-    if (out_load[0])
-      head_q <= enter_data;
-    else if (out_pop)
-      head_q <= out_data[1];
-  end
+  // Each entry is loaded from its two candidates, one for either value of
+  // rsp_ready, so the input only steers the last multiplexer.
+  for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out
+    logic [ANSWER_W-1:0] if_taken;
+    logic [ANSWER_W-1:0] if_held;
 
-  assign out_data[0] = head_q;
-
-  for (genvar i = 1; i < OUT_DEPTH; i++) begin : g_out
-    logic                out_gclk;
-    logic [ANSWER_W-1:0] data_q;
-
-    clock_gate u_out_gate (
-      .clk    (clk),
-      .enable (out_load[i] | out_pop),
-      .scan_en(1'b0),
-      .gclk   (out_gclk)
-    );
-
-    always_ff @(posedge out_gclk) begin
-      if (out_load[i] || (i == OUT_DEPTH - 1))
-        data_q <= enter_data;
-      else
-        data_q <= out_data[(i + 1) % OUT_DEPTH];
+    if (i == OUT_DEPTH - 1) begin : g_last
+      assign if_taken = enter_data;
+    end else begin : g_inner
+      assign if_taken = out_valid[i + 1] ? out_data[i + 1] : enter_data;
     end
+    assign if_held = out_valid[i] ? out_data[i] : enter_data;
 
-    assign out_data[i] = data_q;
+    if (i == 0) begin : g_head
+      logic [ANSWER_W-1:0] head_q;
+
+      always_ff @(posedge clk) begin
+        head_q <= rsp_ready ? if_taken : if_held;
+      end
+
+      assign out_data[i] = head_q;
+    end else begin : g_tail
+      logic                out_gclk;
+      logic [ANSWER_W-1:0] data_q;
+
+      clock_gate u_out_gate (
+        .clk    (clk),
+        .enable (out_valid[i - 1]),
+        .scan_en(1'b0),
+        .gclk   (out_gclk)
+      );
+
+      always_ff @(posedge out_gclk) begin
+        data_q <= rsp_ready ? if_taken : if_held;
+      end
+
+      assign out_data[i] = data_q;
+    end
   end
 
   assign rsp_valid                      = out_valid[0];
@@ -923,7 +947,6 @@ module xl_port
     out_count = '0;
     for (int i = 0; i < OUT_DEPTH; i++)
       out_count = out_count + COUNT_W'(out_valid[i]);
-    out_count_next = out_count - COUNT_W'(out_pop) + COUNT_W'(out_enter);
 
     slots_free = '0;
     for (int i = 0; i < MQ_DEPTH; i++)
@@ -932,18 +955,35 @@ module xl_port
       slots_free = slots_free + COUNT_W'(!replay_valid[j]);
 
     skid_count   = COUNT_W'(skid_valid[0]) + COUNT_W'(skid_valid[1]);
-    skid_after   = skid_count - COUNT_W'(issue_skid) + COUNT_W'(req_ready);
     slots_needed = COUNT_W'(match_lookup_miss) + skid_count + COUNT_W'(req_ready) + COUNT_W'(1);
   end
 
-  assign issue_enable_next = (out_count_next + COUNT_W'(read_is_lookup) + COUNT_W'(issue_skid | issue_replay)
-                              + COUNT_W'(1)) <= COUNT_W'(OUT_DEPTH);
-  assign slot_ok           = miss_now ? (slots_needed < slots_free) : (slots_needed <= slots_free);
-  assign latency_ok        = out_count_next <= COUNT_W'(1);
-  assign skid_ok           = (skid_after == '0)
-                             || ((skid_after == COUNT_W'(1)) && issue_enable_next && (claim_q1 == CLAIM_NONE));
-  assign ready_next        = !init_active && !inval_pending && !inval_active && !sweep_start
-                             && (claim_next == CLAIM_NONE) && slot_ok && latency_ok && skid_ok;
+  assign slot_ok     = miss_now ? (slots_needed < slots_free) : (slots_needed <= slots_free);
+  assign ready_basic = !init_active && !inval_pending && !inval_active && !sweep_start
+                       && (claim_next == CLAIM_NONE) && slot_ok;
+
+  // Both outcomes of rsp_ready are prepared, so the input only selects
+  for (genvar taken = 0; taken < 2; taken++) begin : g_outcome
+    logic               drained;
+    logic               inserted;
+    logic [COUNT_W-1:0] count_next;
+    logic [COUNT_W-1:0] skid_after;
+
+    assign drained    = !out_valid[1] && (!out_valid[0] || (taken == 1));
+    assign inserted   = answer_any && !match_out && drained;
+    assign count_next = out_count - COUNT_W'(out_valid[0] && (taken == 1)) + COUNT_W'(match_out || inserted);
+    assign skid_after = skid_count - COUNT_W'(issue_skid) + COUNT_W'(req_ready);
+
+    assign issue_outcome[taken] = (count_next + COUNT_W'(read_is_lookup) + COUNT_W'(issue_skid | issue_replay)
+                                   + COUNT_W'(1)) <= COUNT_W'(OUT_DEPTH);
+    assign ready_outcome[taken] = (count_next <= COUNT_W'(1))
+                                  && ((skid_after == '0)
+                                      || ((skid_after == COUNT_W'(1)) && issue_outcome[taken]
+                                          && (claim_q1 == CLAIM_NONE)));
+  end
+
+  assign issue_enable_next = rsp_ready ? issue_outcome[1] : issue_outcome[0];
+  assign ready_next        = ready_basic && (rsp_ready ? ready_outcome[1] : ready_outcome[0]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
