@@ -51,7 +51,6 @@ module xl_port
   localparam int ENTRY_WRITE   = 1;
   localparam int ENTRY_READ    = 0;
 
-  localparam int SKID_DEPTH    = 2;
   localparam int MQ_DEPTH      = 1 << ENTRY_W;
   localparam int REPLAY_DEPTH  = 3;
   localparam int OUT_DEPTH     = 4;
@@ -101,18 +100,15 @@ module xl_port
   logic                    fill_start;
   logic                    replay_start;
 
-  // Skid buffer
-  logic [SKID_DEPTH-1:0]   skid_valid;
-  logic [VPN_W-1:0]        skid_vpn     [SKID_DEPTH];
-  logic [CTX_W-1:0]        skid_context [SKID_DEPTH];
-  logic [TAG_W-1:0]        skid_tag     [SKID_DEPTH];
+  // Request register
+  logic                    request_valid;
+  logic [VPN_W-1:0]        request_vpn;
+  logic [CTX_W-1:0]        request_context;
+  logic [TAG_W-1:0]        request_tag;
   logic                    accept;
-  logic                    skid_shift;
-  logic                    skid_load_head;
-  logic                    skid_load_tail;
   logic                    issue_enable;
   logic                    issue_enable_next;
-  logic                    issue_skid;
+  logic                    issue_request;
   logic                    issue_replay;
   logic                    issue_fill;
 
@@ -233,7 +229,6 @@ module xl_port
 
   // Acceptance
   logic [COUNT_W-1:0]      out_count;
-  logic [COUNT_W-1:0]      skid_count;
   logic [COUNT_W-1:0]      slots_free;
   logic [COUNT_W-1:0]      slots_needed;
   logic                    slot_ok;
@@ -361,37 +356,25 @@ module xl_port
   end
 
   // ==========================================================================
-  // Skid buffer
+  // Request register
   // ==========================================================================
 
-  assign accept         = req_valid & req_ready;
-  assign skid_shift     = issue_skid & skid_valid[1];
-  assign skid_load_head = accept & (issue_skid ? !skid_valid[1] : !skid_valid[0]);
-  assign skid_load_tail = accept & (issue_skid ? skid_valid[1] : skid_valid[0]);
+  // One entry is enough because a lookup is accepted only when it will issue
+  // in the next cycle, or wait there for the core alone.
+  assign accept = req_valid & req_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      skid_valid <= '0;
-    end else begin
-      skid_valid[0] <= skid_valid[1] | (skid_valid[0] & !issue_skid) | accept;
-      skid_valid[1] <= (skid_valid[1] & !issue_skid) | skid_load_tail;
-    end
+    if (reset)
+      request_valid <= 1'b0;
+    else
+      request_valid <= accept | (request_valid & !issue_request);
   end
 
   always_ff @(posedge clk) begin
-    if (skid_shift) begin
-      skid_vpn[0]     <= skid_vpn[1];
-      skid_context[0] <= skid_context[1];
-      skid_tag[0]     <= skid_tag[1];
-    end else if (skid_load_head) begin
-      skid_vpn[0]     <= req_vaddr[VA_W-1:VA_W-VPN_W];
-      skid_context[0] <= req_context;
-      skid_tag[0]     <= req_tag;
-    end
-    if (skid_load_tail) begin
-      skid_vpn[1]     <= req_vaddr[VA_W-1:VA_W-VPN_W];
-      skid_context[1] <= req_context;
-      skid_tag[1]     <= req_tag;
+    if (accept) begin
+      request_vpn     <= req_vaddr[VA_W-1:VA_W-VPN_W];
+      request_context <= req_context;
+      request_tag     <= req_tag;
     end
   end
 
@@ -399,7 +382,7 @@ module xl_port
   // SRAM operation
   // ==========================================================================
 
-  assign issue_skid     = skid_valid[0] & issue_enable & (claim_q2 == CLAIM_NONE) & !init_active;
+  assign issue_request     = request_valid & issue_enable & (claim_q2 == CLAIM_NONE) & !init_active;
   assign issue_replay   = issue_enable & (claim_q2 == CLAIM_REPLAY) & !init_active;
   assign issue_fill     = claim_q2 == CLAIM_FILL_READ;
   assign fill_write_now = claim_q2 == CLAIM_FILL_WRITE;
@@ -425,7 +408,7 @@ module xl_port
   always_comb begin
     ram_enable = 1'b0;
     ram_write  = 1'b0;
-    ram_addr   = skid_vpn[0][SET_W-1:0];
+    ram_addr   = request_vpn[SET_W-1:0];
     ram_wdata  = fill_write_now ? fill_wdata : sweep_wdata;
     if (init_active) begin
       ram_enable = 1'b1;
@@ -457,7 +440,7 @@ module xl_port
           ram_addr   = replay_head_vpn[SET_W-1:0];
         end
         CLAIM_NONE: begin
-          ram_enable = issue_skid;
+          ram_enable = issue_request;
         end
         default: begin
           ram_enable = 1'b0;
@@ -479,7 +462,7 @@ module xl_port
   // Compare stage
   // ==========================================================================
 
-  assign read_load = issue_skid | issue_replay | issue_fill;
+  assign read_load = issue_request | issue_replay | issue_fill;
 
   clock_gate u_read_gate (
     .clk    (clk),
@@ -491,7 +474,7 @@ module xl_port
   always_ff @(posedge clk) begin
     if (reset)
       read_kind <= KIND_NONE;
-    else if (issue_skid)
+    else if (issue_request)
       read_kind <= KIND_LOOKUP;
     else if (issue_replay)
       read_kind <= KIND_REPLAY;
@@ -511,9 +494,9 @@ module xl_port
       read_context <= mq_context[fill_index];
       read_tag     <= mq_tag[fill_index];
     end else begin
-      read_vpn     <= skid_vpn[0];
-      read_context <= skid_context[0];
-      read_tag     <= skid_tag[0];
+      read_vpn     <= request_vpn;
+      read_context <= request_context;
+      read_tag     <= request_tag;
     end
   end
 
@@ -954,8 +937,7 @@ module xl_port
     for (int j = 0; j < REPLAY_DEPTH; j++)
       slots_free = slots_free + COUNT_W'(!replay_valid[j]);
 
-    skid_count   = COUNT_W'(skid_valid[0]) + COUNT_W'(skid_valid[1]);
-    slots_needed = COUNT_W'(match_lookup_miss) + skid_count + COUNT_W'(req_ready) + COUNT_W'(1);
+    slots_needed = COUNT_W'(match_lookup_miss) + COUNT_W'(request_valid) + COUNT_W'(req_ready) + COUNT_W'(1);
   end
 
   assign slot_ok     = miss_now ? (slots_needed < slots_free) : (slots_needed <= slots_free);
@@ -967,18 +949,18 @@ module xl_port
     logic               drained;
     logic               inserted;
     logic [COUNT_W-1:0] count_next;
-    logic [COUNT_W-1:0] skid_after;
+    logic [1:0]         request_after;
 
     assign drained    = !out_valid[1] && (!out_valid[0] || (taken == 1));
     assign inserted   = answer_any && !match_out && drained;
     assign count_next = out_count - COUNT_W'(out_valid[0] && (taken == 1)) + COUNT_W'(match_out || inserted);
-    assign skid_after = skid_count - COUNT_W'(issue_skid) + COUNT_W'(req_ready);
+    assign request_after = 2'(request_valid && !issue_request) + 2'(req_ready);
 
-    assign issue_outcome[taken] = (count_next + COUNT_W'(read_is_lookup) + COUNT_W'(issue_skid | issue_replay)
+    assign issue_outcome[taken] = (count_next + COUNT_W'(read_is_lookup) + COUNT_W'(issue_request | issue_replay)
                                    + COUNT_W'(1)) <= COUNT_W'(OUT_DEPTH);
     assign ready_outcome[taken] = (count_next <= COUNT_W'(1))
-                                  && ((skid_after == '0)
-                                      || ((skid_after == COUNT_W'(1)) && issue_outcome[taken]
+                                  && ((request_after == '0)
+                                      || ((request_after == 2'd1) && issue_outcome[taken]
                                           && (claim_q1 == CLAIM_NONE)));
   end
 
