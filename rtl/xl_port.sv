@@ -464,6 +464,8 @@ module xl_port
 
   assign read_load = issue_request | issue_replay | issue_fill;
 
+  // The port has no scan enable, so every clock gate here has SE tied low
+  // and is joined to scan_en with the other gates after synthesis.
   clock_gate u_read_gate (
     .clk    (clk),
     .enable (read_load),
@@ -668,6 +670,8 @@ module xl_port
         mq_filled[i]     <= merge_any;
         mq_link[i]       <= merge_index;
       end else begin
+        // Freed one cycle after the fill write, since a lookup that read the
+        // set between the fill's read and write reaches the merge only then.
         if (mq_answered[i] && mq_filled[i])
           mq_valid[i] <= 1'b0;
         if (take_result[i])
