@@ -175,6 +175,7 @@ module iriomote_mmu
     xl_port u_port (
       .clk              (clk_core),
       .reset            (core_reset),
+      .scan_en          (scan_en),
       .req_valid        (xl_req_valid[port]),
       .req_ready        (port_req_ready[port]),
       .req_vaddr        (xl_req_vaddr[port*VA_W +: VA_W]),

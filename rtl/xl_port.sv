@@ -7,6 +7,7 @@ module xl_port
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    req_valid,
   output logic                    req_ready,
   input  logic [VA_W-1:0]         req_vaddr,
@@ -464,12 +465,10 @@ module xl_port
 
   assign read_load = issue_request | issue_replay | issue_fill;
 
-  // The port has no scan enable, so every clock gate here has SE tied low
-  // and is joined to scan_en with the other gates after synthesis.
   clock_gate u_read_gate (
     .clk    (clk),
     .enable (read_load),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .gclk   (read_gclk)
   );
 
@@ -603,7 +602,7 @@ module xl_port
   clock_gate u_fill_gate (
     .clk    (clk),
     .enable (read_kind == KIND_FILL),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .gclk   (fill_gclk)
   );
 
@@ -692,7 +691,7 @@ module xl_port
     clock_gate u_request_gate (
       .clk    (clk),
       .enable (alloc_here),
-      .scan_en(1'b0),
+      .scan_en(scan_en),
       .gclk   (request_gclk)
     );
 
@@ -709,7 +708,7 @@ module xl_port
     clock_gate u_result_gate (
       .clk    (clk),
       .enable (load_result[i]),
-      .scan_en(1'b0),
+      .scan_en(scan_en),
       .gclk   (result_gclk)
     );
 
@@ -779,7 +778,7 @@ module xl_port
     clock_gate u_replay_gate (
       .clk    (clk),
       .enable (replay_alloc && (replay_free_index == 2'(j))),
-      .scan_en(1'b0),
+      .scan_en(scan_en),
       .gclk   (replay_gclk)
     );
 
@@ -864,7 +863,7 @@ module xl_port
       clock_gate u_out_gate (
         .clk    (clk),
         .enable (out_valid[i - 1]),
-        .scan_en(1'b0),
+        .scan_en(scan_en),
         .gclk   (out_gclk)
       );
 
@@ -911,7 +910,7 @@ module xl_port
   clock_gate u_walk_gate (
     .clk    (clk),
     .enable (walk_send),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .gclk   (walk_gclk)
   );
 
