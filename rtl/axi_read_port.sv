@@ -37,7 +37,7 @@ module axi_read_port
   localparam int PTE_W        = 5 + PPN_W;
   localparam int AR_DEPTH_W   = 2;
   localparam int AR_DEPTH     = 1 << AR_DEPTH_W;
-  localparam int R_DEPTH_W    = 3;
+  localparam int R_DEPTH_W    = 2;
   localparam int R_DEPTH      = 1 << R_DEPTH_W;
   localparam int AR_W         = WALKER_W + WORD_ADDR_W;
   localparam int R_W          = WALKER_W + PTE_W + 1;
@@ -52,12 +52,45 @@ module axi_read_port
   endfunction
 
   // ==========================================================================
+  // Link closing
+  // ==========================================================================
+
+  // Each side's pointers clear at its own first edge in the link reset. A
+  // side stays closed for some cycles after its release, so that it samples
+  // the far side's pointers only after they have cleared too. This holds
+  // while neither clock period is more than about five times the other.
+  localparam int QUIET_W = 2;
+
+  logic [QUIET_W-1:0] quiet_core;
+  logic [QUIET_W-1:0] quiet_noc;
+  logic               link_closed_core;
+  logic               link_closed_noc;
+
+  always_ff @(posedge clk_core) begin
+    if (link_reset_core) begin
+      quiet_core <= '1;
+    end else if (quiet_core != '0) begin
+      quiet_core <= quiet_core - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_noc) begin
+    if (link_reset_noc) begin
+      quiet_noc <= '1;
+    end else if (quiet_noc != '0) begin
+      quiet_noc <= quiet_noc - 1'b1;
+    end
+  end
+
+  assign link_closed_core = link_reset_core | (quiet_core != '0);
+  assign link_closed_noc  = link_reset_noc | (quiet_noc != '0);
+
+  // ==========================================================================
   // Core side: held reads
   // ==========================================================================
 
   logic [NUM_WALKERS-1:0]   held;
   logic [NUM_WALKERS-1:0]   sent;
-  logic [WORD_ADDR_W-1:0]   held_addr [NUM_WALKERS];
   logic [NUM_WALKERS-1:0]   request_taken;
   logic [NUM_WALKERS-1:0]   response_given;
   logic [NUM_WALKERS-1:0]   push_grant;
@@ -75,20 +108,13 @@ module axi_read_port
   end
 
   // A link reset loses every read in flight, so each held read is sent
-  // again once the link has reopened.
+  // again once the link has reopened. The walker keeps its address steady
+  // from the request until the response, so the address is not stored here.
   always_ff @(posedge clk_core) begin
-    if (core_reset || link_reset_core) begin
+    if (core_reset || link_closed_core) begin
       sent <= '0;
     end else begin
       sent <= (sent & ~response_given) | push_grant;
-    end
-  end
-
-  for (genvar walker = 0; walker < NUM_WALKERS; walker++) begin : g_held
-    always_ff @(posedge clk_core) begin
-      if (request_taken[walker]) begin
-        held_addr[walker] <= mem_req_addr[walker*PA_W + 3 +: WORD_ADDR_W];
-      end
     end
   end
 
@@ -112,7 +138,7 @@ module axi_read_port
   assign ar_full = (ar_write_gray == {~ar_read_gray_core[AR_DEPTH_W -: 2], ar_read_gray_core[AR_DEPTH_W-2:0]});
 
   // Round robin over walkers with a read not yet sent
-  assign push_request    = (link_reset_core || ar_full) ? '0 : (held & ~sent);
+  assign push_request    = (link_closed_core || ar_full) ? '0 : (held & ~sent);
   assign push_masked     = push_request & push_mask;
   assign push_candidates = (|push_masked) ? push_masked : push_request;
   assign push_grant      = push_candidates & ~(push_candidates - 1'b1);
@@ -135,13 +161,13 @@ module axi_read_port
     push_entry = '0;
     for (int walker = 0; walker < NUM_WALKERS; walker++) begin
       if (push_grant[walker]) begin
-        push_entry = {WALKER_W'(walker), held_addr[walker]};
+        push_entry = {WALKER_W'(walker), mem_req_addr[walker*PA_W + 3 +: WORD_ADDR_W]};
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (link_reset_core) begin
+    if (link_closed_core) begin
       ar_write_binary <= '0;
       ar_write_gray   <= '0;
     end else if (push) begin
@@ -175,7 +201,7 @@ module axi_read_port
     .WIDTH (AR_DEPTH_W + 1)
   ) u_ar_write_sync (
     .clk   (clk_noc),
-    .reset (link_reset_noc),
+    .reset (link_closed_noc),
     .d     (ar_write_gray),
     .q     (ar_write_gray_noc)
   );
@@ -184,7 +210,7 @@ module axi_read_port
     .WIDTH (AR_DEPTH_W + 1)
   ) u_ar_read_sync (
     .clk   (clk_core),
-    .reset (link_reset_core),
+    .reset (link_closed_core),
     .d     (ar_read_gray),
     .q     (ar_read_gray_core)
   );
@@ -195,10 +221,10 @@ module axi_read_port
 
   // A read waits while its ID still has a read of before a link reset
   // outstanding, so the old response can be told apart and dropped.
-  assign ar_load = ~ar_valid & ~ar_empty & ~link_reset_noc & ~outstanding[ar_head_walker];
+  assign ar_load = ~ar_valid & ~ar_empty & ~link_closed_noc & ~outstanding[ar_head_walker];
 
   always_ff @(posedge clk_noc) begin
-    if (link_reset_noc) begin
+    if (link_closed_noc) begin
       ar_read_binary <= '0;
       ar_read_gray   <= '0;
     end else if (ar_load) begin
@@ -278,14 +304,14 @@ module axi_read_port
 
         if (response_id[walker]) begin
           stale[walker] <= 1'b0;
-        end else if (link_reset_noc) begin
+        end else if (link_closed_noc) begin
           stale[walker] <= stale[walker] | outstanding[walker];
         end
       end
     end
   end
 
-  assign r_push  = |(response_id & outstanding & ~stale) & ~link_reset_noc;
+  assign r_push  = |(response_id & outstanding & ~stale) & ~link_closed_noc;
   assign r_error = (r_resp != 2'b00) | ~r_last;
 
   // ==========================================================================
@@ -299,7 +325,7 @@ module axi_read_port
   logic [R_DEPTH_W:0]    r_used;
 
   always_ff @(posedge clk_noc) begin
-    if (link_reset_noc) begin
+    if (link_closed_noc) begin
       r_write_binary <= '0;
       r_write_gray   <= '0;
     end else if (r_push) begin
@@ -314,15 +340,15 @@ module axi_read_port
     end
   end
 
-  // Two beats can be on their way into the FIFO when axi_rready is decided,
-  // so it stays high while at least three entries are free.
+  // The beat in the R registers and one taken at this edge may still enter
+  // the FIFO, so axi_rready stays high only while both and one more fit.
   assign r_used = r_write_binary - gray_to_binary(r_read_gray_noc);
 
   always_ff @(posedge clk_noc) begin
     if (noc_reset) begin
       r_ready <= 1'b0;
     end else begin
-      r_ready <= (r_used <= (R_DEPTH_W + 1)'(R_DEPTH - 3));
+      r_ready <= ((R_DEPTH_W + 2)'(r_used) + (R_DEPTH_W + 2)'(r_beat) + (R_DEPTH_W + 2)'(r_ready)) < (R_DEPTH_W + 2)'(R_DEPTH);
     end
   end
 
@@ -344,7 +370,7 @@ module axi_read_port
     .WIDTH (R_DEPTH_W + 1)
   ) u_r_write_sync (
     .clk   (clk_core),
-    .reset (link_reset_core),
+    .reset (link_closed_core),
     .d     (r_write_gray),
     .q     (r_write_gray_core)
   );
@@ -353,18 +379,18 @@ module axi_read_port
     .WIDTH (R_DEPTH_W + 1)
   ) u_r_read_sync (
     .clk   (clk_noc),
-    .reset (link_reset_noc),
+    .reset (link_closed_noc),
     .d     (r_read_gray),
     .q     (r_read_gray_noc)
   );
 
   assign r_empty       = (r_read_gray == r_write_gray_core);
-  assign r_pop         = ~r_empty & ~link_reset_core;
+  assign r_pop         = ~r_empty & ~link_closed_core;
   assign r_head        = r_memory[r_read_binary[R_DEPTH_W-1:0]];
   assign r_head_walker = r_head[PTE_W + 1 +: WALKER_W];
 
   always_ff @(posedge clk_core) begin
-    if (link_reset_core) begin
+    if (link_closed_core) begin
       r_read_binary <= '0;
       r_read_gray   <= '0;
     end else if (r_pop) begin
