@@ -1,0 +1,103 @@
+# ============================================================================
+# iriomote_mmu_shift.sdc : scan shift mode, times in ps, loads in fF
+# ============================================================================
+
+set core_period 10000
+set noc_period  10000
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_noc  -period $noc_period  [get_ports clk_noc]
+
+set_clock_uncertainty -setup 33 [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_noc]
+set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_noc}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode loads every scan flip-flop from SI and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift mode takes the resets straight from the pins, past the synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Port environment and on-chip variation
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM models have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ----------------------------------------------------------------------------
+# Port budgets: every port at 30% of the period of its clock
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set noc_outside  [at_mean_arrival clk_noc]
+
+set core_budget [expr {0.30 * $core_period}]
+set noc_budget  [expr {0.30 * $noc_period}]
+
+# Ports of the NoC side: the AXI port, its reset and scan chain 15
+set noc_inputs  [concat [get_ports -filter "direction == input"  axi_*] [get_ports {rst_noc_n scan_in[15]}]]
+set noc_outputs [concat [get_ports -filter "direction == output" axi_*] [get_ports {scan_out[15]}]]
+
+# Ports of the core side: everything else but the clocks and test controls
+set core_inputs  {}
+set core_outputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni [concat [lmap noc $noc_inputs {get_full_name $noc}] scan_en test_mode]} {
+    lappend core_inputs $port
+  }
+}
+foreach port [all_outputs] {
+  if {[get_full_name $port] ni [lmap noc $noc_outputs {get_full_name $noc}]} {
+    lappend core_outputs $port
+  }
+}
+
+set_input_delay  {*}$core_outside -max $core_budget $core_inputs
+set_input_delay  {*}$core_outside -min 0            $core_inputs
+set_output_delay {*}$core_outside -max $core_budget $core_outputs
+set_output_delay {*}$core_outside -min 0            $core_outputs
+set_input_delay  {*}$noc_outside  -max $noc_budget  $noc_inputs
+set_input_delay  {*}$noc_outside  -min 0            $noc_inputs
+set_output_delay {*}$noc_outside  -max $noc_budget  $noc_outputs
+set_output_delay {*}$noc_outside  -min 0            $noc_outputs
+
+# Scan enable and test mode reach both domains
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core_outside -max $core_budget           $test_controls
+set_input_delay  {*}$core_outside -min 0                      $test_controls
+set_input_delay  {*}$noc_outside  -max $noc_budget -add_delay $test_controls
+set_input_delay  {*}$noc_outside  -min 0           -add_delay $test_controls
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# The clocks stay asynchronous in shift, and no chain crosses between them.
+# The functional crossings (FIFO pointers and words, link and reset
+# synchronizers) are bounded to one period.
+set_max_delay  $noc_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
+# The same bound for crossings from the NoC side into the core side.
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk_noc]  -to [get_clocks clk_core]
+# A crossing into the NoC side is sampled by a synchronizer, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
+# A crossing into the core side is sampled by a synchronizer, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_noc]  -to [get_clocks clk_core]
