@@ -234,8 +234,9 @@ module walk_cache
   // Sweeps
   // ==========================================================================
 
-  // The invalidation sweep reads two sets, then writes them back from the
-  // read data, so every set takes two cycles and no data is buffered.
+  // The invalidation sweep reads two sets, then clears the matching ways of
+  // both from the read data, so every set takes two cycles and no data is
+  // buffered.
   logic [SET_W:0] sweep_count;
   logic           sweep_write;
   logic [SET_W-1:0] sweep_set;
@@ -271,6 +272,7 @@ module walk_cache
   // ==========================================================================
 
   logic [WORD_W-1:0] grant_word;
+  logic [WORD_W-1:0] write_word;
 
   assign grant_word = {grant_ppn, grant_key, 1'b1};
 
@@ -281,9 +283,15 @@ module walk_cache
       write_fill <= 1'b0;
     end else begin
       write_fill <= check_fill;
-      if (init_busy || clear_busy) begin
+      if (init_busy) begin
         ram_enable <= 2'b11;
-        ram_write  <= init_busy | sweep_write;
+        ram_write  <= 1'b1;
+      end else if (clear_busy && sweep_write) begin
+        ram_enable <= way_clear;
+        ram_write  <= 1'b1;
+      end else if (clear_busy) begin
+        ram_enable <= 2'b11;
+        ram_write  <= 1'b0;
       end else if (check_fill) begin
         ram_enable <= fill_way;
         ram_write  <= 1'b1;
@@ -304,17 +312,18 @@ module walk_cache
     end
   end
 
-  for (genvar way = 0; way < 2; way++) begin : g_wdata
-    always_ff @(posedge clk) begin
-      if (init_busy || (clear_busy && way_clear[way])) begin
-        ram_wdata[way] <= '0;
-      end else if (clear_busy) begin
-        ram_wdata[way] <= ram_rdata[way];
-      end else if (|grant && grant_is_fill) begin
-        ram_wdata[way] <= {{(64 - WORD_W){1'b0}}, grant_word};
-      end
+  // Both ways share one write word. A sweep writes zero to the ways that it
+  // clears and leaves the other way untouched.
+  always_ff @(posedge clk) begin
+    if (init_busy || clear_busy) begin
+      write_word <= '0;
+    end else if (|grant && grant_is_fill) begin
+      write_word <= grant_word;
     end
   end
+
+  assign ram_wdata[0] = {{(64 - WORD_W){1'b0}}, write_word};
+  assign ram_wdata[1] = {{(64 - WORD_W){1'b0}}, write_word};
 
   assign fill_pending = issue_fill | check_fill | write_fill;
 
