@@ -7,6 +7,7 @@ module cfg_unit
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   input  logic                          cfg_valid,
   output logic                          cfg_ready,
   input  logic [31:0]                   cfg_data,
@@ -95,12 +96,10 @@ module cfg_unit
 
     assign base_write = reset | (word_valid & word_payload & (base_context == CTX_W'(entry)));
 
-    // The scan enable is not routed to this unit yet, so the gate opens in
-    // shift only while reset is asserted.
     clock_gate u_base_gate (
       .clk     (clk),
       .enable  (base_write),
-      .scan_en (1'b0),
+      .scan_en (scan_en),
       .gclk    (base_clock)
     );
 

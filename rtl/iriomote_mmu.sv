@@ -140,6 +140,7 @@ module iriomote_mmu
   cfg_unit u_cfg (
     .clk              (clk_core),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_ready        (cfg_ready_reg),
     .cfg_data         (cfg_data),
