@@ -4,6 +4,7 @@
 
 TOP        := iriomote_mmu
 BUILD      := build
+FLOW       := $(BUILD)/flow
 NUM_WALKERS ?= 8
 
 .PHONY: all test model clean

@@ -1,0 +1,327 @@
+# ============================================================================
+# floorplan.tcl : outline, SRAMs, pins, taps and power grid
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings.tcl
+
+read_physical_views
+read_timing_views
+read_verilog $flow_dir/1_synth/$design.v
+link_design $design
+read_sdc $func_sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Outline from the synthesized netlist
+# ============================================================================
+
+proc master_area {master} {
+  global dbu
+  expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
+}
+
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+
+set site       [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# Height in whole rows and width in whole sites, at the target ratio
+set core_area  [expr {($cell_area + $sram_area) / $target_utilization}]
+set row_count  [expr {round(sqrt($core_area / $target_aspect) / $row_height)}]
+set height     [expr {$row_count * $row_height}]
+set site_count [expr {round($target_aspect * $height / $site_width)}]
+set width      [expr {$site_count * $site_width}]
+
+# The shrink keeps the west part of the die at 56% utilization
+set base_sites [expr {int(floor($site_count * $target_utilization / $shrink_utilization))}]
+set base_width [expr {$base_sites * $site_width}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $width $height] \
+  -core_area [list 0 0 $width $height]
+source $platform/openRoad/make_tracks.tcl
+set_layout_rules
+
+# ============================================================================
+# SRAMs
+# ============================================================================
+
+proc instances_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  lsort -dictionary -command compare_instance_names $found
+}
+
+proc compare_instance_names {a b} {
+  string compare -nocase [$a getName] [$b getName]
+}
+
+# Moves a placed macro by less than one track, so that its pins sit on the
+# routing tracks of the layers that reach them, and keeps it inside the die.
+proc put_pins_on_tracks {inst} {
+  global block
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  set die [$block getDieArea]
+  set box [$inst getBBox]
+  set moves {}
+  foreach axis {x y} grid_layer {M5 M4} {
+    set grid [$block findTrackGrid [[$block getTech] findLayer $grid_layer]]
+    if {$axis eq "x"} {
+      set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      lassign [$grid getGridPatternX 0] origin count pitch
+      set room_low  [expr {[$box xMin] - [$die xMin]}]
+      set room_high [expr {[$die xMax] - [$box xMax]}]
+    } else {
+      set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      lassign [$grid getGridPatternY 0] origin count pitch
+      set room_low  [expr {[$box yMin] - [$die yMin]}]
+      set room_high [expr {[$die yMax] - [$box yMax]}]
+    }
+    set down [expr {($centre - $origin) % $pitch}]
+    set up   [expr {($pitch - $down) % $pitch}]
+    if {($down <= $up || $up > $room_high) && $down <= $room_low} {
+      lappend moves [expr {-$down}]
+    } else {
+      lappend moves $up
+    }
+  }
+  set location [$inst getLocation]
+  $inst setLocation [expr {[lindex $location 0] + [lindex $moves 0]}] \
+                    [expr {[lindex $location 1] + [lindex $moves 1]}]
+}
+
+proc place_sram {inst x y orient} {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  put_pins_on_tracks $inst
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# TLB SRAMs: four facing pairs along the south edge
+# ----------------------------------------------------------------------------
+
+# Each pair serves ports 2k and 2k+1 from the channel between its SRAMs. Their
+# pins lie on the channel side, so the left SRAM is mirrored. Neighbouring
+# pairs stand back to back, a little apart so that the shift onto the tracks
+# cannot make them overlap, and the room left over goes to the two ends.
+set tlb_master [[ord::get_db] findMaster $tlb_ram_master]
+set tlb_width  [expr {double([$tlb_master getWidth]) / $dbu}]
+set tlb_height [expr {double([$tlb_master getHeight]) / $dbu}]
+set pair_count 4
+set channel    $tlb_channel_width
+set pair_width [expr {2 * $tlb_width + $channel + $tlb_back_gap}]
+set end_gap    [expr {($base_width - $pair_count * $pair_width + $tlb_back_gap) / 2}]
+
+# A narrow die gives the channels what the ends cannot spare
+set least_end_gap [expr {5 * $macro_halo}]
+if {$end_gap < $least_end_gap} {
+  set end_gap    $least_end_gap
+  set channel    [expr {($base_width - 2 * $end_gap + $tlb_back_gap) / $pair_count - 2 * $tlb_width - $tlb_back_gap}]
+  set pair_width [expr {2 * $tlb_width + $channel + $tlb_back_gap}]
+}
+
+set tlb_rams [instances_of $tlb_ram_master]
+set channels {}
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+  set left_x  [expr {$end_gap + $pair * $pair_width}]
+  set right_x [expr {$left_x + $tlb_width + $channel}]
+  lappend channels [list [expr {$left_x + $tlb_width}] $right_x]
+
+  set left_ram  [lindex $tlb_rams [expr {2 * $pair}]]
+  set right_ram [lindex $tlb_rams [expr {2 * $pair + 1}]]
+  if {$left_ram ne ""} {
+    place_sram $left_ram $left_x 0 MY
+  }
+  if {$right_ram ne ""} {
+    place_sram $right_ram $right_x 0 R0
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Walk-cache SRAMs: turned at the north edge, pins facing the walkers
+# ----------------------------------------------------------------------------
+
+# R90 puts the pin edge at the bottom. The AXI pins lie in the gap between the
+# two SRAMs, at the middle of the base outline.
+set cache_master [[ord::get_db] findMaster $cache_ram_master]
+set cache_width  [expr {double([$cache_master getHeight]) / $dbu}]
+set cache_height [expr {double([$cache_master getWidth]) / $dbu}]
+set centre_x     [expr {$base_width / 2}]
+set cache_y      [expr {$height - $cache_height}]
+set axi_x0       [expr {$centre_x - $cache_pin_gap / 2}]
+set axi_x1       [expr {$centre_x + $cache_pin_gap / 2}]
+
+set cache_rams [instances_of $cache_ram_master]
+set cache_left  [lindex $cache_rams 0]
+set cache_right [lindex $cache_rams 1]
+if {$cache_left ne ""} {
+  place_sram $cache_left [expr {$axi_x0 - $cache_width}] $cache_y R90
+}
+if {$cache_right ne ""} {
+  place_sram $cache_right $axi_x1 $cache_y R90
+}
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+# Rows stop short of every SRAM by the halo, and rows too short for a tap
+# are dropped.
+tapcell \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -distance       $tap_distance \
+  -halo_width_x   $macro_halo \
+  -halo_width_y   $macro_halo
+
+# The shrink strip holds no SRAM and no north or south pin. Its density is
+# capped, so that the shrink has few cells to move out of it. The taps and
+# end caps in it stay clear of the blockages, which lie between their columns.
+set strip_x0 [expr {round($base_width * $dbu)}]
+set strip_x1 [expr {round($width * $dbu)}]
+set tap_columns {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || [$box xMax] <= $strip_x0} {
+    continue
+  }
+  lappend tap_columns [list [$box xMin] [$box xMax]]
+}
+set slab_x0 $strip_x0
+foreach column [lsort -integer -index 0 -unique $tap_columns] {
+  lassign $column column_x0 column_x1
+  if {$column_x0 > $slab_x0} {
+    create_blockage -region [list [expr {double($slab_x0) / $dbu}] 0 [expr {double($column_x0) / $dbu}] $height] \
+      -max_density $strip_max_density
+  }
+  set slab_x0 [expr {max($slab_x0, $column_x1)}]
+}
+if {$slab_x0 < $strip_x1} {
+  create_blockage -region [list [expr {double($slab_x0) / $dbu}] 0 $width $height] -max_density $strip_max_density
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+source flow/pdn.tcl
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Bits of each translation port, found by name: port p holds bits
+# [p*W, (p+1)*W) of every xl_ bus of width 8*W.
+proc port_bits {port} {
+  global block
+  set bus_width {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(xl_\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+      dict incr bus_width $bus
+    } elseif {[regexp {^xl_\w+$} [$bterm getName]]} {
+      dict set bus_width [$bterm getName] 1
+    }
+  }
+  set names {}
+  dict for {bus bits} $bus_width {
+    set per_port [expr {$bits / 8}]
+    for {set bit 0} {$bit < $per_port} {incr bit} {
+      lappend names "$bus\[[expr {$port * $per_port + $bit}]\]"
+    }
+  }
+  return $names
+}
+
+# Translation ports: each port below its half of its pair's channel
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+  lassign [lindex $channels $pair] channel_x0 channel_x1
+  set channel_mid [expr {($channel_x0 + $channel_x1) / 2}]
+  set_io_pin_constraint -pin_names [port_bits [expr {2 * $pair}]] \
+    -region bottom:[expr {$channel_x0 + $macro_halo}]-[expr {$channel_mid - 0.5}]
+  set_io_pin_constraint -pin_names [port_bits [expr {2 * $pair + 1}]] \
+    -region bottom:[expr {$channel_mid + 0.5}]-[expr {$channel_x1 - $macro_halo}]
+}
+
+# AXI port and the NoC clock and reset: north, between the walk-cache SRAMs
+set noc_pins [concat [get_ports axi_*] [get_ports {clk_noc rst_noc_n}]]
+set_io_pin_constraint -pin_names $noc_pins -region top:$axi_x0-$axi_x1
+
+# Configuration, fault interrupt and scan: east
+set east_pins [concat [get_ports cfg_*] [get_ports scan_*] [get_ports test_mode]]
+set_io_pin_constraint -pin_names $east_pins -region right:*
+
+# Core clock and reset: south, at the middle of the base outline
+place_pin -pin_name clk_core   -layer $pin_layer_ver -location [list [expr {$centre_x - 0.48}] 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $pin_layer_ver -location [list [expr {$centre_x + 0.48}] 0] -force_to_die_boundary
+
+place_pins \
+  -hor_layers $pin_layer_hor \
+  -ver_layers $pin_layer_ver \
+  -exclude    bottom:$base_width-$width \
+  -exclude    top:$base_width-$width
+
+# ============================================================================
+# Checks and records
+# ============================================================================
+
+set result_dir $flow_dir/2_floorplan
+file mkdir $result_dir
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+set report [open $result_dir/floorplan.rpt w]
+puts $report [format "%-28s %12.1f um2" "synthesized cell area" $cell_area]
+puts $report [format "%-28s %12.1f um2" "SRAM area" $sram_area]
+puts $report [format "%-28s %12.3f x %.3f um" "core and die" $width $height]
+puts $report [format "%-28s %12.3f" "width over height" [expr {$width / $height}]]
+puts $report [format "%-28s %12.2f %%" "utilization" [expr {100 * ($cell_area + $sram_area) / ($width * $height)}]]
+puts $report [format "%-28s %12.3f um" "shrink strip starts at" $base_width]
+puts $report [format "%-28s %12.3f um" "TLB channel" $channel]
+
+# Cells by unit, from the module path that starts each name
+set unit_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set unit [lindex [split [$inst getName] "."] 0]
+  if {$unit eq [$inst getName]} {
+    set unit (top)
+  }
+  regsub {\\?\[\d+\\?\]$} $unit {[*]} unit
+  dict incr unit_cells $unit
+}
+puts $report "\nCells by unit"
+dict for {unit cells} $unit_cells {
+  puts $report [format "  %-26s %8d" $unit $cells]
+}
+close $report
+
+save_stage 2_floorplan/$design

@@ -1,0 +1,116 @@
+# ============================================================================
+# flow.mk : layout stages, from the netlist to the placed design
+# ============================================================================
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC  := constraints/iriomote_mmu_func.sdc
+SDC_SHIFT := constraints/iriomote_mmu_shift.sdc
+
+# Variables that every layout script reads
+STAGE_ENV := FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content or the stage's settings change. A stage is then redone after
+# a real change alone, and a rebuilt input with the same content stops there.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+.PHONY: FORCE synth floorplan place flow ci-flow image check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+COMMON_TCL := flow/common.tcl flow/settings.tcl
+
+$(FLOW)/1_synth/inputs.sha: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
+	$(call write_stamp,NUM_WALKERS=$(NUM_WALKERS))
+
+$(FLOW)/2_floorplan/inputs.sha: $(FLOW)/1_synth/iriomote_mmu.v $(COMMON_TCL) flow/floorplan.tcl flow/pdn.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/2_floorplan/iriomote_mmu.odb: $(FLOW)/2_floorplan/inputs.sha
+	$(STAGE_ENV) $(PNR) flow/floorplan.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/floorplan.rpt
+
+$(FLOW)/3_place/scan_swap.sha: $(FLOW)/2_floorplan/iriomote_mmu.odb $(COMMON_TCL) flow/scan_swap.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/3_place/3_1_scan_swap.odb: $(FLOW)/3_place/scan_swap.sha
+	$(STAGE_ENV) $(PNR) flow/scan_swap.tcl > $(@D)/3_1_log.txt 2>&1 || { tail -20 $(@D)/3_1_log.txt; exit 1; }
+
+$(FLOW)/3_place/global_place.sha: $(FLOW)/3_place/3_1_scan_swap.odb $(COMMON_TCL) flow/global_place.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/3_place/3_2_global_place.odb: $(FLOW)/3_place/global_place.sha
+	$(STAGE_ENV) $(PNR) flow/global_place.tcl > $(@D)/3_2_log.txt 2>&1 || { tail -20 $(@D)/3_2_log.txt; exit 1; }
+
+$(FLOW)/3_place/scan_stitch.sha: $(FLOW)/3_place/3_2_global_place.odb $(COMMON_TCL) flow/scan_stitch.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/3_place/3_3_scan_stitch.odb: $(FLOW)/3_place/scan_stitch.sha
+	$(STAGE_ENV) $(PNR) flow/scan_stitch.tcl > $(@D)/3_3_log.txt 2>&1 || { tail -20 $(@D)/3_3_log.txt; exit 1; }
+	@cat $(@D)/scan_chains.rpt
+
+$(FLOW)/3_place/detail_place.sha: $(FLOW)/3_place/3_3_scan_stitch.odb $(COMMON_TCL) flow/detail_place.tcl flow/timing_report.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/3_place/iriomote_mmu.odb: $(FLOW)/3_place/detail_place.sha
+	$(STAGE_ENV) $(PNR) flow/detail_place.tcl > $(@D)/3_4_log.txt 2>&1 || { tail -20 $(@D)/3_4_log.txt; exit 1; }
+	@head -3 $(@D)/timing.rpt
+
+$(FLOW)/3_place/iriomote_mmu.def $(FLOW)/3_place/iriomote_mmu.v: $(FLOW)/3_place/iriomote_mmu.odb
+
+synth:     $(FLOW)/1_synth/iriomote_mmu.v
+floorplan: $(FLOW)/2_floorplan/iriomote_mmu.odb
+place:     $(FLOW)/3_place/iriomote_mmu.odb
+
+# ----------------------------------------------------------------------------
+# Checks of the placed design
+# ----------------------------------------------------------------------------
+
+# Constraints that match nothing, unconstrained endpoints, macros and supplies
+$(FLOW)/3_place/checks.pass: $(FLOW)/3_place/iriomote_mmu.odb flow/ci_checks.tcl
+	$(STAGE_ENV) $(PNR) flow/ci_checks.tcl > $(FLOW)/3_place/checks_log.txt 2>&1 \
+	  || { tail -30 $(FLOW)/3_place/checks_log.txt; exit 1; }
+	@tail -8 $(FLOW)/3_place/checks_log.txt
+	@touch $@
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW)/3_place/iriomote_mmu.odb
+	$(STAGE_ENV) CHECK_DEF=$(FLOW)/3_place/iriomote_mmu.def CHECK_NETLIST=$(FLOW)/1_synth/iriomote_mmu.v \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a placement that breaks the targets
+check-floorplan-bad: $(FLOW)/3_place/iriomote_mmu.odb
+	@mkdir -p $(FLOW)/bad_case
+	@if $(STAGE_ENV) CHECK_DEF=$(FLOW)/3_place/iriomote_mmu.def CHECK_NETLIST=$(FLOW)/1_synth/iriomote_mmu.v \
+	  CHECK_EDITS=tests/cases/floorplan_bad_edits.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/bad_case/log.txt 2>&1; then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; \
+	elif grep "^FAIL" $(FLOW)/bad_case/log.txt; then echo "check_floorplan failed the broken floorplan, as it must"; \
+	else tail -5 $(FLOW)/bad_case/log.txt; echo "check_floorplan stopped without a verdict"; exit 1; fi
+
+# Picture of the placed design
+image: $(FLOW)/3_place/iriomote_mmu.png
+
+$(FLOW)/3_place/iriomote_mmu.png: $(FLOW)/3_place/iriomote_mmu.def flow/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ $(OPENROAD) flow/image.tcl > $(FLOW)/3_place/image_log.txt 2>&1
+
+# ----------------------------------------------------------------------------
+# CI flow: synthesis to placement, its checks, equivalence, early sign-off
+# ----------------------------------------------------------------------------
+
+flow: $(FLOW)/3_place/iriomote_mmu.odb
+
+ci-flow: $(FLOW)/3_place/checks.pass check-floorplan equiv
+	signoff run signoff/iriomote_mmu.toml --early $(FLOW)/3_place/iriomote_mmu.def

@@ -1,0 +1,20 @@
+# ============================================================================
+# image.tcl : picture of a stage, from its DEF
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(IMAGE_DEF)
+
+# Cells and SRAMs, with the power grid and routing tracks left out
+save_image -width 2400 \
+  -display_option {Tracks/Pref false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(IMAGE_PNG)

@@ -1,0 +1,53 @@
+# ============================================================================
+# settings.tcl : floorplan, power grid and scan targets
+# ============================================================================
+
+# Outline
+# Utilization counts the synthesized cells and the SRAMs over the core.
+set target_utilization   0.52
+set target_aspect        2.5
+set shrink_utilization   0.56
+
+# SRAMs
+set tlb_ram_master       fakeram_256x128
+set cache_ram_master     fakeram_256x64
+set tlb_channel_width    30.0
+set tlb_back_gap         1.0
+set cache_pin_gap        20.0
+set macro_halo           2.0
+
+# Shrink strip
+# The strip's density is capped so that the shrink moves few cells.
+set strip_max_density    25
+
+# Taps
+set tap_master           TAPCELL_ASAP7_75t_R
+set tap_distance         25
+
+# Pins
+set pin_layer_hor        M4
+set pin_layer_ver        M5
+
+# Routing
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set top_routing_layer    M7
+
+# Power grid
+set rail_width           0.018
+set m5_width             0.12
+set m5_pitch             5.4
+set m6_width             0.288
+set m6_pitch             5.4
+set m7_width             0.544
+set m7_pitch             10.8
+set cache_m6_pitch       2.7
+set v6_cut_pitch         0.078
+
+# Placement
+set place_density        0.60
+
+# Scan
+set core_chain_count     15
+set noc_chain_count      1
+set scan_twin            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -1,0 +1,409 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against the floorplan and scan targets
+# ============================================================================
+
+source flow/settings.tcl
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(CHECK_DEF)
+
+# A deliberately broken case edits the design here
+if {[info exists ::env(CHECK_EDITS)]} {
+  source $::env(CHECK_EDITS)
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set failures 0
+
+proc verdict {passed text} {
+  global failures
+  if {$passed} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+proc box_area {box} {
+  expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}
+}
+
+set die_width  [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+
+# ============================================================================
+# Outline and utilization
+# ============================================================================
+
+# Utilization by the plan's definition: cells of the synthesized netlist,
+# before scan, buffering and the clock tree, with the SRAMs, over the core.
+set cell_area 0.0
+set netlist [open $::env(CHECK_NETLIST)]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s+(\w+)\s+\S+\s*\($} $line -> cell]} {
+    set master [$db findMaster $cell]
+    if {$master ne "NULL" && ![$master isBlock]} {
+      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+}
+close $netlist
+
+set tlb_rams   {}
+set cache_rams {}
+set sram_area  0.0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $tlb_ram_master} {
+    lappend tlb_rams $inst
+  } elseif {$master_name eq $cache_ram_master} {
+    lappend cache_rams $inst
+  } else {
+    continue
+  }
+  set sram_area [expr {$sram_area + [box_area [$inst getBBox]]}]
+}
+
+set utilization [expr {($cell_area + $sram_area) / [box_area $core]}]
+verdict [expr {abs($utilization - $target_utilization) < 0.005}] \
+  [format "utilization %.2f%% (synthesized cells %.0f um2, SRAMs %.0f um2), target %.0f%%" \
+    [expr {100 * $utilization}] $cell_area $sram_area [expr {100 * $target_utilization}]]
+
+set aspect [expr {$die_width / $die_height}]
+verdict [expr {abs($aspect - $target_aspect) < 0.01}] \
+  [format "outline %.3f x %.3f um, width over height %.3f, target %.1f" $die_width $die_height $aspect $target_aspect]
+
+verdict [expr {[llength $tlb_rams] == 8 && [llength $cache_rams] == 2}] \
+  "SRAMs: [llength $tlb_rams] TLB and [llength $cache_rams] walk-cache instances"
+
+# ============================================================================
+# Shrink strip
+# ============================================================================
+
+set base_width [expr {floor($die_width * $target_utilization / $shrink_utilization / 0.054) * 0.054}]
+set strip_x0   [expr {round($base_width * $dbu)}]
+
+set macros_in_strip 0
+foreach inst [concat $tlb_rams $cache_rams] {
+  if {[[$inst getBBox] xMax] > $strip_x0} {
+    incr macros_in_strip
+  }
+}
+verdict [expr {$macros_in_strip == 0}] [format "no SRAM east of %.3f um (the shrink strip)" $base_width]
+
+set capped_width 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] >= $strip_x0 && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= $strip_max_density} {
+    set capped_width [expr {$capped_width + [microns [expr {[$box xMax] - [$box xMin]}]]}]
+  }
+}
+set strip_width [expr {$die_width - $base_width}]
+verdict [expr {$capped_width >= 0.9 * $strip_width}] \
+  [format "density cap of %d%% over %.1f of the strip's %.1f um" $strip_max_density $capped_width $strip_width]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc pin_side {bterm} {
+  global die
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMin] <= [$die yMin]} {
+    return bottom
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return top
+  } elseif {[$box xMin] <= [$die xMin]} {
+    return left
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return right
+  }
+  return inside
+}
+
+proc pin_x {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+set sides {
+  xl_*       bottom
+  clk_core   bottom
+  rst_core_n bottom
+  axi_*      top
+  clk_noc    top
+  rst_noc_n  top
+  cfg_*      right
+  scan_*     right
+  test_mode  right
+}
+set misplaced {}
+set strip_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side [pin_side $bterm]
+  set wanted unknown
+  dict for {pattern edge} $sides {
+    if {[string match $pattern $name]} {
+      set wanted $edge
+      break
+    }
+  }
+  if {$side ne $wanted} {
+    lappend misplaced "$name ($side, not $wanted)"
+  }
+  if {$side in {top bottom} && [pin_x $bterm] > $strip_x0} {
+    lappend strip_pins $name
+  }
+}
+verdict [expr {[llength $misplaced] == 0}] "pin sides by prefix [lrange $misplaced 0 4]"
+verdict [expr {[llength $strip_pins] == 0}] "no north or south pin in the strip [lrange $strip_pins 0 4]"
+
+# ============================================================================
+# SRAM orientation and the sides their pins face
+# ============================================================================
+
+proc pin_centre {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+
+# Mean x of each translation port's pins: port p holds bits [p*W, (p+1)*W)
+# of every xl_ bus of width 8*W.
+set bus_width {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(xl_\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+    dict incr bus_width $bus
+  }
+}
+set port_x_sum {}
+set port_pin_count {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(xl_\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+    set port [expr {$bit / ([dict get $bus_width $bus] / 8)}]
+    dict incr port_x_sum $port [pin_x $bterm]
+    dict incr port_pin_count $port
+  }
+}
+
+# Each TLB SRAM stands upright on the south edge, its pins facing the
+# channel that holds its own port's pins.
+set tlb_faults {}
+foreach inst $tlb_rams {
+  set box [$inst getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  lassign [pin_centre $inst] pin_x
+  if {[$inst getOrient] ni {R0 MY} || [$box yMin] != [$core yMin]} {
+    lappend tlb_faults "[$inst getName] [$inst getOrient]"
+    continue
+  }
+  if {![regexp {g_port\\?\[(\d+)\\?\]} [$inst getName] -> port] || ![dict exists $port_pin_count $port]} {
+    lappend tlb_faults "[$inst getName] has no port pins"
+    continue
+  }
+  set port_x [expr {[dict get $port_x_sum $port] / [dict get $port_pin_count $port]}]
+  if {($pin_x > $centre_x) != ($port_x > $centre_x)} {
+    lappend tlb_faults "[$inst getName] faces away from its port's pins"
+  }
+}
+verdict [expr {[llength $tlb_faults] == 0}] "TLB SRAMs upright on the south edge, pins facing their channel $tlb_faults"
+
+set cache_faults {}
+foreach inst $cache_rams {
+  set box [$inst getBBox]
+  lassign [pin_centre $inst] pin_x pin_y
+  set north_gap [microns [expr {[$core yMax] - [$box yMax]}]]
+  if {[$inst getOrient] ni {R90 R270 MXR90 MYR90} || $north_gap > 0.27 ||
+      $pin_y > ([$box yMin] + [$box yMax]) / 2} {
+    lappend cache_faults "[$inst getName] [$inst getOrient] [format %.3f $north_gap] um below the edge"
+  }
+}
+verdict [expr {[llength $cache_faults] == 0}] "walk-cache SRAMs turned on the north edge, pins facing south $cache_faults"
+
+# ============================================================================
+# Keep-outs around the SRAMs
+# ============================================================================
+
+set halo [expr {round($macro_halo * $dbu)}]
+set crowded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach sram [concat $tlb_rams $cache_rams] {
+    set keep_out [$sram getBBox]
+    if {[$box xMin] < [$keep_out xMax] + $halo && [$keep_out xMin] - $halo < [$box xMax] &&
+        [$box yMin] < [$keep_out yMax] + $halo && [$keep_out yMin] - $halo < [$box yMax]} {
+      incr crowded
+    }
+  }
+}
+verdict [expr {$crowded == 0}] [format "no cell within the %.1f um halo of an SRAM (%d found)" $macro_halo $crowded]
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+proc driving_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# Clock port behind a clock pin, through buffers and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driving_pin $net]
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      return [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The scan flip-flop whose SI a net reaches, through repeaters
+proc next_stage {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Whether a net reaches the scan output port, through repeaters
+proc reaches_port {net port} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+set chain_count [expr {$core_chain_count + $noc_chain_count}]
+set chained {}
+set chain_faults {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set clock [expr {$index < $core_chain_count ? "clk_core" : "clk_noc"}]
+  set stage [next_stage [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  set length 0
+  set last ""
+  while {$stage ne ""} {
+    if {[dict exists $chained $stage]} {
+      lappend chain_faults "chain $index loops at [$stage getName]"
+      break
+    }
+    dict set chained $stage $index
+    if {[clock_source [$stage findITerm CLK]] ne $clock} {
+      lappend chain_faults "chain $index holds [$stage getName] of another clock"
+    }
+    incr length
+    set last $stage
+    set stage [next_stage [[$stage findITerm QN] getNet]]
+  }
+  if {$length == 0} {
+    lappend chain_faults "chain $index is empty"
+  } elseif {![reaches_port [[$last findITerm QN] getNet] "scan_out\[$index\]"]} {
+    lappend chain_faults "chain $index does not end at scan_out\[$index\]"
+  }
+  puts [format "  chain %2d  %-8s  %5d flip-flops" $index $clock $length]
+}
+
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+    incr unchained
+  }
+}
+verdict [expr {[llength $chain_faults] == 0 && $unchained == 0}] \
+  "$chain_count chains ($core_chain_count on clk_core, $noc_chain_count on clk_noc), $unchained scan flip-flops left out [lrange $chain_faults 0 3]"
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set top_level [[[$db getTech] findLayer $top_routing_layer] getRoutingLevel]
+set high_layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [$wire getTechLayer]
+      if {[$layer getRoutingLevel] > $top_level} {
+        dict set high_layers [$layer getName] 1
+      }
+    }
+  }
+}
+set signal_top [lindex [split $signal_layers -] 1]
+set clock_top  [lindex [split $clock_layers -] 1]
+verdict [expr {![dict size $high_layers] && $signal_top eq $top_routing_layer && $clock_top eq $top_routing_layer}] \
+  "routing layers: signals $signal_layers, clocks $clock_layers, supplies up to $top_routing_layer [dict keys $high_layers]"
+
+if {$failures} {
+  puts "$failures floorplan checks failed"
+  exit 1
+}
+puts "every floorplan check passed"

@@ -1,0 +1,27 @@
+# ============================================================================
+# floorplan_bad_edits.tcl : placed design broken against the floorplan targets
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# A TLB SRAM of the first pair turned to R0, so its pins face the die's end
+foreach inst [$block getInsts] {
+  if {[string match {g_port?\[0?\]*} [$inst getName]] && [[$inst getMaster] getName] eq "fakeram_256x128"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+  }
+}
+
+# A walk-cache SRAM moved into the shrink strip
+foreach inst [$block getInsts] {
+  if {[string match {u_walk_cache.g_way?\[1?\]*} [$inst getName]]} {
+    set die [$block getDieArea]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[$die xMax] - 45000}] [[$inst getBBox] yMin]
+  }
+}
+
+# The strip's density cap removed
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
