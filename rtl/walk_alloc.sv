@@ -155,7 +155,7 @@ module walk_alloc
       port_first_denied[port] = slot_valid[port] & (RANK_W'(port_rank[port]) == free_count);
     end
     for (int port = 0; port < NUM_PORTS; port++) begin
-      pointer_next[port] = |port_first_denied[port:0];
+      pointer_next[port] = |(port_first_denied & NUM_PORTS'((2 << port) - 1));
     end
   end
 
