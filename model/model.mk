@@ -12,7 +12,7 @@ RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck
 
 # Hazard variants, each expected to fail
 PROTOCOL_HAZARDS := 1 2 3 4
-PIPELINE_HAZARDS := 1 2 3
+PIPELINE_HAZARDS := 1 2 3 4
 
 .PHONY: model model-hazards $(addprefix model-,$(MODEL_NAMES))
 
