@@ -67,7 +67,6 @@ type
 
   Answer : record
     valid : boolean;
-    hit   : boolean;
     seen  : Stamp;
     stamp : Stamp;
   end;
@@ -268,7 +267,6 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
           "hit on an entry older than an invalidation completed before acceptance";
         hit_out := true;
         output.valid := true;
-        output.hit := !stage3.replay;
         output.seen := stage3.seen;
         output.stamp := stage3.stamp;
         if stage3.replay then
@@ -345,7 +343,6 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
           answered := true;
           next_entries[e].answered := true;
           output.valid := true;
-          output.hit := false;
           output.seen := entries[e].seen;
           output.stamp := entries[e].result;
           if entries[e].state = Follower then
@@ -415,9 +412,8 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       undefine fill_page;
       undefine fill_stamp;
     case OpSweepRead:
-      fill_row := tlb;
+      -- One context, so the read data is not needed
     case OpSweepWrite:
-      -- One context, so the sweep clears every way
       for w : Way do
         undefine next_tlb[w];
         next_tlb[w].valid := false;
@@ -425,7 +421,6 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       for g : Page do
         written[g] := false;
       end;
-      undefine fill_row;
       ended := ended + 1;
       inval := InvalIdle;
     case OpGap:

@@ -1,0 +1,338 @@
+.. ============================================================================
+.. model_check.rst : Murphi models of the miss protocol and port
+.. ============================================================================
+
+====================================
+Iriomote-MMU protocol model check
+====================================
+
+1 Models
+========
+
+The miss, merge, fill and invalidate protocol and the translation port's
+read-modify-write were checked in Murphi before their RTL. Two models are
+kept in ``model/``. The protocol model holds the messages between the ports'
+miss queues, the request slots and allocator, the walkers, the return
+crossbar, the TLB and walk-cache fills and the invalidation controller, each
+step being one message taken. The pipeline model holds one translation port
+cycle by cycle, with its skid buffer, SRAM schedule, compare stages, miss
+queue, replay buffer, fill and sweep engines and output register.
+
+Both models are run by ``make model`` with rumur, whose C output is built with
+``-O2 -mcx16`` and run on four threads. The run fails on any error or after
+five minutes. Idle fields are left undefined, so that states differing only in
+dead data are merged.
+
+Each model has a constant ``HAZARD``. At 0 it checks the rules of the plan.
+Values 1 to 4 each remove one rule, and ``make model-hazards`` runs every such
+variant and requires a counterexample from it (section 5).
+
+2 Properties
+============
+
+The properties checked by both models are listed in the next table.
+
+=================  ==========================================================
+Property           Check
+=================  ==========================================================
+Ownership          A walker, slot or result link always refers to a leader
+                   waiting for that result. A port holds exactly one credit.
+                   An entry is answered once and freed only after it has
+                   been answered and, for a leader, filled. Every lookup in
+                   flight is held exactly once (pipeline).
+Data               No hit and no answer carries a result from a walk that
+                   began before an invalidation that completed before the
+                   lookup was accepted. Every follower holds its leader's
+                   result or waits for it. A written fill stays in the TLB
+                   until the sweep (pipeline). No second walk starts for a
+                   page whose result is held by an open entry or written to
+                   the TLB (pipeline).
+Order              The sweep starts with no walk, result or walk-cache fill
+                   in flight, and the outstanding count equals the walks
+                   from grant to fill written or dropped (protocol). An
+                   accepted lookup uses the SRAM in the next cycle, and a
+                   hit is never kept from the output register, so the hit
+                   latency is exactly 4 with ``xl_rsp_ready`` high
+                   (pipeline).
+Deadlock freedom   No state is without a successor, and from every state a
+                   state is reachable in which every accepted lookup has
+                   been answered (rumur liveness).
+=================  ==========================================================
+
+The data check uses invalidation counts. Each walk records how many
+invalidations had begun when it started, and each lookup records how many had
+completed when it was accepted. A result or TLB entry whose walk count is below
+the lookup's count is an error.
+
+3 Protocol model
+================
+
+3.1 Contents
+------------
+
+A lookup is accepted, read in the TLB and compared with the miss queue in one
+step. A miss that finds a free entry becomes a leader, or a follower of an
+open leader of the same page. A leader sends its walk request to its port's
+slot with the port's one credit. The allocator grants a slot to any free
+walker (round-robin order is left open) unless the invalidation controller
+holds grants. A walk samples the invalidation count, probes the walk cache,
+ends with a result or a fault and, on a miss without an error, leaves a
+walk-cache fill with the fill arbiter. The return crossbar moves the result
+to the port's one-entry result link and frees the walker. The port writes the
+result into the entry and its waiting followers, writes or drops the fill,
+answers each requester and frees the leader. The invalidation controller
+holds grants, waits until the outstanding count is zero and no walk-cache fill
+is pending, sweeps every TLB and the walk cache, closes every leader to new
+followers and releases grants. Any message that finds its receiver in a state
+that does not expect it (a result for an entry that is not waiting, a second
+credit, a request for a full slot, a fill done with no walk counted) is an
+error.
+
+3.2 Sizes and run
+-----------------
+
+The sizes below are the smallest at which lookups of two ports collide on the
+walkers and at which a merge, an entry reuse and an invalidation meet.
+
+=========================  ========  ==============================================
+Parameter                  Value     Note
+=========================  ========  ==============================================
+Ports                      2         symmetric
+Miss-queue entries         2         per port
+Walkers                    2         symmetric
+Pages                      1         one context, one walk-cache region
+Invalidations              1         at most one INVALIDATE
+States                     365176    with symmetry reduction
+Rules fired                1984617
+Run time                   17 s      four threads, liveness included
+=========================  ========  ==============================================
+
+3.3 Left out
+------------
+
+The protocol model leaves out the following, mostly to stay within five
+minutes. With two pages the model ran past ten minutes and 32 million states,
+so it keeps one page; different pages only meet in the walk cache, which holds
+one region here, and in the pipeline model.
+
+- Acceptance and compare are one step, so the replay buffer is a lookup that
+  is not accepted until an entry is free. The pipeline model covers the port's
+  timing.
+- The request link, the credit's return and the fill-done link are taken as
+  immediate. Their delay only holds a request, a credit or the idle condition
+  longer.
+- A walk is one step with one walk-cache entry. Levels, AXI reads and resets,
+  SET_BASE, SET_ENABLE and disabled contexts are not modelled.
+- One context, so the sweep clears every entry. Surviving contexts are not
+  checked.
+- Liveness is reachability of the drained state. Round-robin fairness and
+  starvation under endless traffic are not checked.
+
+4 Pipeline model
+================
+
+4.1 Contents
+------------
+
+Each rule is one clock cycle of one port, with the cycle's inputs chosen
+freely: a request for either page or none, the walk result of a walking leader
+or none with its fault flag, and an INVALIDATE header. The stages follow the
+plan. A request accepted at edge 0 is in the skid buffer in cycle 0, drives the
+SRAM read in cycle 0, is compared in cycle 1, is in P3 in cycle 2, and a hit
+loads the output register at edge 3, which is taken at edge 4.
+
+The SRAM schedule holds the operation of the current cycle and the next three.
+Fills, sweep steps, replays and answer gaps claim the cycle after next, and
+``xl_req_ready`` for the next cycle is registered high only when that cycle is
+left to lookups and when the free miss-queue entries plus the free replay entry
+are at least the lookups that could still miss (the skid buffer, the SRAM
+read, a P3 miss and the new lookup). A fill reads the set in one cycle and
+writes it in the next with the way that holds the page, else an invalid way,
+else the way of the toggle. The sweep reads and rewrites the set in two
+cycles, closes every entry to new followers, and completes with its write.
+
+4.2 Sizes and run
+-----------------
+
+The sizes of the pipeline model are listed in the next table.
+
+=========================  ========  ==============================================
+Parameter                  Value     Note
+=========================  ========  ==============================================
+Sets                       1         both pages share the set
+Ways                       2
+Pages                      2
+Miss-queue entries         2
+Replay entries             1
+Skid entries               2
+Invalidations              2         back to back allowed
+States                     165520
+Rules fired                914409
+Run time                   14 s      four threads, liveness included
+=========================  ========  ==============================================
+
+4.3 Left out
+------------
+
+The pipeline model leaves out the following.
+
+- ``xl_rsp_ready`` is high throughout, so back-pressure and the hit latency
+  under it are left to the testbench's back-pressure run. The second skid
+  entry is never used then (an invariant checks it), so it serves only
+  back-pressure.
+- With two pages in two ways no fill evicts, so the replacement toggle is
+  never used.
+- One context, so the sweep clears every way and disabled contexts are not
+  modelled.
+- A walk starts one cycle after its leader is allocated unless grants are held,
+  and its result may arrive in any later cycle. The sweep starts as soon as
+  the port has no walk outstanding and no fill claimed.
+- The reset sweep and the replay buffer's plan size (three entries) are not
+  modelled. With two entries and one replay entry the port accepts at a lower
+  rate once the miss queue is full, which is an effect of the reduced size.
+
+5 Findings and decisions
+========================
+
+Every counterexample below was found by the model with the rule removed and
+disappears with the rule in place. The rules are binding for the RTL. The next
+table lists them with the ``HAZARD`` value that shows each one.
+
+=====  ==============  =========================================================
+Item   Model, hazard   Rule for the RTL
+=====  ==============  =========================================================
+F1     protocol 1      The outstanding count of a walk is decremented on the
+                       port's ``fill_done`` (fill written or fault dropped),
+                       never when the walker is freed into the return link.
+                       Without it the sweep runs while the result is in the
+                       link and the old page is filled after completion
+                       (the design review's L2).
+F2     protocol 0      The outstanding count can exceed the walker count,
+                       because walkers are freed before the fills. It must
+                       count to the miss-queue leaders of every port plus one
+                       per port for the fill-done link in flight (40 for
+                       eight ports of four entries). A per-port count of 0 to
+                       7 with ``walks_idle`` as the AND of zero counts also
+                       serves.
+F3     protocol 3      ``walks_idle`` also requires that no walk-cache fill is
+                       pending (``cache_fill_pending``). Otherwise a level
+                       entry read before the invalidation is written after the
+                       sweep and a later walk follows it. A walker holds its
+                       walk-cache fill until the arbiter writes it and starts
+                       no new walk meanwhile, or a second fill of one walker
+                       is lost.
+F4     protocol 2      The sweep closes every miss-queue entry to new
+                       followers. Otherwise a lookup accepted after completion
+                       merges with an entry that still holds an old result
+                       while its answer waits.
+F5     protocol 4      A follower drops its leader index when it takes the
+                       result, and an arriving result is copied only to
+                       followers still waiting. The leader can be freed and
+                       its entry reused by a new miss before the follower is
+                       answered, and the new result would overwrite the
+                       follower's.
+F6     pipeline 1      A walk result arriving in a cycle is bypassed into that
+                       cycle's P3 merge. The follower takes the result when it
+                       joins if the leader holds it, or in the cycle it
+                       arrives, whichever is later. Without the bypass a miss
+                       that joins in the arrival cycle is never answered (the
+                       design review's O3).
+F7     pipeline 2      A leader is freed only from registered ``answered`` and
+                       ``filled`` flags, ``filled`` being set at the edge that
+                       commits the fill's write. Every lookup that read the set
+                       before that write reaches P3 while the entry is still
+                       open, so it merges (the design review's O4). The fill
+                       engine latches the page and result when it claims the
+                       SRAM.
+F8     pipeline 3      A miss answer loads the output register only in a cycle
+                       whose P3 holds no hit (a miss, an empty stage or a
+                       replay miss). If P3 holds a hit the port claims the
+                       cycle after next as a gap, which drops
+                       ``xl_req_ready`` for one cycle.
+F9     pipeline 4      Fills, sweep steps, replays and gaps claim the SRAM two
+                       cycles ahead. A claim one cycle ahead meets a lookup
+                       accepted under the old ``xl_req_ready`` and makes it
+                       wait, so the hit latency becomes 5.
+F10    pipeline 0      Closing every entry at the sweep, as the plan states,
+                       also closes leaders whose walk has not yet been granted.
+                       A lookup accepted after completion then starts a second
+                       walk of that page. The result is correct and the
+                       extra walk is accepted. Closing only entries that hold
+                       a result or a granted walk would avoid it, but it is
+                       not the plan's rule and was not checked.
+=====  ==============  =========================================================
+
+6 Directed bench cases
+======================
+
+Each counterexample is replayed by ``+test=model_cex`` at the top-level ports.
+The walk result's arrival at the port cannot be seen from outside, so each case
+holds the AXI response of the page's leaf read and steps the other stimulus
+over a window of offsets around its release. Cycle R is the ``clk_core`` cycle
+in which the bench model raises ``axi_rvalid`` for that read. Pages of one case
+share their upper levels, so after the first walk each walk reads only the
+leaf. Context 1 is enabled with a valid table and ``xl_rsp_ready`` is high
+unless stated.
+
+The cases are listed in the next table.
+
+=====  =========  =============================================================
+Case   Covers     Stimulus and check
+=====  =========  =============================================================
+C1     F6         Port 0. For each offset k from -4 to +8, a fresh page P(k)
+                  of one region is requested (tag 1) at least ten cycles
+                  before R, and P(k) again (tag 2) at cycle R + k. Check: both
+                  tags are answered with the same PPN, one leaf read of P(k)
+                  is issued, and no lookup is left unanswered 200 cycles after
+                  R.
+C2     F7         Port 0. Page B is requested at cycle 0. Its leaf response is
+                  released at R, and from R - 2 to R + 10 page B is requested
+                  again in every cycle the port is ready (distinct tags).
+                  Check: exactly one leaf read of B, every tag answered with
+                  B's PPN, and every lookup accepted after the first hit on B
+                  answered as a hit.
+C3     F8, F9     Port 0. Pages H0 to H3 are filled first. From cycle 0 the
+                  bench requests H0 to H3 in turn in every cycle the port is
+                  ready, and page C once at cycle 5. The leaf response of C
+                  is released at R = 30, so its fill and answer fall inside
+                  the hit stream. Check: every hit has latency exactly 4,
+                  ``xl_req_ready`` drops for at most three cycles around C's
+                  fill and answer, and C is answered.
+C4     F1, F2     Ports 0 and 1 miss pages D0 and D1 (same region) at cycle 0.
+                  The bench edits D0's and D1's leaf entries to new PPNs, then
+                  sends INVALIDATE of context 1 with its header accepted at
+                  R + k for k from -3 to +6, R being the release of both leaf
+                  responses in one cycle. After ``cfg_ready`` rises again, D0
+                  is requested on port 0 and D1 on port 1. Check: those
+                  lookups return the new PPNs. The first lookups may return
+                  old or new PPNs.
+C5     F3         Port 0 misses page F in a cold region (four reads). The
+                  bench then edits F's level-2 entry to point at a new leaf
+                  table and sends INVALIDATE of context 1 with its header
+                  accepted at R + k for k from -2 to +4, R being the release
+                  of F's leaf response. After completion, page F2 of the same
+                  level-2 range is requested. Check: F2's walk reads the new
+                  level-2 entry (or a deeper read of the new tables) and
+                  returns the PPN from the new leaf table.
+C6     F4, F10    Port 0 misses page E and its answer is held by holding
+                  ``xl_rsp_ready`` low from R - 1. The bench edits E's leaf
+                  entry, sends INVALIDATE of context 1, and, after
+                  ``cfg_ready`` rises, requests E again (tag 2) while raising
+                  ``xl_rsp_ready`` in the same cycle. Check: tag 2 is answered
+                  with the new PPN from a walk that started after the header.
+                  The case also reports the number of walks of E (one or two
+                  are allowed).
+C7     F5         Port 0 misses pages L and M first, and the bench holds
+                  their leaf responses until the case ends, so two of the
+                  four entries stay busy. Page G is requested (tag 1) at
+                  cycle 0 and again (tag 2) at cycle 1. G's leaf response is
+                  released at R, and ``xl_rsp_ready`` is held low from the
+                  cycle after tag 1 is taken until R + 30. Page K (tag 3) is
+                  requested at R + 8, after G's fill, and its leaf response
+                  is released at R + 12, so K can take G's freed entry while
+                  tag 2 waits. Check: tags 1 and 2 return G's PPN and tag 3
+                  K's.
+=====  =========  =============================================================
+
+Every case ends with the checks that every run makes: each accepted lookup is
+answered once, and ``FIGURE hit_latency_cycles`` is 4.
