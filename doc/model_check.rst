@@ -166,7 +166,7 @@ Miss-queue entries         2
 Replay entries             1
 Skid entries               2
 Invalidations              2         back to back allowed
-States                     165520
+States                     158554
 Rules fired                914409
 Run time                   14 s      four threads, liveness included
 =========================  ========  ==============================================
