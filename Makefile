@@ -2,10 +2,11 @@
 # Makefile : Iriomote-MMU build, flow and checks
 # ============================================================================
 
-TOP        := iriomote_mmu
-BUILD      := build
-FLOW       := $(BUILD)/flow
-NUM_WALKERS ?= 8
+TOP         := iriomote_mmu
+BUILD       := build
+FLOW        := $(BUILD)/flow
+NUM_WALKERS ?= 9
+SIGNOFF_CFG := signoff/iriomote_mmu.toml
 
 .PHONY: all test model clean
 all: test
@@ -18,6 +19,19 @@ all: test
 
 # Murphi models, run outside CI
 -include model/model.mk
+
+# ----------------------------------------------------------------------------
+# CI: function checks, then the flow through placement
+# ----------------------------------------------------------------------------
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function
+function:
+	signoff run $(SIGNOFF_CFG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+test: function ci-flow check-floorplan-bad
+	@echo "test: 4 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -5,7 +5,7 @@
 module iriomote_mmu
   import mmu_pkg::*;
 #(
-  parameter int NUM_WALKERS = 8
+  parameter int NUM_WALKERS = 9
 ) (
   // Clocks and resets
   input  logic                          clk_core,
