@@ -37,8 +37,35 @@ module walk_alloc
   output logic [NUM_WALKERS-1:0]          result_taken
 );
 
-  localparam int RANK_W  = $clog2(NUM_WALKERS + 1);
-  localparam int COUNT_W = $clog2((NUM_PORTS << ENTRY_W) + 1);
+  localparam int COUNT_BITS = (NUM_WALKERS > NUM_PORTS) ? NUM_WALKERS : NUM_PORTS;
+  localparam int RANK_N     = COUNT_BITS + 1;
+  localparam int COUNT_W    = $clog2((NUM_PORTS << ENTRY_W) + 1);
+
+  // Sum of two one-hot counts
+  function automatic logic [RANK_N-1:0] one_hot_sum(logic [RANK_N-1:0] left, logic [RANK_N-1:0] right);
+    logic [RANK_N-1:0] sum;
+    sum = '0;
+    for (int i = 0; i < RANK_N; i++) begin
+      for (int j = 0; i + j < RANK_N; j++) begin
+        sum[i+j] |= left[i] & right[j];
+      end
+    end
+    return sum;
+  endfunction
+
+  // One-hot count of set bits, summed as a balanced tree
+  function automatic logic [RANK_N-1:0] count_ones(logic [COUNT_BITS-1:0] bits);
+    logic [RANK_N-1:0] partial [COUNT_BITS];
+    for (int bit_index = 0; bit_index < COUNT_BITS; bit_index++) begin
+      partial[bit_index] = bits[bit_index] ? RANK_N'(2) : RANK_N'(1);
+    end
+    for (int span = 1; span < COUNT_BITS; span *= 2) begin
+      for (int bit_index = 0; bit_index + span < COUNT_BITS; bit_index += 2 * span) begin
+        partial[bit_index] = one_hot_sum(partial[bit_index], partial[bit_index + span]);
+      end
+    end
+    return partial[0];
+  endfunction
 
   // ==========================================================================
   // Request slots
@@ -77,37 +104,33 @@ module walk_alloc
   // ==========================================================================
 
   // Port priority starts at the pointer and wraps. The pointer is kept as a
-  // thermometer, bit q set when port q is at or above the pointer.
+  // thermometer, bit q set when port q is at or above the pointer. The last
+  // port is always at or above it, so only the lower bits are stored.
+  logic [NUM_PORTS-2:0]   pointer_low;
   logic [NUM_PORTS-1:0]   pointer_above;
   logic [NUM_WALKERS-1:0] walker_busy;
   logic [NUM_WALKERS-1:0] walker_free;
 
-  assign walker_free = ~walker_busy;
+  assign walker_free   = ~walker_busy;
+  assign pointer_above = {1'b1, pointer_low};
 
-  // Walker ranks among free walkers
-  logic [RANK_W-1:0] walker_rank [NUM_WALKERS];
-  logic [RANK_W-1:0] free_count;
+  // Ranks are kept one-hot, bit n set for a rank of n. A one-hot count
+  // needs no carry chain, and comparing two ranks is one AND-OR, which keeps
+  // the allocation inside one cycle.
+  logic [RANK_N-1:0] walker_rank [NUM_WALKERS];
 
   always_comb begin
     for (int walker = 0; walker < NUM_WALKERS; walker++) begin
-      walker_rank[walker] = '0;
-      for (int lower = 0; lower < walker; lower++) begin
-        walker_rank[walker] += RANK_W'(walker_free[lower]);
-      end
-    end
-    free_count = '0;
-    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
-      free_count += RANK_W'(walker_free[walker]);
+      walker_rank[walker] = count_ones(COUNT_BITS'(walker_free & (NUM_WALKERS'(1 << walker) - 1'b1)));
     end
   end
 
   // Port ranks among requesting slots in round-robin order
   logic [NUM_PORTS-1:0] port_ahead [NUM_PORTS];
-  logic [PORT_W-1:0]    port_rank  [NUM_PORTS];
+  logic [RANK_N-1:0]    port_rank  [NUM_PORTS];
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
-      port_rank[port] = '0;
       for (int other = 0; other < NUM_PORTS; other++) begin
         if (other < port) begin
           port_ahead[port][other] = pointer_above[other] | ~pointer_above[port];
@@ -116,8 +139,8 @@ module walk_alloc
         end else begin
           port_ahead[port][other] = 1'b0;
         end
-        port_rank[port] += PORT_W'(slot_valid[other] & port_ahead[port][other]);
       end
+      port_rank[port] = count_ones(COUNT_BITS'(slot_valid & port_ahead[port]));
     end
   end
 
@@ -138,7 +161,7 @@ module walk_alloc
         grant_match[port][walker] = slot_valid[port]
                                   & walker_free[walker]
                                   & ~grant_hold
-                                  & (RANK_W'(port_rank[port]) == walker_rank[walker]);
+                                  & |(port_rank[port] & walker_rank[walker]);
         walker_granted[walker] |= grant_match[port][walker];
         walker_port[walker]    |= grant_match[port][walker] ? PORT_W'(port) : '0;
       end
@@ -146,29 +169,35 @@ module walk_alloc
     end
   end
 
-  // Next pointer at the first requesting port left without a walker
-  logic [NUM_PORTS-1:0] port_first_denied;
-  logic [NUM_PORTS-1:0] pointer_next;
+  // Next pointer one past the first port in priority order, which is
+  // granted whenever a walker is free. Taking it from the request ranks
+  // alone keeps the walker count off the pointer path. A port waits for at
+  // most NUM_PORTS cycles that grant.
+  logic [NUM_PORTS-1:0] port_first;
+  logic [NUM_PORTS-2:0] pointer_next;
+  logic                 pointer_move;
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
-      port_first_denied[port] = slot_valid[port] & (RANK_W'(port_rank[port]) == free_count);
+      port_first[port] = slot_valid[port] & ~|(slot_valid & port_ahead[port]);
     end
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      pointer_next[port] = |(port_first_denied & NUM_PORTS'((2 << port) - 1));
+    for (int port = 0; port < NUM_PORTS - 1; port++) begin
+      pointer_next[port] = |(port_first & NUM_PORTS'((1 << port) - 1)) | port_first[NUM_PORTS-1];
     end
   end
+
+  assign pointer_move = |slot_valid & |walker_free & ~grant_hold;
 
   logic [PORT_W-1:0] grant_port_select [NUM_WALKERS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pointer_above <= '1;
+      pointer_low   <= '1;
       walker_busy   <= '0;
       grant_valid   <= '0;
     end else begin
-      if (|port_first_denied && !grant_hold) begin
-        pointer_above <= pointer_next;
+      if (pointer_move) begin
+        pointer_low <= pointer_next;
       end
       walker_busy <= (walker_busy | walker_granted) & ~result_taken;
       grant_valid <= walker_granted;
