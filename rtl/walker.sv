@@ -54,6 +54,8 @@ module walker
     STATE_DONE
   } state_t;
 
+  // table_ppn holds the next table during the walk and the leaf page, or 0
+  // after a fault, once the walk is done.
   state_t             state;
   logic [1:0]         level;
   logic [VPN_W-1:0]   walk_vpn;
@@ -247,6 +249,8 @@ module walker
   // Outputs
   // ==========================================================================
 
+  // The address stays steady from the request until the response, because
+  // the read port sends it again after a NoC reset without storing it.
   always_comb begin
     case (level)
       2'd0:    mem_req_addr = {table_ppn, walk_vpn[35:27], 3'b000};
