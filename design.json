@@ -9,8 +9,11 @@
              {"port": "clk_noc", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_noc_n", "active": "low", "sync": false}],
-  "bench": {"top": "iriomote_mmu_tb", "files": ["tb/mmu_ref_model.sv", "tb/iriomote_mmu_tb.sv"], "inc": [], "data": [],
-            "seconds": 40, "plusargs": ["+test=workload"]},
+  "bench": {"top": "iriomote_mmu_tb", "files": ["tb/mmu_ref_model.sv", "tb/mmu_stimulus.sv", "tb/iriomote_mmu_tb.sv"], "inc": [], "data": [],
+            "timescale": "1ns/1ps", "seconds": 40,
+            "plusargs": ["+test=workload", "+test=core_reset", "+test=noc_reset", "+test=invalidate", "+test=merge",
+                         "+test=faults", "+test=backpressure", "+test=config", "+test=model_cex",
+                         "+test=random +seed=1", "+test=random +seed=2"]},
   "spec": "doc/interface.rst",
   "model": "tb/mmu_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],

@@ -1,0 +1,2038 @@
+// ============================================================================
+// iriomote_mmu_tb.sv : self-checking testbench of the translation unit
+// ============================================================================
+
+module iriomote_mmu_tb;
+
+  import mmu_ref_model::*;
+  import mmu_stimulus::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int  NUM_PORTS     = 8;
+  localparam int  NUM_WALKERS   = 9;
+  localparam int  NUM_SETS      = 256;
+  localparam real CORE_PERIOD   = 1.111;
+  localparam real CORE_HIGH     = 0.556;
+  localparam real CORE_LOW      = 0.555;
+  localparam real NOC_HALF      = 0.5;
+  localparam int  HIT_LATENCY   = 4;
+  localparam int  CONFIG_DELAY  = 4;
+  localparam int  SWEEP_CYCLES  = 256;
+  localparam int  INVAL_CYCLES  = 512;
+  localparam int  MAX_FAILURES  = 10;
+
+  // An answer must be this many cycles old before its page counts as held
+  // by the TLB, which leaves time for the fill behind it to be written.
+  localparam int  FILL_SETTLE   = 32;
+
+  // A fault is accepted when an error response was given on the walk's path
+  // within this many cycles before the request, which covers followers that
+  // joined a walk after its error read.
+  localparam int  ERROR_WINDOW  = 2000;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic                        clk_core = 1'b0;
+  logic                        clk_noc = 1'b0;
+  logic                        rst_core_n = 1'b0;
+  logic                        rst_noc_n = 1'b0;
+  logic [NUM_PORTS-1:0]        xl_req_valid;
+  logic [NUM_PORTS-1:0]        xl_req_ready;
+  logic [NUM_PORTS*48-1:0]     xl_req_vaddr;
+  logic [NUM_PORTS*4-1:0]      xl_req_context;
+  logic [NUM_PORTS*8-1:0]      xl_req_tag;
+  logic [NUM_PORTS-1:0]        xl_rsp_valid;
+  logic [NUM_PORTS-1:0]        xl_rsp_ready;
+  logic [NUM_PORTS*28-1:0]     xl_rsp_ppn;
+  logic [NUM_PORTS*3-1:0]      xl_rsp_attr;
+  logic [NUM_PORTS-1:0]        xl_rsp_fault;
+  logic [NUM_PORTS*8-1:0]      xl_rsp_tag;
+  logic                        axi_arvalid;
+  logic                        axi_arready = 1'b0;
+  logic [39:0]                 axi_araddr;
+  logic [3:0]                  axi_arid;
+  logic                        axi_rvalid = 1'b0;
+  logic                        axi_rready;
+  logic [63:0]                 axi_rdata = '0;
+  logic [3:0]                  axi_rid = '0;
+  logic [1:0]                  axi_rresp = '0;
+  logic                        axi_rlast = 1'b0;
+  logic                        cfg_valid = 1'b0;
+  logic                        cfg_ready;
+  logic [31:0]                 cfg_data = '0;
+  logic                        cfg_fault_irq;
+  logic                        scan_en = 1'b0;
+  logic                        test_mode = 1'b0;
+  logic [15:0]                 scan_in = '0;
+  logic [15:0]                 scan_out;
+
+  iriomote_mmu dut (.*);
+
+  // Per-port drive registers
+  logic        req_valid_r   [NUM_PORTS];
+  logic [47:0] req_vaddr_r   [NUM_PORTS];
+  logic [3:0]  req_context_r [NUM_PORTS];
+  logic [7:0]  req_tag_r     [NUM_PORTS];
+  logic        rsp_ready_r   [NUM_PORTS];
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_pins
+    assign xl_req_valid[port]              = req_valid_r[port];
+    assign xl_req_vaddr[port*48 +: 48]     = req_vaddr_r[port];
+    assign xl_req_context[port*4 +: 4]     = req_context_r[port];
+    assign xl_req_tag[port*8 +: 8]         = req_tag_r[port];
+    assign xl_rsp_ready[port]              = rsp_ready_r[port];
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Both clocks come from the bench's own constants. The NoC clock starts
+  // with an offset, so the two drift against each other.
+  initial begin
+    forever begin
+      #(CORE_LOW);
+      clk_core = 1'b1;
+      #(CORE_HIGH);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.237;
+    forever begin
+      #(NOC_HALF);
+      clk_noc = 1'b1;
+      #(NOC_HALF);
+      clk_noc = 1'b0;
+    end
+  end
+
+  longint core_cycle = 0;
+  int     core_age = 0;
+  int     noc_age = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // Edges since each reset pin was last low, asynchronous so that a pulse
+  // between two edges is seen
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_age <= 0;
+    end else if (core_age < 1_000_000) begin
+      core_age <= core_age + 1;
+    end
+  end
+
+  always @(posedge clk_noc or negedge rst_noc_n) begin
+    if (!rst_noc_n) begin
+      noc_age <= 0;
+    end else if (noc_age < 1_000_000) begin
+      noc_age <= noc_age + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Random numbers and failures
+  // ==========================================================================
+
+  string  test_name = "workload";
+  bit     trace = 1'b0;
+  int     failures = 0;
+  int     max_hit_latency = 0;
+  longint known_hits = 0;
+  longint cycle_limit = 400_000;
+  bit     finishing = 1'b0;
+
+  bit     finish_request = 1'b0;
+  bit     dump_wanted = 1'b0;
+
+  // Ends the run once, from one place
+  function automatic void finish_run();
+    finish_request = 1'b1;
+  endfunction
+
+  always @(posedge finish_request) begin
+    finishing = 1'b1;
+    if (dump_wanted) begin
+      dump_state();
+    end
+    $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("known hits measured %0d, AXI reads %0d", known_hits, axi_reads);
+    if (known_hits == 0) begin
+      failures++;
+      $display("BENCH FAIL no hit of known latency was seen");
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS test=%s", test_name);
+    end else begin
+      $display("BENCH FAIL test=%s with %0d failures", test_name, failures);
+    end
+    $finish;
+  end
+
+  function automatic void fail(string message);
+    if (finishing) begin
+      return;
+    end
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", core_cycle, message);
+    if (failures >= MAX_FAILURES) begin
+      finish_run();
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (core_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run still busy after %0d cycles", cycle_limit));
+      dump_wanted = 1'b1;
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Configuration history
+  // ==========================================================================
+
+  // Every base and enable value with the edge it took effect, so that a
+  // response can be held to the values the specification leaves open
+  longint base_time     [NUM_CONTEXTS][$];
+  bit [27:0] base_value [NUM_CONTEXTS][$];
+  longint enable_time   [NUM_CONTEXTS][$];
+  bit     enable_value  [NUM_CONTEXTS][$];
+  longint inval_start   [NUM_CONTEXTS][$];
+  longint inval_end     [NUM_CONTEXTS][$];
+
+  // Last error response on each entry address
+  longint error_last [bit [39:0]];
+
+  function automatic void reset_history(longint edge_number);
+    for (int context_id = 0; context_id < NUM_CONTEXTS; context_id++) begin
+      base_time[context_id].delete();
+      base_value[context_id].delete();
+      enable_time[context_id].delete();
+      enable_value[context_id].delete();
+      inval_start[context_id].delete();
+      inval_end[context_id].delete();
+      base_time[context_id].push_back(edge_number);
+      base_value[context_id].push_back('0);
+      enable_time[context_id].push_back(edge_number);
+      enable_value[context_id].push_back(1'b0);
+    end
+    mmu_reference::reset_configuration();
+  endfunction
+
+  // Enable values current at any edge of [first, last]
+  function automatic bit [1:0] enables_between(int context_id, longint first, longint last);
+    bit [1:0] seen;
+    int       current;
+    seen = '0;
+    current = 0;
+    for (int index = 0; index < enable_time[context_id].size(); index++) begin
+      if (enable_time[context_id][index] <= first) begin
+        current = index;
+      end
+    end
+    seen[enable_value[context_id][current]] = 1'b1;
+    for (int index = current + 1; index < enable_time[context_id].size(); index++) begin
+      if (enable_time[context_id][index] <= last) begin
+        seen[enable_value[context_id][index]] = 1'b1;
+      end
+    end
+    return seen;
+  endfunction
+
+  // Bases that a response may come from: every base current since the start
+  // of the last INVALIDATE of the context that completed before acceptance.
+  // A page whose table prefix no walk has used yet can only come from the
+  // base current when its own walk started.
+  function automatic void bases_for(int context_id, longint accepted, longint answered_at,
+                                    bit fresh, ref bit [27:0] bases [$]);
+    longint first;
+    int     current;
+    bases.delete();
+    first = base_time[context_id][0];
+    for (int index = 0; index < inval_end[context_id].size(); index++) begin
+      if (inval_end[context_id][index] <= accepted) begin
+        first = inval_start[context_id][index];
+      end
+    end
+    if (fresh) begin
+      first = accepted - CONFIG_DELAY;
+    end
+    current = 0;
+    for (int index = 0; index < base_time[context_id].size(); index++) begin
+      if (base_time[context_id][index] <= first) begin
+        current = index;
+      end
+    end
+    bases.push_back(base_value[context_id][current]);
+    for (int index = current + 1; index < base_time[context_id].size(); index++) begin
+      if (base_time[context_id][index] <= answered_at) begin
+        bases.push_back(base_value[context_id][index]);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  typedef struct {
+    bit [3:0]  context_id;
+    bit [47:0] vaddr;
+    longint    accepted;
+    bit        known_page;
+    bit        fresh;
+    string     history;
+  } outstanding_t;
+
+  outstanding_t  outstanding   [NUM_PORTS][256];
+  bit            tag_busy      [NUM_PORTS][256];
+  bit            tag_accepted  [NUM_PORTS][256];
+  int            outstanding_count [NUM_PORTS];
+  bit            presenting    [NUM_PORTS];
+  bit            request_fresh [NUM_PORTS];
+  int            gap_count     [NUM_PORTS];
+  bit [7:0]      next_tag      [NUM_PORTS];
+
+  // Pages a port has been answered, and pages seen in each set
+  longint        answered      [NUM_PORTS][bit [39:0]];
+  longint        set_pages     [NUM_PORTS][NUM_SETS][bit [39:0]];
+
+  // Response control and counts
+  int            backpressure_percent [NUM_PORTS];
+  bit            backpressure_hold    [NUM_PORTS];
+  longint        last_ready_low       [NUM_PORTS];
+  longint        accept_count         [NUM_PORTS];
+  longint        response_count       [NUM_PORTS];
+  longint        window_first = -1;
+  longint        window_last = -1;
+  longint        window_accepts   [NUM_PORTS];
+  longint        window_responses [NUM_PORTS];
+
+  // Last response of each port, for directed checks
+  bit            last_fault_seen [NUM_PORTS];
+  bit [27:0]     last_ppn_seen   [NUM_PORTS];
+
+  // Fault interrupt
+  longint        last_fault = -1;
+  longint        last_clear = 0;
+  longint        total_faults = 0;
+
+  function automatic bit [39:0] page_key(bit [3:0] context_id, bit [47:0] vaddr);
+    return {context_id, vaddr[47:12]};
+  endfunction
+
+  function automatic void flush_port(int port);
+    for (int tag = 0; tag < 256; tag++) begin
+      if (tag_accepted[port][tag]) begin
+        tag_accepted[port][tag] = 1'b0;
+        tag_busy[port][tag] = 1'b0;
+      end
+    end
+    outstanding_count[port] = 0;
+    answered[port].delete();
+    for (int set = 0; set < NUM_SETS; set++) begin
+      set_pages[port][set].delete();
+    end
+  endfunction
+
+  function automatic void accept_request(int port, longint edge_number);
+    outstanding_t record;
+    bit [7:0]     tag;
+    bit [39:0]    key;
+    bit [39:0]    other;
+    bit [7:0]     set;
+
+    tag = req_tag_r[port];
+    key = page_key(req_context_r[port], req_vaddr_r[port]);
+    set = req_vaddr_r[port][19:12];
+
+    record.context_id = req_context_r[port];
+    record.vaddr = req_vaddr_r[port];
+    record.accepted = edge_number;
+    record.fresh = request_fresh[port];
+    record.known_page = answered[port].exists(key)
+                     && (answered[port][key] + FILL_SETTLE <= edge_number)
+                     && (set_pages[port][set].num() <= 2)
+                     && !(inval_active && inval_context == req_context_r[port]);
+
+    if (record.known_page) begin
+      record.history = $sformatf("answered at %0d, %0d pages in its set", answered[port][key],
+                                 set_pages[port][set].num());
+    end
+    set_pages[port][set][key] = edge_number;
+
+    // A third page can evict either of the others
+    if (set_pages[port][set].num() > 2 && set_pages[port][set].first(other)) begin
+      do begin
+        answered[port].delete(other);
+      end while (set_pages[port][set].next(other));
+    end
+
+    outstanding[port][tag] = record;
+    tag_accepted[port][tag] = 1'b1;
+    outstanding_count[port]++;
+    accept_count[port]++;
+    if (edge_number >= window_first && edge_number <= window_last) begin
+      window_accepts[port]++;
+    end
+  endfunction
+
+  function automatic string result_text(bit fault, bit [27:0] ppn, bit [2:0] attr);
+    if (fault) begin
+      return $sformatf("fault (ppn %h attr %b)", ppn, attr);
+    end
+    return $sformatf("ppn %h attr %b", ppn, attr);
+  endfunction
+
+  // Response against every outcome the specification allows
+  function automatic void check_translation(int port, bit [7:0] tag, outstanding_t record,
+                                            longint answered_at, bit fault,
+                                            bit [27:0] ppn, bit [2:0] attr);
+    bit [1:0]  enables;
+    bit [27:0] bases [$];
+    walk_t     expected;
+    bit        match;
+    bit        clean_fault;
+    string     allowed;
+
+    enables = enables_between(record.context_id, record.accepted - CONFIG_DELAY, answered_at);
+    bases_for(record.context_id, record.accepted, answered_at, record.fresh, bases);
+    clean_fault = fault && ppn == '0 && attr == '0;
+    match = 1'b0;
+    allowed = "";
+
+    if (enables[0]) begin
+      allowed = {allowed, " fault (context disabled);"};
+      if (clean_fault) begin
+        match = 1'b1;
+      end
+    end
+
+    if (enables[1]) begin
+      foreach (bases[index]) begin
+        expected = mmu_reference::walk(bases[index], 1'b1, record.vaddr);
+        allowed = {allowed, $sformatf(" base %h: %s;", bases[index],
+                                      result_text(expected.fault, expected.ppn, expected.attr))};
+        if (expected.fault ? clean_fault
+                           : (!fault && ppn == expected.ppn && attr == expected.attr)) begin
+          match = 1'b1;
+        end
+        for (int level = 0; level < expected.depth; level++) begin
+          if (error_last.exists(expected.path[level])
+              && error_last[expected.path[level]] >= record.accepted - ERROR_WINDOW) begin
+            allowed = {allowed, " fault (error response);"};
+            if (clean_fault) begin
+              match = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    if (!match) begin
+      fail($sformatf("port %0d tag %h context %0d vaddr %h accepted %0d answered %0d: got %s, allowed%s",
+                     port, tag, record.context_id, record.vaddr, record.accepted, answered_at,
+                     result_text(fault, ppn, attr), allowed));
+    end
+  endfunction
+
+  function automatic void take_response(int port, longint edge_number);
+    bit [7:0]     tag;
+    bit           fault;
+    bit [27:0]    ppn;
+    bit [2:0]     attr;
+    outstanding_t record;
+    bit [1:0]     enables;
+    longint       latency;
+
+    tag = xl_rsp_tag[port*8 +: 8];
+    fault = xl_rsp_fault[port];
+    ppn = xl_rsp_ppn[port*28 +: 28];
+    attr = xl_rsp_attr[port*3 +: 3];
+    response_count[port]++;
+    if (edge_number >= window_first && edge_number <= window_last) begin
+      window_responses[port]++;
+    end
+
+    if ($isunknown({tag, fault, ppn, attr})) begin
+      fail($sformatf("port %0d response with unknown bits: tag %h fault %b ppn %h attr %b",
+                     port, tag, fault, ppn, attr));
+      return;
+    end
+    if (!tag_accepted[port][tag]) begin
+      fail($sformatf("port %0d response with tag %h that no outstanding request has (duplicate or invented)",
+                     port, tag));
+      return;
+    end
+
+    record = outstanding[port][tag];
+    tag_accepted[port][tag] = 1'b0;
+    tag_busy[port][tag] = 1'b0;
+    outstanding_count[port]--;
+    last_fault_seen[port] = fault;
+    last_ppn_seen[port] = ppn;
+
+    check_translation(port, tag, record, edge_number, fault, ppn, attr);
+
+    // Hit latency
+    latency = edge_number - record.accepted;
+    if (last_ready_low[port] < record.accepted) begin
+      enables = enables_between(record.context_id, record.accepted - CONFIG_DELAY, edge_number);
+      if (enables == 2'b01 || (enables == 2'b10 && record.known_page)) begin
+        known_hits++;
+        if (latency > max_hit_latency) begin
+          max_hit_latency = int'(latency);
+        end
+        if (latency > HIT_LATENCY) begin
+          fail($sformatf("port %0d hit latency %0d cycles (tag %h context %0d vaddr %h, %s, accepted %0d, %s)",
+                         port, latency, tag, record.context_id, record.vaddr,
+                         enables == 2'b01 ? "context disabled" : "page held by the TLB",
+                         record.accepted, record.history));
+        end
+      end
+    end
+
+    if (fault) begin
+      last_fault = edge_number;
+      total_faults++;
+    end else if (set_pages[port][record.vaddr[19:12]].num() <= 2) begin
+      answered[port][page_key(record.context_id, record.vaddr)] = edge_number;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Port drivers and monitors
+  // ==========================================================================
+
+  bit           response_waiting [NUM_PORTS];
+  logic [40:0]  response_held    [NUM_PORTS];
+
+  initial begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      req_valid_r[port] = 1'b0;
+      req_vaddr_r[port] = '0;
+      req_context_r[port] = '0;
+      req_tag_r[port] = '0;
+      rsp_ready_r[port] = 1'b1;
+      last_ready_low[port] = -1;
+    end
+  end
+
+  always @(posedge clk_core) begin : port_agents
+    request_item_t item;
+    logic [40:0]   response_now;
+    bit            found;
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      response_now = {xl_rsp_valid[port], xl_rsp_tag[port*8 +: 8], xl_rsp_fault[port],
+                      xl_rsp_ppn[port*28 +: 28], xl_rsp_attr[port*3 +: 3]};
+
+      // Outputs in reset
+      if (core_age <= 2) begin
+        if (xl_req_ready[port] !== 1'b0) begin
+          fail($sformatf("port %0d xl_req_ready is %b while the core reset is active", port, xl_req_ready[port]));
+        end
+        if (xl_rsp_valid[port] !== 1'b0) begin
+          fail($sformatf("port %0d xl_rsp_valid is %b while the core reset is active", port, xl_rsp_valid[port]));
+        end
+        if (core_age == 0) begin
+          flush_port(port);
+        end
+        response_waiting[port] = 1'b0;
+      end else begin
+        if ($isunknown({xl_req_ready[port], xl_rsp_valid[port]})) begin
+          fail($sformatf("port %0d xl_req_ready or xl_rsp_valid unknown", port));
+        end
+        if (core_age < SWEEP_CYCLES && xl_req_ready[port] === 1'b1) begin
+          fail($sformatf("port %0d xl_req_ready high %0d cycles after reset, before the initial sweep can end",
+                         port, core_age));
+        end
+
+        // Response
+        if (response_waiting[port] && response_now != response_held[port]) begin
+          fail($sformatf("port %0d response withdrawn or changed before it was taken (was tag %h, now valid %b tag %h)",
+                         port, response_held[port][39:32], xl_rsp_valid[port], xl_rsp_tag[port*8 +: 8]));
+        end
+        if (xl_rsp_valid[port] === 1'b1 && rsp_ready_r[port]) begin
+          take_response(port, core_cycle);
+        end
+        response_waiting[port] = xl_rsp_valid[port] === 1'b1 && !rsp_ready_r[port];
+        response_held[port] = response_now;
+
+        // Request
+        if (req_valid_r[port] && xl_req_ready[port] === 1'b1) begin
+          accept_request(port, core_cycle);
+          presenting[port] = 1'b0;
+        end
+      end
+
+      if (!rsp_ready_r[port]) begin
+        last_ready_low[port] = core_cycle;
+      end
+
+      // Next request
+      if (!presenting[port]) begin
+        req_valid_r[port] <= 1'b0;
+        if (stimulus::request_queue[port].size() > 0 && stimulus::request_queue[port][0].not_before <= core_cycle) begin
+          if (gap_count[port] < stimulus::request_queue[port][0].gap) begin
+            gap_count[port]++;
+          end else begin
+            found = 1'b0;
+            for (int attempt = 0; attempt < 256 && !found; attempt++) begin
+              if (!tag_busy[port][next_tag[port]]) begin
+                found = 1'b1;
+              end else begin
+                next_tag[port] = next_tag[port] + 8'd1;
+              end
+            end
+            if (found) begin
+              item = stimulus::request_queue[port].pop_front();
+              tag_busy[port][next_tag[port]] = 1'b1;
+              req_valid_r[port] <= 1'b1;
+              req_vaddr_r[port] <= item.vaddr;
+              req_context_r[port] <= item.context_id;
+              req_tag_r[port] <= next_tag[port];
+              request_fresh[port] = item.fresh;
+              next_tag[port] = next_tag[port] + 8'd1;
+              presenting[port] = 1'b1;
+              gap_count[port] = 0;
+            end
+          end
+        end
+      end
+
+      // Response back-pressure
+      rsp_ready_r[port] <= !backpressure_hold[port] && !stimulus::chance(backpressure_percent[port]);
+    end
+  end
+
+  // ==========================================================================
+  // Configuration driver and monitor
+  // ==========================================================================
+
+  bit           config_presenting = 1'b0;
+  int           config_gap = 0;
+  bit           config_payload_next = 1'b0;
+  bit [3:0]     config_payload_context = '0;
+  bit           inval_active = 1'b0;
+  bit [3:0]     inval_context = '0;
+  longint       inval_header = 0;
+  bit           initial_sweep_done = 1'b0;
+  bit           irq_before = 1'b0;
+  longint       inval_count = 0;
+
+  function automatic void complete_invalidation(longint edge_number);
+    bit [39:0] key;
+    bit [39:0] doomed [$];
+    bit        waiting [bit [39:0]];
+
+    inval_active = 1'b0;
+    inval_start[inval_context].push_back(inval_header);
+    inval_end[inval_context].push_back(edge_number);
+    inval_count++;
+    if (edge_number - inval_header < INVAL_CYCLES) begin
+      fail($sformatf("INVALIDATE of context %0d completed after %0d cycles, less than the %0d-cycle sweep",
+                     inval_context, edge_number - inval_header, INVAL_CYCLES));
+    end
+
+    // Pages of the context leave the TLBs. A page still waiting for its
+    // walk, or answered since the header, may be filled after the sweep, so
+    // it keeps its place in the set count.
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      waiting.delete();
+      for (int tag = 0; tag < 256; tag++) begin
+        if (tag_accepted[port][tag] && outstanding[port][tag].context_id == inval_context) begin
+          waiting[page_key(inval_context, outstanding[port][tag].vaddr)] = 1'b1;
+        end
+      end
+      for (int set = 0; set < NUM_SETS; set++) begin
+        doomed.delete();
+        if (set_pages[port][set].first(key)) begin
+          do begin
+            if (key[39:36] == inval_context && set_pages[port][set][key] < inval_header
+                && !waiting.exists(key)
+                && !(answered[port].exists(key) && answered[port][key] >= inval_header)) begin
+              doomed.push_back(key);
+            end
+          end while (set_pages[port][set].next(key));
+        end
+        foreach (doomed[index]) begin
+          set_pages[port][set].delete(doomed[index]);
+        end
+      end
+      doomed.delete();
+      if (answered[port].first(key)) begin
+        do begin
+          if (key[39:36] == inval_context) begin
+            doomed.push_back(key);
+          end
+        end while (answered[port].next(key));
+      end
+      foreach (doomed[index]) begin
+        answered[port].delete(doomed[index]);
+      end
+    end
+  endfunction
+
+  function automatic void accept_config_word(bit [31:0] word, longint edge_number);
+    bit [3:0] opcode;
+    bit [3:0] context_id;
+
+    opcode = word[31:28];
+    context_id = word[3:0];
+    if (trace) begin
+      $display("trace %0d: configuration word %h%s", edge_number, word, config_payload_next ? " (payload)" : "");
+    end
+
+    if (config_payload_next) begin
+      config_payload_next = 1'b0;
+      base_time[config_payload_context].push_back(edge_number);
+      base_value[config_payload_context].push_back(word[27:0]);
+      mmu_reference::context_base[config_payload_context] = word[27:0];
+      return;
+    end
+
+    case (opcode)
+      OP_SET_BASE: begin
+        config_payload_next = 1'b1;
+        config_payload_context = context_id;
+      end
+      OP_SET_ENABLE: begin
+        enable_time[context_id].push_back(edge_number);
+        enable_value[context_id].push_back(word[4]);
+        mmu_reference::context_enable[context_id] = word[4];
+      end
+      OP_INVALIDATE: begin
+        inval_active = 1'b1;
+        inval_context = context_id;
+        inval_header = edge_number;
+      end
+      OP_CLEAR_FAULT: begin
+        last_clear = edge_number;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin : config_agent
+    config_word_t word;
+
+    if (core_age <= 2) begin
+      if (cfg_ready !== 1'b0) begin
+        fail($sformatf("cfg_ready is %b while the core reset is active", cfg_ready));
+      end
+      if (core_age == 0) begin
+        reset_history(core_cycle);
+        config_payload_next = 1'b0;
+        inval_active = 1'b0;
+        initial_sweep_done = 1'b0;
+        last_fault = -1;
+        last_clear = core_cycle;
+      end
+    end else begin
+      if ($isunknown({cfg_ready, cfg_fault_irq})) begin
+        fail("cfg_ready or cfg_fault_irq unknown after reset");
+      end
+
+      // cfg_ready rules
+      if (!initial_sweep_done) begin
+        if (cfg_ready === 1'b1) begin
+          if (core_age < SWEEP_CYCLES) begin
+            fail($sformatf("cfg_ready high %0d cycles after reset, before the initial sweep can end", core_age));
+          end
+          initial_sweep_done = 1'b1;
+        end else if (core_age > SWEEP_CYCLES + 64) begin
+          fail("cfg_ready still low 320 cycles after reset");
+          initial_sweep_done = 1'b1;
+        end
+      end else if (inval_active) begin
+        if (core_cycle == inval_header + 1 && cfg_ready === 1'b1) begin
+          fail("cfg_ready still high in the cycle after an INVALIDATE header");
+          complete_invalidation(core_cycle);
+        end else if (core_cycle > inval_header + 1 && cfg_ready === 1'b1) begin
+          complete_invalidation(core_cycle);
+        end else if (core_cycle - inval_header > 40_000) begin
+          fail($sformatf("INVALIDATE of context %0d accepted at %0d never completed", inval_context, inval_header));
+          dump_wanted = 1'b1;
+          finish_run();
+        end
+      end else if (cfg_ready !== 1'b1) begin
+        fail("cfg_ready low outside reset, the initial sweep and an INVALIDATE");
+      end
+
+      // Accepted word
+      if (cfg_valid && cfg_ready === 1'b1) begin
+        accept_config_word(cfg_data, core_cycle);
+        config_presenting = 1'b0;
+      end
+
+      // Fault interrupt
+      if (last_fault >= last_clear && core_cycle >= last_fault + 3 && cfg_fault_irq !== 1'b1) begin
+        fail($sformatf("cfg_fault_irq low although a fault was taken at %0d with no CLEAR_FAULT after it", last_fault));
+      end
+      // A fault taken up to two cycles before CLEAR_FAULT may still be on its
+      // way to the interrupt, so only an older fault must be cleared.
+      if (last_clear > last_fault + 2 && core_cycle >= last_clear + 3 && cfg_fault_irq !== 1'b0) begin
+        fail($sformatf("cfg_fault_irq high although CLEAR_FAULT was accepted at %0d with no fault since", last_clear));
+      end
+      if (cfg_fault_irq === 1'b1 && !irq_before && !(last_fault >= 0 && last_fault >= core_cycle - 3)) begin
+        fail("cfg_fault_irq rose with no fault response taken");
+      end
+      if (cfg_fault_irq === 1'b0 && irq_before && !(last_clear >= core_cycle - 3)) begin
+        fail("cfg_fault_irq fell with no CLEAR_FAULT accepted");
+      end
+    end
+    irq_before = core_age > 2 && cfg_fault_irq === 1'b1;
+
+    // Next word
+    if (!config_presenting) begin
+      cfg_valid <= 1'b0;
+      if (stimulus::config_queue.size() > 0) begin
+        if (config_gap < stimulus::config_queue[0].gap) begin
+          config_gap++;
+        end else begin
+          word = stimulus::config_queue.pop_front();
+          cfg_valid <= 1'b1;
+          cfg_data <= word.data;
+          config_presenting = 1'b1;
+          config_gap = 0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AXI read slave
+  // ==========================================================================
+
+  typedef struct {
+    bit [3:0]  id;
+    bit [39:0] address;
+    bit [63:0] data;
+    bit [1:0]  resp;
+    bit        last;
+    longint    due;
+  } axi_read_t;
+
+  axi_read_t axi_pending [$];
+  axi_read_t axi_beat;
+  bit        axi_beat_valid = 1'b0;
+  bit        axi_id_busy [16];
+  longint    noc_cycle = 0;
+  longint    axi_reads = 0;
+  longint    axi_walk_ends = 0;
+  longint    axi_errors = 0;
+  longint    reads_by_level [5];
+  int        read_count [bit [39:0]];
+  bit        ar_waiting = 1'b0;
+  logic [43:0] ar_held;
+
+  // Slave settings
+  int        axi_latency_min = 2;
+  int        axi_latency_max = 20;
+  int        arready_percent = 80;
+  int        rvalid_percent = 80;
+  int        error_percent = 0;
+  bit        hold_all = 1'b0;
+  bit        hold_address [bit [39:0]];
+  bit        error_once [bit [39:0]];
+
+  // Any walk ends at a leaf read, a faulting upper entry or an error
+  function automatic void count_read(bit [39:0] address, bit [63:0] data, bit error);
+    int level;
+    level = mmu_reference::entry_level(address);
+    axi_reads++;
+    if (read_count.exists(address)) begin
+      read_count[address]++;
+    end else begin
+      read_count[address] = 1;
+    end
+    reads_by_level[level < 0 ? 4 : level]++;
+    if (error || level == 3 || level < 0 || !data[0] || !data[1]) begin
+      axi_walk_ends++;
+    end
+  endfunction
+
+  always @(posedge clk_noc or negedge rst_noc_n) begin : axi_slave
+    axi_read_t read;
+    int        eligible [$];
+    int        pick;
+    int        kind;
+
+    if (!rst_noc_n) begin
+      axi_pending.delete();
+      axi_beat_valid = 1'b0;
+      ar_waiting = 1'b0;
+      for (int id = 0; id < 16; id++) begin
+        axi_id_busy[id] = 1'b0;
+      end
+      axi_arready <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      noc_cycle++;
+
+      if (noc_age > 2 && $isunknown({axi_arvalid, axi_rready})) begin
+        fail("axi_arvalid or axi_rready unknown after the NoC reset");
+      end
+
+      // R handshake
+      if (axi_rvalid && axi_rready === 1'b1) begin
+        axi_id_busy[axi_beat.id] = 1'b0;
+        axi_beat_valid = 1'b0;
+      end
+
+      // AR stable until taken
+      if (ar_waiting && (axi_arvalid !== 1'b1 || {axi_arid, axi_araddr} !== ar_held)) begin
+        fail($sformatf("AXI: read (id %0d address %h) withdrawn or changed before arready", ar_held[43:40], ar_held[39:0]));
+      end
+
+      // AR handshake
+      if (axi_arvalid === 1'b1 && axi_arready) begin
+        read.id = axi_arid;
+        read.address = axi_araddr;
+        if ($isunknown({axi_arid, axi_araddr})) begin
+          fail("AXI: arid or araddr unknown with arvalid");
+        end
+        if (axi_arid >= NUM_WALKERS) begin
+          fail($sformatf("AXI: arid %0d is not below the walker count", axi_arid));
+        end
+        if (axi_id_busy[axi_arid]) begin
+          fail($sformatf("AXI: second read on id %0d (address %h) while one is outstanding", axi_arid, axi_araddr));
+        end
+        if (axi_araddr[2:0] != 3'b000) begin
+          fail($sformatf("AXI: read address %h is not 8-byte aligned", axi_araddr));
+        end
+        read.data = mmu_reference::read_entry(axi_araddr);
+        read.resp = 2'b00;
+        read.last = 1'b1;
+        if (mmu_reference::error_always.exists(axi_araddr) || error_once.exists(axi_araddr) || stimulus::chance(error_percent)) begin
+          kind = int'(stimulus::random_below(3));
+          read.resp = kind == 0 ? 2'b10 : (kind == 1 ? 2'b11 : 2'b00);
+          read.last = kind != 2;
+          read.data = mmu_reference::error_data(axi_araddr);
+          error_last[axi_araddr] = core_cycle;
+          error_once.delete(axi_araddr);
+          axi_errors++;
+        end
+        read.due = noc_cycle + axi_latency_min + stimulus::random_below(axi_latency_max - axi_latency_min + 1);
+        count_read(read.address, read.data, read.resp != 2'b00 || !read.last);
+        axi_pending.push_back(read);
+        axi_id_busy[read.id] = 1'b1;
+      end
+      ar_waiting = axi_arvalid === 1'b1 && !axi_arready;
+      ar_held = {axi_arid, axi_araddr};
+
+      // R channel, any ready read in any order
+      if (!axi_beat_valid) begin
+        axi_rvalid <= 1'b0;
+        eligible.delete();
+        foreach (axi_pending[index]) begin
+          if (axi_pending[index].due <= noc_cycle && !hold_all
+              && !hold_address.exists(axi_pending[index].address)) begin
+            eligible.push_back(index);
+          end
+        end
+        if (eligible.size() > 0 && stimulus::chance(rvalid_percent)) begin
+          pick = eligible[stimulus::random_below(eligible.size())];
+          axi_beat = axi_pending[pick];
+          axi_pending.delete(pick);
+          axi_beat_valid = 1'b1;
+          axi_rvalid <= 1'b1;
+          axi_rid <= axi_beat.id;
+          axi_rdata <= axi_beat.data;
+          axi_rresp <= axi_beat.resp;
+          axi_rlast <= axi_beat.last;
+        end
+      end
+
+      axi_arready <= stimulus::chance(arready_percent);
+    end
+  end
+
+  // AXI outputs in reset
+  always @(posedge clk_noc) begin
+    if ((!rst_noc_n || noc_age <= 2) && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0)) begin
+      fail($sformatf("axi_arvalid %b or axi_rready %b high while the NoC reset is active", axi_arvalid, axi_rready));
+    end
+  end
+
+  // ==========================================================================
+  // Diagnostics
+  // ==========================================================================
+
+  function automatic void dump_state();
+    int shown;
+    $display("state at cycle %0d: cfg_ready %b, INVALIDATE active %b, AXI pending %0d, beat %b, hold_all %b",
+             core_cycle, cfg_ready, inval_active, axi_pending.size(), axi_beat_valid, hold_all);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      $display("  port %0d: queued %0d, presenting %b, outstanding %0d, req_ready %b, rsp_valid %b",
+               port, stimulus::request_queue[port].size(), presenting[port], outstanding_count[port],
+               xl_req_ready[port], xl_rsp_valid[port]);
+      shown = 0;
+      for (int tag = 0; tag < 256 && shown < 4; tag++) begin
+        if (tag_accepted[port][tag]) begin
+          $display("    tag %h context %0d vaddr %h accepted %0d", tag, outstanding[port][tag].context_id,
+                   outstanding[port][tag].vaddr, outstanding[port][tag].accepted);
+          shown++;
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic bit queues_empty();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (stimulus::request_queue[port].size() > 0 || presenting[port] || outstanding_count[port] > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit config_idle();
+    return stimulus::config_queue.size() == 0 && !config_presenting && !inval_active;
+  endfunction
+
+  task automatic wait_idle(string what, int timeout = 20_000);
+    longint start;
+    start = core_cycle;
+    while (!(queues_empty() && config_idle())) begin
+      @(posedge clk_core);
+      if (core_cycle - start > timeout) begin
+        fail($sformatf("%s: requests still unanswered after %0d cycles", what, timeout));
+        dump_wanted = 1'b1;
+        finish_run();
+      end
+    end
+  endtask
+
+  // Configuration applied, and old enough for lookups to see it
+  task automatic wait_config(int timeout = 20_000);
+    longint start;
+    start = core_cycle;
+    while (!config_idle()) begin
+      @(posedge clk_core);
+      if (core_cycle - start > timeout) begin
+        fail("configuration words not accepted in time");
+        dump_wanted = 1'b1;
+        finish_run();
+      end
+    end
+    cycles(CONFIG_DELAY + 2);
+  endtask
+
+  task automatic wait_read(bit [39:0] address, string what, int timeout = 5_000);
+    longint start;
+    start = core_cycle;
+    while (!read_count.exists(address)) begin
+      @(posedge clk_core);
+      if (core_cycle - start > timeout) begin
+        fail($sformatf("%s: no AXI read of %h after %0d cycles", what, address, timeout));
+        dump_wanted = 1'b1;
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void open_window(longint first, longint length);
+    window_first = first;
+    window_last = first + length - 1;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      window_accepts[port] = 0;
+      window_responses[port] = 0;
+    end
+  endfunction
+
+  task automatic set_backpressure(int percent);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      backpressure_percent[port] = percent;
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_noc_n = 1'b0;
+    cycles(6);
+    if (stimulus::chance(50)) begin
+      @(posedge clk_noc);
+      #0.3;
+      rst_noc_n = 1'b1;
+      cycles(2);
+      #0.4;
+      rst_core_n = 1'b1;
+    end else begin
+      #0.4;
+      rst_core_n = 1'b1;
+      cycles(2);
+      @(posedge clk_noc);
+      #0.3;
+      rst_noc_n = 1'b1;
+    end
+    wait_ready("power-on");
+  endtask
+
+  task automatic wait_ready(string what);
+    longint start;
+    start = core_cycle;
+    while (!(initial_sweep_done && cfg_ready === 1'b1 && xl_req_ready === '1) || core_age < 4) begin
+      @(posedge clk_core);
+      if (core_cycle - start > SWEEP_CYCLES + 200) begin
+        fail($sformatf("%s: cfg_ready %b and xl_req_ready %b not all high %0d cycles after reset",
+                       what, cfg_ready, xl_req_ready, core_cycle - start));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Core reset pin low for a time, placed between clock edges
+  task automatic pulse_core_reset(real low_ns);
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1'b0;
+    #(low_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_noc_reset(real low_ns, real phase_ns);
+    @(posedge clk_noc);
+    #(phase_ns);
+    rst_noc_n = 1'b0;
+    if (trace) begin
+      $display("trace %0d: NoC reset for %0.2f ns", core_cycle, low_ns);
+    end
+    #(low_ns);
+    rst_noc_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Page tables
+  // ==========================================================================
+
+  task automatic setup_contexts();
+    for (int context_id = 0; context_id < NUM_CONTEXTS; context_id++) begin
+      stimulus::root_a[context_id] = mmu_reference::new_root();
+      stimulus::root_b[context_id] = mmu_reference::new_root();
+    end
+  endtask
+
+  task automatic enable_context(int context_id, bit [27:0] root);
+    stimulus::set_base(4'(context_id), root);
+    stimulus::set_enable(4'(context_id), 1'b1);
+  endtask
+
+  // Pages of a port's set range that the port holds after this returns
+  task automatic warm(int context_id, bit [35:0] first_vpn [NUM_PORTS], int count);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < count; index++) begin
+        stimulus::request(port, 4'(context_id), first_vpn[port] + 36'(index));
+      end
+    end
+    wait_idle("warming the TLBs");
+    cycles(FILL_SETTLE + 4);
+  endtask
+
+  // Hits on every port, checked for one acceptance and one answer a cycle
+  task automatic hit_stream(int context_id, bit [35:0] first_vpn [NUM_PORTS], int count,
+                            int length, string what, bit report);
+    longint start;
+    longint total;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      backpressure_percent[port] = 0;
+      for (int index = 0; index < length + 40; index++) begin
+        stimulus::request(port, 4'(context_id), first_vpn[port] + 36'(index % count));
+      end
+    end
+    start = core_cycle + 16;
+    open_window(start, length);
+    while (core_cycle <= start + length + 2) begin
+      @(posedge clk_core);
+    end
+    total = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      total += window_responses[port];
+      if (window_accepts[port] != length || window_responses[port] != length) begin
+        fail($sformatf("%s: port %0d took %0d lookups and gave %0d answers in %0d cycles of hits",
+                       what, port, window_accepts[port], window_responses[port], length));
+      end
+    end
+    if (report) begin
+      $display("FIGURE hit_translations_per_cycle %0.3f", real'(total) / real'(length));
+    end
+    window_first = -1;
+    window_last = -1;
+    wait_idle(what);
+  endtask
+
+  function automatic void print_walk_figures(string what, longint reads, longint walks);
+    if (walks > 0) begin
+      $display("FIGURE axi_reads_per_walk %0.3f", real'(reads) / real'(walks));
+    end
+    $display("%s: %0d AXI reads, %0d walks, levels 0-3: %0d %0d %0d %0d", what, reads, walks,
+             reads_by_level[0], reads_by_level[1], reads_by_level[2], reads_by_level[3]);
+  endfunction
+
+  // ==========================================================================
+  // Directed races
+  // ==========================================================================
+
+  // A same-page miss placed before, at and after the leader's result; only
+  // one leaf read may follow (O3, O4)
+  task automatic merge_race(int context_id, int first_offset, int step);
+    bit [35:0] vpn [NUM_PORTS];
+    bit [39:0] leaf [NUM_PORTS];
+    longint    release_edge;
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      vpn[port] = stimulus::cold_page(stimulus::random_vpn());
+      stimulus::map_range(stimulus::root_a[context_id], vpn[port], 1, 30, 0);
+      leaf[port] = mmu_reference::path_address(stimulus::root_a[context_id], vpn[port], 3);
+      hold_address[leaf[port]] = 1'b1;
+      stimulus::request(port, 4'(context_id), vpn[port]);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      wait_read(leaf[port], "merge race leader");
+    end
+    cycles(4);
+    release_edge = core_cycle;
+    hold_address.delete();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      stimulus::request(port, 4'(context_id), vpn[port], 0, release_edge + first_offset + port * step);
+      stimulus::request(port, 4'(context_id), vpn[port], int'(stimulus::random_below(2)));
+    end
+    wait_idle("merge race");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (read_count[leaf[port]] != 1) begin
+        fail($sformatf("port %0d: %0d leaf reads for one page with a follower %0d cycles after the result was released",
+                       port, read_count[leaf[port]], first_offset + port * step));
+      end
+    end
+  endtask
+
+  // INVALIDATE placed while results cross the return link, after the
+  // context moved to its other tree; later lookups must see the new tree (L2)
+  task automatic invalidate_race(int context_id, int offset, bit to_b);
+    bit [35:0] vpn [NUM_PORTS];
+    bit [39:0] leaf [NUM_PORTS];
+    longint    release_edge;
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      vpn[port] = stimulus::cold_page(stimulus::random_vpn());
+      stimulus::map_twice(context_id, vpn[port], 1);
+      leaf[port] = mmu_reference::path_address(to_b ? stimulus::root_a[context_id] : stimulus::root_b[context_id], vpn[port], 3);
+      hold_address[leaf[port]] = 1'b1;
+      stimulus::request(port, 4'(context_id), vpn[port]);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      wait_read(leaf[port], "invalidate race walk");
+    end
+    stimulus::set_base(4'(context_id), to_b ? stimulus::root_b[context_id] : stimulus::root_a[context_id]);
+    while (stimulus::config_queue.size() > 0 || config_presenting) begin
+      @(posedge clk_core);
+    end
+    cycles(CONFIG_DELAY + 1);
+    release_edge = core_cycle;
+    hold_address.delete();
+    stimulus::invalidate(4'(context_id), offset);
+    wait_config();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      stimulus::request(port, 4'(context_id), vpn[port]);
+      stimulus::request(port, 4'(context_id), vpn[port], 2);
+    end
+    wait_idle("lookups after the INVALIDATE");
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Bursts of pages per tile on every port, then pure hits
+  task automatic run_workload();
+    bit [35:0] tile [NUM_PORTS];
+    bit [35:0] hot [NUM_PORTS];
+    longint    reads_before;
+    longint    walks_before;
+    int        tiles;
+    int        pages;
+
+    tiles = 2;
+    pages = 512;
+    arready_percent = 85;
+    axi_latency_min = 4;
+    axi_latency_max = 30;
+    set_backpressure(3);
+    cycle_limit = 200_000;
+
+    enable_context(1, stimulus::root_a[1]);
+    enable_context(2, stimulus::root_a[2]);
+    enable_context(5, stimulus::root_a[5]);
+    wait_config();
+
+    // DMA bursts: ports in pairs share a context, and odd ports start
+    // halfway into their partner's tile
+    reads_before = axi_reads;
+    walks_before = axi_walk_ends;
+    for (int round = 0; round < tiles; round++) begin
+      for (int port = 0; port < NUM_PORTS; port += 2) begin
+        tile[port] = stimulus::random_vpn();
+        stimulus::map_range(stimulus::root_a[1 + port / 4], tile[port], pages + pages / 2, 25, 1);
+        tile[port + 1] = tile[port] + 36'(pages / 2);
+      end
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stimulus::stream(port, 1 + port / 4, tile[port], pages, 10, 5);
+      end
+      wait_idle("DMA bursts", 100_000);
+    end
+    print_walk_figures("DMA bursts", axi_reads - reads_before, axi_walk_ends - walks_before);
+
+    // Tiles done, contexts leave the TLBs
+    stimulus::invalidate(4'd1);
+    stimulus::invalidate(4'd2);
+    wait_config();
+
+    // Working set, then a window of pure hits
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[5], hot[port], 64, 25, 0);
+    end
+    warm(5, hot, 64);
+    hit_stream(5, hot, 64, 1000, "pure hits", 1'b1);
+  endtask
+
+  task automatic run_merge();
+    bit [35:0] hot [NUM_PORTS];
+    bit [35:0] vpn;
+    longint    accepted_before [NUM_PORTS];
+    cycle_limit = 80_000;
+
+    enable_context(3, stimulus::root_a[3]);
+    wait_config();
+
+    // O3 and O4: followers swept across the result's arrival
+    for (int round = 0; round < 5; round++) begin
+      merge_race(3, round * 8, 1);
+    end
+
+    // O1: hits at full rate with two to four walks held
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[3], hot[port], 16, 0, 0);
+    end
+    warm(3, hot, 16);
+    for (int walks = 2; walks <= 4; walks++) begin
+      hold_all = 1'b1;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        vpn = stimulus::random_vpn();
+        stimulus::map_range(stimulus::root_a[3], vpn, walks, 0, 0);
+        for (int index = 0; index < walks; index++) begin
+          stimulus::request(port, 4'd3, vpn + 36'(index));
+        end
+      end
+      cycles(walks + 12);
+      hit_stream_held(3, hot, 16, 40, $sformatf("hits with %0d walks held", walks));
+      hold_all = 1'b0;
+      wait_idle("held walks");
+    end
+
+    // Full miss queue and replay buffer: seven misses, then no more
+    for (int same_page = 0; same_page < 2; same_page++) begin
+      hold_all = 1'b1;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        accepted_before[port] = accept_count[port];
+        vpn = stimulus::random_vpn();
+        stimulus::map_range(stimulus::root_a[3], vpn, 12, 0, 0);
+        for (int index = 0; index < 12; index++) begin
+          stimulus::request(port, 4'd3, same_page ? vpn : vpn + 36'(index));
+        end
+      end
+      cycles(200);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (accept_count[port] - accepted_before[port] != 7) begin
+          fail($sformatf("port %0d accepted %0d %s misses with every walk held, expected 7 (4 miss-queue and 3 replay entries)",
+                         port, accept_count[port] - accepted_before[port], same_page ? "same-page" : "distinct"));
+        end
+      end
+      hold_all = 1'b0;
+      wait_idle("full miss queue");
+    end
+
+    // Merges under random latency and back-pressure
+    set_backpressure(20);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      vpn = stimulus::random_vpn();
+      stimulus::map_range(stimulus::root_a[3], vpn, 64, 50, 2);
+      for (int index = 0; index < 300; index++) begin
+        stimulus::request(port, 4'd3, vpn + 36'(stimulus::random_below(64)), stimulus::chance(30) ? 1 : 0);
+      end
+    end
+    wait_idle("random merges");
+    set_backpressure(0);
+    hit_stream(3, hot, 16, 100, "hits after merges", 1'b0);
+  endtask
+
+  // Hits checked one a cycle while walks are held, so nothing else competes
+  task automatic hit_stream_held(int context_id, bit [35:0] first_vpn [NUM_PORTS], int count,
+                                 int length, string what);
+    longint start;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      backpressure_percent[port] = 0;
+      for (int index = 0; index < length + 8; index++) begin
+        stimulus::request(port, 4'(context_id), first_vpn[port] + 36'(index % count));
+      end
+    end
+    start = core_cycle + 8;
+    open_window(start, length);
+    while (core_cycle <= start + length + 2) begin
+      @(posedge clk_core);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (window_accepts[port] != length || window_responses[port] != length) begin
+        fail($sformatf("%s: port %0d took %0d lookups and gave %0d answers in %0d cycles",
+                       what, port, window_accepts[port], window_responses[port], length));
+      end
+    end
+    window_first = -1;
+    window_last = -1;
+  endtask
+
+  task automatic run_invalidate();
+    bit [35:0] hot [NUM_PORTS];
+    bit [35:0] shared [NUM_PORTS];
+    bit [35:0] vpn;
+    cycle_limit = 120_000;
+
+    enable_context(6, stimulus::root_a[6]);
+    enable_context(7, stimulus::root_a[7]);
+    wait_config();
+
+    // Context 7 pages stay in the TLBs through every INVALIDATE of 6
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[7], hot[port], 8, 0, 0);
+    end
+    warm(7, hot, 8);
+
+    // Entries of context 6 beside them in the same sets, then INVALIDATE 6
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      shared[port] = stimulus::hot_vpn();
+      stimulus::map_twice(6, shared[port], 8);
+    end
+    warm(6, shared, 8);
+    stimulus::invalidate(4'd6);
+    wait_config();
+    hit_stream(7, hot, 8, 24, "other context sharing sets with the invalidated one", 1'b0);
+
+    // L2: results in flight at the INVALIDATE
+    for (int trial = 0; trial < 12; trial++) begin
+      invalidate_race(6, trial, trial % 2 == 0);
+      hit_stream(7, hot, 8, 24, "other context after INVALIDATE", 1'b0);
+    end
+
+    // SET_BASE and SET_ENABLE with walks in flight, then INVALIDATE
+    set_backpressure(10);
+    vpn = stimulus::random_vpn();
+    stimulus::map_twice(6, vpn, stimulus::COLD_PAGES);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 200; index++) begin
+        stimulus::request(port, 4'd6, stimulus::cold_page(vpn), stimulus::chance(20) ? 2 : 0);
+      end
+    end
+    for (int change = 0; change < 12; change++) begin
+      stimulus::set_base(4'd6, change % 2 == 0 ? stimulus::root_b[6] : stimulus::root_a[6], int'(stimulus::random_below(40)));
+      if (change % 4 == 3) begin
+        stimulus::set_enable(4'd6, 1'b0, int'(stimulus::random_below(20)));
+        stimulus::set_enable(4'd6, 1'b1, int'(stimulus::random_below(20)));
+      end
+    end
+    stimulus::invalidate(4'd6, 30);
+    wait_idle("lookups with configuration changes", 40_000);
+    stimulus::set_base(4'd6, stimulus::root_a[6]);
+    stimulus::invalidate(4'd6);
+    wait_config();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 40; index++) begin
+        stimulus::request(port, 4'd6, stimulus::cold_page(vpn));
+      end
+    end
+    wait_idle("lookups after the final INVALIDATE");
+    set_backpressure(0);
+    hit_stream(7, hot, 8, 50, "other context at the end", 1'b0);
+  endtask
+
+  task automatic run_faults();
+    bit [35:0] vpn;
+    bit [35:0] region;
+    bit [39:0] address;
+    bit [35:0] hot [NUM_PORTS];
+    cycle_limit = 80_000;
+
+    enable_context(8, stimulus::root_a[8]);
+    enable_context(9, stimulus::root_a[9]);
+    enable_context(10, stimulus::root_a[10]);
+    stimulus::set_base(4'd11, stimulus::root_a[11]);
+    wait_config();
+
+    // Invalid and non-table entries at every level
+    for (int level = 0; level < 4; level++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        vpn = stimulus::random_vpn() + 36'(stimulus::random_below(stimulus::COLD_PAGES - 4));
+        stimulus::map_range(stimulus::root_a[8], vpn, 4, 0, 0);
+        if (variant == 0 || level == 3) begin
+          mmu_reference::set_entry(stimulus::root_a[8], vpn, level, mmu_reference::junk() & ~64'h1);
+        end else begin
+          mmu_reference::set_entry(stimulus::root_a[8], vpn, level, (mmu_reference::junk() | 64'h1) & ~64'h2);
+        end
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          stimulus::request(port, 4'd8, vpn + 36'(stimulus::random_below(4)), int'(stimulus::random_below(3)));
+        end
+      end
+    end
+    wait_idle("invalid entries");
+
+    // L3: an entry that always answers with an error and table-like data,
+    // then a second miss in the same region
+    for (int level = 1; level < 3; level++) begin
+      region = stimulus::random_vpn();
+      stimulus::map_range(stimulus::root_a[9], region, 8, 0, 0);
+      address = mmu_reference::path_address(stimulus::root_a[9], region, level);
+      mmu_reference::error_always[address] = 1'b1;
+      stimulus::request(0, 4'd9, region);
+      wait_idle("error response");
+      if (!last_fault_seen[0]) begin
+        fail($sformatf("a walk through an error response at level %0d did not fault", level));
+      end
+      stimulus::request(1, 4'd9, region + 36'd1);
+      stimulus::request(0, 4'd9, region + 36'd2);
+      wait_idle("second miss after an error");
+      if (!last_fault_seen[0] || !last_fault_seen[1]) begin
+        fail($sformatf("a second miss in a region whose level-%0d entry errs did not fault", level));
+      end
+      mmu_reference::error_always.delete(address);
+    end
+
+    // L3: an error once, then a second miss must read again and translate
+    for (int level = 0; level < 3; level++) begin
+      region = stimulus::random_vpn();
+      stimulus::map_range(stimulus::root_a[10], region, 8, 0, 0);
+      address = mmu_reference::path_address(stimulus::root_a[10], region, level);
+      error_once[address] = 1'b1;
+      stimulus::request(2, 4'd10, region);
+      wait_idle("one error response");
+      if (!last_fault_seen[2]) begin
+        fail($sformatf("a walk through an error response at level %0d did not fault", level));
+      end
+      cycles(ERROR_WINDOW + 10);
+      stimulus::request(3, 4'd10, region + 36'd1);
+      wait_idle("second miss after one error");
+      if (last_fault_seen[3]) begin
+        fail($sformatf("a second miss after a single level-%0d error faulted instead of reading again", level));
+      end
+    end
+
+    // Disabled contexts: never enabled, and enabled then disabled
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[11], hot[port], 16, 0, 0);
+      stimulus::map_range(stimulus::root_a[8], hot[port], 16, 0, 0);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 16; index++) begin
+        stimulus::request(port, 4'd11, hot[port] + 36'(index));
+      end
+    end
+    wait_idle("disabled context");
+    warm(8, hot, 16);
+    stimulus::set_enable(4'd8, 1'b0);
+    wait_config();
+    hit_stream(8, hot, 16, 30, "disabled context hits", 1'b0);
+    stimulus::set_enable(4'd8, 1'b1);
+    wait_config();
+    hit_stream(8, hot, 16, 30, "re-enabled context hits", 1'b0);
+
+    // Interrupt: CLEAR_FAULT racing a stream of faults
+    stimulus::clear_fault();
+    wait_config();
+    for (int port = 0; port < 2; port++) begin
+      for (int index = 0; index < 300; index++) begin
+        stimulus::request(port, 4'd11, hot[port] + 36'(stimulus::random_below(16)), int'(stimulus::random_below(6)));
+      end
+    end
+    for (int index = 0; index < 60; index++) begin
+      stimulus::clear_fault(int'(stimulus::random_below(8)));
+    end
+    wait_idle("faults racing CLEAR_FAULT");
+    stimulus::clear_fault();
+    wait_config();
+    cycles(10);
+
+    // Random AXI errors on random traffic
+    error_percent = 5;
+    set_backpressure(10);
+    region = stimulus::random_vpn();
+    stimulus::map_range(stimulus::root_a[9], region, 128, 30, 3);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 150; index++) begin
+        stimulus::request(port, 4'd9, region + 36'(stimulus::random_below(128)), int'(stimulus::random_below(3)));
+      end
+    end
+    wait_idle("random error responses");
+    error_percent = 0;
+    set_backpressure(0);
+    stimulus::clear_fault();
+    wait_config();
+  endtask
+
+  task automatic run_backpressure();
+    bit [35:0] hot [NUM_PORTS];
+    bit [35:0] region;
+    cycle_limit = 80_000;
+
+    enable_context(12, stimulus::root_a[12]);
+    enable_context(13, stimulus::root_a[13]);
+    wait_config();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[12], hot[port], 32, 0, 0);
+    end
+    warm(12, hot, 32);
+    region = stimulus::random_vpn();
+    stimulus::map_range(stimulus::root_a[13], region, stimulus::COLD_PAGES, 25, 2);
+
+    // Long holds on even ports, misses and hits mixed on odd ports (O2)
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        backpressure_hold[port] = port % 2 == 0;
+        backpressure_percent[port] = 0;
+        for (int index = 0; index < 400; index++) begin
+          if (stimulus::chance(70)) begin
+            stimulus::request(port, 4'd12, hot[port] + 36'(stimulus::random_below(32)), stimulus::chance(20) ? 1 : 0);
+          end else begin
+            stimulus::request(port, 4'd13, stimulus::cold_page(region), stimulus::chance(20) ? 1 : 0);
+          end
+        end
+      end
+      cycles(150 + int'(stimulus::random_below(300)));
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        backpressure_hold[port] = 1'b0;
+        backpressure_percent[port] = port % 2 == 0 ? 40 : 0;
+      end
+      wait_idle("long back-pressure", 40_000);
+    end
+    set_backpressure(0);
+    hit_stream(12, hot, 32, 100, "hits after back-pressure", 1'b0);
+  endtask
+
+  task automatic run_config();
+    bit [35:0] vpn;
+    bit [35:0] hot [NUM_PORTS];
+    cycle_limit = 60_000;
+
+    // Every context on its own tree, one page apiece
+    vpn = stimulus::random_vpn();
+    for (int context_id = 0; context_id < NUM_CONTEXTS; context_id++) begin
+      stimulus::map_twice(context_id, vpn, 16);
+      enable_context(context_id, stimulus::root_a[context_id]);
+    end
+    wait_config();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int context_id = 0; context_id < NUM_CONTEXTS; context_id++) begin
+        stimulus::request(port, 4'(context_id), vpn + 36'(stimulus::random_below(16)));
+      end
+    end
+    wait_idle("every context");
+
+    // Ignored opcodes: one word each, nothing changes
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (opcode == 0 || opcode > 4) begin
+        stimulus::config_word({4'(opcode), 24'(stimulus::random32()), 4'd15}, int'(stimulus::random_below(2)));
+        stimulus::config_word({4'(opcode), 24'(stimulus::random32()) | 24'h1, 4'd3});
+      end
+    end
+    stimulus::set_enable(4'd15, 1'b0);
+    wait_config();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      stimulus::request(port, 4'd15, vpn + 36'(stimulus::random_below(16)));
+      stimulus::request(port, 4'd3, vpn + 36'(stimulus::random_below(16)));
+    end
+    wait_idle("after ignored opcodes");
+
+    // Payload words that look like headers
+    stimulus::config_word({OP_SET_BASE, 24'd0, 4'd4});
+    stimulus::config_word({OP_INVALIDATE, stimulus::root_b[4]}, 3);
+    stimulus::config_word({OP_SET_BASE, 24'd0, 4'd5});
+    stimulus::config_word({OP_SET_ENABLE, stimulus::root_b[5]});
+    stimulus::set_enable(4'd15, 1'b1);
+    wait_config();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      stimulus::request(port, 4'd4, vpn + 36'(stimulus::random_below(16)));
+      stimulus::request(port, 4'd5, vpn + 36'(stimulus::random_below(16)));
+      stimulus::request(port, 4'd15, vpn + 36'(stimulus::random_below(16)));
+    end
+    wait_idle("after header-like payloads");
+
+    // Effect four cycles after the word
+    for (int trial = 0; trial < 8; trial++) begin
+      vpn = stimulus::random_vpn();
+      stimulus::map_twice(4, vpn, 8);
+      stimulus::set_base(4'd4, trial % 2 == 0 ? stimulus::root_a[4] : stimulus::root_b[4]);
+      while (!config_idle()) begin
+        @(posedge clk_core);
+      end
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stimulus::request(port, 4'd4, vpn + 36'(port), 0, core_cycle + CONFIG_DELAY - 1, 1'b1);
+      end
+      wait_idle("lookup four cycles after SET_BASE");
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[14], hot[port], 8, 0, 0);
+    end
+    enable_context(14, stimulus::root_a[14]);
+    wait_config();
+    warm(14, hot, 8);
+    for (int trial = 0; trial < 6; trial++) begin
+      stimulus::set_enable(4'd14, trial % 2 == 1);
+      while (!config_idle()) begin
+        @(posedge clk_core);
+      end
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int index = 0; index < 8; index++) begin
+          stimulus::request(port, 4'd14, hot[port] + 36'(index), 0, core_cycle + CONFIG_DELAY - 1);
+        end
+      end
+      wait_idle("lookups four cycles after SET_ENABLE");
+    end
+
+    // Back-to-back packets, INVALIDATE with nothing to wait for
+    for (int index = 0; index < 40; index++) begin
+      case (stimulus::random_below(5))
+        0: stimulus::set_base(4'(stimulus::random_below(16)), stimulus::chance(50) ? stimulus::root_a[stimulus::random_below(16)] : stimulus::root_b[stimulus::random_below(16)]);
+        1: stimulus::set_enable(4'(stimulus::random_below(16)), stimulus::chance(70));
+        2: stimulus::invalidate(4'(stimulus::random_below(16)));
+        3: stimulus::clear_fault();
+        default: stimulus::config_word({4'(5 + stimulus::random_below(11)), 28'(stimulus::random32())});
+      endcase
+    end
+    wait_config();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int context_id = 0; context_id < NUM_CONTEXTS; context_id++) begin
+        stimulus::request(port, 4'(context_id), vpn + 36'(stimulus::random_below(8)));
+      end
+    end
+    wait_idle("after random packets");
+    enable_context(14, stimulus::root_a[14]);
+    wait_config();
+    warm(14, hot, 8);
+    hit_stream(14, hot, 8, 40, "hits at the end", 1'b0);
+  endtask
+
+  task automatic run_core_reset();
+    bit [35:0] region;
+    bit [35:0] hot [NUM_PORTS];
+    cycle_limit = 80_000;
+
+    region = stimulus::random_vpn();
+    stimulus::map_range(stimulus::root_a[1], region, stimulus::COLD_PAGES, 25, 2);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[2], hot[port], 16, 0, 0);
+    end
+
+    for (int trial = 0; trial < 4; trial++) begin
+      enable_context(1, stimulus::root_a[1]);
+      enable_context(2, stimulus::root_a[2]);
+      wait_config();
+      warm(2, hot, 16);
+
+      // Walks held at the NoC side when the core resets
+      axi_latency_min = 20;
+      axi_latency_max = 200;
+      set_backpressure(10);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int index = 0; index < 200; index++) begin
+          stimulus::request(port, stimulus::chance(50) ? 4'd1 : 4'd2,
+                  stimulus::chance(50) ? stimulus::cold_page(region) : hot[port] + 36'(stimulus::random_below(16)));
+        end
+      end
+      enable_context(3, stimulus::root_a[3]);
+      cycles(100 + int'(stimulus::random_below(200)));
+
+      // A request and a configuration word wait at the first cycle after release
+      case (trial)
+        0: pulse_core_reset(0.4);
+        1: pulse_core_reset(5.0 * CORE_PERIOD);
+        2: pulse_core_reset(0.9);
+        default: pulse_core_reset(40.0 * CORE_PERIOD);
+      endcase
+      stimulus::clear_fault();
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stimulus::request_queue[port].delete();
+        stimulus::request(port, 4'd2, hot[port]);
+        stimulus::request(port, 4'd1, region + 36'(port));
+      end
+      set_backpressure(0);
+      wait_ready("core reset");
+      wait_idle("requests after the core reset");
+      axi_latency_min = 2;
+      axi_latency_max = 20;
+    end
+
+    // Everything works again
+    enable_context(2, stimulus::root_a[2]);
+    enable_context(1, stimulus::root_a[1]);
+    wait_config();
+    warm(2, hot, 16);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      stimulus::stream(port, 1, region + 36'(port * 16), 64, 10, 5);
+    end
+    wait_idle("traffic after the core resets");
+    hit_stream(2, hot, 16, 60, "hits after the core resets", 1'b0);
+  endtask
+
+  task automatic run_noc_reset();
+    bit [35:0] region;
+    bit [35:0] hot [NUM_PORTS];
+    bit [35:0] vpn;
+    real       widths [4];
+    cycle_limit = 80_000;
+
+    widths[0] = 0.3;
+    widths[1] = 0.7;
+    widths[2] = 0.95;
+    widths[3] = 1.05;
+
+    enable_context(4, stimulus::root_a[4]);
+    enable_context(5, stimulus::root_a[5]);
+    wait_config();
+    region = stimulus::random_vpn();
+    stimulus::map_range(stimulus::root_a[4], region, stimulus::COLD_PAGES, 25, 2);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[5], hot[port], 16, 0, 0);
+    end
+    warm(5, hot, 16);
+
+    // L1: pulses shorter than a core period in mid-traffic
+    for (int trial = 0; trial < 8; trial++) begin
+      set_backpressure(5);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stimulus::stream(port, 4, region + 36'(stimulus::random_below(stimulus::COLD_PAGES - 40)), 40, 20, 5);
+      end
+      cycles(30 + int'(stimulus::random_below(150)));
+      pulse_noc_reset(widths[trial % 4], 0.05 + 0.1 * real'(stimulus::random_below(4)));
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stimulus::request(port, 4'd4, stimulus::cold_page(region));
+      end
+      wait_idle("walks after a short NoC reset");
+    end
+
+    // L4: a long NoC reset, hits continue beside two misses a port
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      vpn = stimulus::random_vpn();
+      stimulus::map_range(stimulus::root_a[4], vpn, 2, 0, 0);
+      stimulus::request(port, 4'd4, vpn);
+      stimulus::request(port, 4'd4, vpn + 36'd1);
+    end
+    cycles(3);
+    fork
+      pulse_noc_reset(300.0, 0.2);
+    join_none
+    cycles(8);
+    hit_stream_held(5, hot, 16, 120, "hits during a NoC reset");
+    wait_idle("walks after a long NoC reset");
+
+    // A miss waiting at the first cycle after release
+    for (int trial = 0; trial < 4; trial++) begin
+      @(posedge clk_noc);
+      #0.1;
+      rst_noc_n = 1'b0;
+      cycles(4 + trial);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stimulus::request(port, 4'd4, stimulus::cold_page(region));
+      end
+      @(posedge clk_core);
+      #0.2;
+      rst_noc_n = 1'b1;
+      wait_idle("miss at the NoC release");
+    end
+    set_backpressure(0);
+    hit_stream(5, hot, 16, 60, "hits after the NoC resets", 1'b0);
+  endtask
+
+  task automatic run_model_cex();
+    bit [35:0] vpn;
+    bit [35:0] hot [NUM_PORTS];
+    cycle_limit = 80_000;
+
+    enable_context(6, stimulus::root_a[6]);
+    enable_context(3, stimulus::root_a[3]);
+    wait_config();
+
+    // Same-page misses with the leader's result in every cycle around them
+    merge_race(3, 0, 2);
+    merge_race(3, 1, 2);
+
+    // Results and followers crossing an INVALIDATE
+    for (int trial = 0; trial < 6; trial++) begin
+      invalidate_race(6, trial * 3, trial % 2 == 0);
+    end
+
+    // Same page on two ports, with an INVALIDATE between them
+    for (int trial = 0; trial < 4; trial++) begin
+      vpn = stimulus::random_vpn();
+      stimulus::map_twice(6, vpn, 4);
+      for (int port = 0; port < NUM_PORTS; port += 2) begin
+        stimulus::request(port, 4'd6, vpn);
+        stimulus::request(port + 1, 4'd6, vpn, trial);
+        stimulus::request(port, 4'd6, vpn, trial);
+      end
+      stimulus::invalidate(4'd6, trial * 5);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stimulus::request(port, 4'd6, vpn + 36'(port % 4), 0, core_cycle + 10 + trial * 3);
+      end
+      wait_idle("same page on two ports with INVALIDATE");
+    end
+
+    // Hits still run at full rate
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[3], hot[port], 8, 0, 0);
+    end
+    warm(3, hot, 8);
+    hit_stream(3, hot, 8, 40, "hits at the end", 1'b0);
+  endtask
+
+  task automatic run_random();
+    bit [35:0] region [4];
+    bit [35:0] hot [NUM_PORTS];
+    int        context_id;
+    cycle_limit = 120_000;
+
+    for (int index = 0; index < 4; index++) begin
+      region[index] = stimulus::random_vpn();
+      stimulus::map_twice(index, region[index], stimulus::COLD_PAGES);
+      enable_context(index, stimulus::root_a[index]);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[7], hot[port], 8, 0, 0);
+    end
+    enable_context(7, stimulus::root_a[7]);
+    wait_config();
+
+    for (int phase = 0; phase < 6; phase++) begin
+      arready_percent = 40 + int'(stimulus::random_below(61));
+      axi_latency_min = 1 + int'(stimulus::random_below(10));
+      axi_latency_max = axi_latency_min + int'(stimulus::random_below(60));
+      error_percent = stimulus::chance(30) ? 2 : 0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        backpressure_percent[port] = stimulus::chance(50) ? 0 : int'(stimulus::random_below(50));
+        for (int index = 0; index < 250; index++) begin
+          context_id = int'(stimulus::random_below(4));
+          stimulus::request(port, 4'(context_id), stimulus::cold_page(region[context_id]),
+                  stimulus::chance(30) ? int'(stimulus::random_below(5)) : 0);
+        end
+      end
+      for (int change = 0; change < 8; change++) begin
+        context_id = int'(stimulus::random_below(4));
+        case (stimulus::random_below(6))
+          0: stimulus::set_base(4'(context_id), stimulus::chance(50) ? stimulus::root_a[context_id] : stimulus::root_b[context_id], int'(stimulus::random_below(60)));
+          1: stimulus::set_enable(4'(context_id), stimulus::chance(75), int'(stimulus::random_below(60)));
+          2: stimulus::invalidate(4'(context_id), int'(stimulus::random_below(60)));
+          3: stimulus::clear_fault(int'(stimulus::random_below(60)));
+          4: stimulus::config_word({4'(5 + stimulus::random_below(11)), 28'(stimulus::random32())}, int'(stimulus::random_below(60)));
+          default: stimulus::set_enable(4'(context_id), 1'b1, int'(stimulus::random_below(60)));
+        endcase
+      end
+      if (stimulus::chance(50)) begin
+        cycles(int'(stimulus::random_below(400)));
+        pulse_noc_reset(0.2 + 0.1 * real'(stimulus::random_below(9)), 0.1 * real'(stimulus::random_below(5)));
+      end
+      wait_idle("random traffic", 40_000);
+    end
+    error_percent = 0;
+    arready_percent = 80;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+    set_backpressure(0);
+    warm(7, hot, 8);
+    hit_stream(7, hot, 8, 60, "hits at the end", 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real    period;
+    int     seed;
+
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("period_ns=%f", period)) begin
+      if (period < CORE_PERIOD * 0.99 || period > CORE_PERIOD * 1.01) begin
+        $display("BENCH FAIL +period_ns=%f is not the core clock's %f ns", period, CORE_PERIOD);
+        $finish;
+      end
+    end
+    stimulus::random_state = stimulus::random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    stimulus::random_state = stimulus::random_state ^ {test_name.len(), 24'd0} ^ 64'(test_name.getc(0));
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      backpressure_percent[port] = 0;
+      backpressure_hold[port] = 1'b0;
+    end
+    reset_history(0);
+    $display("test=%s seed=%0d", test_name, seed);
+
+    setup_contexts();
+    power_on();
+
+    case (test_name)
+      "workload":     run_workload();
+      "merge":        run_merge();
+      "invalidate":   run_invalidate();
+      "faults":       run_faults();
+      "backpressure": run_backpressure();
+      "config":       run_config();
+      "core_reset":   run_core_reset();
+      "noc_reset":    run_noc_reset();
+      "model_cex":    run_model_cex();
+      "random":       run_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle("end of run");
+    if (axi_pending.size() > 0 || axi_beat_valid) begin
+      cycles(200);
+      if (axi_pending.size() > 0 || axi_beat_valid) begin
+        fail($sformatf("%0d AXI reads never taken at the end of the run", axi_pending.size()));
+      end
+    end
+    finish_run();
+  end
+
+endmodule
