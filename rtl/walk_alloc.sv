@@ -231,6 +231,7 @@ module walk_alloc
   // marks walkers after the last one taken for that port.
   logic [NUM_WALKERS-1:0] return_request [NUM_PORTS];
   logic [NUM_WALKERS-1:0] return_masked  [NUM_PORTS];
+  logic [NUM_WALKERS-1:0] return_choice  [NUM_PORTS];
   logic [NUM_WALKERS-1:0] return_pick    [NUM_PORTS];
   logic [NUM_WALKERS-1:0] return_after   [NUM_PORTS];
   logic [NUM_WALKERS-1:0] return_mask    [NUM_PORTS];
@@ -243,15 +244,11 @@ module walk_alloc
                                      & (result_port[walker*PORT_W +: PORT_W] == PORT_W'(port));
       end
       return_masked[port] = return_request[port] & return_mask[port];
-      if (|return_masked[port]) begin
-        return_pick[port] = return_masked[port] & (~return_masked[port] + 1'b1);
-      end else begin
-        return_pick[port] = return_request[port] & (~return_request[port] + 1'b1);
+      return_choice[port] = (|return_masked[port]) ? return_masked[port] : return_request[port];
+      for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+        return_after[port][walker] = |(return_choice[port] & NUM_WALKERS'((1 << walker) - 1));
       end
-      return_after[port][0] = 1'b0;
-      for (int walker = 1; walker < NUM_WALKERS; walker++) begin
-        return_after[port][walker] = return_after[port][walker-1] | return_pick[port][walker-1];
-      end
+      return_pick[port] = return_choice[port] & ~return_after[port];
       result_taken |= return_pick[port];
     end
   end
