@@ -111,7 +111,8 @@ valid and its payload unchanged until the transfer. This holds for the core on
 the request side and for the block on the response side. The block never makes
 a valid output depend on the matching ready input.
 
-``xl_req_ready`` is driven from a register behind a two-entry skid buffer.
+``xl_req_ready`` is driven from a register that is computed one cycle ahead,
+so a single request register takes the accepted lookup.
 When nothing stalls a port it stays high, and the port accepts one lookup per
 cycle. A port drops ``xl_req_ready`` only for the reasons in the next table,
 and for reset (section 8).
@@ -334,7 +335,9 @@ different walkers are issued in any order.
 5.2 Responses and errors
 ------------------------
 
-``axi_rready`` is high whenever the NoC side is out of reset. A response is
+``axi_rready`` is high whenever the NoC side is out of reset and the
+four-entry return FIFO has room for one more beat. It is low only while that
+FIFO could overflow. A response is
 an error when ``axi_rresp`` is not OKAY (2'b00) or ``axi_rlast`` is low. An
 error faults the walk, fills nothing in the walk cache and fills nothing in
 the TLB. A response whose ID has no read outstanding is taken and ignored.
@@ -533,7 +536,7 @@ and ``cfg_ready`` rise when every sweep has ended, within 270 ``clk_core``
 edges after ``rst_core_n`` rises.
 
 The link reset empties both FIFOs. The NoC side's table of outstanding IDs is
-kept, so it keeps ``axi_rready`` high, takes and drops the responses to reads
+kept, so it keeps taking responses, drops those to reads
 issued before the reset, and issues no new read on an ID whose old read is
 still outstanding until that read's response has returned. A read that is
 being presented on AR when the reset comes stays valid until it is accepted,

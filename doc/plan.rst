@@ -49,7 +49,7 @@ gives the planned cell counts, which are estimates.
      - Planned cells
    * - ``xl_port``
      - 8
-     - skid buffer, lookup pipeline, TLB SRAM, fill and sweep engine, miss queue, replay buffer, hit and answer queues
+     - request register, lookup pipeline, TLB SRAM, fill and sweep engine, miss queue, replay buffer, hit and answer queues
      - 3,900 each
    * - ``walk_alloc``
      - 1
@@ -118,7 +118,7 @@ edge 0 to the edge at which the core takes its response.
 ===== ===== ========================================================
 Edge  Stage Work
 ===== ===== ========================================================
-0     P0    request accepted into the two-entry skid buffer
+0     P0    request accepted into the request register
 1     P1    SRAM read of set VA[19:12] (the cycle's one SRAM operation)
 2     P2    both ways compared with context and tag, result registered
 3     P3    hit loaded into the output register (miss to the miss queue)
