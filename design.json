@@ -18,7 +18,7 @@
   "model": "tb/mmu_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/iriomote_mmu_func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/iriomote_mmu_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
