@@ -172,7 +172,8 @@ module iriomote_mmu_tb;
       $display("BENCH FAIL no hit of known latency was seen");
     end
     if (failures == 0) begin
-      $display("BENCH PASS test=%s", test_name);
+      $display("test=%s passed", test_name);
+      $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL test=%s with %0d failures", test_name, failures);
     end
@@ -1278,12 +1279,12 @@ module iriomote_mmu_tb;
     int        pages;
 
     tiles = 2;
-    pages = 512;
+    pages = 2048;
     arready_percent = 85;
     axi_latency_min = 4;
     axi_latency_max = 30;
     set_backpressure(3);
-    cycle_limit = 200_000;
+    cycle_limit = 600_000;
 
     enable_context(1, stimulus::root_a[1]);
     enable_context(2, stimulus::root_a[2]);
@@ -1303,7 +1304,7 @@ module iriomote_mmu_tb;
       for (int port = 0; port < NUM_PORTS; port++) begin
         stimulus::stream(port, 1 + port / 4, tile[port], pages, 10, 5);
       end
-      wait_idle("DMA bursts", 100_000);
+      wait_idle("DMA bursts", 300_000);
     end
     print_walk_figures("DMA bursts", axi_reads - reads_before, axi_walk_ends - walks_before);
 
@@ -1818,9 +1819,9 @@ module iriomote_mmu_tb;
     real       widths [4];
     cycle_limit = 80_000;
 
-    widths[0] = 0.3;
-    widths[1] = 0.7;
-    widths[2] = 0.95;
+    widths[0] = 0.2;
+    widths[1] = 0.5;
+    widths[2] = 0.8;
     widths[3] = 1.05;
 
     enable_context(4, stimulus::root_a[4]);
@@ -1835,13 +1836,13 @@ module iriomote_mmu_tb;
     warm(5, hot, 16);
 
     // L1: pulses shorter than a core period in mid-traffic
-    for (int trial = 0; trial < 8; trial++) begin
+    for (int trial = 0; trial < 32; trial++) begin
       set_backpressure(5);
       for (int port = 0; port < NUM_PORTS; port++) begin
         stimulus::stream(port, 4, region + 36'(stimulus::random_below(stimulus::COLD_PAGES - 40)), 40, 20, 5);
       end
       cycles(30 + int'(stimulus::random_below(150)));
-      pulse_noc_reset(widths[trial % 4], 0.05 + 0.1 * real'(stimulus::random_below(4)));
+      pulse_noc_reset(widths[trial % 4], 0.05 + 0.1 * real'(stimulus::random_below(9)));
       for (int port = 0; port < NUM_PORTS; port++) begin
         stimulus::request(port, 4'd4, stimulus::cold_page(region));
       end
