@@ -1503,7 +1503,10 @@ module iriomote_mmu_tb;
         if (variant == 0 || level == 3) begin
           mmu_reference::set_entry(stimulus::root_a[8], vpn, level, mmu_reference::junk() & ~64'h1);
         end else begin
-          mmu_reference::set_entry(stimulus::root_a[8], vpn, level, (mmu_reference::junk() | 64'h1) & ~64'h2);
+          // The entry still points at the real next table, so only the
+          // missing table bit can make the walk fault
+          address = mmu_reference::path_address(stimulus::root_a[8], vpn, level);
+          mmu_reference::write_entry(address, mmu_reference::read_entry(address) & ~64'h2);
         end
         for (int port = 0; port < NUM_PORTS; port++) begin
           stimulus::request(port, 4'd8, vpn + 36'(stimulus::random_below(4)), int'(stimulus::random_below(3)));
