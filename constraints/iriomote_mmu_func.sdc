@@ -101,24 +101,59 @@ set_input_delay  {*}$noc_outside  -max $noc_scan_budget -add_delay $test_control
 set_input_delay  {*}$noc_outside  -min 0                -add_delay $test_controls
 
 # ----------------------------------------------------------------------------
-# Asynchronous inputs and clock crossings
+# Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# The reset pins are asynchronous and reach only the asynchronous clears of
-# the reset synchronizers. Each path is bounded to one destination period.
+# The reset pins are asynchronous. They clear the reset synchronizers, and the
+# test-mode bypass in each synchronizer, held off here, still leaves a timing
+# arc from each pin to the synchronous resets that the timer cannot cut. Every
+# path from a pin is bounded to one NoC period.
 set reset_pins [get_ports {rst_core_n rst_noc_n}]
 set_max_delay  $noc_period -ignore_clock_latency -from $reset_pins
 # An asynchronous reset pin has no hold check.
 set_false_path -hold -from $reset_pins
 
-# The clocks are asynchronous. Data crosses only through the Gray pointers and
-# words of the two asynchronous FIFOs and through the link and reset
-# synchronizers. Each crossing is bounded to the shorter period, so the bits
-# of a Gray pointer arrive within one sample of each other.
-set_max_delay  $noc_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
-# The same bound for crossings from the NoC side into the core side.
-set_max_delay  $noc_period -ignore_clock_latency -from [get_clocks clk_noc]  -to [get_clocks clk_core]
-# A crossing into the NoC side is sampled by a synchronizer, so it has no hold check.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
-# A crossing into the core side is sampled by a synchronizer, so it has no hold check.
-set_false_path -hold -from [get_clocks clk_noc]  -to [get_clocks clk_core]
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# Synthesis keeps the units as modules and joins their names with a slash,
+# while layout and sign-off read the flat netlist, whose names hold dots.
+# Each query takes the flat names and falls back to the others.
+proc unit_objects {query patterns} {
+  set found [$query -quiet $patterns]
+  if {![llength $found]} {
+    set found [$query [string map {. /} $patterns]]
+  }
+  return $found
+}
+
+# The clocks are asynchronous, and every crossing lies in the AXI read port.
+set core_pointers [unit_objects get_cells {u_axi.ar_write_gray* u_axi.r_read_gray*}]
+set noc_pointers  [unit_objects get_cells {u_axi.r_write_gray* u_axi.ar_read_gray*}]
+set noc_samplers  [unit_objects get_pins  {u_axi.u_ar_write_sync.stage1*/D u_axi.u_r_read_sync.stage1*/D}]
+set core_samplers [unit_objects get_pins  {u_axi.u_r_write_sync.stage1*/D u_axi.u_ar_read_sync.stage1*/D}]
+set ar_words      [unit_objects get_cells u_axi.ar_memory*]
+set r_words       [unit_objects get_cells u_axi.r_memory*]
+
+# Gray pointers into the first synchronizer stages. One bit changes at a
+# time, and the bound of one NoC period keeps the bits of a pointer within
+# one sample of each other.
+set_max_delay  $noc_period -ignore_clock_latency -from $core_pointers -to $noc_samplers
+# The same bound for the pointers into the core side.
+set_max_delay  $noc_period -ignore_clock_latency -from $noc_pointers  -to $core_samplers
+# A first synchronizer stage may sample a changing pointer, so it has no hold check.
+set_false_path -hold -from $core_pointers -to $noc_samplers
+# The same for the first stages on the core side.
+set_false_path -hold -from $noc_pointers  -to $core_samplers
+
+# FIFO words are read in the other clock only after the written pointer has
+# passed two synchronizer stages there. A bound of one NoC period lets each
+# word settle before the pointer can show it.
+set_max_delay  $noc_period -ignore_clock_latency -from $ar_words -to [get_clocks clk_noc]
+# The same bound for the response words read on the core side.
+set_max_delay  $noc_period -ignore_clock_latency -from $r_words  -to [get_clocks clk_core]
+# A word stays unchanged while its entry can be read, so it has no hold check.
+set_false_path -hold -from $ar_words -to [get_clocks clk_noc]
+# The same for the response words.
+set_false_path -hold -from $r_words  -to [get_clocks clk_core]

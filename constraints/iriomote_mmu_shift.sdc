@@ -92,12 +92,30 @@ set_input_delay  {*}$noc_outside  -min 0           -add_delay $test_controls
 # ----------------------------------------------------------------------------
 
 # The clocks stay asynchronous in shift, and no chain crosses between them.
-# The functional crossings (FIFO pointers and words, link and reset
-# synchronizers) are bounded to one period.
-set_max_delay  $noc_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
-# The same bound for crossings from the NoC side into the core side.
-set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk_noc]  -to [get_clocks clk_core]
-# A crossing into the NoC side is sampled by a synchronizer, so it has no hold check.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
-# A crossing into the core side is sampled by a synchronizer, so it has no hold check.
-set_false_path -hold -from [get_clocks clk_noc]  -to [get_clocks clk_core]
+# The functional crossings of the AXI read port are bounded to one period.
+set core_pointers [get_cells {u_axi.ar_write_gray* u_axi.r_read_gray*}]
+set noc_pointers  [get_cells {u_axi.r_write_gray* u_axi.ar_read_gray*}]
+set noc_samplers  [get_pins  {u_axi.u_ar_write_sync.stage1*/D u_axi.u_r_read_sync.stage1*/D}]
+set core_samplers [get_pins  {u_axi.u_r_write_sync.stage1*/D u_axi.u_ar_read_sync.stage1*/D}]
+set ar_words      [get_cells u_axi.ar_memory*]
+set r_words       [get_cells u_axi.r_memory*]
+
+# Gray pointers into the first synchronizer stages, bounded so that the bits
+# of a pointer arrive within one sample of each other.
+set_max_delay  $noc_period  -ignore_clock_latency -from $core_pointers -to $noc_samplers
+# The same bound for the pointers into the core side.
+set_max_delay  $core_period -ignore_clock_latency -from $noc_pointers  -to $core_samplers
+# A first synchronizer stage may sample a changing pointer, so it has no hold check.
+set_false_path -hold -from $core_pointers -to $noc_samplers
+# The same for the first stages on the core side.
+set_false_path -hold -from $noc_pointers  -to $core_samplers
+
+# FIFO words are read in the other clock only after the written pointer has
+# passed two synchronizer stages there, so one period lets them settle.
+set_max_delay  $noc_period  -ignore_clock_latency -from $ar_words -to [get_clocks clk_noc]
+# The same bound for the response words read on the core side.
+set_max_delay  $core_period -ignore_clock_latency -from $r_words  -to [get_clocks clk_core]
+# A word stays unchanged while its entry can be read, so it has no hold check.
+set_false_path -hold -from $ar_words -to [get_clocks clk_noc]
+# The same for the response words.
+set_false_path -hold -from $r_words  -to [get_clocks clk_core]
