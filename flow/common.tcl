@@ -7,6 +7,7 @@ set flow_dir  $::env(FLOW_DIR)
 set platform  $::env(PLATFORM_DIR)
 set lib_dir   $platform/lib/NLDM
 set func_sdc  $::env(SDC_FUNC)
+set flow_sdc  $::env(SDC_FLOW)
 
 # ----------------------------------------------------------------------------
 # Physical views
@@ -40,6 +41,28 @@ proc read_timing_views {} {
 }
 
 # ----------------------------------------------------------------------------
+# Timing views at SS and FF, for the stages from the clock tree on
+# ----------------------------------------------------------------------------
+
+# Setup binds at the slow corner and hold at the fast one. The SRAMs have a
+# typical view only, which both corners share.
+proc read_corner_views {} {
+  global lib_dir
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Wires and cells in use
 # ----------------------------------------------------------------------------
 
@@ -67,6 +90,20 @@ proc load_stage {stage} {
   read_timing_views
   read_db $flow_dir/$stage.odb
   read_sdc $func_sdc
+  set_layout_rules
+}
+
+# A stage from the clock tree on reads both corners and the layout SDC. Once
+# the tree stands, the port budgets count from its mean arrival.
+proc load_closing_stage {stage tree_built} {
+  global flow_dir flow_sdc
+  read_corner_views
+  read_db $flow_dir/$stage.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $flow_sdc
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_layout_rules
 }
 

@@ -200,31 +200,47 @@ tapcell \
   -halo_width_x   $macro_halo \
   -halo_width_y   $macro_halo
 
+# Caps the cell density over a rectangle in microns. The taps and end caps
+# in it stay clear of the blockages, which lie between their columns.
+proc cap_density {x0 y0 x1 y1 density} {
+  global block dbu
+  set area_x0 [expr {round($x0 * $dbu)}]
+  set area_x1 [expr {round($x1 * $dbu)}]
+  set area_y0 [expr {round($y0 * $dbu)}]
+  set area_y1 [expr {round($y1 * $dbu)}]
+  set columns {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$box xMax] <= $area_x0 || [$box xMin] >= $area_x1 ||
+        [$box yMax] <= $area_y0 || [$box yMin] >= $area_y1} {
+      continue
+    }
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+  set slab_x0 $area_x0
+  foreach column [lsort -integer -index 0 -unique $columns] {
+    lassign $column column_x0 column_x1
+    if {$column_x0 > $slab_x0} {
+      create_blockage -region [list [expr {double($slab_x0) / $dbu}] $y0 [expr {double($column_x0) / $dbu}] $y1] \
+        -max_density $density
+    }
+    set slab_x0 [expr {max($slab_x0, $column_x1)}]
+  }
+  if {$slab_x0 < $area_x1} {
+    create_blockage -region [list [expr {double($slab_x0) / $dbu}] $y0 $x1 $y1] -max_density $density
+  }
+}
+
 # The shrink strip holds no SRAM and no north or south pin. Its density is
-# capped, so that the shrink has few cells to move out of it. The taps and
-# end caps in it stay clear of the blockages, which lie between their columns.
-set strip_x0 [expr {round($base_width * $dbu)}]
-set strip_x1 [expr {round($width * $dbu)}]
-set tap_columns {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] || [$box xMax] <= $strip_x0} {
-    continue
-  }
-  lappend tap_columns [list [$box xMin] [$box xMax]]
-}
-set slab_x0 $strip_x0
-foreach column [lsort -integer -index 0 -unique $tap_columns] {
-  lassign $column column_x0 column_x1
-  if {$column_x0 > $slab_x0} {
-    create_blockage -region [list [expr {double($slab_x0) / $dbu}] 0 [expr {double($column_x0) / $dbu}] $height] \
-      -max_density $strip_max_density
-  }
-  set slab_x0 [expr {max($slab_x0, $column_x1)}]
-}
-if {$slab_x0 < $strip_x1} {
-  create_blockage -region [list [expr {double($slab_x0) / $dbu}] 0 $width $height] -max_density $strip_max_density
-}
+# capped, so that the shrink has few cells to move out of it.
+cap_density $base_width 0 $width $height $strip_max_density
+
+# The AXI pins enter between the walk-cache SRAMs, and their wires turn east
+# and west where the gap opens below them. Logic packed there left global
+# routing with 473 tracks of overflow on M2, M4 and M6, so the gap and its
+# mouth take cells at a capped density.
+cap_density [expr {$axi_x0 - $gap_mouth_margin}] [expr {$cache_y - $gap_mouth_depth}] \
+  [expr {$axi_x1 + $gap_mouth_margin}] $height $gap_max_density
 
 # ============================================================================
 # Power grid

@@ -1,13 +1,14 @@
 # ============================================================================
-# flow.mk : layout stages, from the netlist to the placed design
+# flow.mk : layout stages, from the netlist to the routed design
 # ============================================================================
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC  := constraints/iriomote_mmu_func.sdc
 SDC_SHIFT := constraints/iriomote_mmu_shift.sdc
+SDC_FLOW  := constraints/iriomote_mmu_flow.sdc
 
 # Variables that every layout script reads
-STAGE_ENV := FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC)
+STAGE_ENV := FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -24,7 +25,7 @@ endef
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place flow ci-flow image check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan place cts route final gds views flow ci-flow image check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -70,9 +71,69 @@ $(FLOW)/3_place/iriomote_mmu.odb: $(FLOW)/3_place/detail_place.sha
 
 $(FLOW)/3_place/iriomote_mmu.def $(FLOW)/3_place/iriomote_mmu.v: $(FLOW)/3_place/iriomote_mmu.odb
 
+# Clock trees, then setup and hold repair against both corners
+CLOSING_TCL := $(COMMON_TCL) $(SDC_FUNC) $(SDC_FLOW) flow/timing_report.tcl
+
+$(FLOW)/4_cts/cts.sha: $(FLOW)/3_place/iriomote_mmu.odb $(CLOSING_TCL) flow/cts.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/4_cts/4_1_cts.odb: $(FLOW)/4_cts/cts.sha
+	$(STAGE_ENV) $(PNR) flow/cts.tcl > $(@D)/4_1_log.txt 2>&1 || { tail -20 $(@D)/4_1_log.txt; exit 1; }
+	@cat $(@D)/sram_clocks.rpt
+
+$(FLOW)/4_cts/repair.sha: $(FLOW)/4_cts/4_1_cts.odb $(CLOSING_TCL) flow/closing_settings.tcl flow/cts_repair.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/4_cts/iriomote_mmu.odb: $(FLOW)/4_cts/repair.sha
+	$(STAGE_ENV) $(PNR) flow/cts_repair.tcl > $(@D)/4_2_log.txt 2>&1 || { tail -20 $(@D)/4_2_log.txt; exit 1; }
+	@head -3 $(@D)/timing.rpt
+
+# Global routes with repair, then detailed routes. Global routing stops with
+# an error where overflow is left.
+$(FLOW)/5_route/global_route.sha: $(FLOW)/4_cts/iriomote_mmu.odb $(CLOSING_TCL) flow/closing_settings.tcl flow/global_route.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/5_route/5_1_global_route.odb: $(FLOW)/5_route/global_route.sha
+	$(STAGE_ENV) $(PNR) flow/global_route.tcl > $(@D)/5_1_log.txt 2>&1 || { tail -20 $(@D)/5_1_log.txt; exit 1; }
+	@grep -i "overflow" $(@D)/5_1_log.txt | tail -2
+	@head -3 $(@D)/timing.rpt
+
+$(FLOW)/5_route/detail_route.sha: $(FLOW)/5_route/5_1_global_route.odb $(COMMON_TCL) flow/detail_route.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/5_route/5_2_detail_route.odb: $(FLOW)/5_route/detail_route.sha
+	$(STAGE_ENV) $(PNR) flow/detail_route.tcl > $(@D)/5_2_log.txt 2>&1 || { tail -20 $(@D)/5_2_log.txt; exit 1; }
+	@grep "antenna violations" $(@D)/5_2_log.txt
+
+# Fill, final database, extraction and final timing
+$(FLOW)/6_final/final.sha: $(FLOW)/5_route/5_2_detail_route.odb $(CLOSING_TCL) flow/final.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/6_final/iriomote_mmu.odb: $(FLOW)/6_final/final.sha
+	$(STAGE_ENV) $(PNR) flow/final.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/final.rpt
+
+$(FLOW)/6_final/iriomote_mmu.def $(FLOW)/6_final/iriomote_mmu.v $(FLOW)/6_final/iriomote_mmu.spef: $(FLOW)/6_final/iriomote_mmu.odb
+
+# GDS: the routed DEF with the cells' drawn layouts, held against the DEF
+$(FLOW)/6_final/iriomote_mmu.gds: $(FLOW)/6_final/iriomote_mmu.def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd platform=$(PLATFORM_DIR) -rd def_file=$< -rd gds_file=$@ \
+	  > $(FLOW)/6_final/gds_log.txt 2>&1 || { tail -20 $(FLOW)/6_final/gds_log.txt; exit 1; }
+
+$(FLOW)/6_final/gds_check.pass: $(FLOW)/6_final/iriomote_mmu.gds flow/gds_check.py
+	klayout -zz -r flow/gds_check.py -rd def_file=$(FLOW)/6_final/iriomote_mmu.def -rd gds_file=$< \
+	  -rd report=$(FLOW)/6_final/gds_check.rpt > $(FLOW)/6_final/gds_check_log.txt 2>&1 \
+	  || { cat $(FLOW)/6_final/gds_check.rpt; exit 1; }
+	@tail -1 $(FLOW)/6_final/gds_check.rpt
+	@touch $@
+
 synth:     $(FLOW)/1_synth/iriomote_mmu.v
 floorplan: $(FLOW)/2_floorplan/iriomote_mmu.odb
 place:     $(FLOW)/3_place/iriomote_mmu.odb
+cts:       $(FLOW)/4_cts/iriomote_mmu.odb
+route:     $(FLOW)/5_route/5_2_detail_route.odb
+final:     $(FLOW)/6_final/iriomote_mmu.odb
+gds:       $(FLOW)/6_final/gds_check.pass
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design
@@ -100,11 +161,47 @@ check-floorplan-bad: $(FLOW)/3_place/iriomote_mmu.odb
 	elif grep "^FAIL" $(FLOW)/bad_case/log.txt; then echo "check_floorplan failed the broken floorplan, as it must"; \
 	else tail -5 $(FLOW)/bad_case/log.txt; echo "check_floorplan stopped without a verdict"; exit 1; fi
 
-# Picture of the placed design
-image: $(FLOW)/3_place/iriomote_mmu.png
+# Pictures of the placed and the routed design
+image: $(FLOW)/3_place/iriomote_mmu.png $(FLOW)/6_final/iriomote_mmu.png
 
-$(FLOW)/3_place/iriomote_mmu.png: $(FLOW)/3_place/iriomote_mmu.def flow/image.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ $(OPENROAD) flow/image.tcl > $(FLOW)/3_place/image_log.txt 2>&1
+$(FLOW)/3_place/iriomote_mmu.png $(FLOW)/6_final/iriomote_mmu.png: %.png: %.def flow/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ $(OPENROAD) flow/image.tcl > $(@D)/image_log.txt 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, a timing model for each corner, netlist, parasitics and the
+# constraints of each mode. The timing models are made from a copy of the
+# functional SDC without its driving cells.
+VIEWS := $(FLOW)/7_views
+VIEW_FILES := $(addprefix $(VIEWS)/iriomote_mmu,.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/iriomote_mmu.gds: $(FLOW)/6_final/gds_check.pass
+	@mkdir -p $(@D)
+	cp $(FLOW)/6_final/iriomote_mmu.gds $@
+
+$(VIEWS)/iriomote_mmu.v $(VIEWS)/iriomote_mmu.spef: $(VIEWS)/iriomote_mmu%: $(FLOW)/6_final/iriomote_mmu%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/iriomote_mmu.lef: $(FLOW)/6_final/iriomote_mmu.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(STAGE_ENV) VIEW="abstract" $(PNR) flow/views.tcl > $(VIEWS)/abstract_log.txt 2>&1 || { tail -20 $(VIEWS)/abstract_log.txt; exit 1; }
+
+$(VIEWS)/views.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/iriomote_mmu_%.lib: $(FLOW)/6_final/iriomote_mmu.odb $(VIEWS)/views.sdc flow/views.tcl
+	$(STAGE_ENV) VIEW="liberty $*" VIEWS_SDC=$(VIEWS)/views.sdc $(PNR) flow/views.tcl > $(VIEWS)/liberty_$*_log.txt 2>&1 \
+	  || { tail -20 $(VIEWS)/liberty_$*_log.txt; exit 1; }
+
+$(VIEWS)/iriomote_mmu_%.sdc: $(FLOW)/6_final/iriomote_mmu.odb constraints/iriomote_mmu_%.sdc flow/views.tcl
+	@mkdir -p $(@D)
+	$(STAGE_ENV) VIEW="sdc $*" $(PNR) flow/views.tcl > $(VIEWS)/sdc_$*_log.txt 2>&1 || { tail -20 $(VIEWS)/sdc_$*_log.txt; exit 1; }
 
 # ----------------------------------------------------------------------------
 # CI flow: synthesis to placement, its checks, equivalence, early sign-off

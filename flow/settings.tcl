@@ -16,6 +16,11 @@ set tlb_back_gap         1.0
 set cache_pin_gap        20.0
 set macro_halo           2.0
 
+# Gap between the walk-cache SRAMs, where the AXI pins enter
+set gap_mouth_margin     10.0
+set gap_mouth_depth      20.0
+set gap_max_density      40
+
 # Shrink strip
 # The strip's density is capped so that the shrink moves few cells.
 set strip_max_density    25
@@ -45,7 +50,10 @@ set cache_m6_pitch       2.7
 set v6_cut_pitch         0.078
 
 # Placement
-set place_density        0.60
+# The cells fill a third of the room beside the SRAMs. At a target of 0.60
+# the walkers packed below the walk-cache SRAMs and global routing overflowed
+# there, so the target is held near the cells' own share.
+set place_density        0.50
 
 # Scan
 set core_chain_count     15

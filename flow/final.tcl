@@ -1,0 +1,59 @@
+# ============================================================================
+# final.tcl : fill, final database, extraction and final timing
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings.tcl
+source flow/timing_report.tcl
+
+load_closing_stage 5_route/5_2_detail_route 1
+
+# Decap cells placed after routing can break spacing to the wires, so the
+# rows are closed with plain fill.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement $fill_cells
+check_placement
+
+save_stage 6_final/$design
+write_verilog -remove_cells $fill_cells $flow_dir/6_final/$design.v
+
+# ----------------------------------------------------------------------------
+# Figures of the routed block
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cell_count 0
+set cell_area  0.0
+set sram_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {[$master getName] ni $fill_cells && ![string match TAPCELL* [$master getName]]} {
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+
+# Extraction comes after the database is written, since it drops the
+# router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/6_final/$design.spef
+read_spef $flow_dir/6_final/$design.spef
+
+write_timing_report $flow_dir/6_final/timing.rpt 40
+set report [open $flow_dir/6_final/final.rpt w]
+puts $report [format "%-28s %12d" "standard cells" $cell_count]
+puts $report [format "%-28s %12.1f um2" "standard cell area" $cell_area]
+puts $report [format "%-28s %12.1f um2" "SRAM area" $sram_area]
+puts $report [format "%-28s %12.2f %%" "routed utilization" [expr {100 * ($cell_area + $sram_area) / $die_area}]]
+foreach corner {slow fast} {
+  puts $report [format "%-28s %12.1f ps" "worst setup slack $corner" [worst_slack -max -scene $corner]]
+  puts $report [format "%-28s %12.1f ps" "total negative slack $corner" [total_negative_slack -max -scene $corner]]
+  puts $report [format "%-28s %12.1f ps" "worst hold slack $corner" [worst_slack -min -scene $corner]]
+}
+close $report

@@ -1,0 +1,47 @@
+# ============================================================================
+# global_route.tcl : global routes on M2 to M7, timing judged on them
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings.tcl
+source flow/closing_settings.tcl
+source flow/timing_report.tcl
+
+load_closing_stage 4_cts/$design 1
+
+# Signals on M2 to M7 and clocks on M4 to M7 (set_layout_rules). M1 holds
+# only the cells' own pins and the rails, and nothing is routed above M7.
+# A quarter of the tracks is held back for the detailed router.
+set routing_adjustment 0.25
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+
+# The north band below the walk-cache SRAMs was still shedding overflow
+# after the default 50 rounds (413 to 373 tracks over the last ones), so the
+# router gets more rounds.
+file mkdir $flow_dir/5_route
+global_route \
+  -congestion_iterations 200 \
+  -congestion_report_file $flow_dir/5_route/congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+write_timing_report $flow_dir/5_route/timing_global_route.rpt 40
+
+# Repair on the global routes, then the touched routes are mended
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+write_timing_report $flow_dir/5_route/timing.rpt 40
+set report [open $flow_dir/5_route/timing.rpt a]
+puts $report ""
+foreach corner {slow fast} {
+  puts $report [format "%-24s %10.1f ps" "worst setup slack $corner" [worst_slack -max -scene $corner]]
+  puts $report [format "%-24s %10.1f ps" "worst hold slack $corner" [worst_slack -min -scene $corner]]
+}
+close $report
+
+save_stage 5_route/5_1_global_route
