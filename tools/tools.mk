@@ -39,7 +39,7 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm
 # outputs are added in layout: they leave the reference and a copy of the
 # netlist, and scan_en is held at 0. With two clocks the glitch and crossing
 # guards (control_rule) are off.
-EQUIV_DIR = $(realpath $(BUILD))/flow/4_equiv
+EQUIV_DIR = $(realpath $(dir $(FLOW)))/$(notdir $(FLOW))/4_equiv
 
 equiv: $(FLOW)/4_equiv/equiv.pass
 
