@@ -68,13 +68,8 @@ module iriomote_mmu
 
   logic core_rst_n;
   logic noc_rst_n;
-  logic link_rst_core_n;
-  logic link_rst_noc_n;
-  logic link_rst_pin_n;
-
-  // The link reset is asserted whenever either pin is low, so a pulse in
-  // one domain also empties the other domain's side of both FIFOs.
-  assign link_rst_pin_n = rst_core_n & rst_noc_n;
+  logic core_side_noc_rst_n;
+  logic noc_side_core_rst_n;
 
   reset_sync u_core_reset_sync (
     .clk       (clk_core),
@@ -90,18 +85,24 @@ module iriomote_mmu
     .rst_out_n (noc_rst_n)
   );
 
-  reset_sync u_link_core_reset_sync (
+  // Link reset
+  // Each pin drives a synchronizer in the other clock directly, and each
+  // side's link reset includes its own domain's reset. A gate in front of a
+  // shared link synchronizer could miss a 0.2 ns pin pulse that the domain's
+  // own synchronizer caught, so the NoC side was reset while the link stayed
+  // open and held reads were never sent again.
+  reset_sync u_core_side_noc_reset_sync (
     .clk       (clk_core),
-    .rst_in_n  (link_rst_pin_n),
+    .rst_in_n  (rst_noc_n),
     .test_mode (test_mode),
-    .rst_out_n (link_rst_core_n)
+    .rst_out_n (core_side_noc_rst_n)
   );
 
-  reset_sync u_link_noc_reset_sync (
+  reset_sync u_noc_side_core_reset_sync (
     .clk       (clk_noc),
-    .rst_in_n  (link_rst_pin_n),
+    .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_out_n (link_rst_noc_n)
+    .rst_out_n (noc_side_core_rst_n)
   );
 
   logic core_reset;
@@ -111,8 +112,8 @@ module iriomote_mmu
 
   assign core_reset      = ~core_rst_n;
   assign noc_reset       = ~noc_rst_n;
-  assign link_reset_core = ~link_rst_core_n;
-  assign link_reset_noc  = ~link_rst_noc_n;
+  assign link_reset_core = core_reset | ~core_side_noc_rst_n;
+  assign link_reset_noc  = noc_reset | ~noc_side_core_rst_n;
 
   // Every valid and ready output is gated by its domain's synchronized
   // reset, which is asserted asynchronously, so that no transfer can happen
