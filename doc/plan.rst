@@ -232,8 +232,13 @@ Each reset is asserted asynchronously and released by a two-flop
 synchronizer (``reset_sync``) in its own clock, bypassed by ``test_mode``.
 Every other flip-flop has a synchronous reset or none, because ASAP7's scan
 flip-flops have no asynchronous reset. A link reset, asserted when either pin
-is low, empties both asynchronous FIFOs. The behaviour of each reset alone is
-specified in the interface specification (section 8).
+is low, empties both asynchronous FIFOs. Each reset pin has a synchronizer in
+each clock, and each side's link reset is its own domain's reset ORed with
+the other pin's reset synchronized into its clock. No gate stands ahead of a
+synchronizer's asynchronous reset, because a gate of both pins could lose a
+pulse of a fraction of a nanosecond that the domain's own synchronizer still
+caught, which reset the NoC side and left the link open. The behaviour of
+each reset alone is specified in the interface specification (section 8).
 
 4 Timing budget
 ===============
