@@ -25,7 +25,7 @@ set clock_cluster_span   25
 # third level is allowed.
 set sram_clock_lead      25
 set sram_clock_levels    {1 2 3}
-set sram_tap_reach       60
+set sram_tap_tries       4
 set sram_clock_drivers   {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Scan enable tree
@@ -258,9 +258,8 @@ dict for {sram clock_net} $srams {
     error "no register drives the inputs of $name"
   }
 
-  # Nets one or two levels above their leaves that carry the free running
-  # clock, with their drivers within reach of the SRAM's clock pin. The root
-  # net, driven by the port, is never taken.
+  # Nets one to three levels above their leaves that carry the free running
+  # clock. The root net, driven by the port, is never taken.
   set clock_pin [$sram findITerm clk]
   set pin_box [$clock_pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -277,14 +276,29 @@ dict for {sram clock_net} $srams {
         continue
       }
       lassign [centre [[driving_pin $net] getInst]] driver_x driver_y
-      if {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu) <= $sram_tap_reach} {
-        dict set candidates $net $level
-      }
+      set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+      dict set candidates $net [list $level $distance]
     }
   }
   if {![dict size $candidates]} {
-    error "no free running tree net within reach of the clock pin of $name"
+    error "no free running tree net above the registers of $name"
   }
+
+  # The candidates of each level whose drivers stand nearest the SRAM's
+  # clock pin are tried
+  set nearest {}
+  foreach level $sram_clock_levels {
+    set of_level {}
+    dict for {net entry} $candidates {
+      if {[lindex $entry 0] == $level} {
+        lappend of_level [list $net {*}$entry]
+      }
+    }
+    foreach entry [lrange [lsort -real -index 2 $of_level] 0 $sram_tap_tries-1] {
+      dict set nearest [lindex $entry 0] $level
+    }
+  }
+  set candidates $nearest
 
   set index [dict size $taps]
   set sram_driver [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_drivers 0]] "sram_clock_driver_$index"]
@@ -358,13 +372,30 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
+# Insertion delay and its spread over the registers of each clock, midway
+# between early and late arrival, with the SRAMs and clock gates left out
 set tree_report [open $flow_dir/4_cts/clock_tree.rpt w]
+puts $tree_report [format "%-8s %-10s %9s %9s %9s %9s %9s" corner clock registers "min ps" "max ps" "mean ps" "skew ps"]
 foreach corner {slow fast} {
-  with_output_to_variable latency {report_clock_latency -scenes $corner -digits 1}
-  with_output_to_variable skew    {report_clock_skew -scenes $corner -digits 1}
-  puts $tree_report "Corner $corner\n$latency\n$skew"
+  foreach clock {clk_core clk_noc} {
+    set times {}
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
+      set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+      if {[regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+        lappend times [expr {($early + $late) / 2}]
+      }
+    }
+    set least    [tcl::mathfunc::min {*}$times]
+    set greatest [tcl::mathfunc::max {*}$times]
+    puts $tree_report [format "%-8s %-10s %9d %9.1f %9.1f %9.1f %9.1f" $corner $clock [llength $times] \
+      $least $greatest [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$greatest - $least}]]
+  }
 }
-puts $tree_report "scan_en tree: [llength $scan_sinks] loads, $scan_buffer_count buffers in $level_index levels"
+puts $tree_report "\nscan_en tree: [llength $scan_sinks] loads, $scan_buffer_count buffers in $level_index levels"
 close $tree_report
 
 save_stage 4_cts/4_1_cts

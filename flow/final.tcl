@@ -9,8 +9,12 @@ source flow/timing_report.tcl
 load_closing_stage 5_route/5_2_detail_route 1
 
 # Decap cells placed after routing can break spacing to the wires, so the
-# rows are closed with plain fill.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# rows are closed with plain fill, of each threshold voltage in use, since a
+# gap between cells takes fill of their implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_cells
 check_placement
 
@@ -40,8 +44,9 @@ set die [$block getDieArea]
 set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
 
 # Extraction comes after the database is written, since it drops the
-# router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# router's patches. It goes on through shorts and opens, which the router's
+# report counts, so that a layout left with violations can still be timed.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $flow_dir/6_final/$design.spef
 read_spef $flow_dir/6_final/$design.spef
 

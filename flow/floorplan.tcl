@@ -238,7 +238,8 @@ cap_density $base_width 0 $width $height $strip_max_density
 # The AXI pins enter between the walk-cache SRAMs, and their wires turn east
 # and west where the gap opens below them. Logic packed there left global
 # routing with 473 tracks of overflow on M2, M4 and M6, so the gap and its
-# mouth take cells at a capped density.
+# mouth take cells at a capped density. A cap over the whole band below both
+# SRAMs only pushed the crowd south, into the tops of the TLB channels.
 cap_density [expr {$axi_x0 - $gap_mouth_margin}] [expr {$cache_y - $gap_mouth_depth}] \
   [expr {$axi_x1 + $gap_mouth_margin}] $height $gap_max_density
 

@@ -16,23 +16,26 @@ set routing_adjustment 0.25
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 
 # The north band below the walk-cache SRAMs was still shedding overflow
-# after the default 50 rounds (413 to 373 tracks over the last ones), so the
+# after the default 50 rounds, by about a tenth between reports, so the
 # router gets more rounds.
+set congestion_rounds 500
 file mkdir $flow_dir/5_route
 global_route \
-  -congestion_iterations 200 \
+  -congestion_iterations  $congestion_rounds \
   -congestion_report_file $flow_dir/5_route/congestion.rpt \
   -verbose
 
 estimate_parasitics -global_routing
 write_timing_report $flow_dir/5_route/timing_global_route.rpt 40
 
-# Repair on the global routes, then the touched routes are mended
-global_route -start_incremental
+# Repair on the global routes. The incremental route after it left twice
+# the overflow of a full route, so every net is routed again.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+global_route \
+  -congestion_iterations  $congestion_rounds \
+  -congestion_report_file $flow_dir/5_route/congestion_after_repair.rpt
 
 estimate_parasitics -global_routing
 write_timing_report $flow_dir/5_route/timing.rpt 40
