@@ -1,0 +1,50 @@
+.. ==========================================================================
+.. README.rst : table of layout runs and their records
+.. ==========================================================================
+
+====
+Runs
+====
+
+1 Table
+=======
+
+Each run of the layout flow that decided something is listed in the next
+table, in the order in which the runs were made. Setup slack (WNS, TNS) is at
+SS and hold slack at FF once the clock tree stands, on the last parasitics of
+the stage reached (placement or global-route estimates, or extraction). Before
+the tree, the clocks are ideal and every figure is at SS. Overflow is in
+tracks over the global router's adjusted capacity, after the route that
+follows the repair. DRC is the detailed router's violation count. Area is the
+standard-cell area without fill and taps, at placement or at the end.
+
+=====================  ===================  ========  =========  =========  ========  =====  ==========
+Run                    Stage reached        WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC    area (um2)
+=====================  ===================  ========  =========  =========  ========  =====  ==========
+place-w8               placement            +60.2     0          -7.8       n/a       n/a    7,639
+place-w9               placement            -4.9      -6.5       -7.3       n/a       n/a    7,854
+cts-sram-on-tree       clock tree           n/a       n/a        n/a        n/a       n/a    n/a
+cts-sram-driver        repair after tree    +31.6     0          +8.0       n/a       n/a    n/a
+gr-walker-band         global route         +59.0     0          +8.2       578       n/a    n/a
+gr-gap-cap             global route         -30.0     -452.0     +9.0       614       n/a    n/a
+gr-upper-layers        global route         +36.0     0          +8.9       63        n/a    n/a
+route-density-050      global route         +53.5     0          +8.9       417       n/a    n/a
+route-band-overflow    extracted, filled    +79.1     0          +3.8       191       855    8,778
+route-cache-band       detailed route       +28.2     0          -9.6       1,372     1,690  n/a
+route-gap-cap          RESULT
+=====================  ===================  ========  =========  =========  ========  =====  ==========
+
+``place-w8`` and ``place-w9`` are the first placements with 8 and 9
+walkers; both were run again from the commit that set 9 walkers and gave
+the same figures. Every later run has 9 walkers and the crossing constraints
+narrowed to the synchronizer inputs and FIFO words.
+
+2 Records
+=========
+
+The runs are described in these records:
+
+- ``cts_sram_clock_taps.rst``: SRAM clock pins joined to the register tree,
+  runs ``cts-sram-on-tree`` to ``route-density-050``.
+- ``global_route_walker_band.rst``: overflow below the walk-cache SRAMs,
+  runs ``gr-walker-band`` to ``route-density-050``.
