@@ -1,0 +1,59 @@
+# ============================================================================
+# checks.mk : scan shift simulation with its failing case
+# ============================================================================
+
+CHECKS         := $(BUILD)/checks
+CHECKS_NETLIST ?= $(FLOW)/3_place/iriomote_mmu.v
+CELL_MODELS    := $(PLATFORM_DIR)/verilog
+SRAM_MODELS    := $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram_256x64.v
+
+.PHONY: check-scan check-scan-bad
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit has models of its RVT cells only. The LVT and SLVT cells behave
+# alike, so copies under their names are made in the build folder.
+$(CHECKS)/cells/models.f:
+	@mkdir -p $(@D)
+	@for vt in L SL; do \
+	  for model in $(CELL_MODELS)/stdcell/asap7sc7p5t_*.v $(CELL_MODELS)/stdcell/empty.v; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	@ls $(CELL_MODELS)/stdcell/asap7sc7p5t_*.v $(CELL_MODELS)/stdcell/empty.v $(@D)/*_L.v $(@D)/*_SL.v $(SRAM_MODELS) > $@
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+# The chains are traced from scan_out back to scan_in, which gives each
+# chain's length, polarity and clock. The bench then shifts random bits
+# through all chains at once and compares each output with its input one
+# chain length earlier. A fault of the trace fails the check, and the
+# simulation still runs so that it shows the fault too.
+#   $(call scan_shift,NETLIST,FOLDER)
+scan_shift = rm -rf $(2) && mkdir -p $(2) && ( status=0; \
+  tclsh scripts/scan_chains.tcl $(1) $(CELL_MODELS) $(2)/chains.svh $(2)/chains.rpt > $(2)/trace_log.txt 2>&1 || status=1; \
+  grep -h FAIL $(2)/chains.rpt $(2)/trace_log.txt; \
+  $(call sim_run,scan_shift_tb,$(call sim_file_list,$(CHECKS)/cells/models.f) $(1) scripts/scan_shift_tb.sv $(call sim_include,$(2))) \
+    > $(2)/sim_log.txt 2>&1 || status=1; \
+  grep -E '^chain|SCAN SHIFT' $(2)/sim_log.txt || tail -5 $(2)/sim_log.txt; \
+  grep -q '^SCAN SHIFT PASS' $(2)/sim_log.txt || status=1; \
+  exit $$status )
+
+check-scan: $(CHECKS)/cells/models.f $(CHECKS_NETLIST)
+	@$(call scan_shift,$(CHECKS_NETLIST),$(CHECKS)/scan)
+
+# The check must fail on a netlist with a cut chain
+check-scan-bad: $(CHECKS)/cells/models.f $(CHECKS_NETLIST)
+	@mkdir -p $(CHECKS)/scan_bad
+	@sed -f tests/cases/scan_bad_cut.sed $(CHECKS_NETLIST) > $(CHECKS)/scan_bad/netlist.v
+	@if cmp -s $(CHECKS_NETLIST) $(CHECKS)/scan_bad/netlist.v; then \
+	  echo "scan_bad_cut.sed matched nothing in $(CHECKS_NETLIST)"; exit 1; fi
+	@if $(call scan_shift,$(CHECKS)/scan_bad/netlist.v,$(CHECKS)/scan_bad/run); then \
+	  echo "the scan shift check passed a cut chain"; exit 1; \
+	elif grep -q '^FAIL' $(CHECKS)/scan_bad/run/chains.rpt && grep -q 'SCAN SHIFT FAIL' $(CHECKS)/scan_bad/run/sim_log.txt; then \
+	  echo "the scan shift check failed the cut chain, as it must"; \
+	else echo "the scan shift check stopped without a verdict"; exit 1; fi
