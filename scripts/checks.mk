@@ -1,13 +1,14 @@
 # ============================================================================
-# checks.mk : scan shift simulation with its failing case
+# checks.mk : scan shift and reset simulations with their failing cases
 # ============================================================================
 
 CHECKS         := $(BUILD)/checks
 CHECKS_NETLIST ?= $(FLOW)/3_place/iriomote_mmu.v
 CELL_MODELS    := $(PLATFORM_DIR)/verilog
+SEQ_MODEL      := $(wildcard $(CELL_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
 SRAM_MODELS    := $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram_256x64.v
 
-.PHONY: check-scan check-scan-bad
+.PHONY: check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -57,3 +58,40 @@ check-scan-bad: $(CHECKS)/cells/models.f $(CHECKS_NETLIST)
 	elif grep -q '^FAIL' $(CHECKS)/scan_bad/run/chains.rpt && grep -q 'SCAN SHIFT FAIL' $(CHECKS)/scan_bad/run/sim_log.txt; then \
 	  echo "the scan shift check failed the cut chain, as it must"; \
 	else echo "the scan shift check stopped without a verdict"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Control outputs known after each reset
+# ----------------------------------------------------------------------------
+
+# Each run starts from an unknown state and applies the resets in its order
+RESET_ORDERS := both,core,noc core,noc,both noc,core,both
+
+# The RTL runs with the kit's clock gate cell and SRAM models
+#   $(call reset_runs,SOURCES AND OPTIONS,FOLDER)
+reset_runs = rm -rf $(2) && mkdir -p $(2) && ( status=0; \
+  for order in $(RESET_ORDERS); do \
+    $(call sim_run,reset_x_tb,$(1) scripts/reset_x_tb.sv +order=$$order) > $(2)/log_$$order.txt 2>&1 || status=1; \
+    grep -E '^[0-9.]+ ns|^step|RESET X' $(2)/log_$$order.txt || tail -5 $(2)/log_$$order.txt; \
+    grep -q '^RESET X PASS' $(2)/log_$$order.txt || status=1; \
+  done; \
+  exit $$status )
+
+reset_rtl_sources = $(call sim_library,$(SEQ_MODEL)) $(SRAM_MODELS) $(call sim_define,NUM_WALKERS=$(NUM_WALKERS))
+
+check-reset: $(RTL_FILES)
+	@$(call reset_runs,$(RTL_FILES) $(reset_rtl_sources),$(CHECKS)/reset)
+
+check-reset-netlist: $(CHECKS)/cells/models.f $(CHECKS_NETLIST)
+	@$(call reset_runs,$(call sim_file_list,$(CHECKS)/cells/models.f) $(CHECKS_NETLIST),$(CHECKS)/reset_netlist)
+
+# The check must fail on a copy of the RTL whose interrupt register has no reset
+check-reset-bad: $(RTL_FILES) tests/cases/reset_bad_fault_irq.patch
+	@rm -rf $(CHECKS)/reset_bad
+	@mkdir -p $(CHECKS)/reset_bad/copy
+	@cp -r rtl $(CHECKS)/reset_bad/copy/
+	@patch -s -p1 -d $(CHECKS)/reset_bad/copy < tests/cases/reset_bad_fault_irq.patch
+	@if $(call reset_runs,$(addprefix $(CHECKS)/reset_bad/copy/,$(RTL_FILES)) $(reset_rtl_sources),$(CHECKS)/reset_bad/run); then \
+	  echo "the reset check passed an interrupt register without reset"; exit 1; \
+	elif grep -q 'RESET X FAIL' $(CHECKS)/reset_bad/run/log_*.txt; then \
+	  echo "the reset check failed the register without reset, as it must"; \
+	else echo "the reset check stopped without a verdict"; exit 1; fi
