@@ -17,6 +17,10 @@ all: test
 # Layout flow stages
 -include flow/flow.mk
 
+# Own checks: scan shift and reset simulations
+-include tools/sim.mk
+-include scripts/checks.mk
+
 # Murphi models, run outside CI
 -include model/model.mk
 
@@ -30,8 +34,8 @@ FUNCTION_CHECKS ?= lock,design,bench
 function:
 	signoff run $(SIGNOFF_CFG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
-test: function ci-flow check-floorplan-bad
-	@echo "test: 4 passed, 0 failed"
+test: function ci-flow check-floorplan-bad check-scan check-scan-bad check-reset check-reset-bad
+	@echo "test: 8 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*
