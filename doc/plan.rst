@@ -84,6 +84,29 @@ The total is about 52,800 cells, in line with the statement of work's 52,000.
 Each walker moves the total by about 1,700 cells, so the range of 6 to 9
 walkers spans 49,400 to 54,500 cells.
 
+2.1.1 First synthesis and walker count
+--------------------------------------
+
+The first synthesis of the whole block counted fewer cells than planned,
+chiefly because a walker with its crossbar share came out at about 1,300
+cells. The next table gives the counts (runs ``place-w8`` and ``place-w9``
+in the run records).
+
+============================== ============== ==============
+Figure                         8 walkers      9 walkers
+============================== ============== ==============
+synthesized cells              41,580         43,124
+placed cells, before the tree  45,463         47,143
+============================== ============== ==============
+
+``NUM_WALKERS`` is set to 9, the count in the accepted range that comes
+nearest 52,000 placed cells once the clock tree and hold buffers (about
+3,000 to 4,000 cells) are added. The units below were not padded, and no
+function was cut. The 9-walker synthesis by unit is 28,400 cells for the
+eight ports, 6,325 for the walkers, 3,073 for the allocator, 1,994 for the
+AXI port, 1,135 for the walk cache, 715 for the configuration unit and 1,450
+at the top level.
+
 Ten SRAMs are used. Eight ``fakeram_256x128`` (16.72 x 84 um) hold the TLBs,
 one per port, and two ``fakeram_256x64`` (16.72 x 42 um) hold the two ways of
 the walk cache. Neither has a write mask, and read data is valid only in the
@@ -315,20 +338,21 @@ Utilization is the standard-cell area of the synthesized netlist (before scan
 replacement, buffering and the clock tree) plus the SRAM area, over the core
 area. The same measure gives the base's 52% and the shrink's 56%, and the
 routed utilization is reported beside it. The next table derives the outline
-from the plan's estimates. The outline is recomputed from the first synthesis
-and frozen at RTL freeze.
+from the plan's estimate and from the first synthesis with 9 walkers, which
+the floorplan script computes from the netlist. The outline is frozen at RTL
+freeze.
 
-============================================ ==============
-Quantity                                     Value
-============================================ ==============
-standard cells (estimate)                    6,700 um2
-eight TLB SRAMs, 16.72 x 84 um               11,236 um2
-two walk-cache SRAMs, 16.72 x 42 um          1,404 um2
-cells and SRAMs                              19,340 um2
-core area at 52%                             37,190 um2
-height, sqrt(area / 2.5)                     122 um
-width, 2.5 x height                          305 um
-============================================ ==============
+============================================ ============== ==============
+Quantity                                     Estimate       Synthesis
+============================================ ============== ==============
+standard cells                               6,700 um2      6,732 um2
+eight TLB SRAMs, 16.72 x 84 um               11,236 um2     11,236 um2
+two walk-cache SRAMs, 16.72 x 42 um          1,404 um2      1,404 um2
+cells and SRAMs                              19,340 um2     19,373 um2
+core area at 52%                             37,190 um2     37,234 um2
+height, sqrt(area / 2.5)                     122 um         122.04 um
+width, 2.5 x height                          305 um         305.10 um
+============================================ ============== ==============
 
 The shrink revision keeps the netlist and raises utilization to 56%, so its
 core is 52/56 of the base's. Its height stays at 122 um, so the east strip it
