@@ -39,6 +39,13 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm
 # outputs are added in layout: they leave the reference and a copy of the
 # netlist, and scan_en is held at 0. With two clocks the glitch and crossing
 # guards (control_rule) are off.
+#
+# An x of the RTL, such as a read past the end of an array, is a value that
+# the language leaves free and synthesis picks. So golden_x is dont_care
+# where the reference findings name one, and the job log lists them; else it
+# stays free. With 9 walkers the AXI port reads 9 outstanding flags by a
+# 4-bit walker ID, which alone kept a free job open until its budget ended.
+EQUIV_X_KINDS := ^(x|undriven|full_case|parallel_case)[[:space:]]
 EQUIV_DIR = $(realpath $(dir $(FLOW)))/$(notdir $(FLOW))/4_equiv
 
 equiv: $(FLOW)/4_equiv/equiv.pass
@@ -50,6 +57,7 @@ $(FLOW)/4_equiv/equiv.pass: $(FLOW)/3_place/iriomote_mmu.v $(FLOW)/1_synth/iriom
 	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --findings $(EQUIV_DIR)/in/findings.txt \
 	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(FLOW)/4_equiv/ref_log.txt 2>&1 \
 	  || { tail -20 $(FLOW)/4_equiv/ref_log.txt; exit 1; }
+	grep -E '$(EQUIV_X_KINDS)' $(FLOW)/4_equiv/in/findings.txt || true
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
 	  $(FLOW)/3_place/iriomote_mmu.v > $(FLOW)/4_equiv/in/placed.v
 	cp -r $(FLOW)/1_synth/hints $(FLOW)/4_equiv/in/hints
@@ -61,7 +69,7 @@ $(FLOW)/4_equiv/equiv.pass: $(FLOW)/3_place/iriomote_mmu.v $(FLOW)/1_synth/iriom
 	  "verilog_design2_top: 'iriomote_mmu'" \
 	  "liberty_files: [$(shell echo $(EQUIV_LIBS) | sed 's/ /, /g')]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $$(grep -qE '$(EQUIV_X_KINDS)' $(FLOW)/4_equiv/in/findings.txt && echo dont_care || echo free)" \
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'clk_noc']" \
 	  "control_rule: off" \
@@ -69,7 +77,7 @@ $(FLOW)/4_equiv/equiv.pass: $(FLOW)/3_place/iriomote_mmu.v $(FLOW)/1_synth/iriom
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/hints']" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: 1500" \
+	  "budget_wall_s: 600" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(FLOW)/4_equiv/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.txt 2>&1 || { tail -20 run.txt; exit 1; }
