@@ -31,13 +31,39 @@ gr-upper-layers        global route         +36.0     0          +8.9       63  
 route-density-050      global route         +53.5     0          +8.9       417       n/a    n/a
 route-band-overflow    extracted, filled    +79.1     0          +3.8       191       855    8,778
 route-cache-band       detailed route       +28.2     0          -9.6       1,372     1,690  n/a
-route-gap-cap          RESULT
+route-gap-cap          extracted, filled    +77.4     0          +5.3       255       986    8,640
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
 walkers; both were run again from the commit that set 9 walkers and gave
 the same figures. Every later run has 9 walkers and the crossing constraints
-narrowed to the synchronizer inputs and FIFO words.
+narrowed to the synchronizer inputs and FIFO words. From
+``route-cache-band`` on, the RTL has one link reset synchronizer per pin and
+clock.
+
+``route-gap-cap`` is the flow as committed. Its clock tree and repair gave
+the figures in the next table, at SS for setup and at FF for hold.
+
+==============================================  ==============================
+Figure                                          Value
+==============================================  ==============================
+``clk_core`` insertion delay at SS (FF)         236.5 to 260.0 ps (142.9 to 165.0)
+``clk_core`` skew over the registers, SS (FF)   23.5 ps (22.1)
+``clk_noc`` insertion delay at SS, skew         137.3 to 141.5 ps, 4.2 ps
+SRAMs clocked 20 to 30 ps ahead                 9 of 10 (22.4 to 28.8 ps, one at 35.8)
+``scan_en`` tree                                585 buffers in 4 levels, 11,780 loads
+Hold cells of the repair after the tree         2,209
+WNS, TNS, hold after the tree                   +48.0 ps, 0, +8.1 ps
+WNS, TNS, hold at global route                  +41.6 ps, 0, +4.5 ps
+WNS, TNS, hold extracted                        +77.4 ps, 0, +5.3 ps
+Detailed router violations                      986 (left after 5 rounds)
+Standard cells, area, routed utilization        53,365, 8,640 um2, 57.2%
+==============================================  ==============================
+
+The detailed route does not close. The last three runs were routed in
+detail while global routing still had overflow, to measure the violations
+that it left. The violations lie below the walk-cache SRAMs
+(``global_route_walker_band.rst``).
 
 2 Records
 =========

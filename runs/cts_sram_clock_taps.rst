@@ -45,37 +45,43 @@ such a net, and the tree's skew read 185 ps.
 =====
 
 Each SRAM now has a clock driver of its own, so that the tree net sees one
-buffer input. Only nets whose drivers lie within 60 um of the SRAM clock pin
-are candidates. Each candidate is tried with four driver sizes (BUFx3 to
-BUFx12f), standing beside the net's driver, and the pair whose measured lead
-is nearest 25 ps is kept. A second pass repeats the choice with the other
-SRAMs joined and the drivers legally placed.
+buffer input. Candidates are the nets whose drivers stand nearest the SRAM
+clock pin (within 60 um in the first runs, the four nearest of each level
+since ``route-cache-band``, which halved the stage's time). Each candidate
+is tried with four driver sizes (BUFx3 to BUFx12f), standing beside the
+net's driver, and the pair whose measured lead is nearest 25 ps is kept. A
+second pass repeats the choice with the other SRAMs joined and the drivers
+legally placed.
 
 In ``cts-sram-driver`` every SRAM took BUFx12f, the fastest, at two levels,
 and four leads stayed under 20 ps (-9.0 to 12.6 ps). Most input registers
 sit behind a clock gate, whose output net is their leaf, so the gate itself
 is one of the two levels. ``cts-third-level`` allows a third level.
 
-==============================  ================  ================
-SRAM                            cts-sram-driver   cts-third-level
-==============================  ================  ================
-``g_port[0]``                   22.6              25.4
-``g_port[1]``                   18.7              24.8
-``g_port[2]``                   -8.9              21.3
-``g_port[3]``                   12.6              25.0
-``g_port[4]``                   10.4              16.8
-``g_port[5]``                   19.9              22.4
-``g_port[6]``                   23.0              26.2
-``g_port[7]``                   20.4              24.4
-``u_walk_cache.g_way[0]``       12.5              -10.9
-``u_walk_cache.g_way[1]``       -1.0              28.1
-hold cells after repair         3,222             2,257
-==============================  ================  ================
+==============================  ================  ================  ================
+SRAM                            cts-sram-driver   cts-third-level   route-cache-band
+==============================  ================  ================  ================
+``g_port[0]``                   22.6              25.4              25.2
+``g_port[1]``                   18.7              24.8              22.8
+``g_port[2]``                   -8.9              21.3              25.7
+``g_port[3]``                   12.6              25.0              25.6
+``g_port[4]``                   10.4              16.8              22.8
+``g_port[5]``                   19.9              22.4              26.0
+``g_port[6]``                   23.0              26.2              23.7
+``g_port[7]``                   20.4              24.4              23.4
+``u_walk_cache.g_way[0]``       12.5              -10.9             24.3
+``u_walk_cache.g_way[1]``       -1.0              28.1              4.6
+hold cells after repair         3,222             2,257             2,301
+==============================  ================  ================  ================
+
+``cts-third-level`` is the tree of run ``gr-gap-cap`` in the run table. The
+leads vary from one placement to the next, since the tap nets change with
+the tree.
 
 4 Open
 ======
 
-``u_walk_cache.g_way[0]`` has no candidate within reach that leads its
-registers: it is clocked 11 ps after them. Its input registers lie west of
-the AXI pin gap while the early nets run east of it. The leads are measured
-on placement estimates at SS and were not measured again after routing.
+One SRAM of ten is still clocked less than 20 ps ahead in most runs
+(``u_walk_cache.g_way[1]`` at 4.6 ps in ``route-cache-band``): none of the
+nearest nets of its registers is early enough. The leads are measured on
+placement estimates at SS and were not measured again after routing.
