@@ -220,8 +220,22 @@ module axi_read_port
   assign ar_head_walker = ar_head[WORD_ADDR_W +: WALKER_W];
 
   // A read waits while its ID still has a read of before a link reset
-  // outstanding, so the old response can be told apart and dropped.
-  assign ar_load = ~ar_valid & ~ar_empty & ~link_closed_noc & ~outstanding[ar_head_walker];
+  // outstanding, so the old response can be told apart and dropped. The
+  // table is read by comparing each walker number, since the head's walker
+  // field has codes beyond the last walker.
+  logic head_outstanding;
+  logic ar_valid;
+
+  always_comb begin
+    head_outstanding = 1'b0;
+    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+      if (ar_head_walker == WALKER_W'(walker)) begin
+        head_outstanding = outstanding[walker];
+      end
+    end
+  end
+
+  assign ar_load = ~ar_valid & ~ar_empty & ~link_closed_noc & ~head_outstanding;
 
   always_ff @(posedge clk_noc) begin
     if (link_closed_noc) begin
@@ -234,7 +248,6 @@ module axi_read_port
   end
 
   // AR registers, loaded only while idle so that axi_arready meets one gate
-  logic                   ar_valid;
   logic                   r_ready;
   logic [WORD_ADDR_W-1:0] ar_addr;
   logic [WALKER_W-1:0]    ar_walker;
