@@ -71,6 +71,8 @@ that it left. The violations lie below the walk-cache SRAMs
 The runs are described in these records:
 
 - ``cts_sram_clock_taps.rst``: SRAM clock pins joined to the register tree,
-  runs ``cts-sram-on-tree`` to ``route-density-050``.
+  runs ``cts-sram-on-tree`` to ``route-cache-band``.
 - ``global_route_walker_band.rst``: overflow below the walk-cache SRAMs,
-  runs ``gr-walker-band`` to ``route-density-050``.
+  runs ``gr-walker-band`` to ``route-gap-cap``.
+- ``crossing_constraints.rst``: crossing bounds narrowed to the synchronizer
+  inputs and FIFO words, and their names in synthesis.
