@@ -207,6 +207,7 @@ module iriomote_mmu_tb;
   // response can be held to the values the specification leaves open
   longint base_time     [NUM_CONTEXTS][$];
   bit [27:0] base_value [NUM_CONTEXTS][$];
+  bit     base_used     [NUM_CONTEXTS][$];
   longint enable_time   [NUM_CONTEXTS][$];
   bit     enable_value  [NUM_CONTEXTS][$];
   longint inval_start   [NUM_CONTEXTS][$];
@@ -219,12 +220,14 @@ module iriomote_mmu_tb;
     for (int context_id = 0; context_id < NUM_CONTEXTS; context_id++) begin
       base_time[context_id].delete();
       base_value[context_id].delete();
+      base_used[context_id].delete();
       enable_time[context_id].delete();
       enable_value[context_id].delete();
       inval_start[context_id].delete();
       inval_end[context_id].delete();
       base_time[context_id].push_back(edge_number);
       base_value[context_id].push_back('0);
+      base_used[context_id].push_back(1'b0);
       enable_time[context_id].push_back(edge_number);
       enable_value[context_id].push_back(1'b0);
     end
@@ -256,8 +259,7 @@ module iriomote_mmu_tb;
   // A page whose table prefix no walk has used yet can only come from the
   // base current when its own walk started.
   function automatic void bases_for(int context_id, longint accepted, longint answered_at,
-                                    bit fresh, ref bit [27:0] bases [$]);
-    longint first;
+                                    bit fresh, ref bit [27:0] bases [$], ref longint first);
     int     current;
     bases.delete();
     first = base_time[context_id][0];
@@ -275,12 +277,44 @@ module iriomote_mmu_tb;
         current = index;
       end
     end
-    bases.push_back(base_value[context_id][current]);
-    for (int index = current + 1; index < base_time[context_id].size(); index++) begin
-      if (base_time[context_id][index] <= answered_at) begin
+    for (int index = current; index < base_time[context_id].size(); index++) begin
+      if (base_time[context_id][index] <= answered_at
+          && (base_used[context_id][index] || !base_ended(context_id, index, accepted - CONFIG_DELAY)
+              || base_in_flight(context_id, index))) begin
         bases.push_back(base_value[context_id][index]);
       end
     end
+  endfunction
+
+  function automatic bit base_ended(int context_id, int index, longint edge_number);
+    return index + 1 < base_time[context_id].size() && base_time[context_id][index + 1] <= edge_number;
+  endfunction
+
+  // A base can only have left walk-cache or TLB entries behind if a walk of
+  // its context could start from it, between a lookup's acceptance and its
+  // answer
+  function automatic void mark_bases(int context_id, longint accepted, longint answered_at);
+    if (!enables_between(context_id, accepted - CONFIG_DELAY, answered_at)[1]) begin
+      return;
+    end
+    for (int index = 0; index < base_time[context_id].size(); index++) begin
+      if (base_time[context_id][index] <= answered_at && !base_ended(context_id, index, accepted - CONFIG_DELAY)) begin
+        base_used[context_id][index] = 1'b1;
+      end
+    end
+  endfunction
+
+  // The same for lookups not answered yet
+  function automatic bit base_in_flight(int context_id, int index);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int tag = 0; tag < 256; tag++) begin
+        if (tag_accepted[port][tag] && outstanding[port][tag].context_id == context_id
+            && !base_ended(context_id, index, outstanding[port][tag].accepted - CONFIG_DELAY)) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
   endfunction
 
   // ==========================================================================
@@ -293,8 +327,21 @@ module iriomote_mmu_tb;
     longint    accepted;
     bit        known_page;
     bit        fresh;
+    int        log_index;
     string     history;
   } outstanding_t;
+
+  // Every accepted lookup of a port and its answer, for directed checks
+  typedef struct {
+    bit [7:0]  tag;
+    bit [47:0] vaddr;
+    longint    accepted;
+    longint    answered;
+    bit        fault;
+    bit [27:0] ppn;
+  } lookup_t;
+
+  lookup_t       lookup_log [NUM_PORTS][$];
 
   outstanding_t  outstanding   [NUM_PORTS][256];
   bit            tag_busy      [NUM_PORTS][256];
@@ -312,6 +359,10 @@ module iriomote_mmu_tb;
   // Response control and counts
   int            backpressure_percent [NUM_PORTS];
   bit            backpressure_hold    [NUM_PORTS];
+  longint        hold_from            [NUM_PORTS];
+  longint        hold_until           [NUM_PORTS];
+  bit            hold_after_response  [NUM_PORTS];
+  longint        ready_low_cycles     [NUM_PORTS];
   longint        last_ready_low       [NUM_PORTS];
   longint        accept_count         [NUM_PORTS];
   longint        response_count       [NUM_PORTS];
@@ -380,6 +431,8 @@ module iriomote_mmu_tb;
       end while (set_pages[port][set].next(other));
     end
 
+    record.log_index = lookup_log[port].size();
+    lookup_log[port].push_back('{tag, record.vaddr, edge_number, -1, 1'b0, '0});
     outstanding[port][tag] = record;
     tag_accepted[port][tag] = 1'b1;
     outstanding_count[port]++;
@@ -402,13 +455,27 @@ module iriomote_mmu_tb;
                                             bit [27:0] ppn, bit [2:0] attr);
     bit [1:0]  enables;
     bit [27:0] bases [$];
+    longint    first;
+    longint    views [$];
     walk_t     expected;
     bit        match;
     bit        clean_fault;
     string     allowed;
 
     enables = enables_between(record.context_id, record.accepted - CONFIG_DELAY, answered_at);
-    bases_for(record.context_id, record.accepted, answered_at, record.fresh, bases);
+    bases_for(record.context_id, record.accepted, answered_at, record.fresh, bases, first);
+
+    // Table images: the current one, and those since the first edge that
+    // an answer may still reflect
+    views.push_back(-1);
+    foreach (mmu_reference::edit_times[index]) begin
+      if (mmu_reference::edit_times[index] > first && mmu_reference::edit_times[index] < answered_at) begin
+        if (views.size() == 1) begin
+          views.push_back(first);
+        end
+        views.push_back(mmu_reference::edit_times[index]);
+      end
+    end
     clean_fault = fault && ppn == '0 && attr == '0;
     match = 1'b0;
     allowed = "";
@@ -422,19 +489,23 @@ module iriomote_mmu_tb;
 
     if (enables[1]) begin
       foreach (bases[index]) begin
-        expected = mmu_reference::walk(bases[index], 1'b1, record.vaddr);
-        allowed = {allowed, $sformatf(" base %h: %s;", bases[index],
-                                      result_text(expected.fault, expected.ppn, expected.attr))};
-        if (expected.fault ? clean_fault
-                           : (!fault && ppn == expected.ppn && attr == expected.attr)) begin
-          match = 1'b1;
-        end
-        for (int level = 0; level < expected.depth; level++) begin
-          if (error_last.exists(expected.path[level])
-              && error_last[expected.path[level]] >= record.accepted - ERROR_WINDOW) begin
-            allowed = {allowed, " fault (error response);"};
-            if (clean_fault) begin
-              match = 1'b1;
+        foreach (views[view]) begin
+          mmu_reference::view_time = views[view];
+          expected = mmu_reference::walk(bases[index], 1'b1, record.vaddr);
+          mmu_reference::view_time = -1;
+          allowed = {allowed, $sformatf(" base %h: %s;", bases[index],
+                                        result_text(expected.fault, expected.ppn, expected.attr))};
+          if (expected.fault ? clean_fault
+                             : (!fault && ppn == expected.ppn && attr == expected.attr)) begin
+            match = 1'b1;
+          end
+          for (int level = 0; level < expected.depth; level++) begin
+            if (error_last.exists(expected.path[level])
+                && error_last[expected.path[level]] >= record.accepted - ERROR_WINDOW) begin
+              allowed = {allowed, " fault (error response);"};
+              if (clean_fault) begin
+                match = 1'b1;
+              end
             end
           end
         end
@@ -478,6 +549,12 @@ module iriomote_mmu_tb;
     end
 
     record = outstanding[port][tag];
+    mark_bases(record.context_id, record.accepted, edge_number);
+    if (record.log_index < lookup_log[port].size()) begin
+      lookup_log[port][record.log_index].answered = edge_number;
+      lookup_log[port][record.log_index].fault = fault;
+      lookup_log[port][record.log_index].ppn = ppn;
+    end
     tag_accepted[port][tag] = 1'b0;
     tag_busy[port][tag] = 1'b0;
     outstanding_count[port]--;
@@ -488,7 +565,7 @@ module iriomote_mmu_tb;
 
     // Hit latency
     latency = edge_number - record.accepted;
-    if (last_ready_low[port] < record.accepted) begin
+    if (last_ready_low[port] < record.accepted - 1) begin
       enables = enables_between(record.context_id, record.accepted - CONFIG_DELAY, edge_number);
       if (enables == 2'b01 || (enables == 2'b10 && record.known_page)) begin
         known_hits++;
@@ -507,9 +584,18 @@ module iriomote_mmu_tb;
     if (fault) begin
       last_fault = edge_number;
       total_faults++;
-    end else if (set_pages[port][record.vaddr[19:12]].num() <= 2) begin
+    end else if (set_pages[port][record.vaddr[19:12]].num() <= 2 && !swept_since(record.context_id, record.accepted)) begin
       answered[port][page_key(record.context_id, record.vaddr)] = edge_number;
     end
+  endfunction
+
+  // An INVALIDATE of the context began after this edge, so the fill behind
+  // an answer may already have been swept
+  function automatic bit swept_since(bit [3:0] context_id, longint edge_number);
+    if (inval_active && inval_context == context_id) begin
+      return 1'b1;
+    end
+    return inval_start[context_id].size() > 0 && inval_start[context_id][$] >= edge_number;
   endfunction
 
   // ==========================================================================
@@ -527,6 +613,8 @@ module iriomote_mmu_tb;
       req_tag_r[port] = '0;
       rsp_ready_r[port] = 1'b1;
       last_ready_low[port] = -1;
+      hold_from[port] = -1;
+      hold_until[port] = -1;
     end
   end
 
@@ -567,6 +655,13 @@ module iriomote_mmu_tb;
         end
         if (xl_rsp_valid[port] === 1'b1 && rsp_ready_r[port]) begin
           take_response(port, core_cycle);
+          if (hold_after_response[port]) begin
+            hold_after_response[port] = 1'b0;
+            hold_from[port] = core_cycle + 1;
+          end
+        end
+        if (xl_req_ready[port] !== 1'b1) begin
+          ready_low_cycles[port]++;
         end
         response_waiting[port] = xl_rsp_valid[port] === 1'b1 && !rsp_ready_r[port];
         response_held[port] = response_now;
@@ -585,6 +680,10 @@ module iriomote_mmu_tb;
       // Next request
       if (!presenting[port]) begin
         req_valid_r[port] <= 1'b0;
+        while (stimulus::request_queue[port].size() > 0 && stimulus::request_queue[port][0].not_after > 0
+               && stimulus::request_queue[port][0].not_after < core_cycle) begin
+          void'(stimulus::request_queue[port].pop_front());
+        end
         if (stimulus::request_queue[port].size() > 0 && stimulus::request_queue[port][0].not_before <= core_cycle) begin
           if (gap_count[port] < stimulus::request_queue[port][0].gap) begin
             gap_count[port]++;
@@ -614,7 +713,8 @@ module iriomote_mmu_tb;
       end
 
       // Response back-pressure
-      rsp_ready_r[port] <= !backpressure_hold[port] && !stimulus::chance(backpressure_percent[port]);
+      rsp_ready_r[port] <= !backpressure_hold[port] && !stimulus::chance(backpressure_percent[port])
+                           && !(core_cycle + 1 >= hold_from[port] && core_cycle + 1 <= hold_until[port]);
     end
   end
 
@@ -700,6 +800,7 @@ module iriomote_mmu_tb;
       config_payload_next = 1'b0;
       base_time[config_payload_context].push_back(edge_number);
       base_value[config_payload_context].push_back(word[27:0]);
+      base_used[config_payload_context].push_back(1'b0);
       mmu_reference::context_base[config_payload_context] = word[27:0];
       return;
     end
@@ -800,7 +901,7 @@ module iriomote_mmu_tb;
     // Next word
     if (!config_presenting) begin
       cfg_valid <= 1'b0;
-      if (stimulus::config_queue.size() > 0) begin
+      if (stimulus::config_queue.size() > 0 && stimulus::config_queue[0].not_before <= core_cycle) begin
         if (config_gap < stimulus::config_queue[0].gap) begin
           config_gap++;
         end else begin
@@ -849,6 +950,12 @@ module iriomote_mmu_tb;
   bit        hold_all = 1'b0;
   bit        hold_address [bit [39:0]];
   bit        error_once [bit [39:0]];
+
+  // Directed timing: a read answers no earlier than core cycle
+  // release_cycle, and the core cycles of its address and data are kept
+  longint    release_cycle [bit [39:0]];
+  longint    ar_cycle [bit [39:0]];
+  longint    rvalid_cycle [bit [39:0]];
 
   // Any walk ends at a leaf read, a faulting upper entry or an error
   function automatic void count_read(bit [39:0] address, bit [63:0] data, bit error);
@@ -929,6 +1036,7 @@ module iriomote_mmu_tb;
         end
         read.due = noc_cycle + axi_latency_min + stimulus::random_below(axi_latency_max - axi_latency_min + 1);
         count_read(read.address, read.data, read.resp != 2'b00 || !read.last);
+        ar_cycle[read.address] = core_cycle;
         axi_pending.push_back(read);
         axi_id_busy[read.id] = 1'b1;
       end
@@ -941,7 +1049,9 @@ module iriomote_mmu_tb;
         eligible.delete();
         foreach (axi_pending[index]) begin
           if (axi_pending[index].due <= noc_cycle && !hold_all
-              && !hold_address.exists(axi_pending[index].address)) begin
+              && !hold_address.exists(axi_pending[index].address)
+              && !(release_cycle.exists(axi_pending[index].address)
+                   && release_cycle[axi_pending[index].address] > core_cycle)) begin
             eligible.push_back(index);
           end
         end
@@ -950,6 +1060,7 @@ module iriomote_mmu_tb;
           axi_beat = axi_pending[pick];
           axi_pending.delete(pick);
           axi_beat_valid = 1'b1;
+          rvalid_cycle[axi_beat.address] = core_cycle;
           axi_rvalid <= 1'b1;
           axi_rid <= axi_beat.id;
           axi_rdata <= axi_beat.data;
@@ -1324,6 +1435,7 @@ module iriomote_mmu_tb;
 
   task automatic run_merge();
     bit [35:0] hot [NUM_PORTS];
+    bit [35:0] full_vpn [NUM_PORTS];
     bit [35:0] vpn;
     longint    accepted_before [NUM_PORTS];
     cycle_limit = 80_000;
@@ -1363,6 +1475,7 @@ module iriomote_mmu_tb;
       for (int port = 0; port < NUM_PORTS; port++) begin
         accepted_before[port] = accept_count[port];
         vpn = stimulus::random_vpn();
+        full_vpn[port] = vpn;
         stimulus::map_range(stimulus::root_a[3], vpn, 12, 0, 0);
         for (int index = 0; index < 12; index++) begin
           stimulus::request(port, 4'd3, same_page ? vpn : vpn + 36'(index));
@@ -1377,6 +1490,14 @@ module iriomote_mmu_tb;
       end
       hold_all = 1'b0;
       wait_idle("full miss queue");
+
+      // Every same-page miss followed the first one
+      for (int port = 0; port < NUM_PORTS && same_page == 1; port++) begin
+        if (read_count[mmu_reference::path_address(stimulus::root_a[3], full_vpn[port], 3)] != 1) begin
+          fail($sformatf("port %0d: %0d leaf reads for twelve misses of one page",
+                         port, read_count[mmu_reference::path_address(stimulus::root_a[3], full_vpn[port], 3)]));
+        end
+      end
     end
 
     // Merges under random latency and back-pressure
@@ -1441,9 +1562,16 @@ module iriomote_mmu_tb;
       stimulus::map_twice(6, shared[port], 8);
     end
     warm(6, shared, 8);
+    stimulus::set_base(4'd6, stimulus::root_b[6]);
     stimulus::invalidate(4'd6);
     wait_config();
     hit_stream(7, hot, 8, 24, "other context sharing sets with the invalidated one", 1'b0);
+
+    // No entry of the old tree is left in any set
+    warm(6, shared, 8);
+    stimulus::set_base(4'd6, stimulus::root_a[6]);
+    stimulus::invalidate(4'd6);
+    wait_config();
 
     // L2: results in flight at the INVALIDATE
     for (int trial = 0; trial < 12; trial++) begin
@@ -1627,7 +1755,7 @@ module iriomote_mmu_tb;
     // Long holds on even ports, misses and hits mixed on odd ports (O2)
     for (int phase = 0; phase < 4; phase++) begin
       for (int port = 0; port < NUM_PORTS; port++) begin
-        backpressure_hold[port] = port % 2 == 0;
+        backpressure_hold[port] = (port + phase / 2) % 2 == 0;
         backpressure_percent[port] = 0;
         for (int index = 0; index < 400; index++) begin
           if (stimulus::chance(70)) begin
@@ -1640,7 +1768,7 @@ module iriomote_mmu_tb;
       cycles(150 + int'(stimulus::random_below(300)));
       for (int port = 0; port < NUM_PORTS; port++) begin
         backpressure_hold[port] = 1'b0;
-        backpressure_percent[port] = port % 2 == 0 ? 40 : 0;
+        backpressure_percent[port] = (port + phase / 2) % 2 == 0 ? 40 : 0;
       end
       wait_idle("long back-pressure", 40_000);
     end
@@ -1758,10 +1886,10 @@ module iriomote_mmu_tb;
     cycle_limit = 80_000;
 
     region = stimulus::random_vpn();
-    stimulus::map_range(stimulus::root_a[1], region, stimulus::COLD_PAGES, 25, 2);
+    stimulus::map_twice(1, region, stimulus::COLD_PAGES);
     for (int port = 0; port < NUM_PORTS; port++) begin
       hot[port] = stimulus::hot_vpn();
-      stimulus::map_range(stimulus::root_a[2], hot[port], 16, 0, 0);
+      stimulus::map_twice(2, hot[port], 16);
     end
 
     for (int trial = 0; trial < 4; trial++) begin
@@ -1780,7 +1908,9 @@ module iriomote_mmu_tb;
                   stimulus::chance(50) ? stimulus::cold_page(region) : hot[port] + 36'(stimulus::random_below(16)));
         end
       end
-      enable_context(3, stimulus::root_a[3]);
+      // A SET_BASE header whose payload is still held back at the reset
+      stimulus::config_word({OP_SET_BASE, 24'd0, 4'd3});
+      stimulus::config_word({4'd0, stimulus::root_a[3]}, 1_000_000);
       cycles(100 + int'(stimulus::random_below(200)));
 
       // A request and a configuration word wait at the first cycle after release
@@ -1790,22 +1920,31 @@ module iriomote_mmu_tb;
         2: pulse_core_reset(0.9);
         default: pulse_core_reset(40.0 * CORE_PERIOD);
       endcase
+      // The first word after the reset is a header, never the lost payload
+      stimulus::config_queue.delete();
+      config_gap = 0;
+      stimulus::config_word({OP_SET_BASE, 24'd0, 4'd2});
+      stimulus::config_word({4'd0, stimulus::root_a[2]});
+      stimulus::set_enable(4'd2, 1'b1);
       stimulus::clear_fault();
       for (int port = 0; port < NUM_PORTS; port++) begin
         stimulus::request_queue[port].delete();
-        stimulus::request(port, 4'd2, hot[port]);
+        stimulus::request(port, 4'd3, hot[port]);
         stimulus::request(port, 4'd1, region + 36'(port));
       end
       set_backpressure(0);
       wait_ready("core reset");
       wait_idle("requests after the core reset");
+      wait_config();
+      warm(2, hot, 2);
       axi_latency_min = 2;
       axi_latency_max = 20;
     end
 
-    // Everything works again
-    enable_context(2, stimulus::root_a[2]);
-    enable_context(1, stimulus::root_a[1]);
+    // Everything works again, on the second trees, so that any entry left
+    // from before the resets gives a wrong page
+    enable_context(2, stimulus::root_b[2]);
+    enable_context(1, stimulus::root_b[1]);
     wait_config();
     warm(2, hot, 16);
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1885,41 +2024,465 @@ module iriomote_mmu_tb;
     hit_stream(5, hot, 16, 60, "hits after the NoC resets", 1'b0);
   endtask
 
+  // ==========================================================================
+  // Model counterexamples
+  // ==========================================================================
+
+  // The directed cases of the protocol model check document. Each holds a
+  // leaf response and releases it in core cycle R, the cycle in which the
+  // AXI model raises axi_rvalid, and places other stimulus around R.
+
+  localparam int     CASE_CONTEXT = 1;
+  localparam longint NEVER        = 64'h7fff_ffff_ffff_ffff;
+
+  bit [35:0] case_region;
+  int        case_next = 0;
+
+  function automatic bit [35:0] case_page();
+    case_next++;
+    return case_region + 36'(case_next);
+  endfunction
+
+  // Maps a page and holds its leaf response until released
+  function automatic bit [39:0] held_leaf(bit [35:0] vpn);
+    bit [39:0] leaf;
+    stimulus::map_range(stimulus::root_a[CASE_CONTEXT], vpn, 1, 0, 0);
+    leaf = mmu_reference::path_address(stimulus::root_a[CASE_CONTEXT], vpn, 3);
+    release_cycle[leaf] = NEVER;
+    return leaf;
+  endfunction
+
+  task automatic wait_cycle(longint edge_number);
+    while (core_cycle < edge_number) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_answers(int port, longint deadline);
+    while ((outstanding_count[port] > 0 || presenting[port] || stimulus::request_queue[port].size() > 0)
+           && core_cycle <= deadline) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Cycle in which the held response really rose
+  function automatic longint released_at(bit [39:0] leaf, longint planned, string what);
+    if (!rvalid_cycle.exists(leaf)) begin
+      fail($sformatf("%s: the held leaf response %h was never given", what, leaf));
+      return planned;
+    end
+    if (rvalid_cycle[leaf] != planned) begin
+      $display("%s: leaf response raised in cycle %0d, planned %0d", what, rvalid_cycle[leaf], planned);
+    end
+    return rvalid_cycle[leaf];
+  endfunction
+
+  // Every lookup of the page since a log index, answered with one translation
+  function automatic int same_answers(int port, int first, bit [35:0] vpn, bit [27:0] ppn, string what);
+    int count;
+    count = 0;
+    for (int index = first; index < lookup_log[port].size(); index++) begin
+      if (lookup_log[port][index].vaddr[47:12] == vpn) begin
+        count++;
+        if (lookup_log[port][index].answered < 0) begin
+          fail($sformatf("%s: port %0d tag %h (page %h) accepted at %0d is not answered",
+                         what, port, lookup_log[port][index].tag, vpn, lookup_log[port][index].accepted));
+        end else if (lookup_log[port][index].fault || lookup_log[port][index].ppn != ppn) begin
+          fail($sformatf("%s: port %0d tag %h (page %h) answered %s, expected ppn %h",
+                         what, port, lookup_log[port][index].tag, vpn,
+                         result_text(lookup_log[port][index].fault, lookup_log[port][index].ppn, '0), ppn));
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit [27:0] case_ppn(bit [35:0] vpn);
+    walk_t expected;
+    expected = mmu_reference::translate(4'(CASE_CONTEXT), {vpn, 12'h000});
+    return expected.ppn;
+  endfunction
+
+  // C1 (F6): a same-page miss placed from R - 4 to R + 8
+  task automatic cex_merge_on_arrival();
+    bit [35:0] vpn;
+    bit [39:0] leaf;
+    longint    release_edge;
+    int        first;
+    string     offsets;
+
+    offsets = "";
+    for (int offset = -4; offset <= 8; offset++) begin
+      vpn = case_page();
+      leaf = held_leaf(vpn);
+      first = lookup_log[0].size();
+      stimulus::request(0, 4'(CASE_CONTEXT), vpn);
+      wait_read(leaf, "C1 leader");
+      release_edge = core_cycle + 12;
+      release_cycle[leaf] = release_edge;
+      stimulus::request(0, 4'(CASE_CONTEXT), vpn, 0, release_edge + offset - 1);
+      wait_answers(0, release_edge + 200);
+      release_edge = released_at(leaf, release_edge, "C1");
+      if (outstanding_count[0] > 0) begin
+        fail($sformatf("C1 offset %0d: %0d lookups unanswered 200 cycles after R", offset, outstanding_count[0]));
+        dump_wanted = 1'b1;
+        finish_run();
+      end
+      if (same_answers(0, first, vpn, case_ppn(vpn), $sformatf("C1 offset %0d", offset)) != 2) begin
+        fail($sformatf("C1 offset %0d: expected two lookups of page %h", offset, vpn));
+      end
+      if (read_count[leaf] != 1) begin
+        fail($sformatf("C1 offset %0d: %0d leaf reads of page %h, expected 1", offset, read_count[leaf], vpn));
+      end
+      offsets = {offsets, $sformatf(" %0d", lookup_log[0][first + 1].accepted - release_edge)};
+    end
+    $display("C1: second lookups accepted at R +%s", offsets);
+  endtask
+
+  // C2 (F7): the same page in every ready cycle from R - 2 to R + 10
+  task automatic cex_free_after_fill();
+    bit [35:0] vpn;
+    bit [39:0] leaf;
+    longint    release_edge;
+    longint    first_answer;
+    int        first;
+    int        count;
+
+    vpn = case_page();
+    leaf = held_leaf(vpn);
+    first = lookup_log[0].size();
+    stimulus::request(0, 4'(CASE_CONTEXT), vpn);
+    wait_read(leaf, "C2 leader");
+    release_edge = core_cycle + 12;
+    release_cycle[leaf] = release_edge;
+    for (int index = 0; index < 23; index++) begin
+      stimulus::request(0, 4'(CASE_CONTEXT), vpn, 0, release_edge - 3, 1'b0, release_edge + 19);
+    end
+    wait_answers(0, release_edge + 200);
+    release_edge = released_at(leaf, release_edge, "C2");
+    count = same_answers(0, first, vpn, case_ppn(vpn), "C2");
+    if (read_count[leaf] != 1) begin
+      fail($sformatf("C2: %0d leaf reads of page %h, expected 1", read_count[leaf], vpn));
+    end
+
+    // The fill is written before the first answer, so every later lookup hits
+    first_answer = NEVER;
+    for (int index = first; index < lookup_log[0].size(); index++) begin
+      if (lookup_log[0][index].answered >= 0 && lookup_log[0][index].answered < first_answer) begin
+        first_answer = lookup_log[0][index].answered;
+      end
+    end
+    for (int index = first; index < lookup_log[0].size(); index++) begin
+      if (lookup_log[0][index].accepted >= first_answer
+          && lookup_log[0][index].answered - lookup_log[0][index].accepted != HIT_LATENCY) begin
+        fail($sformatf("C2: lookup accepted at R + %0d, after the first answer at R + %0d, took %0d cycles, not a hit",
+                       lookup_log[0][index].accepted - release_edge, first_answer - release_edge,
+                       lookup_log[0][index].answered - lookup_log[0][index].accepted));
+      end
+    end
+    $display("C2: %0d lookups of one page, first answer at R + %0d, %0d leaf read", count,
+             first_answer - release_edge, read_count[leaf]);
+  endtask
+
+  // C3 (F8, F9): a miss filled and answered inside a stream of hits
+  task automatic cex_answer_in_hit_stream();
+    bit [35:0] hot [4];
+    bit [35:0] vpn;
+    bit [39:0] leaf;
+    longint    start;
+    longint    release_edge;
+    longint    low_before;
+    longint    drops;
+    int        first;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int index = 0; index < 4; index++) begin
+        hot[index] = case_page();
+        stimulus::map_range(stimulus::root_a[CASE_CONTEXT], hot[index], 1, 0, 0);
+        stimulus::request(0, 4'(CASE_CONTEXT), hot[index]);
+      end
+      wait_idle("C3 hits");
+      cycles(8);
+
+      vpn = case_page();
+      leaf = held_leaf(vpn);
+      first = lookup_log[0].size();
+      start = core_cycle + 4;
+      release_edge = start + 30;
+      release_cycle[leaf] = release_edge;
+      for (int index = 0; index < 80; index++) begin
+        stimulus::request(0, 4'(CASE_CONTEXT), index == 5 ? vpn : hot[index % 4], 0, start - 1);
+      end
+      wait_cycle(start);
+      low_before = ready_low_cycles[0];
+      wait_cycle(start + 70);
+      drops = ready_low_cycles[0] - low_before;
+      wait_idle("C3");
+      release_edge = released_at(leaf, release_edge, "C3");
+
+      if (same_answers(0, first, vpn, case_ppn(vpn), "C3") != 1) begin
+        fail("C3: expected one lookup of the missing page");
+      end
+      for (int index = first; index < lookup_log[0].size(); index++) begin
+        if (lookup_log[0][index].vaddr[47:12] != vpn
+            && lookup_log[0][index].answered - lookup_log[0][index].accepted != HIT_LATENCY) begin
+          fail($sformatf("C3: hit accepted at R + %0d answered after %0d cycles",
+                         lookup_log[0][index].accepted - release_edge,
+                         lookup_log[0][index].answered - lookup_log[0][index].accepted));
+        end
+      end
+      if (drops > 3) begin
+        fail($sformatf("C3: xl_req_ready low for %0d cycles around one fill and answer, at most 3 allowed", drops));
+      end
+      $display("C3 trial %0d: miss answered at R + %0d, xl_req_ready low %0d cycles", trial,
+               lookup_log[0][first + 5].answered - release_edge, drops);
+    end
+  endtask
+
+  // C4 (F1, F2): INVALIDATE header from R - 3 to R + 6 while two results
+  // of edited pages cross the return link
+  task automatic cex_invalidate_on_arrival();
+    bit [35:0] vpn [2];
+    bit [39:0] leaf [2];
+    bit [27:0] ppn [2];
+    longint    release_edge;
+    int        first [2];
+    string     offsets;
+
+    offsets = "";
+    for (int offset = -3; offset <= 6; offset++) begin
+      for (int port = 0; port < 2; port++) begin
+        vpn[port] = case_page();
+        leaf[port] = held_leaf(vpn[port]);
+        stimulus::request(port, 4'(CASE_CONTEXT), vpn[port]);
+      end
+      for (int port = 0; port < 2; port++) begin
+        wait_read(leaf[port], "C4 walk");
+      end
+      for (int port = 0; port < 2; port++) begin
+        ppn[port] = stimulus::random_ppn();
+        mmu_reference::edit_entry(leaf[port], mmu_reference::leaf_entry(ppn[port], 1'b1, 1'b0, 1'b0), core_cycle);
+      end
+      release_edge = core_cycle + 12;
+      release_cycle[leaf[0]] = release_edge;
+      release_cycle[leaf[1]] = release_edge;
+      stimulus::invalidate(4'(CASE_CONTEXT), 0, release_edge + offset - 1);
+      wait_config();
+      release_edge = released_at(rvalid_cycle[leaf[1]] < rvalid_cycle[leaf[0]] ? leaf[1] : leaf[0],
+                                 release_edge, "C4");
+      offsets = {offsets, $sformatf(" %0d", inval_start[CASE_CONTEXT][$] - release_edge)};
+
+      for (int port = 0; port < 2; port++) begin
+        first[port] = lookup_log[port].size();
+        stimulus::request(port, 4'(CASE_CONTEXT), vpn[port]);
+      end
+      wait_idle("C4 lookups after the INVALIDATE");
+      for (int port = 0; port < 2; port++) begin
+        if (same_answers(port, first[port], vpn[port], ppn[port], $sformatf("C4 offset %0d", offset)) != 1) begin
+          fail("C4: expected one lookup after the INVALIDATE");
+        end
+      end
+    end
+    $display("C4: INVALIDATE headers accepted at R +%s", offsets);
+  endtask
+
+  // C5 (F3): INVALIDATE from R - 2 to R + 4 after a cold walk whose
+  // level-2 entry was moved to a new leaf table
+  task automatic cex_invalidate_cold_walk();
+    bit [35:0] vpn;
+    bit [39:0] leaf;
+    bit [39:0] upper;
+    bit [27:0] leaf_table;
+    bit [27:0] ppn;
+    longint    release_edge;
+    int        first;
+    string     offsets;
+
+    offsets = "";
+    for (int offset = -2; offset <= 4; offset++) begin
+      vpn = stimulus::random_vpn();
+      stimulus::map_range(stimulus::root_a[CASE_CONTEXT], vpn, 2, 0, 0);
+      leaf = mmu_reference::path_address(stimulus::root_a[CASE_CONTEXT], vpn, 3);
+      release_cycle[leaf] = NEVER;
+      stimulus::request(0, 4'(CASE_CONTEXT), vpn);
+      wait_read(leaf, "C5 walk");
+
+      leaf_table = mmu_reference::new_table(3);
+      ppn = stimulus::random_ppn();
+      mmu_reference::write_entry(mmu_reference::entry_address(leaf_table, vpn, 3),
+                                 mmu_reference::leaf_entry(stimulus::random_ppn(), 1'b1, 1'b1, 1'b0));
+      mmu_reference::write_entry(mmu_reference::entry_address(leaf_table, vpn + 36'd1, 3),
+                                 mmu_reference::leaf_entry(ppn, 1'b1, 1'b1, 1'b0));
+      upper = mmu_reference::path_address(stimulus::root_a[CASE_CONTEXT], vpn, 2);
+      mmu_reference::edit_entry(upper, mmu_reference::table_entry(leaf_table), core_cycle);
+
+      release_edge = core_cycle + 12;
+      release_cycle[leaf] = release_edge;
+      stimulus::invalidate(4'(CASE_CONTEXT), 0, release_edge + offset - 1);
+      wait_config();
+      release_edge = released_at(leaf, release_edge, "C5");
+      offsets = {offsets, $sformatf(" %0d", inval_start[CASE_CONTEXT][$] - release_edge)};
+
+      first = lookup_log[0].size();
+      stimulus::request(0, 4'(CASE_CONTEXT), vpn + 36'd1);
+      wait_idle("C5 lookup after the INVALIDATE");
+      void'(same_answers(0, first, vpn + 36'd1, ppn, $sformatf("C5 offset %0d", offset)));
+      if (!read_count.exists(mmu_reference::entry_address(leaf_table, vpn + 36'd1, 3))) begin
+        fail($sformatf("C5 offset %0d: the second page was not read from the new leaf table", offset));
+      end
+    end
+    $display("C5: INVALIDATE headers accepted at R +%s", offsets);
+  endtask
+
+  // C6 (F4, F10): answers held across an INVALIDATE, then the same pages.
+  // Four misses are held, so that some answers still wait in the port.
+  task automatic cex_invalidate_held_answer();
+    bit [35:0] vpn [4];
+    bit [39:0] leaf [4];
+    bit [27:0] ppn [4];
+    longint    release_edge;
+    longint    header;
+    longint    again;
+    int        first;
+    string     walks;
+
+    first = lookup_log[0].size();
+    for (int index = 0; index < 4; index++) begin
+      vpn[index] = case_page();
+      leaf[index] = held_leaf(vpn[index]);
+      stimulus::request(0, 4'(CASE_CONTEXT), vpn[index]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      wait_read(leaf[index], "C6 walk");
+    end
+    release_edge = core_cycle + 12;
+    hold_from[0] = release_edge - 1;
+    hold_until[0] = NEVER;
+    for (int index = 0; index < 4; index++) begin
+      release_cycle[leaf[index]] = release_edge;
+    end
+    wait_cycle(release_edge + 60);
+    for (int index = 0; index < 4; index++) begin
+      if (lookup_log[0][first + index].answered >= 0) begin
+        fail("C6: an answer was taken although xl_rsp_ready was low");
+      end
+      ppn[index] = stimulus::random_ppn();
+      mmu_reference::edit_entry(leaf[index], mmu_reference::leaf_entry(ppn[index], 1'b0, 1'b1, 1'b0), core_cycle);
+    end
+
+    stimulus::invalidate(4'(CASE_CONTEXT));
+    while (!config_idle()) begin
+      @(posedge clk_core);
+    end
+    header = inval_start[CASE_CONTEXT][$];
+    again = core_cycle + 2;
+    for (int index = 0; index < 4; index++) begin
+      stimulus::request(0, 4'(CASE_CONTEXT), vpn[index], 0, again - 1);
+    end
+    hold_until[0] = again - 1;
+    wait_idle("C6");
+
+    walks = "";
+    for (int index = 0; index < 4; index++) begin
+      void'(same_answers(0, first + 4, vpn[index], ppn[index], "C6 after the INVALIDATE"));
+      if (ar_cycle[leaf[index]] <= header) begin
+        fail($sformatf("C6: no walk of page %h started after the INVALIDATE header", vpn[index]));
+      end
+      walks = {walks, $sformatf(" %0d", read_count[leaf[index]])};
+    end
+    $display("C6: walks of the four pages:%s", walks);
+  endtask
+
+  // C7 (F5): a follower waiting for its answer while its leader's entry is
+  // reused by another page
+  task automatic cex_reused_leader();
+    bit [35:0] vpn [4];
+    bit [39:0] leaf [4];
+    longint    start;
+    longint    release_edge;
+    int        first;
+
+    for (int index = 0; index < 4; index++) begin
+      vpn[index] = case_page();
+      leaf[index] = held_leaf(vpn[index]);
+    end
+    release_cycle.delete(leaf[3]);
+    for (int index = 0; index < 2; index++) begin
+      release_cycle.delete(leaf[index]);
+      hold_address[leaf[index]] = 1'b1;
+      stimulus::request(0, 4'(CASE_CONTEXT), vpn[index]);
+      wait_read(leaf[index], "C7 busy entry");
+    end
+
+    first = lookup_log[0].size();
+    start = core_cycle + 2;
+    stimulus::request(0, 4'(CASE_CONTEXT), vpn[2], 0, start - 1);
+    stimulus::request(0, 4'(CASE_CONTEXT), vpn[2], 0, start - 1);
+    wait_read(leaf[2], "C7 leader");
+    release_edge = core_cycle + 12;
+    release_cycle[leaf[2]] = release_edge;
+    hold_from[0] = NEVER;
+    hold_after_response[0] = 1'b1;
+    hold_until[0] = release_edge + 60;
+    stimulus::request(0, 4'(CASE_CONTEXT), vpn[3], 0, release_edge + 7);
+    wait_cycle(release_edge + 300);
+    release_edge = released_at(leaf[2], release_edge, "C7");
+    hold_address.delete();
+    wait_idle("C7");
+
+    if (lookup_log[0].size() < first + 3) begin
+      fail("C7: expected three lookups");
+    end else if (lookup_log[0][first + 1].answered < rvalid_cycle[leaf[3]] + 16) begin
+      fail("C7: the follower was answered before the third page's result could reach the port");
+    end else begin
+      if (same_answers(0, first, vpn[2], case_ppn(vpn[2]), "C7") != 2) begin
+        fail("C7: expected two lookups of the leader's page");
+      end
+      void'(same_answers(0, first + 2, vpn[3], case_ppn(vpn[3]), "C7"));
+      $display("C7: accepted at R + %0d and R + %0d, answered at R + %0d and R + %0d, third page accepted at R + %0d, its response at R + %0d, answered at R + %0d",
+               lookup_log[0][first].accepted - release_edge, lookup_log[0][first + 1].accepted - release_edge,
+               lookup_log[0][first].answered - release_edge, lookup_log[0][first + 1].answered - release_edge,
+               lookup_log[0][first + 2].accepted - release_edge, rvalid_cycle[leaf[3]] - release_edge,
+               lookup_log[0][first + 2].answered - release_edge);
+    end
+    hold_after_response[0] = 1'b0;
+  endtask
+
   task automatic run_model_cex();
     bit [35:0] vpn;
     bit [35:0] hot [NUM_PORTS];
     cycle_limit = 80_000;
 
-    enable_context(6, stimulus::root_a[6]);
+    enable_context(CASE_CONTEXT, stimulus::root_a[CASE_CONTEXT]);
     enable_context(3, stimulus::root_a[3]);
     wait_config();
 
-    // Same-page misses with the leader's result in every cycle around them
-    merge_race(3, 0, 2);
-    merge_race(3, 1, 2);
+    // Every read answered as soon as it is released
+    arready_percent = 100;
+    rvalid_percent = 100;
+    axi_latency_min = 1;
+    axi_latency_max = 2;
 
-    // Results and followers crossing an INVALIDATE
-    for (int trial = 0; trial < 6; trial++) begin
-      invalidate_race(6, trial * 3, trial % 2 == 0);
-    end
+    // Upper levels of the cases' region in the walk cache
+    case_region = stimulus::random_vpn();
+    vpn = case_page();
+    stimulus::map_range(stimulus::root_a[CASE_CONTEXT], vpn, 1, 0, 0);
+    stimulus::request(0, 4'(CASE_CONTEXT), vpn);
+    wait_idle("walk of the cases' region");
 
-    // Same page on two ports, with an INVALIDATE between them
-    for (int trial = 0; trial < 4; trial++) begin
-      vpn = stimulus::random_vpn();
-      stimulus::map_twice(6, vpn, 4);
-      for (int port = 0; port < NUM_PORTS; port += 2) begin
-        stimulus::request(port, 4'd6, vpn);
-        stimulus::request(port + 1, 4'd6, vpn, trial);
-        stimulus::request(port, 4'd6, vpn, trial);
-      end
-      stimulus::invalidate(4'd6, trial * 5);
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        stimulus::request(port, 4'd6, vpn + 36'(port % 4), 0, core_cycle + 10 + trial * 3);
-      end
-      wait_idle("same page on two ports with INVALIDATE");
-    end
+    cex_merge_on_arrival();
+    cex_free_after_fill();
+    cex_answer_in_hit_stream();
+    cex_reused_leader();
+    cex_invalidate_held_answer();
+    cex_invalidate_on_arrival();
+    cex_invalidate_cold_walk();
 
     // Hits still run at full rate
+    arready_percent = 80;
+    rvalid_percent = 80;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
     for (int port = 0; port < NUM_PORTS; port++) begin
       hot[port] = stimulus::hot_vpn();
       stimulus::map_range(stimulus::root_a[3], hot[port], 8, 0, 0);

@@ -53,6 +53,13 @@ package mmu_ref_model;
     static bit [27:0] next_table = TABLE_FIRST;
     static bit [63:0] junk_state = 64'h9e37_79b9_7f4a_7c15;
 
+    // Entries changed after a walk may have read them, with their old
+    // values, so a response can be held to any image since a given edge
+    static bit [63:0] edit_old  [bit [36:0]][$];
+    static longint    edit_at   [bit [36:0]][$];
+    static longint    edit_times [$];
+    static longint    view_time = -1;
+
     // Current configuration
     static bit [27:0] context_base   [NUM_CONTEXTS];
     static bit        context_enable [NUM_CONTEXTS];
@@ -86,6 +93,13 @@ package mmu_ref_model;
       if (address[39:36] == TRAP_REGION) begin
         return {24'd0, TRAP_REGION, address[35:12], 12'h00f};
       end
+      if (view_time >= 0 && edit_at.exists(address[39:3])) begin
+        for (int index = 0; index < edit_at[address[39:3]].size(); index++) begin
+          if (edit_at[address[39:3]][index] > view_time) begin
+            return edit_old[address[39:3]][index];
+          end
+        end
+      end
       if (memory.exists(address[39:3])) begin
         return memory[address[39:3]];
       end
@@ -94,6 +108,14 @@ package mmu_ref_model;
 
     static function void write_entry(bit [39:0] address, bit [63:0] value);
       memory[address[39:3]] = value;
+    endfunction
+
+    // Change of an entry that walks may already have read
+    static function void edit_entry(bit [39:0] address, bit [63:0] value, longint edge_number);
+      edit_old[address[39:3]].push_back(read_entry(address));
+      edit_at[address[39:3]].push_back(edge_number);
+      edit_times.push_back(edge_number);
+      write_entry(address, value);
     endfunction
 
     // Table-like data carried by an error response

@@ -18,12 +18,14 @@ package mmu_stimulus;
     bit [47:0] vaddr;
     int        gap;
     longint    not_before;
+    longint    not_after;
     bit        fresh;
   } request_item_t;
 
   typedef struct {
     bit [31:0] data;
     int        gap;
+    longint    not_before;
   } config_word_t;
 
   // Queues the bench's drivers take from, and the builders that fill them
@@ -137,13 +139,16 @@ package mmu_stimulus;
       end
     endfunction
 
+    // A request waits for edge not_before, and is dropped when it could
+    // only be presented after edge not_after (0 for none)
     static function void request(int port, bit [3:0] context_id, bit [35:0] vpn, int gap = 0,
-                                    longint not_before = 0, bit fresh = 1'b0);
+                                    longint not_before = 0, bit fresh = 1'b0, longint not_after = 0);
       request_item_t item;
       item.context_id = context_id;
       item.vaddr = {vpn, 12'(random32())};
       item.gap = gap;
       item.not_before = not_before;
+      item.not_after = not_after;
       item.fresh = fresh;
       request_queue[port].push_back(item);
     endfunction
@@ -152,10 +157,11 @@ package mmu_stimulus;
     // Configuration packets
     // ======================================================================
 
-    static function void config_word(bit [31:0] data, int gap = 0);
+    static function void config_word(bit [31:0] data, int gap = 0, longint not_before = 0);
       config_word_t word;
       word.data = data;
       word.gap = gap;
+      word.not_before = not_before;
       config_queue.push_back(word);
     endfunction
 
@@ -172,10 +178,10 @@ package mmu_stimulus;
       config_word({OP_SET_ENABLE, noise[27:5], enable, context_id}, gap);
     endfunction
 
-    static function void invalidate(bit [3:0] context_id, int gap = 0);
+    static function void invalidate(bit [3:0] context_id, int gap = 0, longint not_before = 0);
       bit [31:0] noise;
       noise = random32();
-      config_word({OP_INVALIDATE, noise[27:4], context_id}, gap);
+      config_word({OP_INVALIDATE, noise[27:4], context_id}, gap, not_before);
     endfunction
 
     static function void clear_fault(int gap = 0);
