@@ -24,9 +24,9 @@ module iriomote_mmu_tb;
   localparam int  INVAL_CYCLES  = 512;
   localparam int  MAX_FAILURES  = 10;
 
-  // An answer must be this many cycles old before its page counts as held
-  // by the TLB, which leaves time for the fill behind it to be written.
-  localparam int  FILL_SETTLE   = 32;
+  // A port writes a result into its TLB before it presents the first answer
+  // carrying it, so the page counts as held from that answer's edge.
+  localparam int  FILL_SETTLE   = 0;
 
   // A fault is accepted when an error response was given on the walk's path
   // within this many cycles before the request, which covers followers that
