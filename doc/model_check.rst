@@ -336,3 +336,31 @@ C7     F5         Port 0 misses pages L and M first, and the bench holds
 
 Every case ends with the checks that every run makes: each accepted lookup is
 answered once, and ``FIGURE hit_latency_cycles`` is 4.
+
+6.1 Cases against broken designs
+--------------------------------
+
+Each case was run against a copy of the RTL with the rule of its finding
+removed. The next table gives the outcome. A case that does not catch its
+copy is a weakness of the bench, listed here rather than dropped.
+
+=====  ==============================================  ==========================================
+Case   Rule removed in the copy                        Outcome
+=====  ==============================================  ==========================================
+C1     same-cycle result bypass into the merge         caught, a follower is never answered
+C2     leader freed at its answer, before its fill     not caught by C2; C1 catches it (two leaf
+                                                       reads at offsets 7 and 8)
+C3     miss answer loaded over a hit                   caught, a lookup is never answered
+C4     walk counted done when the walker is freed      caught, old PPN after completion
+C5     ``walks_idle`` without the walk-cache fill      not caught: the walker holds its result
+                                                       until its walk-cache fill is written, so
+                                                       the term is redundant at the ports
+C6     sweep leaves entries open to followers          not caught: answers move from the entry
+                                                       into the output queue under back-pressure,
+                                                       so no entry is open at the sweep
+C7     follower keeps its leader link                  not caught, for the same reason as C6
+=====  ==============================================  ==========================================
+
+In C7 the third page's leaf read is issued about R + 26, so its response
+cannot be released at R + 12 as section 6 gives. The bench holds the
+responses until R + 60 instead.

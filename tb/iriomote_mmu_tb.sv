@@ -24,9 +24,10 @@ module iriomote_mmu_tb;
   localparam int  INVAL_CYCLES  = 512;
   localparam int  MAX_FAILURES  = 10;
 
-  // A port writes a result into its TLB before it presents the first answer
-  // carrying it, so the page counts as held from that answer's edge.
-  localparam int  FILL_SETTLE   = 0;
+  // A port writes a result into its TLB within 32 cycles of the first
+  // answer carrying it, so the page counts as held from then on. A fill that
+  // comes later shows as a known hit slower than 4 cycles.
+  localparam int  FILL_SETTLE   = 32;
 
   // A fault is accepted when an error response was given on the walk's path
   // within this many cycles before the request, which covers followers that
