@@ -314,8 +314,13 @@ is cached only when it was read with an OKAY response and has valid = 1 and
 table = 1. A walk starts from the deepest cached level that matches its
 context and VA prefix and reads the remaining levels from memory. The walk
 cache's timing and replacement are internal, so a walk reads between 1 and 4
-entries, or none when its context is disabled. The leaf is never cached, so every walk that reaches level 3 reads
-its level-3 entry from memory.
+entries, or none when its context is disabled. The leaf is never cached, so
+every walk that reaches level 3 reads its level-3 entry from memory.
+
+One case is fixed. When no other walk runs in between, a walk that starts 64
+or more cycles after an earlier walk of the same context and VA[47:21] prefix
+was answered without a fault reads only its level-3 entry, unless an
+INVALIDATE came in between. This holds whichever walker made each walk.
 
 Walks that run at the same time in a region not yet cached each read every
 level, because no walk waits for another's fill. Four misses to the four
