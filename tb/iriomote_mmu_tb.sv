@@ -958,6 +958,9 @@ module iriomote_mmu_tb;
   longint    ar_cycle [bit [39:0]];
   longint    rvalid_cycle [bit [39:0]];
 
+  // Walker (read ID) of the last read of each address
+  int        ar_walker [bit [39:0]];
+
   // Any walk ends at a leaf read, a faulting upper entry or an error
   function automatic void count_read(bit [39:0] address, bit [63:0] data, bit error);
     int level;
@@ -1038,6 +1041,7 @@ module iriomote_mmu_tb;
         read.due = noc_cycle + axi_latency_min + stimulus::random_below(axi_latency_max - axi_latency_min + 1);
         count_read(read.address, read.data, read.resp != 2'b00 || !read.last);
         ar_cycle[read.address] = core_cycle;
+        ar_walker[read.address] = int'(axi_arid);
         axi_pending.push_back(read);
         axi_id_busy[read.id] = 1'b1;
       end
@@ -1377,6 +1381,149 @@ module iriomote_mmu_tb;
     wait_idle("lookups after the INVALIDATE");
   endtask
 
+  function automatic int pending_lookups();
+    int count;
+    count = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      count += stimulus::request_queue[port].size() + int'(presenting[port]) + outstanding_count[port];
+    end
+    return count;
+  endfunction
+
+  // A page in sets 64 to 255 of a level-2 region
+  function automatic bit [35:0] region_page(bit [35:0] region, int offset);
+    return region + 36'(64 + offset % 192);
+  endfunction
+
+  // First walk of a new level-2 region while other walkers are held busy,
+  // then a walk of another page of the region alone 64 or more cycles after
+  // the answer, which may read only its leaf. The other walks end, and their
+  // walk-cache fills land, before the region's level-2 entry returns, so no
+  // walk runs between the two.
+  task automatic repeat_walk(int context_id, int busy, int round, ref bit covered [NUM_WALKERS]);
+    bit [35:0] busy_vpn;
+    bit [39:0] busy_leaf [NUM_PORTS];
+    bit [35:0] region;
+    bit [35:0] first_page;
+    bit [35:0] second_page;
+    bit [39:0] upper;
+    bit [39:0] leaf;
+    longint    reads_before;
+    int        offset;
+    int        walker;
+    bit [27:0] root;
+
+    root = stimulus::root_a[context_id];
+    for (int port = 0; port < busy; port++) begin
+      busy_vpn = region_page(stimulus::random_vpn(), int'(stimulus::random_below(192)));
+      stimulus::map_range(root, busy_vpn, 1, 0, 0);
+      busy_leaf[port] = mmu_reference::path_address(root, busy_vpn, 3);
+      hold_address[busy_leaf[port]] = 1'b1;
+      stimulus::request(port, 4'(context_id), busy_vpn);
+    end
+    for (int port = 0; port < busy; port++) begin
+      wait_read(busy_leaf[port], "walker held busy");
+    end
+
+    region = stimulus::random_vpn();
+    region[8:0] = '0;
+    offset = int'(stimulus::random_below(192));
+    first_page = region_page(region, offset);
+    second_page = region_page(region, offset + 1 + int'(stimulus::random_below(191)));
+    stimulus::map_range(root, first_page, 1, 0, 0);
+    stimulus::map_range(root, second_page, 1, 0, 0);
+    upper = mmu_reference::path_address(root, first_page, 2);
+    leaf = mmu_reference::path_address(root, second_page, 3);
+    hold_address[upper] = 1'b1;
+    stimulus::request(round % NUM_PORTS, 4'(context_id), first_page);
+    wait_read(upper, "first walk of a level-2 region");
+    walker = ar_walker[upper];
+
+    for (int port = 0; port < busy; port++) begin
+      hold_address.delete(busy_leaf[port]);
+    end
+    while (pending_lookups() > 1) begin
+      @(posedge clk_core);
+    end
+    cycles(80);
+    hold_address.delete(upper);
+    wait_idle("first walk of a level-2 region");
+    cycles(80);
+
+    reads_before = axi_reads;
+    stimulus::request((round * 3 + 1) % NUM_PORTS, 4'(context_id), second_page);
+    wait_idle("second walk of a level-2 region");
+    if (axi_reads - reads_before != 1 || !read_count.exists(leaf)) begin
+      fail($sformatf("walk of page %h made %0d AXI reads, expected its leaf only, 80 cycles after walker %0d answered page %h of the same level-2 region",
+                     second_page, axi_reads - reads_before, walker, first_page));
+    end
+    covered[walker] = 1'b1;
+  endtask
+
+  task automatic repeat_walks(int context_id, int rounds);
+    bit    covered [NUM_WALKERS];
+    string missing;
+    for (int round = 0; round < rounds; round++) begin
+      repeat_walk(context_id, round % NUM_WALKERS, round, covered);
+    end
+    missing = "";
+    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+      if (!covered[walker]) begin
+        missing = {missing, $sformatf(" %0d", walker)};
+      end
+    end
+    if (missing != "") begin
+      $display("repeat walks: no first walk was made by walker%s", missing);
+    end
+  endtask
+
+  // A same-page miss behind zero to three other held misses on every port,
+  // so its leader takes each miss-queue position. The other walks end while
+  // the page's walk is still held, so a follower that waited for a free
+  // entry joins an open leader. One leaf read per page.
+  task automatic merge_position(int context_id, int ahead, int gap);
+    bit [35:0] vpn;
+    bit [35:0] page [NUM_PORTS];
+    bit [39:0] leaf [NUM_PORTS];
+    bit [39:0] other [NUM_PORTS][$];
+    bit [27:0] root;
+
+    root = stimulus::root_a[context_id];
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < ahead; index++) begin
+        vpn = region_page(stimulus::random_vpn(), int'(stimulus::random_below(192)));
+        stimulus::map_range(root, vpn, 1, 0, 0);
+        other[port].push_back(mmu_reference::path_address(root, vpn, 3));
+        hold_address[other[port][index]] = 1'b1;
+        stimulus::request(port, 4'(context_id), vpn);
+      end
+      page[port] = region_page(stimulus::random_vpn(), int'(stimulus::random_below(192)));
+      stimulus::map_range(root, page[port], 1, 0, 0);
+      leaf[port] = mmu_reference::path_address(root, page[port], 3);
+      hold_address[leaf[port]] = 1'b1;
+      stimulus::request(port, 4'(context_id), page[port]);
+      stimulus::request(port, 4'(context_id), page[port], gap);
+    end
+    cycles(60);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      foreach (other[port][index]) begin
+        hold_address.delete(other[port][index]);
+      end
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      wait_read(leaf[port], "merge position leader");
+    end
+    cycles(60);
+    hold_address.delete();
+    wait_idle("merge position");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (read_count[leaf[port]] != 1) begin
+        fail($sformatf("port %0d: %0d leaf reads for two misses of page %h behind %0d other misses",
+                       port, read_count[leaf[port]], page[port], ahead));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1401,7 +1548,11 @@ module iriomote_mmu_tb;
     enable_context(1, stimulus::root_a[1]);
     enable_context(2, stimulus::root_a[2]);
     enable_context(5, stimulus::root_a[5]);
+    enable_context(4, stimulus::root_a[4]);
     wait_config();
+
+    // Repeat walks of level-2 regions, the first walks spread over walkers
+    repeat_walks(4, 3 * NUM_WALKERS);
 
     // DMA bursts: ports in pairs share a context, and odd ports start
     // halfway into their partner's tile
@@ -1447,6 +1598,11 @@ module iriomote_mmu_tb;
     // O3 and O4: followers swept across the result's arrival
     for (int round = 0; round < 5; round++) begin
       merge_race(3, round * 8, 1);
+    end
+
+    // Leaders in every miss-queue position
+    for (int ahead = 0; ahead < 4; ahead++) begin
+      merge_position(3, ahead, ahead % 3);
     end
 
     // O1: hits at full rate with two to four walks held
