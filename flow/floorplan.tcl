@@ -127,29 +127,22 @@ proc place_sram {inst x y orient} {
 # ----------------------------------------------------------------------------
 
 # Each pair serves ports 2k and 2k+1 from the channel between its SRAMs. Their
-# pins lie on the channel side, so the left SRAM is mirrored. Neighbouring
-# pairs stand back to back, a little apart so that the shift onto the tracks
-# cannot make them overlap, and the room left over goes to the two ends.
+# pins lie on the channel side, so the left SRAM is mirrored. The pairs stand
+# at a pitch of a quarter of the base outline from the west edge, back to back
+# and a little apart, so that the shift onto the tracks cannot make them
+# overlap. The outer SRAMs have no pins on their far sides: rows beside them
+# were too short for taps and stayed empty, so that room goes to the channels.
 set tlb_master [[ord::get_db] findMaster $tlb_ram_master]
 set tlb_width  [expr {double([$tlb_master getWidth]) / $dbu}]
 set tlb_height [expr {double([$tlb_master getHeight]) / $dbu}]
 set pair_count 4
-set channel    $tlb_channel_width
-set pair_width [expr {2 * $tlb_width + $channel + $tlb_back_gap}]
-set end_gap    [expr {($base_width - $pair_count * $pair_width + $tlb_back_gap) / 2}]
-
-# A narrow die gives the channels what the ends cannot spare
-set least_end_gap [expr {5 * $macro_halo}]
-if {$end_gap < $least_end_gap} {
-  set end_gap    $least_end_gap
-  set channel    [expr {($base_width - 2 * $end_gap + $tlb_back_gap) / $pair_count - 2 * $tlb_width - $tlb_back_gap}]
-  set pair_width [expr {2 * $tlb_width + $channel + $tlb_back_gap}]
-}
+set pair_width [expr {$base_width / $pair_count}]
+set channel    [expr {$pair_width - 2 * $tlb_width - $tlb_back_gap}]
 
 set tlb_rams [instances_of $tlb_ram_master]
 set channels {}
 for {set pair 0} {$pair < $pair_count} {incr pair} {
-  set left_x  [expr {$end_gap + $pair * $pair_width}]
+  set left_x  [expr {$pair * $pair_width}]
   set right_x [expr {$left_x + $tlb_width + $channel}]
   lappend channels [list [expr {$left_x + $tlb_width}] $right_x]
 
@@ -167,25 +160,29 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 # Walk-cache SRAMs: turned at the north edge, pins facing the walkers
 # ----------------------------------------------------------------------------
 
-# R90 puts the pin edge at the bottom. The AXI pins lie in the gap between the
-# two SRAMs, at the middle of the base outline.
+# R90 puts the pin edge at the bottom. Side by side at the middle, the SRAMs
+# left the band 17 um high where the most nets cross it, and it overflowed.
+# The west one now stands over the middle of the west half, and the east one
+# at the east end, clear of the context table that runs from the
+# configuration unit to all the walkers. The AXI pins lie between the two.
 set cache_master [[ord::get_db] findMaster $cache_ram_master]
 set cache_width  [expr {double([$cache_master getHeight]) / $dbu}]
 set cache_height [expr {double([$cache_master getWidth]) / $dbu}]
 set centre_x     [expr {$base_width / 2}]
 set cache_y      [expr {$height - $cache_height}]
-set axi_x0       [expr {$centre_x - $cache_pin_gap / 2}]
-set axi_x1       [expr {$centre_x + $cache_pin_gap / 2}]
+set cache_west_x [expr {$base_width / 4 - $cache_width / 2}]
+set cache_east_x [expr {$base_width - $tlb_back_gap - $cache_width}]
 
-set cache_rams [instances_of $cache_ram_master]
+set cache_rams  [instances_of $cache_ram_master]
 set cache_left  [lindex $cache_rams 0]
 set cache_right [lindex $cache_rams 1]
-if {$cache_left ne ""} {
-  place_sram $cache_left [expr {$axi_x0 - $cache_width}] $cache_y R90
+foreach inst [list $cache_left $cache_right] cache_x [list $cache_west_x $cache_east_x] {
+  if {$inst ne ""} {
+    place_sram $inst $cache_x $cache_y R90
+  }
 }
-if {$cache_right ne ""} {
-  place_sram $cache_right $axi_x1 $cache_y R90
-}
+set axi_x0 [expr {$cache_west_x + $cache_width + $axi_pin_margin}]
+set axi_x1 [expr {$cache_east_x - $axi_pin_margin}]
 
 # ============================================================================
 # Keep-outs
@@ -235,14 +232,6 @@ proc cap_density {x0 y0 x1 y1 density} {
 # capped, so that the shrink has few cells to move out of it.
 cap_density $base_width 0 $width $height $strip_max_density
 
-# The AXI pins enter between the walk-cache SRAMs, and their wires turn east
-# and west where the gap opens below them. Logic packed there left global
-# routing with 473 tracks of overflow on M2, M4 and M6, so the gap and its
-# mouth take cells at a capped density. A cap over the whole band below both
-# SRAMs only pushed the crowd south, into the tops of the TLB channels.
-cap_density [expr {$axi_x0 - $gap_mouth_margin}] [expr {$cache_y - $gap_mouth_depth}] \
-  [expr {$axi_x1 + $gap_mouth_margin}] $height $gap_max_density
-
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -285,7 +274,9 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
     -region bottom:[expr {$channel_mid + 0.5}]-[expr {$channel_x1 - $macro_halo}]
 }
 
-# AXI port and the NoC clock and reset: north, between the walk-cache SRAMs
+# AXI port and the NoC clock and reset: north, spread between the walk-cache
+# SRAMs. Every AXI signal is registered at the port, so the pins need not
+# stand together.
 set noc_pins [concat [get_ports axi_*] [get_ports {clk_noc rst_noc_n}]]
 set_io_pin_constraint -pin_names $noc_pins -region top:$axi_x0-$axi_x1
 
@@ -293,9 +284,10 @@ set_io_pin_constraint -pin_names $noc_pins -region top:$axi_x0-$axi_x1
 set east_pins [concat [get_ports cfg_*] [get_ports scan_*] [get_ports test_mode]]
 set_io_pin_constraint -pin_names $east_pins -region right:*
 
-# Core clock and reset: south, at the middle of the base outline
-place_pin -pin_name clk_core   -layer $pin_layer_ver -location [list [expr {$centre_x - 0.48}] 0] -force_to_die_boundary
-place_pin -pin_name rst_core_n -layer $pin_layer_ver -location [list [expr {$centre_x + 0.48}] 0] -force_to_die_boundary
+# Core clock and reset: south, in the gap between the middle pairs
+set middle_gap_x [expr {$centre_x - $tlb_back_gap / 2}]
+place_pin -pin_name clk_core   -layer $pin_layer_ver -location [list [expr {$middle_gap_x - 0.24}] 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $pin_layer_ver -location [list [expr {$middle_gap_x + 0.24}] 0] -force_to_die_boundary
 
 place_pins \
   -hor_layers $pin_layer_hor \

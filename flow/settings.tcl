@@ -11,15 +11,9 @@ set shrink_utilization   0.56
 # SRAMs
 set tlb_ram_master       fakeram_256x128
 set cache_ram_master     fakeram_256x64
-set tlb_channel_width    30.0
 set tlb_back_gap         1.0
-set cache_pin_gap        20.0
 set macro_halo           2.0
-
-# Gap between the walk-cache SRAMs, where the AXI pins enter
-set gap_mouth_margin     10.0
-set gap_mouth_depth      20.0
-set gap_max_density      40
+set axi_pin_margin       4.0
 
 # Shrink strip
 # The strip's density is capped so that the shrink moves few cells.
