@@ -32,6 +32,10 @@ route-density-050      global route         +53.5     0          +8.9       417 
 route-band-overflow    extracted, filled    +79.1     0          +3.8       191       855    8,778
 route-cache-band       detailed route       +28.2     0          -9.6       1,372     1,690  n/a
 route-gap-cap          extracted, filled    +77.4     0          +5.3       255       986    8,640
+fp-base                detailed route       -3.7      -3.7       +8.5       336       654    8,583
+fp-quarters            global route         +96.5     0          +6.2       137       n/a    8,533
+fp-east-end            extracted, filled    +106.7    0          +3.0       82        591    8,569
+fp-upright             extracted, filled    +126.8    0          +2.6       56        0      8,559
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -39,10 +43,13 @@ walkers; both were run again from the commit that set 9 walkers and gave
 the same figures. Every later run has 9 walkers and the crossing constraints
 narrowed to the synchronizer inputs and FIFO words. From
 ``route-cache-band`` on, the RTL has one link reset synchronizer per pin and
-clock.
+clock. From ``fp-base`` on, the AXI port reads its ID table by walker
+number. ``fp-east-end`` is the floorplan as committed, and ``fp-upright``
+is an experiment outside the plan's floorplan.
 
-``route-gap-cap`` is the flow as committed. Its clock tree and repair gave
-the figures in the next table, at SS for setup and at FF for hold.
+``route-gap-cap`` was the flow before the floorplan of ``fp-east-end``. Its
+clock tree and repair gave the figures in the next table, at SS for setup
+and at FF for hold.
 
 ==============================================  ==============================
 Figure                                          Value
@@ -60,10 +67,11 @@ Detailed router violations                      986 (left after 5 rounds)
 Standard cells, area, routed utilization        53,365, 8,640 um2, 57.2%
 ==============================================  ==============================
 
-The detailed route does not close. The last three runs were routed in
-detail while global routing still had overflow, to measure the violations
-that it left. The violations lie below the walk-cache SRAMs
-(``global_route_walker_band.rst``).
+The detailed route does not close. In ``route-gap-cap`` the violations lay
+in the band below the walk-cache SRAMs (``global_route_walker_band.rst``).
+With the floorplan of ``fp-east-end`` the band routes, and 588 of the 591
+violations left lie on the pins of the turned walk-cache SRAMs
+(``north_band_floorplan.rst``).
 
 2 Records
 =========
@@ -76,3 +84,6 @@ The runs are described in these records:
   runs ``gr-walker-band`` to ``route-gap-cap``.
 - ``crossing_constraints.rst``: crossing bounds narrowed to the synchronizer
   inputs and FIFO words, and their names in synthesis.
+- ``north_band_floorplan.rst``: walk-cache SRAMs apart, TLB pairs to the
+  core edge, and the pins of the turned SRAMs, runs ``fp-base`` to
+  ``fp-upright``.

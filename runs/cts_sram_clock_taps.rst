@@ -2,9 +2,9 @@
 .. cts_sram_clock_taps.rst : SRAM clock taps on the register tree
 .. ==========================================================================
 
-==========================
+===========================
 SRAM clock taps on the tree
-==========================
+===========================
 
 1 Aim
 =====

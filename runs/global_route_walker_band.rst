@@ -2,9 +2,9 @@
 .. global_route_walker_band.rst : global route overflow below the walk cache
 .. ==========================================================================
 
-================================
+=================================
 Global route overflow, north band
-================================
+=================================
 
 1 Failure
 =========
@@ -91,7 +91,7 @@ gr-upper-layers       80 / 63     +36.0       +8.9        4.5%
 route-density-050     373 / 417   +53.5       +8.9        0.9%
 route-band-overflow   217 / 191   +61.0       +4.0        0.8%
 route-cache-band      643 / 1372  +28.2       -9.6        1.5%
-route-gap-cap         see the run table
+route-gap-cap         348 / 255   +41.6       +4.5        0.9%
 ====================  ==========  ==========  ==========  =============
 
 4 Open
