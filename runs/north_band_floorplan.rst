@@ -125,7 +125,12 @@ In ``fp-base`` the grid left out 36 vias between M2 and M5 in channel 0.
 
 The 588 violations at the turned SRAMs' pins stay until the walk-cache SRAMs
 stand upright, which the plan's floorplan and the floorplan check do not yet
-allow. ``fp-upright`` was neither put through the floorplan check nor run
-through sign-off. Its SRAMs have vertical pin edges, so their M4 supply pins
-run east to west like the TLB SRAMs' and the M5 straps cross them. The power
-grid was not changed for it.
+allow. The floorplan check passes ``fp-upright`` on every target but that of
+turned walk-cache SRAMs with their pins facing south. It was not run through
+sign-off. Upright, the SRAMs' M4 supply pins run east to west like the TLB
+SRAMs', so the M5 straps cross them, and their grid of M6 straps was kept
+unchanged in the run.
+
+In ``fp-east-end`` the channels are 36.4 um wide, against the plan's 30 um,
+and its hold slack at FF after extraction is 3.0 ps. It was not taken to GDS
+or through sign-off beyond the early run of the CI flow, which passed.
