@@ -79,7 +79,7 @@ ordinary operation, L limits, errors and mode changes, and B budgets.
    * - B2
      - Rotated, the walk-cache SRAMs have M4 supply pins parallel to the M5 straps, so a via lands only by chance.
      - serious
-     - A macro grid of M6 straps crosses them with stacked vias.
+     - A macro grid of M6 straps crossed them with stacked vias. Superseded by B6: the walk-cache SRAMs now stand upright, so the M5 straps cross their M4 pins as for the TLB SRAMs.
      - CI flow's unconnected-supply check, sign-off's macro and power-grid checks
    * - B3
      - The 3% IR drop was split between the block and the chip's M8 and M9.
@@ -96,3 +96,8 @@ ordinary operation, L limits, errors and mode changes, and B budgets.
      - minor
      - Corrected to about 540 ps after uncertainty, setup, OCV and port-register skew.
      - sign-off's port-budget check
+   * - B6
+     - Found in layout, after the plan was fixed, and worked through against the plan in the same way. Turned at the north edge, each walk-cache SRAM pin (a 24 nm M4 square) needed an M4 minimum-area patch along M4 into the SRAM's own M4 blockage, and 588 router violations stayed on those pins in every run.
+     - serious
+     - The walk-cache SRAMs stand upright at the north edge, each over the head of an outer TLB channel, pins facing the middle of the die, with the AXI pins spread between them.
+     - layout runs of the north band, recorded in runs/ with their router violation counts

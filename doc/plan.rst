@@ -365,17 +365,25 @@ the shrink's own outline target.
 
 The eight TLB SRAMs stand upright along the south edge in four facing pairs.
 Their pins all lie on one long side, so the left SRAM of each pair is mirrored
-and both face the channel between them. Each channel is about 30 um wide and
-holds the pipelines of its two ports. A pair with its channel is about 63 um
-wide, so the four pairs take about 254 um of the 283 um west of the strip.
-The SRAMs are 84 um tall, which leaves a north band of about 36 um after
-halos.
+and both face the channel between them. The pairs start flush at the west
+core edge, one pair every quarter of the base outline, so each channel is
+about 36 um wide and holds the pipelines of its two ports, and the last SRAM
+stops 1 um short of the strip. The SRAMs are 84 um tall, which leaves a north
+band of about 36 um after halos.
 
-The walkers, allocator and crossbars occupy the north band over the middle
-of the die. The two walk-cache SRAMs lie rotated at the north edge, beside the
-AXI pins, with their pins facing south toward the walkers. The miss and fill
-buses run north over the TLB SRAMs on M5 to M7. The configuration unit lies
-toward the east edge, west of the strip.
+The walkers, allocator and crossbars occupy the north band. The two
+walk-cache SRAMs stand upright at the north edge, each over the head of an
+outer channel, with their pins facing the middle of the die and the AXI pins
+spread between them. The miss and fill buses run north over the TLB SRAMs on
+M5 to M7. The configuration unit lies toward the east edge, west of the
+strip.
+
+The walk-cache SRAMs were first planned turned, pins facing south. Turned,
+each of their M4 pin squares needs an M4 minimum-area patch along M4, which
+runs into the SRAM's own M4 blockage, and 588 router violations on those pins
+stayed in every run whatever the congestion. Upright, their M4 pins run
+east and west like the TLB SRAMs' pins and route clean. The run records on
+the north band give the figures.
 
 No SRAM and no north or south pin lies in the strip. A partial placement
 blockage holds the strip at about half the block's density, so that about 4%
@@ -399,7 +407,7 @@ west   none                                      0
 
 Each port has 104 pins, and each pair of ports has its 208 pins on the south
 edge below its own SRAM pair and channel, a pitch of about 0.3 um. The AXI pins
-lie over the middle of the north edge next to the walk-cache SRAMs. The east
+are spread along the north edge between the two walk-cache SRAMs. The east
 pins are spread along the east edge, in an order that the shrink keeps on its
 new edge.
 
@@ -408,10 +416,8 @@ new edge.
 
 The standard-cell rows have M1 and M2 rails. Vertical M5 straps, horizontal
 M6 straps and vertical M7 straps complete the grid, and the M7 straps are the
-block's power pins. Over the upright TLB SRAMs the M5 straps cross the SRAMs'
-horizontal M4 supply pins. Rotated, the walk-cache SRAMs have vertical M4
-pins, parallel to M5, so a macro grid of horizontal M6 straps crosses them
-with stacked vias. The chip's M8 and M9 lie above, so the IR analysis feeds
+block's power pins. Every SRAM stands upright, so the M5 straps cross the
+SRAMs' horizontal M4 supply pins. The chip's M8 and M9 lie above, so the IR analysis feeds
 the M7 straps where the chip's M8 straps would cross them. The 3% static drop
 is this block's own, measured from its M7 pins. Each 256x128 SRAM counts with
 2.0 mW and each 256x64 SRAM with 1.2 mW, 18.4 mW for the ten.
