@@ -293,13 +293,14 @@ module iriomote_mmu_tb;
 
   // A base can only have left walk-cache or TLB entries behind if a walk of
   // its context could start from it, between a lookup's acceptance and its
-  // answer
-  function automatic void mark_bases(int context_id, longint accepted, longint answered_at);
+  // answer, and read a level-0 entry that exists
+  function automatic void mark_bases(int context_id, bit [47:0] vaddr, longint accepted, longint answered_at);
     if (!enables_between(context_id, accepted - CONFIG_DELAY, answered_at)[1]) begin
       return;
     end
     for (int index = 0; index < base_time[context_id].size(); index++) begin
-      if (base_time[context_id][index] <= answered_at && !base_ended(context_id, index, accepted - CONFIG_DELAY)) begin
+      if (base_time[context_id][index] <= answered_at && !base_ended(context_id, index, accepted - CONFIG_DELAY)
+          && !mmu_reference::leaves_nothing(base_value[context_id][index], vaddr)) begin
         base_used[context_id][index] = 1'b1;
       end
     end
@@ -310,7 +311,8 @@ module iriomote_mmu_tb;
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int tag = 0; tag < 256; tag++) begin
         if (tag_accepted[port][tag] && outstanding[port][tag].context_id == context_id
-            && !base_ended(context_id, index, outstanding[port][tag].accepted - CONFIG_DELAY)) begin
+            && !base_ended(context_id, index, outstanding[port][tag].accepted - CONFIG_DELAY)
+            && !mmu_reference::leaves_nothing(base_value[context_id][index], outstanding[port][tag].vaddr)) begin
           return 1'b1;
         end
       end
@@ -550,7 +552,7 @@ module iriomote_mmu_tb;
     end
 
     record = outstanding[port][tag];
-    mark_bases(record.context_id, record.accepted, edge_number);
+    mark_bases(record.context_id, record.vaddr, record.accepted, edge_number);
     if (record.log_index < lookup_log[port].size()) begin
       lookup_log[port][record.log_index].answered = edge_number;
       lookup_log[port][record.log_index].fault = fault;
@@ -1928,6 +1930,21 @@ module iriomote_mmu_tb;
         backpressure_percent[port] = (port + phase / 2) % 2 == 0 ? 40 : 0;
       end
       wait_idle("long back-pressure", 40_000);
+    end
+    // Short back-pressure pulses between hits and misses: a hit whose
+    // response met none keeps its latency of 4
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        backpressure_percent[port] = 5 + 5 * phase;
+        for (int index = 0; index < 400; index++) begin
+          if (stimulus::chance(80)) begin
+            stimulus::request(port, 4'd12, hot[port] + 36'(stimulus::random_below(32)));
+          end else begin
+            stimulus::request(port, 4'd13, stimulus::cold_page(region));
+          end
+        end
+      end
+      wait_idle("short back-pressure", 40_000);
     end
     set_backpressure(0);
     hit_stream(12, hot, 32, 100, "hits after back-pressure", 1'b0);

@@ -243,6 +243,14 @@ package mmu_ref_model;
       return result;
     endfunction
 
+    // A walk from this base can neither fill nor cache anything for the
+    // address when its level-0 entry was never written in any image
+    static function bit leaves_nothing(bit [27:0] base, bit [47:0] vaddr);
+      bit [39:0] address;
+      address = entry_address(base, vaddr[47:12], 0);
+      return address[39:36] != TRAP_REGION && !memory.exists(address[39:3]);
+    endfunction
+
     // Walk with the current configuration
     static function walk_t translate(bit [3:0] context_id, bit [47:0] vaddr);
       return walk(context_base[context_id], context_enable[context_id], vaddr);
