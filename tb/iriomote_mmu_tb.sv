@@ -1723,7 +1723,16 @@ module iriomote_mmu_tb;
     warm(6, shared, 8);
     stimulus::set_base(4'd6, stimulus::root_b[6]);
     stimulus::invalidate(4'd6);
+
+    // Hits of the other context wait through the sweep, so the first
+    // lookups after it are known hits at one a cycle
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 40; index++) begin
+        stimulus::request(port, 4'd7, hot[port] + 36'(stimulus::random_below(8)));
+      end
+    end
     wait_config();
+    wait_idle("hits waiting through the sweep");
     hit_stream(7, hot, 8, 24, "other context sharing sets with the invalidated one", 1'b0);
 
     // No entry of the old tree is left in any set
@@ -1946,8 +1955,38 @@ module iriomote_mmu_tb;
       end
       wait_idle("short back-pressure", 40_000);
     end
+    // Misses spread through hits with no back-pressure: each takes at most
+    // two ready cycles for its fill and one for its answer
     set_backpressure(0);
+    spread_misses(12, hot, 32, 10);
     hit_stream(12, hot, 32, 100, "hits after back-pressure", 1'b0);
+  endtask
+
+  task automatic spread_misses(int context_id, bit [35:0] hot [NUM_PORTS], int count, int misses);
+    bit [35:0] region;
+    longint    low_before [NUM_PORTS];
+    longint    low;
+
+    region = stimulus::random_vpn();
+    region[8:0] = '0;
+    stimulus::map_range(stimulus::root_a[context_id], region_page(region, 0), NUM_PORTS * misses, 25, 0);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      low_before[port] = ready_low_cycles[port];
+      for (int miss = 0; miss < misses; miss++) begin
+        for (int index = 0; index < 40; index++) begin
+          stimulus::request(port, 4'(context_id), hot[port] + 36'(stimulus::random_below(count)));
+        end
+        stimulus::request(port, 4'(context_id), region_page(region, port * misses + miss));
+      end
+    end
+    wait_idle("misses spread through hits");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      low = ready_low_cycles[port] - low_before[port];
+      if (low > 3 * misses) begin
+        fail($sformatf("port %0d: xl_req_ready low for %0d cycles around %0d misses in a stream of hits, at most %0d allowed",
+                       port, low, misses, 3 * misses));
+      end
+    end
   endtask
 
   task automatic run_config();
