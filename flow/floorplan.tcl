@@ -157,29 +157,33 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 }
 
 # ----------------------------------------------------------------------------
-# Walk-cache SRAMs: turned at the north edge, pins facing the walkers
+# Walk-cache SRAMs: upright at the north edge, pins facing the middle
 # ----------------------------------------------------------------------------
 
-# R90 puts the pin edge at the bottom. Side by side at the middle, the SRAMs
-# left the band 17 um high where the most nets cross it, and it overflowed.
-# The west one now stands over the middle of the west half, and the east one
-# at the east end, clear of the context table that runs from the
-# configuration unit to all the walkers. The AXI pins lie between the two.
+# Upright, their pins leave along M4 as the TLB SRAMs' do. Turned, every pin
+# edge ran along M4, and the router's minimum-area patch on each pin reached
+# into the SRAM's own M4 obstruction. Each one stands over the head of an
+# outer channel, so the middle of the band stays free for the nets that
+# cross it, and the AXI pins lie between the two. The west SRAM is mirrored,
+# so that both face the middle of the die.
 set cache_master [[ord::get_db] findMaster $cache_ram_master]
-set cache_width  [expr {double([$cache_master getHeight]) / $dbu}]
-set cache_height [expr {double([$cache_master getWidth]) / $dbu}]
-set centre_x     [expr {$base_width / 2}]
+set cache_width  [expr {double([$cache_master getWidth]) / $dbu}]
+set cache_height [expr {double([$cache_master getHeight]) / $dbu}]
 set cache_y      [expr {$height - $cache_height}]
-set cache_west_x [expr {$base_width / 4 - $cache_width / 2}]
-set cache_east_x [expr {$base_width - $tlb_back_gap - $cache_width}]
+
+lassign [lindex $channels 0] west_channel_x0 west_channel_x1
+lassign [lindex $channels end] east_channel_x0 east_channel_x1
+set cache_west_x [expr {($west_channel_x0 + $west_channel_x1 - $cache_width) / 2}]
+set cache_east_x [expr {($east_channel_x0 + $east_channel_x1 - $cache_width) / 2}]
 
 set cache_rams  [instances_of $cache_ram_master]
-set cache_left  [lindex $cache_rams 0]
-set cache_right [lindex $cache_rams 1]
-foreach inst [list $cache_left $cache_right] cache_x [list $cache_west_x $cache_east_x] {
-  if {$inst ne ""} {
-    place_sram $inst $cache_x $cache_y R90
-  }
+set cache_west  [lindex $cache_rams 0]
+set cache_east  [lindex $cache_rams 1]
+if {$cache_west ne ""} {
+  place_sram $cache_west $cache_west_x $cache_y MY
+}
+if {$cache_east ne ""} {
+  place_sram $cache_east $cache_east_x $cache_y R0
 }
 set axi_x0 [expr {$cache_west_x + $cache_width + $axi_pin_margin}]
 set axi_x1 [expr {$cache_east_x - $axi_pin_margin}]
@@ -285,7 +289,7 @@ set east_pins [concat [get_ports cfg_*] [get_ports scan_*] [get_ports test_mode]
 set_io_pin_constraint -pin_names $east_pins -region right:*
 
 # Core clock and reset: south, in the gap between the middle pairs
-set middle_gap_x [expr {$centre_x - $tlb_back_gap / 2}]
+set middle_gap_x [expr {$base_width / 2 - $tlb_back_gap / 2}]
 place_pin -pin_name clk_core   -layer $pin_layer_ver -location [list [expr {$middle_gap_x - 0.24}] 0] -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer $pin_layer_ver -location [list [expr {$middle_gap_x + 0.24}] 0] -force_to_die_boundary
 
@@ -313,6 +317,11 @@ puts $report [format "%-28s %12.3f" "width over height" [expr {$width / $height}
 puts $report [format "%-28s %12.2f %%" "utilization" [expr {100 * ($cell_area + $sram_area) / ($width * $height)}]]
 puts $report [format "%-28s %12.3f um" "shrink strip starts at" $base_width]
 puts $report [format "%-28s %12.3f um" "TLB channel" $channel]
+foreach inst [concat $tlb_rams $cache_rams] {
+  set box [$inst getBBox]
+  puts $report [format "%-28s %12.3f %8.3f um  %s" "SRAM at" \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getName]]
+}
 
 # Cells by unit, from the module path that starts each name
 set unit_cells {}

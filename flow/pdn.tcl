@@ -32,24 +32,12 @@ add_pdn_connect -grid core_grid -layers {M5 M6}
 add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # ----------------------------------------------------------------------------
-# Upright TLB SRAMs
+# SRAMs
 # ----------------------------------------------------------------------------
 
-# Their M4 supply pins run east to west, so the core grid's M5 straps cross
-# them and only the vias are added here.
-define_pdn_grid -name tlb_ram_grid -macro -cells $tlb_ram_master -halo $macro_halo
-add_pdn_connect -grid tlb_ram_grid -layers {M4 M5}
-
-# ----------------------------------------------------------------------------
-# Turned walk-cache SRAMs
-# ----------------------------------------------------------------------------
-
-# Turned, their M4 supply pins run north to south beside the M5 straps and
-# would meet a via only by chance. M6 straps of their own cross them, joined
-# by stacked vias, and the core grid's M7 straps cross those.
-define_pdn_grid -name cache_ram_grid -macro -cells $cache_ram_master -halo $macro_halo
-add_pdn_stripe  -grid cache_ram_grid -layer M6 -width $m6_width -pitch $cache_m6_pitch -offset [expr {$cache_m6_pitch / 4}]
-add_pdn_connect -grid cache_ram_grid -layers {M4 M6}
-add_pdn_connect -grid cache_ram_grid -layers {M6 M7} -cut_pitch $v6_cut_pitch
+# Every SRAM stands upright, so its M4 supply pins run east to west and the
+# core grid's M5 straps cross them. Only the vias are added here.
+define_pdn_grid -name sram_grid -macro -cells [list $tlb_ram_master $cache_ram_master] -halo $macro_halo
+add_pdn_connect -grid sram_grid -layers {M4 M5}
 
 pdngen

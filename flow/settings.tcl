@@ -40,7 +40,6 @@ set m6_width             0.288
 set m6_pitch             5.4
 set m7_width             0.544
 set m7_pitch             10.8
-set cache_m6_pitch       2.7
 set v6_cut_pitch         0.078
 
 # Placement

@@ -231,17 +231,21 @@ foreach inst $tlb_rams {
 }
 verdict [expr {[llength $tlb_faults] == 0}] "TLB SRAMs upright on the south edge, pins facing their channel $tlb_faults"
 
+# Each walk-cache SRAM stands upright on the north edge, its pins facing
+# the middle of the die.
+set die_centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set cache_faults {}
 foreach inst $cache_rams {
   set box [$inst getBBox]
-  lassign [pin_centre $inst] pin_x pin_y
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  lassign [pin_centre $inst] pin_x
   set north_gap [microns [expr {[$core yMax] - [$box yMax]}]]
-  if {[$inst getOrient] ni {R90 R270 MXR90 MYR90} || $north_gap > 0.27 ||
-      $pin_y > ([$box yMin] + [$box yMax]) / 2} {
+  if {[$inst getOrient] ni {R0 MY} || $north_gap > 0.27 ||
+      ($pin_x > $centre_x) != ($die_centre_x > $centre_x)} {
     lappend cache_faults "[$inst getName] [$inst getOrient] [format %.3f $north_gap] um below the edge"
   }
 }
-verdict [expr {[llength $cache_faults] == 0}] "walk-cache SRAMs turned on the north edge, pins facing south $cache_faults"
+verdict [expr {[llength $cache_faults] == 0}] "walk-cache SRAMs upright on the north edge, pins facing the middle $cache_faults"
 
 # ============================================================================
 # Keep-outs around the SRAMs

@@ -12,12 +12,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A walk-cache SRAM moved into the shrink strip
+# The west walk-cache SRAM unmirrored, so its pins face the die's west end
+foreach inst [$block getInsts] {
+  if {[string match {u_walk_cache.g_way?\[0?\]*} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+  }
+}
+
+# The east walk-cache SRAM moved into the shrink strip, against the east edge
 foreach inst [$block getInsts] {
   if {[string match {u_walk_cache.g_way?\[1?\]*} [$inst getName]]} {
     set die [$block getDieArea]
     $inst setPlacementStatus PLACED
-    $inst setLocation [expr {[$die xMax] - 45000}] [[$inst getBBox] yMin]
+    $inst setLocation [expr {[$die xMax] - [[$inst getMaster] getWidth]}] [[$inst getBBox] yMin]
   }
 }
 
