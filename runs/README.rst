@@ -36,6 +36,7 @@ fp-base                detailed route       -3.7      -3.7       +8.5       336 
 fp-quarters            global route         +96.5     0          +6.2       137       n/a    8,533
 fp-east-end            extracted, filled    +106.7    0          +3.0       82        591    8,569
 fp-upright             extracted, filled    +126.8    0          +2.6       56        0      8,559
+fp-upright-m5          GDS                  +143.4    0          +5.2       58        0      8,559
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -44,8 +45,9 @@ the same figures. Every later run has 9 walkers and the crossing constraints
 narrowed to the synchronizer inputs and FIFO words. From
 ``route-cache-band`` on, the RTL has one link reset synchronizer per pin and
 clock. From ``fp-base`` on, the AXI port reads its ID table by walker
-number. ``fp-east-end`` is the floorplan as committed, and ``fp-upright``
-is an experiment outside the plan's floorplan.
+number. ``fp-upright`` stood the walk-cache SRAMs upright as an experiment
+outside the plan's floorplan of then, and ``fp-upright-m5`` is the floorplan
+as committed, with those SRAMs upright and no M6 grid of their own.
 
 ``route-gap-cap`` was the flow before the floorplan of ``fp-east-end``. Its
 clock tree and repair gave the figures in the next table, at SS for setup
@@ -67,11 +69,13 @@ Detailed router violations                      986 (left after 5 rounds)
 Standard cells, area, routed utilization        53,365, 8,640 um2, 57.2%
 ==============================================  ==============================
 
-The detailed route does not close. In ``route-gap-cap`` the violations lay
-in the band below the walk-cache SRAMs (``global_route_walker_band.rst``).
-With the floorplan of ``fp-east-end`` the band routes, and 588 of the 591
-violations left lie on the pins of the turned walk-cache SRAMs
-(``north_band_floorplan.rst``).
+The detailed route did not close until the walk-cache SRAMs stood upright.
+In ``route-gap-cap`` the violations lay in the band below the walk-cache
+SRAMs (``global_route_walker_band.rst``). With the floorplan of
+``fp-east-end`` the band routes, and 588 of the 591 violations left lie on
+the pins of the turned walk-cache SRAMs (``north_band_floorplan.rst``). With
+those SRAMs upright the detailed route closes with none
+(``walk_cache_upright.rst``).
 
 2 Records
 =========
@@ -87,3 +91,5 @@ The runs are described in these records:
 - ``north_band_floorplan.rst``: walk-cache SRAMs apart, TLB pairs to the
   core edge, and the pins of the turned SRAMs, runs ``fp-base`` to
   ``fp-upright``.
+- ``walk_cache_upright.rst``: walk-cache SRAMs upright at the north edge,
+  their grid from the M5 straps, run ``fp-upright-m5``.
