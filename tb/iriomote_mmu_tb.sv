@@ -293,14 +293,14 @@ module iriomote_mmu_tb;
 
   // A base can only have left walk-cache or TLB entries behind if a walk of
   // its context could start from it, between a lookup's acceptance and its
-  // answer, and read a level-0 entry that exists
-  function automatic void mark_bases(int context_id, bit [47:0] vaddr, longint accepted, longint answered_at);
+  // answer, and the base holds a table
+  function automatic void mark_bases(int context_id, longint accepted, longint answered_at);
     if (!enables_between(context_id, accepted - CONFIG_DELAY, answered_at)[1]) begin
       return;
     end
     for (int index = 0; index < base_time[context_id].size(); index++) begin
       if (base_time[context_id][index] <= answered_at && !base_ended(context_id, index, accepted - CONFIG_DELAY)
-          && !mmu_reference::leaves_nothing(base_value[context_id][index], vaddr)) begin
+          && !mmu_reference::leaves_nothing(base_value[context_id][index])) begin
         base_used[context_id][index] = 1'b1;
       end
     end
@@ -308,11 +308,13 @@ module iriomote_mmu_tb;
 
   // The same for lookups not answered yet
   function automatic bit base_in_flight(int context_id, int index);
+    if (mmu_reference::leaves_nothing(base_value[context_id][index])) begin
+      return 1'b0;
+    end
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int tag = 0; tag < 256; tag++) begin
         if (tag_accepted[port][tag] && outstanding[port][tag].context_id == context_id
-            && !base_ended(context_id, index, outstanding[port][tag].accepted - CONFIG_DELAY)
-            && !mmu_reference::leaves_nothing(base_value[context_id][index], outstanding[port][tag].vaddr)) begin
+            && !base_ended(context_id, index, outstanding[port][tag].accepted - CONFIG_DELAY)) begin
           return 1'b1;
         end
       end
@@ -552,7 +554,7 @@ module iriomote_mmu_tb;
     end
 
     record = outstanding[port][tag];
-    mark_bases(record.context_id, record.vaddr, record.accepted, edge_number);
+    mark_bases(record.context_id, record.accepted, edge_number);
     if (record.log_index < lookup_log[port].size()) begin
       lookup_log[port][record.log_index].answered = edge_number;
       lookup_log[port][record.log_index].fault = fault;

@@ -243,12 +243,10 @@ package mmu_ref_model;
       return result;
     endfunction
 
-    // A walk from this base can neither fill nor cache anything for the
-    // address when its level-0 entry was never written in any image
-    static function bit leaves_nothing(bit [27:0] base, bit [47:0] vaddr);
-      bit [39:0] address;
-      address = entry_address(base, vaddr[47:12], 0);
-      return address[39:36] != TRAP_REGION && !memory.exists(address[39:3]);
+    // Entries are only ever written into tables the builder made, so a walk
+    // from any other base reads invalid entries and neither fills nor caches
+    static function bit leaves_nothing(bit [27:0] base);
+      return base[27:24] != TRAP_REGION && !table_level.exists(base);
     endfunction
 
     // Walk with the current configuration
