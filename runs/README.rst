@@ -37,6 +37,9 @@ fp-quarters            global route         +96.5     0          +6.2       137 
 fp-east-end            extracted, filled    +106.7    0          +3.0       82        591    8,569
 fp-upright             extracted, filled    +126.8    0          +2.6       56        0      8,559
 fp-upright-m5          GDS                  +143.4    0          +5.2       58        0      8,559
+ci-a8f4bc9             placement            +75.5     0          -6.0       n/a       n/a    n/a
+ci-9099edf             placement            +12.1     0          -7.4       n/a       n/a    n/a
+signoff-first-pass     sign-off, partial    +85.2     0          -94.9      n/a       986    8,640
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -77,6 +80,14 @@ the pins of the turned walk-cache SRAMs (``north_band_floorplan.rst``). With
 those SRAMs upright the detailed route closes with none
 (``walk_cache_upright.rst``).
 
+``ci-a8f4bc9`` and ``ci-9099edf`` are the CI flow (synthesis to detailed
+placement, with ideal clocks) on clean clones of those commits; the second
+has the upright walk-cache floorplan, whose longer walker-to-allocator
+wires cost setup at placement before any repair after the tree. CI took 13
+and 19 minutes. ``signoff-first-pass`` is the first whole sign-off run, on
+the database of ``route-gap-cap``: setup at SS, and the worst hold, a
+removal check of mode ``shift`` (``func`` hold is +3.0 ps at FF).
+
 2 Records
 =========
 
@@ -93,3 +104,5 @@ The runs are described in these records:
   ``fp-upright``.
 - ``walk_cache_upright.rst``: walk-cache SRAMs upright at the north edge,
   their grid from the M5 straps, run ``fp-upright-m5``.
+- ``signoff_first_pass.rst``: the first whole sign-off run, run
+  ``signoff-first-pass``.
