@@ -183,7 +183,10 @@ free walkers in round-robin order over the ports, advances the round-robin
 pointer, marks the walkers busy and clears the granted slots, so the next
 cycle's requests see the result. The n-th requesting port in priority order
 takes the n-th free walker, so all grants of a cycle are found in parallel.
-The grants are registered, and the request crossbar moves each granted request
+The pointer moves one past the first requesting port in priority order,
+which is granted whenever any walker is free. That keeps the count of free
+walkers off the pointer's path, and every port is still served within eight
+cycles that grant. The grants are registered, and the request crossbar moves each granted request
 to its walker in the next cycle under those registered selects. The return
 crossbar moves each finished result to its port, one per port per cycle in
 round-robin order over the walkers, and frees the walker in that cycle.
