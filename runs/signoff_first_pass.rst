@@ -60,8 +60,8 @@ flow before the committed configuration can judge a fresh database.
 3 Verdict
 =========
 
-The checks reported the lines below before the drop, DRC, routing,
-gate-level, coverage and mutant checks had ended.
+The run took 83 minutes and ended in SIGNOFF FAIL. The lines below are
+taken from its report, in the order in which the checks ended.
 
 .. code-block:: text
 
@@ -93,6 +93,38 @@ gate-level, coverage and mutant checks had ended.
          fail registers: 56 of 11234 registers' next states differ from the RTL: u_axi.ar_addr[0], ...
    PASS  macros       11 of 11 items passed, 1984 s
    PASS  bench        15 of 15 items passed, 2623 s
+   PASS  coverage     3 of 3 items passed, 3466 s
+   ERROR power        0 of 1 items passed, 3546 s
+         error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+   ERROR ir           0 of 1 items passed, 3546 s
+         error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+   PASS  exceptions   3 of 3 items passed, 3892 s
+   PASS  clocks       16 of 16 items passed, 3892 s
+   PASS  constrained  19 of 19 items passed, 3892 s
+   PASS  sdc          21 of 21 items passed, 3894 s
+   FAIL  routing      3 of 32 items passed, 3945 s
+         fail opens: 2 of 55210 signal nets open: _3792_ (...), g_port[5].u_port._1031_ (...)
+         fail rules/Corner_Spacing/M4: 39 in .../routing/violations.txt: VDD and _3412_ at
+         166.115 91.515 um, ...
+         fail rules/Lef58EolKeepOut/M2: 186 in .../routing/violations.txt: ...
+   PASS  gatesim      22 of 22 items passed, 4473 s
+   FAIL  drc          3 of 10 items passed, 4977 s
+         fail rule/M4.S.2: 32 of 'Min. horizontal spacing between M4 : 40nm' at (166.84, 91.84)
+         in iriomote_mmu, ... ; stock blocks have none
+         note: the deck ran on 81 of the die's 403 windows; --seed draws others
+   FAIL  mutants      2 of 3 items passed, 5125 s
+         fail pending/all: nothing fails under the pending row iriomote_mmu:mutants:all: remove the row
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for iriomote_mmu: run once with --record, and commit it
+   SIGNOFF FAIL iriomote_mmu (not signed off): 17 passed; failed: mutants, rtl, crossings, routing,
+   power, ir, drc, lvs, parasitics, slack, electrical, record; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+The run read the pending list as it stood when it started, before the rows
+of this run were added, so every miss counts as a failure here. The mutant
+row had been removed from the list during the run, and the bench now
+catches enough mutants.
 
 4 Timing
 ========
@@ -167,8 +199,25 @@ read pointer and synchronizer 5, AR valid 1). The routed base was
 synthesized before the AXI read port read its ID table by walker number,
 and equivalence of the layout with its own synthesized netlist passes.
 
-**Routing.** The 20 shorts and 2 opens of LVS, and the 2 nets without
-parasitics, come from the 986 router violations of ``route-gap-cap``.
+**Routing.** The router's checker, run afresh, finds 1,282 markers in 27
+rules where the router counted 986. The largest groups are given in the
+next table. Nearly all lie in the band below the walk-cache SRAMs (x 80 to
+200 um, y 80 to 120 um). The 20 shorts and 2 opens of LVS, and the 2 nets
+without parasitics, come from the same route, as do the 24 shorts of the
+wire trace and the 45 DRC markers in 7 rules, which lie at x 163 to 168 um
+and y 84 to 92 um.
+
+=============================  =======
+Rule and layer                 Markers
+=============================  =======
+Short M4                       552
+Metal Spacing M4               243
+Lef58EolKeepOut M2             186
+Lef58EolKeepOut M4             71
+Lef58SpacingEndOfLine M2       60
+Corner Spacing M4              39
+22 other rules                 131
+=============================  =======
 
 **Port buffers.** The ``xl_req_ready`` and ``xl_rsp_valid`` outputs leave
 straight from the reset AND gates, and ``xl_req_valid``, two
@@ -184,12 +233,30 @@ leakage 1.4). The ten SRAMs take 25.9 mW of it from their Liberty alone,
 2.58 to 2.60 mW each, where the requirements assume 2.0 mW for each
 256x128 and 1.2 mW for each 256x64 (18.4 mW in all). The Liberty's clock
 pin energy is 1.345 pJ an edge, 2.42 mW at 900 MHz, with 0.129 mW of
-leakage. No SRAM power was added, so the drop is judged at 7.5 mW above the
-assumed SRAM power.
+leakage. The configuration first set ``macro_mw`` to zero for both SRAMs,
+which the drop check refuses (the error above). The entry was removed, so
+no SRAM power is added and the drop is judged at 7.5 mW above the assumed
+SRAM power. The power and drop checks were then run again alone with that
+configuration, and passed as the next lines show.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1417 s
+   PASS  ir           2 of 2 items passed, 1863 s
+         note: static, with ideal supplies: VDD at the 140 points of power.sources; VSS at the
+         140 points of power.sources
+   drop/VDD: 0.81029 % (at most 3), 5.67 mV at u_walk_cache.g_way[1].u_ram.u_ram (172.488, 113.672)
+   drop/VSS: 0.76014 % (at most 3), 5.32 mV at clkbuf_leaf_45_clk_core (272.646, 17.82)
+
+The feed points are the crossings of each M7 strap (every 10.8 um, VDD from
+x = 8.1 um and VSS from x = 2.7 um) with M8 straps assumed every 24 um a
+net, VDD at y = 6, 30, 54, 78 and 102 um and VSS 12 um above them.
 
 7 Not judged
 ============
 
-The drop, DRC, routing, gate-level, coverage, mutant, clock, constraint
-and exception checks had not reported when this record was written. The
-run's full report is in ``build/signoff_full/report.json``.
+The power and drop checks of the whole run did not run, because of the
+zero ``macro_mw``, and were judged in the separate run of section 6. DRC ran on 81 of the 403 windows of 10 um, as the command
+samples a large die. The bench passed its eleven runs in 48 s, over the
+40 s that the command allows for gate-level simulation and mutants. No
+figures were recorded, since runs/signoff.csv has no row yet.

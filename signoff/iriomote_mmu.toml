@@ -147,12 +147,10 @@ mode     = "func"
 # 900 MHz: 1.345 pJ of clock-pin energy on each edge (2.42 mW) and 0.129 mW of
 # leakage, and the workload's pin activity adds 0.02 to 0.04 mW, so the power
 # check reads 2.58 to 2.60 mW for every SRAM (25.9 mW for the ten, against
-# 18.4 mW assumed). A negative figure here would lower the Liberty's own
-# power, so nothing is added. Every SRAM then counts with 0.6 mW (256x128)
-# or 1.4 mW (256x64) more than the requirements assume, and the drop is
-# judged at the higher current.
-macro_mw.fakeram_256x128 = 0.0
-macro_mw.fakeram_256x64  = 0.0
+# 18.4 mW assumed). A negative macro_mw would lower the Liberty's own power,
+# and a zero one is refused, so no macro_mw is set. Every SRAM then counts
+# with 0.6 mW (256x128) or 1.4 mW (256x64) more than the requirements
+# assume, and the drop is judged at the higher current.
 
 # The chip's M8 straps cross the block's M7 pins. The straps are assumed
 # every 24 um for each net, VDD and VSS 12 um apart (VDD at y = 6, 30, 54,
