@@ -13,9 +13,9 @@ The sign-off command judged the routed base ``route-gap-cap`` (filled,
 extracted and streamed, 986 router violations) in both modes, ``func`` and
 ``shift``, at SS, TT and FF. It read the committed configuration, with its
 files pointed at that run's synthesized netlist, DEF and GDS, on four
-cores. The run was started as ``signoff-first-pass`` in the run table.
+cores. It is the run ``signoff-first-pass`` of the run table.
 
-The configuration was completed before the run, from two shorter runs of
+The configuration was completed before the run, from three shorter runs of
 the structure and crossing checks and one of the power check. Its entries
 are summarized in the next table.
 
