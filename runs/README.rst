@@ -39,7 +39,7 @@ fp-upright             extracted, filled    +126.8    0          +2.6       56  
 fp-upright-m5          GDS                  +143.4    0          +5.2       58        0      8,559
 ci-a8f4bc9             placement            +75.5     0          -6.0       n/a       n/a    n/a
 ci-9099edf             placement            +12.1     0          -7.4       n/a       n/a    n/a
-signoff-first-pass     sign-off, partial    +85.2     0          -94.9      n/a       986    8,640
+signoff-first-pass     sign-off             +85.2     0          -94.9      n/a       986    8,640
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -86,7 +86,9 @@ has the upright walk-cache floorplan, whose longer walker-to-allocator
 wires cost setup at placement before any repair after the tree. CI took 13
 and 19 minutes. ``signoff-first-pass`` is the first whole sign-off run, on
 the database of ``route-gap-cap``: setup at SS, and the worst hold, a
-removal check of mode ``shift`` (``func`` hold is +3.0 ps at FF).
+removal check of mode ``shift`` (``func`` hold is +3.0 ps at FF). Its
+separate power and drop run read 0.81% of drop on VDD and 0.76% on VSS, and
+DRC found 45 markers on 81 of 403 windows.
 
 2 Records
 =========
