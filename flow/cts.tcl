@@ -139,9 +139,10 @@ while {[llength $level] > 1} {
   set next_level {}
   set group_index 0
   foreach group [cluster $level $size] {
-    set name "scan_en_tree_${level_index}_${group_index}"
+    # A net and a cell of one name stop the sign-off netlist reader
+    set name   "scan_en_tree_${level_index}_${group_index}"
     set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
