@@ -11,6 +11,7 @@ module reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic test_mode_n;
 
   // These two are the only flip-flops with an asynchronous reset, and the
   // only ones left out of the scan chains.
@@ -24,7 +25,23 @@ module reset_sync (
     end
   end
 
-  // Scan controls the reset directly from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  // Scan takes the reset straight from the pin. The multiplexer is built
+  // from kept kit cells, because an inferred one gained the consensus term
+  // rst_in_n & stage2_n, which passed the pin around the flip-flops while
+  // test_mode was 0.
+  (* dont_touch = "true" *)
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  (* dont_touch = "true" *)
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

@@ -6,6 +6,7 @@ CHECKS         := $(BUILD)/checks
 CHECKS_NETLIST ?= $(FLOW)/3_place/iriomote_mmu.v
 CELL_MODELS    := $(PLATFORM_DIR)/verilog
 SEQ_MODEL      := $(wildcard $(CELL_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+GATE_MODELS    := $(wildcard $(CELL_MODELS)/stdcell/asap7sc7p5t_AO_RVT_*.v $(CELL_MODELS)/stdcell/asap7sc7p5t_INVBUF_RVT_*.v)
 SRAM_MODELS    := $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram_256x64.v
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad
@@ -66,7 +67,8 @@ check-scan-bad: $(CHECKS)/cells/models.f $(CHECKS_NETLIST)
 # Each run starts from an unknown state and applies the resets in its order
 RESET_ORDERS := both,core,noc core,noc,both noc,core,both
 
-# The RTL runs with the kit's clock gate cell and SRAM models
+# The RTL runs with the kit's models of the cells that it instantiates (clock
+# gates, the reset bypass multiplexers) and of the SRAMs
 #   $(call reset_runs,SOURCES AND OPTIONS,FOLDER)
 reset_runs = rm -rf $(2) && mkdir -p $(2) && ( status=0; \
   for order in $(RESET_ORDERS); do \
@@ -76,7 +78,7 @@ reset_runs = rm -rf $(2) && mkdir -p $(2) && ( status=0; \
   done; \
   exit $$status )
 
-reset_rtl_sources = $(call sim_library,$(SEQ_MODEL)) $(SRAM_MODELS) $(call sim_define,NUM_WALKERS=$(NUM_WALKERS))
+reset_rtl_sources = $(foreach model,$(SEQ_MODEL) $(GATE_MODELS),$(call sim_library,$(model))) $(SRAM_MODELS) $(call sim_define,NUM_WALKERS=$(NUM_WALKERS))
 
 check-reset: $(RTL_FILES)
 	@$(call reset_runs,$(RTL_FILES) $(reset_rtl_sources),$(CHECKS)/reset)
