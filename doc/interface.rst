@@ -507,11 +507,28 @@ and invalidation protocol and of the port pipeline are given in
 
 Each reset pin is asserted asynchronously and released through a two-flop
 synchronizer in its own clock. The synchronized reset is active from the
-moment the pin falls until 2 edges of its clock after the pin rises. A link
-reset, asserted whenever either pin is low, is synchronized into both clocks
-in the same way. It empties both asynchronous FIFOs between the domains and
-their pointer synchronizers, so even a pulse shorter than one period of the
-other clock is seen.
+moment the pin falls until 2 edges of its clock after the pin rises.
+
+The link between the domains has a reset in each clock, active while either
+pin is low. Each pin also has a synchronizer in the other clock, so even a
+pulse shorter than one period of that clock is seen, and two more flip-flops
+take both pins' synchronized resets into each clock. The link reset therefore
+changes only at an edge of its own clock. It empties both asynchronous FIFOs
+between the domains and their pointer synchronizers, and each side of the
+link stays closed for 3 cycles after its link reset ends. The next table
+gives the edges, counted in each clock from the first edge after the pin
+changes.
+
+=========== ==================== =================================
+Reset       Active from          Inactive from
+=========== ==================== =================================
+core reset  ``rst_core_n`` falls edge 2 after ``rst_core_n`` rises
+NoC reset   ``rst_noc_n`` falls  edge 2 after ``rst_noc_n`` rises
+link reset  edge 2 or 3 after    edge 4 or 5 after both pins are
+            either pin falls     high
+link closed edge 2 or 3 after    edge 7 or 8 after both pins are
+            either pin falls     high
+=========== ==================== =================================
 
 No port accepts or offers a transfer while the logic behind it is in reset.
 Every valid and ready output is its register gated by its domain's

@@ -257,14 +257,61 @@ else. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 Each reset is asserted asynchronously and released by a two-flop
 synchronizer (``reset_sync``) in its own clock, bypassed by ``test_mode``.
 Every other flip-flop has a synchronous reset or none, because ASAP7's scan
-flip-flops have no asynchronous reset. A link reset, asserted when either pin
-is low, empties both asynchronous FIFOs. Each reset pin has a synchronizer in
-each clock, and each side's link reset is its own domain's reset ORed with
-the other pin's reset synchronized into its clock. No gate stands ahead of a
-synchronizer's asynchronous reset, because a gate of both pins could lose a
+flip-flops have no asynchronous reset. The synchronizer's test-mode bypass is
+an AND-OR cell and an inverter of the kit, instantiated and kept, since
+synthesis gave an inferred multiplexer the consensus term of pin and second
+stage, which led ``rst_core_n`` past the flip-flops to 1,739 register and
+clock-gate pins with ``test_mode`` at 0. The behaviour of each reset alone is
+specified in the interface specification (section 8).
+
+A link reset, active when either pin is low, empties both asynchronous FIFOs.
+Each reset pin has a synchronizer in each clock, and no gate stands ahead of
+a synchronizer's asynchronous reset, because a gate of both pins could lose a
 pulse of a fraction of a nanosecond that the domain's own synchronizer still
-caught, which reset the NoC side and left the link open. The behaviour of
-each reset alone is specified in the interface specification (section 8).
+caught, which reset the NoC side and left the link open. A synchronizer's
+output falls with its pin, while the link registers behind it have
+synchronous resets and keep running, so a falling pin reached some of them
+at one edge and others at the next. Each side therefore takes both pins'
+synchronized resets through a further two-flop synchronizer (``sync_cell``)
+in its own clock, and its link reset changes only at its own edges. The
+domain's own reset takes this path as well: a side cleared at its own first
+edge would change its pointers while the other side still acts on them.
+
+The pointers clear while the link reset is active, and each side stays closed
+for 3 more cycles (the quiet count). The argument takes a pin pulse at time
+t, edges 1, 2, 3 of each clock counted from t, a side A of period T_A, a side
+B of period T_B, and the bound D of one NoC period that the constraints put
+on the pointer paths. A longer pulse only moves the reopening later, so the
+short pulse binds.
+
+1. Closing. B's link reset is active from its third edge at the latest, so
+   B acts on the link for the last time at its edge 3, before t + 3 T_B. A
+   clears its pointers at its edge 3 at the earliest, after t + 2 T_A, and B
+   uses the cleared value only after two more of its edges, after
+   t + 2 T_A + 2 T_B. B is closed by then if T_B <= 2 T_A.
+2. Reopening. B clears its pointers by its edge 4, before t + 4 T_B, and the
+   cleared value is at A's synchronizer by t + 4 T_B + D. A's link reset ends
+   at its edge 4 at the earliest, and the quiet count keeps A closed through
+   edge 7, so A samples B's pointers first at edge 8, after t + 7 T_A. This
+   holds if 4 T_B + D < 7 T_A.
+3. Own reset. Until its link reset arrives, a side in its own domain reset
+   runs its link logic on for up to three edges with its control registers
+   cleared. It sends no new read and gives no response to a walker, and what
+   it moves in the FIFOs is emptied by the link reset that follows. Each
+   held read is sent again after the link reopens.
+
+The next table gives the margins at the two clocks, for each side in the
+role of A.
+
+============ ============ =================== =====================
+A            B            Closing margin (ns) Reopening margin (ns)
+============ ============ =================== =====================
+``clk_core`` ``clk_noc``  1.222               2.777
+``clk_noc``  ``clk_core`` 0.889               1.556
+============ ============ =================== =====================
+
+With D equal to the NoC period, both conditions hold while neither period is
+more than 1.4 times the other.
 
 4 Timing budget
 ===============

@@ -55,10 +55,13 @@ module axi_read_port
   // Link closing
   // ==========================================================================
 
-  // Each side's pointers clear at its own first edge in the link reset. A
-  // side stays closed for some cycles after its release, so that it samples
-  // the far side's pointers only after they have cleared too. This holds
-  // while neither clock period is more than about five times the other.
+  // The link reset reaches both sides through synchronizers, so a falling
+  // pin clears each side's pointers at the third or fourth edge of its clock,
+  // and the far side is closed before the cleared values pass its
+  // synchronizer. A side stays closed for three cycles after its release, so
+  // that it samples the far side's pointers only after they have cleared
+  // too. Both hold while neither clock period is more than 1.4 times the
+  // other.
   localparam int QUIET_W = 2;
 
   logic [QUIET_W-1:0] quiet_core;

@@ -86,11 +86,10 @@ module iriomote_mmu
   );
 
   // Link reset
-  // Each pin drives a synchronizer in the other clock directly, and each
-  // side's link reset includes its own domain's reset. A gate in front of a
-  // shared link synchronizer could miss a 0.2 ns pin pulse that the domain's
-  // own synchronizer caught, so the NoC side was reset while the link stayed
-  // open and held reads were never sent again.
+  // Each pin drives a synchronizer in the other clock directly, since a gate
+  // of both pins ahead of one synchronizer could miss a 0.2 ns pulse that
+  // the domain's own synchronizer caught, and leave the link open after a
+  // NoC reset.
   reset_sync u_core_side_noc_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_noc_n),
@@ -105,6 +104,32 @@ module iriomote_mmu
     .rst_out_n (noc_side_core_rst_n)
   );
 
+  // The synchronized resets fall as soon as a pin falls, while the link
+  // logic keeps running. Two more flip-flops in each clock take both pins,
+  // so the link reset rises and falls at an edge of its own clock. The
+  // domain's own reset takes the same path, or its side would clear its
+  // pointers while the far side still reads them.
+  logic [1:0] core_link_rst_n;
+  logic [1:0] noc_link_rst_n;
+
+  sync_cell #(
+    .WIDTH (2)
+  ) u_core_link_reset_sync (
+    .clk   (clk_core),
+    .reset (1'b0),
+    .d     ({core_side_noc_rst_n, core_rst_n}),
+    .q     (core_link_rst_n)
+  );
+
+  sync_cell #(
+    .WIDTH (2)
+  ) u_noc_link_reset_sync (
+    .clk   (clk_noc),
+    .reset (1'b0),
+    .d     ({noc_side_core_rst_n, noc_rst_n}),
+    .q     (noc_link_rst_n)
+  );
+
   logic core_reset;
   logic noc_reset;
   logic link_reset_core;
@@ -112,8 +137,8 @@ module iriomote_mmu
 
   assign core_reset      = ~core_rst_n;
   assign noc_reset       = ~noc_rst_n;
-  assign link_reset_core = core_reset | ~core_side_noc_rst_n;
-  assign link_reset_noc  = noc_reset | ~noc_side_core_rst_n;
+  assign link_reset_core = ~(&core_link_rst_n);
+  assign link_reset_noc  = ~(&noc_link_rst_n);
 
   // Every valid and ready output is gated by its domain's synchronized
   // reset, which is asserted asynchronously, so that no transfer can happen
