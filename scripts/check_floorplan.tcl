@@ -85,6 +85,21 @@ verdict [expr {abs($utilization - $target_utilization) < 0.005}] \
   [format "utilization %.2f%% (synthesized cells %.0f um2, SRAMs %.0f um2), target %.0f%%" \
     [expr {100 * $utilization}] $cell_area $sram_area [expr {100 * $target_utilization}]]
 
+# Utilization of the cells in the layout itself, after scan, buffering, the
+# clock tree and repair, without fill, decap and tap cells. It is reported
+# beside the plan's figure and has no target of its own.
+set layout_cells 0
+set layout_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    incr layout_cells
+    set layout_area [expr {$layout_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+puts [format "  layout utilization %.2f%% (%d standard cells of %.1f um2 without fill and taps, SRAMs %.0f um2)" \
+  [expr {100 * ($layout_area + $sram_area) / [box_area $core]}] $layout_cells $layout_area $sram_area]
+
 set aspect [expr {$die_width / $die_height}]
 verdict [expr {abs($aspect - $target_aspect) < 0.01}] \
   [format "outline %.3f x %.3f um, width over height %.3f, target %.1f" $die_width $die_height $aspect $target_aspect]
@@ -246,6 +261,24 @@ foreach inst $cache_rams {
   }
 }
 verdict [expr {[llength $cache_faults] == 0}] "walk-cache SRAMs upright on the north edge, pins facing the middle $cache_faults"
+
+# ============================================================================
+# Orientations
+# ============================================================================
+
+# The kit's fins run in one direction, so no instance may take a quarter turn
+set turned {}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+  if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    lappend turned "[$inst getName] [$inst getOrient]"
+  }
+}
+verdict [expr {[llength $turned] == 0}] \
+  "orientations R0, R180, MX or MY only, $macro_count SRAMs and every cell [lrange $turned 0 4]"
 
 # ============================================================================
 # Keep-outs around the SRAMs

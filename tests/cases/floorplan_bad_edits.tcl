@@ -33,3 +33,11 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+
+# A TLB SRAM of the third pair turned a quarter, which the kit forbids
+foreach inst [$block getInsts] {
+  if {[string match {g_port?\[5?\]*} [$inst getName]] && [[$inst getMaster] getName] eq "fakeram_256x128"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R90
+  }
+}
