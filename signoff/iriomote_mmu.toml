@@ -90,13 +90,13 @@ reason = "test_mode bypasses every reset synchronizer, so in shift the pins driv
 scheme = "reset"
 from   = ["rst_core_n"]
 modes  = ["func"]
-reason = "asserted asynchronously and released through reset_sync in clk_core (core reset) and in clk_noc (link reset)"
+reason = "asserted asynchronously and released through reset_sync in clk_core (core reset) and in clk_noc, where the link reset passes two more flip-flops so that the running link logic sees both edges at clk_noc edges"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_noc_n"]
 modes  = ["func"]
-reason = "asserted asynchronously and released through reset_sync in clk_noc (NoC reset) and in clk_core (link reset)"
+reason = "asserted asynchronously and released through reset_sync in clk_noc (NoC reset) and in clk_core, where the link reset passes two more flip-flops so that the running link logic sees both edges at clk_core edges"
 
 # Gray pointers of the asynchronous FIFOs
 [[crossing]]
