@@ -88,6 +88,23 @@ set_input_delay  {*}$noc_outside  -max $noc_budget -add_delay $test_controls
 set_input_delay  {*}$noc_outside  -min 0           -add_delay $test_controls
 
 # ----------------------------------------------------------------------------
+# Reset pins into the other clock
+# ----------------------------------------------------------------------------
+
+# Each reset pin is timed against its own clock above, but it also clears
+# the link reset synchronizer of the other clock and, past its bypass, that
+# side's link reset. The clocks are asynchronous, so these paths are
+# crossings like the functional ones. Each is bounded to one period of the
+# clock that it reaches.
+set_max_delay  $core_period -ignore_clock_latency -from [get_ports rst_noc_n]  -to [get_clocks clk_core]
+# The same bound for rst_core_n into the NoC side.
+set_max_delay  $noc_period  -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_noc]
+# An asynchronous crossing has no removal or hold check.
+set_false_path -hold -from [get_ports rst_noc_n]  -to [get_clocks clk_core]
+# The same for rst_core_n into the NoC side.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_noc]
+
+# ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
 
