@@ -40,6 +40,36 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
+# Ports that meet a buffer alone, the clocks and unread inputs aside
+proc buffered_port {iterms} {
+  foreach iterm $iterms {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set port_count 0
+set buffered_count 0
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_noc}} {
+    continue
+  }
+  set iterms [[$bterm getNet] getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  incr port_count
+  if {[buffered_port $iterms]} {
+    incr buffered_count
+  } else {
+    lappend unbuffered [$bterm getName]
+  }
+}
+
 set die [$block getDieArea]
 set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
 
@@ -56,9 +86,13 @@ puts $report [format "%-28s %12d" "standard cells" $cell_count]
 puts $report [format "%-28s %12.1f um2" "standard cell area" $cell_area]
 puts $report [format "%-28s %12.1f um2" "SRAM area" $sram_area]
 puts $report [format "%-28s %12.2f %%" "routed utilization" [expr {100 * ($cell_area + $sram_area) / $die_area}]]
+puts $report [format "%-28s %12s" "connected ports buffered" "$buffered_count of $port_count"]
 foreach corner {slow fast} {
   puts $report [format "%-28s %12.1f ps" "worst setup slack $corner" [worst_slack -max -scene $corner]]
   puts $report [format "%-28s %12.1f ps" "total negative slack $corner" [total_negative_slack -max -scene $corner]]
   puts $report [format "%-28s %12.1f ps" "worst hold slack $corner" [worst_slack -min -scene $corner]]
+}
+if {[llength $unbuffered]} {
+  puts $report "ports without a buffer: [lsort -dictionary $unbuffered]"
 }
 close $report
