@@ -19,13 +19,17 @@ set clock_cluster_size   20
 set clock_cluster_span   25
 
 # SRAM clocks
-# Each SRAM joins the register tree one or two levels above the leaves of
-# the registers that drive its inputs, about 25 ps ahead of them. Most of
-# those registers sit behind a clock gate, which counts as a level, so a
-# third level is allowed.
+# Each SRAM joins the register tree above the leaves of the registers that
+# drive its inputs, 20 to 30 ps ahead of them at FF, where the lead serves
+# the SRAM's hold. Most of those registers sit behind a clock gate, which
+# counts as a level, and the walk-cache SRAMs stand far from theirs, so up
+# to four levels are tried.
 set sram_clock_lead      25
-set sram_clock_levels    {1 2 3}
-set sram_tap_tries       4
+set sram_lead_window     {20 30}
+set sram_lead_scene      fast
+set sram_clock_levels    {1 2 3 4}
+set sram_tap_tries       6
+set sram_net_layer       M6
 set sram_clock_drivers   {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Scan enable tree
@@ -188,10 +192,12 @@ estimate_parasitics -placement
 # SRAM clock taps
 # ============================================================================
 
-# Late arrival of a rising clock edge at an instance pin, at the slow corner
+# Late arrival of a rising clock edge at an instance pin, at the corner
+# where the SRAM lead is judged
 proc rise_arrival {iterm} {
+  global sram_lead_scene
   set pin [sta::db_to_sta_pin $iterm]
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  with_output_to_variable text {report_arrival -scene $sram_lead_scene -digits 3 $pin}
   if {![regexp {\((\S+) \^\) r [-\d.]+:([-\d.]+)} $text -> clock late]} {
     error "no clock arrival at $pin"
   }
@@ -310,6 +316,14 @@ dict for {sram clock_net} $srams {
   dict set taps $sram [list $sram_driver $registers $candidates]
 }
 
+# The SRAM clock nets are long and the router takes them up to M6 and M7.
+# With the platform's signal estimate, the leads at FF read 8 to 39 ps less
+# than after extraction, and a walk-cache SRAM put 15.7 ps ahead at SS was
+# 54.6 ps ahead once extracted. With M6's resistance and capacitance the
+# leads came within 7 ps of the extracted ones. The clock nets of the tree
+# keep their own estimate.
+set_wire_rc -signal -layer $sram_net_layer
+
 # Every candidate is tried with each driver size, the driver standing beside
 # the net's driver, and the pair that clocks the SRAM nearest the planned
 # lead ahead of the mean is kept. A second pass tries again with the other
@@ -356,14 +370,22 @@ set sram_report [open $flow_dir/4_cts/sram_clocks.rpt w]
 puts $sram_report [format "%-36s %-26s %5s %-20s %9s %8s %8s" \
   SRAM "tree net" level driver registers "mean ps" "lead ps"]
 estimate_parasitics -placement
+set in_window 0
 dict for {sram tap} $chosen {
   lassign $tap net level master_name registers
   set mean [mean_arrival $registers]
-  set arrival [rise_arrival [$sram findITerm clk]]
+  set lead [expr {$mean - [rise_arrival [$sram findITerm clk]]}]
   puts $sram_report [format "%-36s %-26s %5d %-20s %9d %8.1f %8.1f" \
-    [$sram getName] [$net getName] $level $master_name [llength $registers] $mean [expr {$mean - $arrival}]]
+    [$sram getName] [$net getName] $level $master_name [llength $registers] $mean $lead]
+  lassign $sram_lead_window lead_low lead_high
+  if {$lead >= $lead_low && $lead <= $lead_high} {
+    incr in_window
+  }
 }
+puts $sram_report "\nSRAMs clocked $lead_low to $lead_high ps ahead at $sram_lead_scene: $in_window of [dict size $chosen]"
 close $sram_report
+
+set_layout_rules
 
 # ============================================================================
 # Tree figures
