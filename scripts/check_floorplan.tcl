@@ -318,9 +318,21 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-# Clock port behind a clock pin, through buffers and clock gates
+# Clock port behind a clock pin, through buffers and clock gates. Each net's
+# answer is kept, since before the tree one clock net holds thousands of pins
+# and the search for its driver would repeat for every one of them.
+set clock_of_net {}
+
 proc clock_source {iterm} {
-  set net [$iterm getNet]
+  global clock_of_net
+  set start [$iterm getNet]
+  if {![dict exists $clock_of_net $start]} {
+    dict set clock_of_net $start [net_clock $start]
+  }
+  dict get $clock_of_net $start
+}
+
+proc net_clock {net} {
   while {$net ne "NULL"} {
     set driver [driving_pin $net]
     if {$driver eq ""} {
