@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift and reset simulations with their failing cases
+# checks.mk : own checks of the netlists and layouts, with failing cases
 # ============================================================================
 
 CHECKS         := $(BUILD)/checks
@@ -10,6 +10,7 @@ GATE_MODELS    := $(wildcard $(CELL_MODELS)/stdcell/asap7sc7p5t_AO_RVT_*.v $(CEL
 SRAM_MODELS    := $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram_256x64.v
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad
+.PHONY: check-slvt check-slvt-bad check-orientation-bad check-final
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -97,3 +98,75 @@ check-reset-bad: $(RTL_FILES) tests/cases/reset_bad_fault_irq.patch
 	elif grep -q 'RESET X FAIL' $(CHECKS)/reset_bad/run/log_*.txt; then \
 	  echo "the reset check failed the register without reset, as it must"; \
 	else echo "the reset check stopped without a verdict"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Threshold voltages and orientations of the placed design
+# ----------------------------------------------------------------------------
+
+CHECK_PLACED_DEF ?= $(FLOW)/3_place/iriomote_mmu.def
+
+#   $(call slvt_share,DEF,LOG)
+slvt_share = ( status=0; \
+  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(1) $(OPENROAD) scripts/check_slvt.tcl > $(2) 2>&1 || status=1; \
+  grep -E '^  |^(PASS|FAIL)' $(2) || tail -5 $(2); \
+  grep -q '^PASS SLVT share' $(2) || status=1; \
+  exit $$status )
+
+#   $(call floorplan_targets,DEF,SYNTHESIZED NETLIST,LOG)
+floorplan_targets = ( status=0; \
+  $(STAGE_ENV) CHECK_DEF=$(1) CHECK_NETLIST=$(2) $(OPENROAD) scripts/check_floorplan.tcl > $(3) 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL)|utilization' $(3) || tail -5 $(3); \
+  grep -q '^every floorplan check passed' $(3) || status=1; \
+  exit $$status )
+
+check-slvt: $(CHECK_PLACED_DEF)
+	@mkdir -p $(CHECKS)/slvt
+	@$(call slvt_share,$(CHECK_PLACED_DEF),$(CHECKS)/slvt/log.txt)
+
+# The check must fail on a design whose ports were swapped to SLVT cells
+check-slvt-bad: $(CHECK_PLACED_DEF) tests/cases/slvt_bad_edits.tcl
+	@mkdir -p $(CHECKS)/slvt_bad
+	@if PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_EDITS=tests/cases/slvt_bad_edits.tcl \
+	  $(OPENROAD) scripts/check_slvt.tcl > $(CHECKS)/slvt_bad/log.txt 2>&1; then \
+	  echo "the SLVT check passed ports swapped to SLVT"; exit 1; \
+	elif grep '^FAIL SLVT share' $(CHECKS)/slvt_bad/log.txt; then \
+	  echo "the SLVT check failed the ports swapped to SLVT, as it must"; \
+	else tail -5 $(CHECKS)/slvt_bad/log.txt; echo "the SLVT check stopped without a verdict"; exit 1; fi
+
+# The floorplan check must fail on the SRAM that the broken case turns R90
+check-orientation-bad: $(CHECK_PLACED_DEF) tests/cases/floorplan_bad_edits.tcl
+	@mkdir -p $(CHECKS)/orientation_bad
+	@if $(STAGE_ENV) CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_NETLIST=$(FLOW)/1_synth/iriomote_mmu.v \
+	  CHECK_EDITS=tests/cases/floorplan_bad_edits.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/orientation_bad/log.txt 2>&1; then \
+	  echo "the floorplan check passed a broken floorplan"; exit 1; \
+	elif grep '^FAIL orientations.* R90' $(CHECKS)/orientation_bad/log.txt; then \
+	  echo "the floorplan check failed the SRAM turned R90, as it must"; \
+	else tail -5 $(CHECKS)/orientation_bad/log.txt; echo "the floorplan check missed the SRAM turned R90"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Own checks of the final design
+# ----------------------------------------------------------------------------
+
+# Every check runs, whatever the ones before it gave, and each prints its
+# verdict lines. FINAL_FLOW points them at another flow's results.
+FINAL_FLOW    ?= $(FLOW)
+FINAL_DEF     := $(FINAL_FLOW)/6_final/iriomote_mmu.def
+FINAL_NETLIST := $(FINAL_FLOW)/6_final/iriomote_mmu.v
+FINAL_CHECKS  := $(CHECKS)/final
+
+#   $(call final_check,NAME,COMMANDS)
+final_check = echo; echo "== $(1)"; \
+  if $(2); then passed="$$passed $(1)"; else failed="$$failed $(1)"; fi
+
+check-final: $(CHECKS)/cells/models.f $(FINAL_DEF) $(FINAL_NETLIST) $(RTL_FILES)
+	@rm -rf $(FINAL_CHECKS)
+	@mkdir -p $(FINAL_CHECKS)
+	@passed=""; failed=""; \
+	$(call final_check,floorplan,$(call floorplan_targets,$(FINAL_DEF),$(FINAL_FLOW)/1_synth/iriomote_mmu.v,$(FINAL_CHECKS)/floorplan_log.txt)); \
+	$(call final_check,slvt,$(call slvt_share,$(FINAL_DEF),$(FINAL_CHECKS)/slvt_log.txt)); \
+	$(call final_check,scan,$(call scan_shift,$(FINAL_NETLIST),$(FINAL_CHECKS)/scan)); \
+	$(call final_check,reset-rtl,$(call reset_runs,$(RTL_FILES) $(reset_rtl_sources),$(FINAL_CHECKS)/reset_rtl)); \
+	$(call final_check,reset-netlist,$(call reset_runs,$(call sim_file_list,$(CHECKS)/cells/models.f) $(FINAL_NETLIST),$(FINAL_CHECKS)/reset_netlist)); \
+	echo; echo "own checks of $(FINAL_FLOW)/6_final, passed:$${passed:- none}, failed:$${failed:- none}"; \
+	test -z "$$failed"
