@@ -34,6 +34,14 @@ module iriomote_mmu_tb;
   // joined a walk after its error read.
   localparam int  ERROR_WINDOW  = 2000;
 
+  // Retry run, AXI latency in NoC cycles
+  localparam int  RETRY_AXI_LATENCY = 6;
+  localparam int  RETRY_TAGS        = 8;
+  localparam int  RETRY_REQUESTS    = 4000;
+
+  // Hit rate window in cycles
+  localparam int  RATE_WINDOW       = 128;
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -357,6 +365,9 @@ module iriomote_mmu_tb;
   int            gap_count     [NUM_PORTS];
   bit [7:0]      next_tag      [NUM_PORTS];
 
+  // Tags a port's requests rotate through, 0 to tag_count - 1
+  int            tag_count     [NUM_PORTS];
+
   // Pages a port has been answered, and pages seen in each set
   longint        answered      [NUM_PORTS][bit [39:0]];
   longint        set_pages     [NUM_PORTS][NUM_SETS][bit [39:0]];
@@ -610,6 +621,10 @@ module iriomote_mmu_tb;
   bit           response_waiting [NUM_PORTS];
   logic [40:0]  response_held    [NUM_PORTS];
 
+  function automatic bit [7:0] following_tag(int port, bit [7:0] tag);
+    return 8'((int'(tag) + 1) % tag_count[port]);
+  endfunction
+
   initial begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       req_valid_r[port] = 1'b0;
@@ -617,6 +632,7 @@ module iriomote_mmu_tb;
       req_context_r[port] = '0;
       req_tag_r[port] = '0;
       rsp_ready_r[port] = 1'b1;
+      tag_count[port] = 256;
       last_ready_low[port] = -1;
       hold_from[port] = -1;
       hold_until[port] = -1;
@@ -694,11 +710,14 @@ module iriomote_mmu_tb;
             gap_count[port]++;
           end else begin
             found = 1'b0;
+            if (int'(next_tag[port]) >= tag_count[port]) begin
+              next_tag[port] = '0;
+            end
             for (int attempt = 0; attempt < 256 && !found; attempt++) begin
               if (!tag_busy[port][next_tag[port]]) begin
                 found = 1'b1;
               end else begin
-                next_tag[port] = next_tag[port] + 8'd1;
+                next_tag[port] = following_tag(port, next_tag[port]);
               end
             end
             if (found) begin
@@ -709,7 +728,7 @@ module iriomote_mmu_tb;
               req_context_r[port] <= item.context_id;
               req_tag_r[port] <= next_tag[port];
               request_fresh[port] = item.fresh;
-              next_tag[port] = next_tag[port] + 8'd1;
+              next_tag[port] = following_tag(port, next_tag[port]);
               presenting[port] = 1'b1;
               gap_count[port] = 0;
             end
@@ -2764,12 +2783,419 @@ module iriomote_mmu_tb;
   endtask
 
   // ==========================================================================
+  // Lone resets against the other clock
+  // ==========================================================================
+
+  task automatic wait_reads_in_flight(int count, string what);
+    longint start;
+    start = core_cycle;
+    while (axi_pending.size() < count) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 5_000) begin
+        fail($sformatf("%s: fewer than %0d AXI reads in flight after %0d cycles", what, count, core_cycle - start));
+        dump_wanted = 1'b1;
+        finish_run();
+      end
+    end
+  endtask
+
+  // Core reset alone in the middle of a clk_noc period with reads in
+  // flight, then NoC reset alone in the middle of a clk_core period with
+  // walks running. Each core reset moves both contexts to their other tree,
+  // so a response to a read from before it gives a wrong page.
+  task automatic run_link_reset_skew();
+    bit [35:0] region;
+    bit [35:0] hot [NUM_PORTS];
+    bit        tree_b;
+    cycle_limit = core_cycle + 60_000;
+
+    region = stimulus::random_vpn();
+    stimulus::map_twice(1, region, stimulus::COLD_PAGES);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_twice(2, hot[port], 16);
+    end
+    enable_context(1, stimulus::root_a[1]);
+    enable_context(2, stimulus::root_a[2]);
+    wait_config();
+    warm(2, hot, 8);
+
+    for (int trial = 0; trial < 4; trial++) begin
+      tree_b = trial % 2 == 0;
+
+      // Core reset alone
+      axi_latency_min = 10;
+      axi_latency_max = 60;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int index = 0; index < 40; index++) begin
+          if (stimulus::chance(60)) begin
+            stimulus::request(port, 4'd1, stimulus::cold_page(region));
+          end else begin
+            stimulus::request(port, 4'd2, hot[port] + 36'(stimulus::random_below(8)));
+          end
+        end
+      end
+      wait_reads_in_flight(4, "before the core reset");
+      @(posedge clk_noc);
+      #(NOC_HALF * (0.9 + 0.05 * real'(trial)));
+      rst_core_n = 1'b0;
+      if (trace) begin
+        $display("trace %0d: core reset alone, %0d reads in flight", core_cycle, axi_pending.size());
+      end
+      #((3.0 + real'(trial)) * CORE_PERIOD);
+      @(posedge clk_core);
+      #(CORE_LOW);
+      rst_core_n = 1'b1;
+
+      // A request waits at the first cycle after release
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stimulus::request_queue[port].delete();
+        stimulus::request(port, 4'd2, hot[port]);
+        stimulus::request(port, 4'd1, region + 36'(port));
+      end
+      enable_context(1, tree_b ? stimulus::root_b[1] : stimulus::root_a[1]);
+      enable_context(2, tree_b ? stimulus::root_b[2] : stimulus::root_a[2]);
+      wait_ready("core reset in the middle of a clk_noc period");
+      wait_idle("requests after a core reset alone");
+      wait_config();
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int index = 0; index < 12; index++) begin
+          stimulus::request(port, 4'd1, stimulus::cold_page(region));
+        end
+      end
+      wait_idle("walks after a core reset alone");
+      warm(2, hot, 8);
+
+      // NoC reset alone
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int index = 0; index < 40; index++) begin
+          stimulus::request(port, 4'd1, stimulus::cold_page(region));
+        end
+      end
+      wait_reads_in_flight(4, "before the NoC reset");
+      @(posedge clk_core);
+      #(CORE_PERIOD * (0.45 + 0.03 * real'(trial)));
+      rst_noc_n = 1'b0;
+      if (trace) begin
+        $display("trace %0d: NoC reset alone, %0d reads in flight", core_cycle, axi_pending.size());
+      end
+      #(2.0 + real'(trial));
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stimulus::request(port, 4'd1, stimulus::cold_page(region));
+      end
+      @(posedge clk_noc);
+      #(NOC_HALF);
+      rst_noc_n = 1'b1;
+      wait_idle("walks after a NoC reset alone");
+    end
+
+    // Traffic on the trees chosen last
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      stimulus::stream(port, 1, region + 36'(port * 16), 48, 10, 5);
+    end
+    wait_idle("traffic after the lone resets");
+    hit_stream(2, hot, 8, 60, "hits after the lone resets", 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Retry of a faulted page
+  // ==========================================================================
+
+  // Port 0 retries one unmapped page in every cycle, with eight tags in
+  // rotation and xl_rsp_ready high. Zero to three misses of other pages are
+  // held ahead of it, so that its leader takes each miss-queue position, and
+  // released once the retries have started. Some cycles after the first
+  // fault answer the leaf is written valid, with no INVALIDATE. A lookup
+  // accepted after that must be walked again and answered with the
+  // translation. Every walk of the page reads its leaf, so the leaf reads
+  // made before the mapping count the walks that could answer with a fault.
+  //
+  // The bound is two cold walks and one AXI latency. A lookup accepted just
+  // after the mapping can follow the walk whose leaf read came before it,
+  // which ends within one walk. The next miss then starts a walk that reads
+  // the new entry, within a second walk. The first walk of the page reads
+  // all four levels, so it is the longest either of them can take.
+  task automatic fault_retry_trial(int context_id, int ahead, int offset);
+    bit [27:0] root;
+    bit [35:0] vpn;
+    bit [35:0] other;
+    bit [39:0] leaf;
+    bit [39:0] held [$];
+    bit [27:0] ppn;
+    int        first;
+    longint    leader;
+    longint    first_answer;
+    longint    cold_walk;
+    longint    edit_edge;
+    longint    mapped;
+    longint    bound;
+    longint    translated;
+    int        after_translation;
+    int        accepted_after;
+    int        late_faults;
+    int        faults;
+    int        fault_walks;
+    string     problems;
+
+    root = stimulus::root_a[context_id];
+    for (int index = 0; index < ahead; index++) begin
+      other = region_page(stimulus::random_vpn(), int'(stimulus::random_below(192)));
+      stimulus::map_range(root, other, 1, 0, 0);
+      held.push_back(mmu_reference::path_address(root, other, 3));
+      hold_address[held[index]] = 1'b1;
+      stimulus::request(0, 4'(context_id), other);
+    end
+    foreach (held[index]) begin
+      wait_read(held[index], "fault retry, miss held ahead");
+    end
+
+    vpn = region_page(stimulus::random_vpn(), int'(stimulus::random_below(192)));
+    stimulus::map_range(root, vpn, 1, 0, 0);
+    mmu_reference::set_entry(root, vpn, 3, mmu_reference::junk() & ~64'h1);
+    leaf = mmu_reference::path_address(root, vpn, 3);
+
+    first = lookup_log[0].size();
+    for (int index = 0; index < RETRY_REQUESTS; index++) begin
+      stimulus::request(0, 4'(context_id), vpn);
+    end
+    cycles(8);
+    hold_address.delete();
+
+    // First answer, from the cold walk
+    first_answer = NEVER;
+    while (first_answer == NEVER) begin
+      @(posedge clk_core);
+      for (int index = first; index < lookup_log[0].size(); index++) begin
+        if (lookup_log[0][index].vaddr[47:12] == vpn && lookup_log[0][index].answered >= 0
+            && lookup_log[0][index].answered < first_answer) begin
+          first_answer = lookup_log[0][index].answered;
+        end
+      end
+      if (core_cycle > cycle_limit - 100) begin
+        fail("fault retry: no lookup of the unmapped page was answered");
+        dump_wanted = 1'b1;
+        finish_run();
+      end
+    end
+    leader = lookup_log[0][first].accepted;
+    cold_walk = first_answer - leader;
+    bound = 2 * cold_walk + RETRY_AXI_LATENCY;
+
+    // Mapping between two edges, seen by every read issued after it
+    wait_cycle(first_answer + offset);
+    edit_edge = core_cycle;
+    #0.1;
+    ppn = stimulus::random_ppn();
+    mmu_reference::edit_entry(leaf, mmu_reference::leaf_entry(ppn, 1'b1, 1'b1, 1'b0), edit_edge);
+    fault_walks = read_count[leaf];
+    mapped = edit_edge + 1;
+    wait_cycle(mapped + bound + 8);
+    stimulus::request_queue[0].delete();
+    wait_idle("fault retry");
+
+    // Lookups of the page, and those accepted after the mapping
+    translated = NEVER;
+    after_translation = 0;
+    accepted_after = 0;
+    late_faults = 0;
+    faults = 0;
+    for (int index = first; index < lookup_log[0].size(); index++) begin
+      if (lookup_log[0][index].vaddr[47:12] == vpn) begin
+        if (lookup_log[0][index].fault) begin
+          faults++;
+        end
+        if (lookup_log[0][index].accepted >= mapped) begin
+          accepted_after++;
+          if (lookup_log[0][index].fault) begin
+            late_faults++;
+          end else if (lookup_log[0][index].ppn == ppn && lookup_log[0][index].answered < translated) begin
+            translated = lookup_log[0][index].answered;
+          end
+        end
+      end
+    end
+    for (int index = first; index < lookup_log[0].size(); index++) begin
+      if (lookup_log[0][index].vaddr[47:12] == vpn && lookup_log[0][index].accepted > translated
+          && lookup_log[0][index].fault) begin
+        after_translation++;
+      end
+    end
+
+    problems = "";
+    if (faults > fault_walks * mmu_reference::faults_per_walk()) begin
+      problems = {problems, $sformatf(" %0d fault answers from %0d walks that read the invalid leaf, at most %0d per walk;",
+                                      faults, fault_walks, mmu_reference::faults_per_walk())};
+    end
+    if (translated > mapped + bound) begin
+      problems = {problems, $sformatf(" no lookup accepted after the mapping was answered with the translation within %0d cycles;", bound)};
+    end
+    if (late_faults > mmu_reference::faults_after_mapping()) begin
+      problems = {problems, $sformatf(" %0d lookups accepted after the mapping faulted, at most %0d may;",
+                                      late_faults, mmu_reference::faults_after_mapping())};
+    end
+    if (after_translation > 0) begin
+      problems = {problems, $sformatf(" %0d lookups accepted after the first translation faulted;", after_translation)};
+    end
+    $display("fault retry, %0d misses ahead, mapped %0d cycles after the first fault: cold walk %0d cycles, bound %0d, %0d fault answers from %0d walks before the mapping, %0d lookups accepted in the %0d cycles after it, %0d faulted, first translation %s",
+             ahead, offset, cold_walk, bound, faults, fault_walks, accepted_after, bound + 8, late_faults,
+             translated == NEVER ? "never" : $sformatf("%0d cycles after the mapping", translated - mapped));
+    if (problems != "") begin
+      fail($sformatf("fault retry of page %h on port 0 with %0d misses ahead, mapped %0d cycles after the first fault:%s",
+                     vpn, ahead, offset, problems));
+    end
+  endtask
+
+  task automatic run_fault_retry();
+    bit [35:0] hot [NUM_PORTS];
+    cycle_limit = core_cycle + 40_000;
+
+    enable_context(9, stimulus::root_a[9]);
+    wait_config();
+    arready_percent = 100;
+    rvalid_percent = 100;
+    axi_latency_min = RETRY_AXI_LATENCY;
+    axi_latency_max = RETRY_AXI_LATENCY;
+    set_backpressure(0);
+    tag_count[0] = RETRY_TAGS;
+
+    for (int trial = 0; trial < 8; trial++) begin
+      fault_retry_trial(9, trial % 4, 16 * (trial / 2) + int'(stimulus::random_below(16)));
+    end
+
+    tag_count[0] = 256;
+    arready_percent = 80;
+    rvalid_percent = 80;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[9], hot[port], 8, 0, 0);
+    end
+    warm(9, hot, 8);
+    hit_stream(9, hot, 8, 40, "hits after the retries", 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Hit rate with misses waiting
+  // ==========================================================================
+
+  // Port 0 holds misses whose walks cannot end, then takes hits to pages
+  // its TLB holds in every cycle. The rate is counted over a window that
+  // closes while every miss still waits.
+  task automatic held_miss_rate(int context_id, bit [35:0] hot_first, int hot_count, int misses,
+                                string what, output real rate);
+    bit [35:0] vpn;
+    longint    accepted_before;
+    longint    start;
+    int        first;
+    int        waiting;
+
+    hold_all = 1'b1;
+    vpn = stimulus::random_vpn();
+    stimulus::map_range(stimulus::root_a[context_id], vpn, misses, 0, 0);
+    accepted_before = accept_count[0];
+    first = lookup_log[0].size();
+    for (int index = 0; index < misses; index++) begin
+      stimulus::request(0, 4'(context_id), vpn + 36'(index));
+    end
+    cycles(misses + 24);
+    if (accept_count[0] - accepted_before != misses) begin
+      fail($sformatf("%s: port 0 accepted %0d of %0d misses with their walks held", what,
+                     accept_count[0] - accepted_before, misses));
+    end
+
+    for (int index = 0; index < RATE_WINDOW + 40; index++) begin
+      stimulus::request(0, 4'(context_id), hot_first + 36'(index % hot_count));
+    end
+    start = core_cycle + 8;
+    open_window(start, RATE_WINDOW);
+    wait_cycle(start + RATE_WINDOW + 1);
+    rate = real'(window_accepts[0]) / real'(RATE_WINDOW);
+
+    waiting = 0;
+    for (int index = first; index < first + misses && index < lookup_log[0].size(); index++) begin
+      if (lookup_log[0][index].answered < 0) begin
+        waiting++;
+      end
+    end
+    $display("%s: port 0 accepted %0d lookups and gave %0d answers in %0d cycles of hits, %0.3f lookups per cycle, %0d misses still waiting",
+             what, window_accepts[0], window_responses[0], RATE_WINDOW, rate, waiting);
+    if (waiting != misses) begin
+      fail($sformatf("%s: only %0d of %0d misses still waited at the end of the window", what, waiting, misses));
+    end
+    if (window_accepts[0] < RATE_WINDOW) begin
+      fail($sformatf("%s: %0.3f lookups per cycle, below the one per cycle the port must accept until its replay buffer is full",
+                     what, rate));
+    end
+    window_first = -1;
+    window_last = -1;
+    hold_all = 1'b0;
+    wait_idle(what);
+  endtask
+
+  task automatic run_hit_rate_misses();
+    bit [35:0] hot [NUM_PORTS];
+    real       replay_rate;
+    real       full_rate;
+    cycle_limit = core_cycle + 20_000;
+
+    enable_context(12, stimulus::root_a[12]);
+    wait_config();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[12], hot[port], 16, 0, 0);
+    end
+    warm(12, hot, 16);
+    set_backpressure(0);
+
+    held_miss_rate(12, hot[0], 16, 5, "four misses waiting and one in the replay buffer", replay_rate);
+    held_miss_rate(12, hot[0], 16, 4, "four misses waiting, replay buffer empty", full_rate);
+    $display("FIGURE lookups_per_cycle_replay_waiting %0.3f", replay_rate);
+    $display("FIGURE lookups_per_cycle_queue_full %0.3f", full_rate);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":        run_workload();
+      "merge":           run_merge();
+      "invalidate":      run_invalidate();
+      "faults":          run_faults();
+      "backpressure":    run_backpressure();
+      "config":          run_config();
+      "core_reset":      run_core_reset();
+      "noc_reset":       run_noc_reset();
+      "model_cex":       run_model_cex();
+      "random":          run_random();
+      "link_reset_skew": run_link_reset_skew();
+      "fault_retry":     run_fault_retry();
+      "hit_rate_misses": run_hit_rate_misses();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A run may list several tests, separated by commas, after one power-on
+  function automatic void split_tests(string list, ref string names [$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list.getc(index) == ",") begin
+        names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
 
   initial begin
     real    period;
     int     seed;
+    string  names [$];
+    int     failures_before;
 
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -2793,19 +3219,19 @@ module iriomote_mmu_tb;
     setup_contexts();
     power_on();
 
-    case (test_name)
-      "workload":     run_workload();
-      "merge":        run_merge();
-      "invalidate":   run_invalidate();
-      "faults":       run_faults();
-      "backpressure": run_backpressure();
-      "config":       run_config();
-      "core_reset":   run_core_reset();
-      "noc_reset":    run_noc_reset();
-      "model_cex":    run_model_cex();
-      "random":       run_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(test_name, names);
+    foreach (names[index]) begin
+      failures_before = failures;
+      run_test(names[index]);
+      wait_idle(names[index]);
+      if (names.size() > 1) begin
+        if (failures == failures_before) begin
+          $display("test=%s passed", names[index]);
+        end else begin
+          $display("BENCH FAIL test=%s with %0d failures", names[index], failures - failures_before);
+        end
+      end
+    end
 
     wait_idle("end of run");
     if (axi_pending.size() > 0 || axi_beat_valid) begin

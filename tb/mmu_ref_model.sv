@@ -8,8 +8,9 @@ package mmu_ref_model;
   // Sizes and codes
   // ==========================================================================
 
-  localparam int NUM_CONTEXTS = 16;
-  localparam int LEVELS       = 4;
+  localparam int NUM_CONTEXTS       = 16;
+  localparam int LEVELS             = 4;
+  localparam int MISS_QUEUE_ENTRIES = 4;
 
   localparam bit [63:0] PTE_VALID  = 64'h01;
   localparam bit [63:0] PTE_TABLE  = 64'h02;
@@ -252,6 +253,28 @@ package mmu_ref_model;
     // Walk with the current configuration
     static function walk_t translate(bit [3:0] context_id, bit [47:0] vaddr);
       return walk(context_base[context_id], context_enable[context_id], vaddr);
+    endfunction
+
+    // ========================================================================
+    // Retry of a faulted page
+    // ========================================================================
+
+    // A miss compared after its page's walk has returned a fault to the
+    // port does not follow that walk. It starts a walk of its own, or
+    // follows one that started after the fault, so the walks of one page on
+    // one port run one after another. A fault result is therefore answered
+    // only to the requests that held a miss-queue entry of its walk when it
+    // arrived, at most one per entry.
+    static function int faults_per_walk();
+      return MISS_QUEUE_ENTRIES;
+    endfunction
+
+    // Once the page is mapped, only the one walk whose leaf read came before
+    // the mapping can still answer with a fault. Its leader was accepted
+    // before the mapping, so at most its followers, one per other
+    // miss-queue entry, were accepted after it.
+    static function int faults_after_mapping();
+      return MISS_QUEUE_ENTRIES - 1;
     endfunction
 
     // State after a core reset
