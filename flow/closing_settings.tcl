@@ -2,7 +2,9 @@
 # closing_settings.tcl : repair margins from the clock tree on
 # ============================================================================
 
-# Setup is repaired 10 ps past the target for the wires still to come, and
-# hold 8 ps past it, since the extracted fast corner reads a little worse.
+# Setup is repaired 10 ps past the target for the wires still to come. Hold
+# is repaired 22 ps past it, since the extracted fast corner reads lower,
+# most on long input wires. A margin of 8 ps left 5 ps after extraction, and
+# 22 ps leaves 13 ps, where sign-off is to keep 10 to 15 ps.
 set setup_margin         10
-set hold_margin          8
+set hold_margin          22
