@@ -17,7 +17,7 @@ all: test
 # Layout flow stages
 -include flow/flow.mk
 
-# Own checks: scan shift and reset simulations
+# Own checks: floorplan, SLVT share, scan shift and reset simulations
 -include tools/sim.mk
 -include scripts/checks.mk
 
@@ -36,6 +36,30 @@ function:
 
 test: function ci-flow check-floorplan-bad check-scan check-scan-bad check-reset check-reset-bad
 	@echo "test: 8 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Sign-off: every stage to GDS and views, the sign-off command, own checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS := 4
+SIGNOFF_OUT  := $(BUILD)/signoff/whole
+SIGNOFF_LOG  := $(BUILD)/signoff/whole_log.txt
+
+# The whole run writes to a folder of its own, since CI's runs and runs by
+# hand use the default one, and its log lies outside it because the command
+# empties that folder first. The own checks run on the final design whatever
+# the command gave, and only SIGNOFF PASS counts as a pass.
+.PHONY: signoff
+signoff: gds views $(CHECKS)/cells/models.f
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@status=0; \
+	echo "== sign-off command, log in $(SIGNOFF_LOG)"; \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) < /dev/null > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) | tail -1 || tail -5 $(SIGNOFF_LOG); \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || status=1; \
+	$(final_checks) || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: passed"; else echo "signoff: failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

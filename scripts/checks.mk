@@ -159,14 +159,14 @@ FINAL_CHECKS  := $(CHECKS)/final
 final_check = echo; echo "== $(1)"; \
   if $(2); then passed="$$passed $(1)"; else failed="$$failed $(1)"; fi
 
+final_checks = rm -rf $(FINAL_CHECKS) && mkdir -p $(FINAL_CHECKS) && ( passed=""; failed=""; \
+  $(call final_check,floorplan,$(call floorplan_targets,$(FINAL_DEF),$(FINAL_FLOW)/1_synth/iriomote_mmu.v,$(FINAL_CHECKS)/floorplan_log.txt)); \
+  $(call final_check,slvt,$(call slvt_share,$(FINAL_DEF),$(FINAL_CHECKS)/slvt_log.txt)); \
+  $(call final_check,scan,$(call scan_shift,$(FINAL_NETLIST),$(FINAL_CHECKS)/scan)); \
+  $(call final_check,reset-rtl,$(call reset_runs,$(RTL_FILES) $(reset_rtl_sources),$(FINAL_CHECKS)/reset_rtl)); \
+  $(call final_check,reset-netlist,$(call reset_runs,$(call sim_file_list,$(CHECKS)/cells/models.f) $(FINAL_NETLIST),$(FINAL_CHECKS)/reset_netlist)); \
+  echo; echo "own checks of $(FINAL_FLOW)/6_final, passed:$${passed:- none}, failed:$${failed:- none}"; \
+  test -z "$$failed" )
+
 check-final: $(CHECKS)/cells/models.f $(FINAL_DEF) $(FINAL_NETLIST) $(RTL_FILES)
-	@rm -rf $(FINAL_CHECKS)
-	@mkdir -p $(FINAL_CHECKS)
-	@passed=""; failed=""; \
-	$(call final_check,floorplan,$(call floorplan_targets,$(FINAL_DEF),$(FINAL_FLOW)/1_synth/iriomote_mmu.v,$(FINAL_CHECKS)/floorplan_log.txt)); \
-	$(call final_check,slvt,$(call slvt_share,$(FINAL_DEF),$(FINAL_CHECKS)/slvt_log.txt)); \
-	$(call final_check,scan,$(call scan_shift,$(FINAL_NETLIST),$(FINAL_CHECKS)/scan)); \
-	$(call final_check,reset-rtl,$(call reset_runs,$(RTL_FILES) $(reset_rtl_sources),$(FINAL_CHECKS)/reset_rtl)); \
-	$(call final_check,reset-netlist,$(call reset_runs,$(call sim_file_list,$(CHECKS)/cells/models.f) $(FINAL_NETLIST),$(FINAL_CHECKS)/reset_netlist)); \
-	echo; echo "own checks of $(FINAL_FLOW)/6_final, passed:$${passed:- none}, failed:$${failed:- none}"; \
-	test -z "$$failed"
+	@$(final_checks)
