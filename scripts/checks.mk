@@ -10,7 +10,7 @@ GATE_MODELS    := $(wildcard $(CELL_MODELS)/stdcell/asap7sc7p5t_AO_RVT_*.v $(CEL
 SRAM_MODELS    := $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram_256x64.v
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad
-.PHONY: check-slvt check-slvt-bad check-orientation-bad check-final
+.PHONY: check-slvt check-slvt-bad check-floorplan-targets-bad check-final
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -100,7 +100,7 @@ check-reset-bad: $(RTL_FILES) tests/cases/reset_bad_fault_irq.patch
 	else echo "the reset check stopped without a verdict"; exit 1; fi
 
 # ----------------------------------------------------------------------------
-# Threshold voltages and orientations of the placed design
+# Threshold voltages and floorplan targets of the placed design
 # ----------------------------------------------------------------------------
 
 CHECK_PLACED_DEF ?= $(FLOW)/3_place/iriomote_mmu.def
@@ -133,16 +133,22 @@ check-slvt-bad: $(CHECK_PLACED_DEF) tests/cases/slvt_bad_edits.tcl
 	  echo "the SLVT check failed the ports swapped to SLVT, as it must"; \
 	else tail -5 $(CHECKS)/slvt_bad/log.txt; echo "the SLVT check stopped without a verdict"; exit 1; fi
 
-# The floorplan check must fail on the SRAM that the broken case turns R90
-check-orientation-bad: $(CHECK_PLACED_DEF) tests/cases/floorplan_bad_edits.tcl
-	@mkdir -p $(CHECKS)/orientation_bad
+# The floorplan check must fail each target that the broken case breaks
+FLOORPLAN_BAD_VERDICTS := utilization outline 'pin sides' orientations
+
+check-floorplan-targets-bad: $(CHECK_PLACED_DEF) tests/cases/floorplan_bad_edits.tcl
+	@mkdir -p $(CHECKS)/floorplan_targets_bad
 	@if $(STAGE_ENV) CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_NETLIST=$(FLOW)/1_synth/iriomote_mmu.v \
 	  CHECK_EDITS=tests/cases/floorplan_bad_edits.tcl \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/orientation_bad/log.txt 2>&1; then \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_targets_bad/log.txt 2>&1; then \
 	  echo "the floorplan check passed a broken floorplan"; exit 1; \
-	elif grep '^FAIL orientations.* R90' $(CHECKS)/orientation_bad/log.txt; then \
-	  echo "the floorplan check failed the SRAM turned R90, as it must"; \
-	else tail -5 $(CHECKS)/orientation_bad/log.txt; echo "the floorplan check missed the SRAM turned R90"; exit 1; fi
+	fi; \
+	status=0; \
+	for verdict in $(FLOORPLAN_BAD_VERDICTS); do \
+	  grep "^FAIL $$verdict" $(CHECKS)/floorplan_targets_bad/log.txt || { echo "the floorplan check missed the broken $$verdict"; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "the floorplan check failed the broken utilization, outline, pin sides and orientation, as it must"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Own checks of the final design

@@ -41,3 +41,22 @@ foreach inst [$block getInsts] {
     $inst setOrient R90
   }
 }
+
+# The outline drawn a fifth too narrow, so utilization rises and the ratio
+# falls
+set die [$block getDieArea]
+set narrow [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + 4 * [$die dx] / 5}] [$die yMax]]
+$block setDieArea $narrow
+$block setCoreArea $narrow
+
+# The configuration link's valid pin moved to the west edge
+set bpin [lindex [[$block findBTerm cfg_valid] getBPins] 0]
+set pin_box [lindex [$bpin getBoxes] 0]
+set pin_layer [$pin_box getTechLayer]
+set pin_width [expr {[$pin_box xMax] - [$pin_box xMin]}]
+set pin_height [expr {[$pin_box yMax] - [$pin_box yMin]}]
+set pin_y [$pin_box yMin]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create [$block findBTerm cfg_valid]]
+odb::dbBox_create $bpin $pin_layer 0 $pin_y $pin_width [expr {$pin_y + $pin_height}]
+$bpin setPlacementStatus PLACED
