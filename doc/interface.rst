@@ -220,17 +220,34 @@ context is enabled. Neither SET_BASE nor SET_ENABLE removes an entry.
 ----------------------
 
 Each port has a four-entry miss queue, one entry per missed request. A miss
-whose context and VA[47:12] equal those of an open entry follows that entry
-and starts no walk. When the entry's result arrives, every request that
-followed it is answered with the same result. A request that joins after the
-result arrived takes it at once. An entry stays open to followers until it has
-been answered and its fill has been written, and it is closed to new followers
-by an invalidation sweep.
+that starts a walk opens an entry, and a later miss whose context and
+VA[47:12] equal those of an open entry follows that entry and starts no walk.
+When the entry's result arrives, every request that followed it is answered
+with the same result. The next table gives the outcome of a later miss of the
+same context and page, by the state of the entry.
 
-As a result, a port starts at most one walk for a context and page while an
-open entry or a TLB entry for that page exists. A fault result is not written,
-so a later miss of the same page starts a new walk once the faulted entry has
-been freed.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State of the entry
+     - Later miss
+   * - Walk outstanding
+     - Follows and is answered with the walk's result, fault or translation.
+   * - Translation arriving or held, until the entry is answered and filled
+     - Follows and takes the translation at once.
+   * - Fault arriving or held
+     - Starts a walk of its own.
+   * - Closed by an invalidation sweep
+     - Starts a walk of its own.
+
+A fault result closes its entry from the cycle in which it reaches the port,
+because it is never written to the TLB. A lookup accepted at or after the
+handshake of an answer that carries a walk's fault is therefore never answered
+from that walk, and a retry made after software has mapped the page is walked
+and translated with no INVALIDATE. A faulted walk answers at most four
+requests, one per miss-queue entry. A port starts at most one walk for a
+context and page while an open entry or a TLB entry for that page exists.
 
 A miss that finds no free miss-queue entry waits in a three-entry replay
 buffer and is looked up again when an entry frees. A port accepts lookups
@@ -466,7 +483,7 @@ resource, or says that their order is free.
    * - Same page on one port while its walk is outstanding
      - The later miss follows the open entry (section 3.5). One walk, every request answered with its result, answer order free.
    * - Same page on one port, merge in the cycle the result arrives
-     - The arriving result is passed to the merge compare, so the follower is answered. No second walk.
+     - An arriving translation is passed to the merge compare, so the follower is answered and no second walk starts. An arriving fault closes the entry, and the miss starts a walk of its own (section 3.5).
    * - Same page on one port after the answer, before the fill
      - Cannot occur, since the fill is written before the first answer. The later lookup hits or follows the entry.
    * - Same page on two ports

@@ -165,7 +165,11 @@ to the port. Every entry has room for its result, so a port takes a result at
 once and never holds a walker. A fill is a read and a write of the set, one
 fill at a time per port, and is written before the result's first answer. An
 entry is freed only once it has been answered and its fill written, so a miss
-to a page being filled merges instead of starting a second walk.
+to a page being filled merges instead of starting a second walk. A fault
+result closes its entry to new followers from the cycle in which it arrives,
+and a later miss of the page starts a walk of its own. A fault is never
+written, so an entry that kept taking followers could pass the old fault to a
+core that retries the page after software has mapped it.
 
 A miss that finds no free entry waits in a three-entry replay buffer and is
 looked up again once an entry frees. ``xl_req_ready`` is computed so that

@@ -178,6 +178,7 @@ module xl_port
   logic [PPN_W-1:0]        mq_ppn       [MQ_DEPTH];
   logic [ATTR_W-1:0]       mq_attr      [MQ_DEPTH];
   logic [MQ_DEPTH-1:0]     mq_fault;
+  logic [MQ_DEPTH-1:0]     mq_fault_arriving;
   logic [MQ_DEPTH-1:0]     mq_merge;
   logic                    merge_any;
   logic [ENTRY_W-1:0]      merge_index;
@@ -617,9 +618,13 @@ module xl_port
   // ==========================================================================
 
   // Merge compare against registered entries
+  // An entry that holds or is taking a fault result takes no followers. A
+  // fault is never written, so a retry that followed it would take the old
+  // fault again after the page is mapped, and it starts its own walk instead.
   for (genvar i = 0; i < MQ_DEPTH; i++) begin : g_merge
-    assign mq_merge[i] = mq_valid[i] && mq_leader[i] && mq_open[i]
-                         && (mq_context[i] == match_context) && (mq_vpn[i] == match_vpn);
+    assign mq_fault_arriving[i] = walk_rsp_valid && walk_rsp_fault && (walk_rsp_entry == ENTRY_W'(i));
+    assign mq_merge[i]          = mq_valid[i] && mq_leader[i] && mq_open[i] && !mq_fault_arriving[i]
+                                  && (mq_context[i] == match_context) && (mq_vpn[i] == match_vpn);
   end
 
   assign merge_any     = mq_merge != '0;
@@ -631,7 +636,7 @@ module xl_port
   // A result arriving in this cycle is bypassed to a miss joining its leader
   assign arriving_result = walk_rsp_fault ? {1'b1, {(ATTR_W + PPN_W){1'b0}}}
                                           : {1'b0, walk_rsp_attr, walk_rsp_ppn};
-  assign stored_result   = {mq_fault[merge_index], mq_attr[merge_index], mq_ppn[merge_index]};
+  assign stored_result   = {1'b0, mq_attr[merge_index], mq_ppn[merge_index]};
   assign join_stored     = merge_any & mq_has_result[merge_index];
   assign join_arriving   = merge_any & walk_rsp_valid & (walk_rsp_entry == merge_index);
 
@@ -675,6 +680,8 @@ module xl_port
           mq_valid[i] <= 1'b0;
         if (take_result[i])
           mq_has_result[i] <= 1'b1;
+        if (take_result[i] && walk_rsp_fault)
+          mq_open[i] <= 1'b0;
         if (answer_insert && (answer_index == ENTRY_W'(i)))
           mq_answered[i] <= 1'b1;
         if ((fill_write_now && (fill_index == ENTRY_W'(i)))
