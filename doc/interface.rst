@@ -133,8 +133,8 @@ and for reset (section 8).
      - While the sweep holds the port's TLB (up to 512).
    * - Response back-pressure
      - While ``xl_rsp_ready`` is low and until the backlog has drained.
-   * - Miss queue and replay buffer full
-     - Until a miss-queue entry frees.
+   * - Miss queue full and more than three misses waiting
+     - As given in section 3.5, until a miss-queue entry frees.
 
 In a phase of pure hits with ``xl_rsp_ready`` high, every port accepts and
 answers one lookup every cycle, which gives 8.0 translations per cycle for
@@ -249,10 +249,25 @@ and translated with no INVALIDATE. A faulted walk answers at most four
 requests, one per miss-queue entry. A port starts at most one walk for a
 context and page while an open entry or a TLB entry for that page exists.
 
-A miss that finds no free miss-queue entry waits in a three-entry replay
-buffer and is looked up again when an entry frees. A port accepts lookups
-while it can guarantee a replay-buffer place to every accepted lookup, so hits
-continue at full rate with up to four walks outstanding.
+A miss that finds no free miss-queue entry waits in a six-entry replay buffer
+and is looked up again when an entry frees. A port accepts a lookup only if
+that lookup, and every lookup accepted before it that has not yet been
+compared, would find a miss-queue or replay-buffer place should it miss.
+``xl_req_ready`` comes from a register, so the value that admits a lookup at
+edge k is computed in the cycle that ends at edge k-1, when the lookups
+accepted at edges k-2 and k-1 are not yet compared. Three places are
+therefore held for lookups in flight, and the other three take waiting
+misses. With its miss queue full, only hits arriving and ``xl_rsp_ready``
+high, a port accepts lookups at the rate given in the next table.
+
+============================== ==============================
+Misses in the replay buffer    Lookups accepted
+============================== ==============================
+0 to 3                         one per cycle
+4                              two in three cycles
+5                              one in three cycles
+6                              none until an entry frees
+============================== ==============================
 
 Each miss that starts a walk is granted to a free walker in round-robin order
 over the ports. Misses of one page on two ports are not merged, and each port

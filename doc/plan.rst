@@ -49,7 +49,7 @@ gives the planned cell counts, which are estimates.
      - Planned cells
    * - ``xl_port``
      - 8
-     - request register, lookup pipeline, TLB SRAM, fill and sweep engine, miss queue, replay buffer, hit and answer queues
+     - request register, lookup pipeline, TLB SRAM, fill and sweep engine, four-entry miss queue, six-entry replay buffer, hit and answer queues
      - 3,900 each
    * - ``walk_alloc``
      - 1
@@ -171,12 +171,19 @@ and a later miss of the page starts a walk of its own. A fault is never
 written, so an entry that kept taking followers could pass the old fault to a
 core that retries the page after software has mapped it.
 
-A miss that finds no free entry waits in a three-entry replay buffer and is
+A miss that finds no free entry waits in a six-entry replay buffer and is
 looked up again once an entry frees. ``xl_req_ready`` is computed so that
 every accepted lookup finds its SRAM cycle and, should it miss, a place in the
-replay buffer. Hits therefore run at full rate while misses are outstanding,
-and a port stops accepting only when its miss queue and replay buffer are
-full.
+miss queue or the replay buffer. The ready register is loaded one cycle ahead,
+so when it is computed the lookup in the request register, the lookup that
+may be accepted at the next edge and the one that the new value admits are
+all uncompared. The lookup being compared is counted from the compare itself.
+Three places are held for those three lookups, and the other three take
+waiting misses, so hits run at full rate with the miss queue full and up to
+three misses waiting. With the three entries first planned every place was
+held, and a port with its miss queue full accepted two lookups in three cycles
+with one miss waiting and one in three with two. The three added entries cost
+about 340 cells per port.
 
 2.3 Allocator and crossbars
 ---------------------------

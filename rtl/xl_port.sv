@@ -52,12 +52,13 @@ module xl_port
   localparam int ENTRY_WRITE   = 1;
   localparam int ENTRY_READ    = 0;
 
-  localparam int MQ_DEPTH      = 1 << ENTRY_W;
-  localparam int REPLAY_DEPTH  = 3;
-  localparam int OUT_DEPTH     = 4;
-  localparam int RESULT_W      = 1 + ATTR_W + PPN_W;
-  localparam int ANSWER_W      = TAG_W + RESULT_W;
-  localparam int COUNT_W       = 4;
+  localparam int MQ_DEPTH       = 1 << ENTRY_W;
+  localparam int REPLAY_DEPTH   = 6;
+  localparam int REPLAY_INDEX_W = $clog2(REPLAY_DEPTH);
+  localparam int OUT_DEPTH      = 4;
+  localparam int RESULT_W       = 1 + ATTR_W + PPN_W;
+  localparam int ANSWER_W       = TAG_W + RESULT_W;
+  localparam int COUNT_W        = 4;
 
   // SRAM claims
   localparam logic [2:0] CLAIM_NONE        = 3'd0;
@@ -201,9 +202,9 @@ module xl_port
   logic [CTX_W-1:0]        replay_head_context;
   logic [TAG_W-1:0]        replay_head_tag;
   logic                    replay_busy;
-  logic [1:0]              replay_index;
-  logic [1:0]              replay_pick;
-  logic [1:0]              replay_free_index;
+  logic [REPLAY_INDEX_W-1:0] replay_index;
+  logic [REPLAY_INDEX_W-1:0] replay_pick;
+  logic [REPLAY_INDEX_W-1:0] replay_free_index;
   logic                    replay_alloc;
   logic                    replay_done;
 
@@ -248,6 +249,14 @@ module xl_port
     for (int i = 3; i >= 0; i--) begin
       if (bits[i])
         first_set = 2'(i);
+    end
+  endfunction
+
+  function automatic logic [REPLAY_INDEX_W-1:0] first_replay(input logic [REPLAY_DEPTH-1:0] bits);
+    first_replay = '0;
+    for (int i = REPLAY_DEPTH - 1; i >= 0; i--) begin
+      if (bits[i])
+        first_replay = REPLAY_INDEX_W'(i);
     end
   endfunction
 
@@ -734,8 +743,8 @@ module xl_port
   // ==========================================================================
 
   assign replay_alloc      = match_lookup_miss & !mq_has_free;
-  assign replay_pick       = first_set({1'b0, replay_valid});
-  assign replay_free_index = first_set({1'b0, ~replay_valid});
+  assign replay_pick       = first_replay(replay_valid);
+  assign replay_free_index = first_replay(~replay_valid);
   assign replay_done       = (match_kind == KIND_REPLAY) & (match_out | queue_alloc);
 
   always_ff @(posedge clk) begin
@@ -754,9 +763,9 @@ module xl_port
       end
 
       for (int j = 0; j < REPLAY_DEPTH; j++) begin
-        if (replay_alloc && (replay_free_index == 2'(j)))
+        if (replay_alloc && (replay_free_index == REPLAY_INDEX_W'(j)))
           replay_valid[j] <= 1'b1;
-        else if (replay_done && (replay_index == 2'(j)))
+        else if (replay_done && (replay_index == REPLAY_INDEX_W'(j)))
           replay_valid[j] <= 1'b0;
       end
     end
@@ -768,7 +777,7 @@ module xl_port
     replay_head_context = replay_context[0];
     replay_head_tag     = replay_tag[0];
     for (int j = 1; j < REPLAY_DEPTH; j++) begin
-      if (replay_index == 2'(j)) begin
+      if (replay_index == REPLAY_INDEX_W'(j)) begin
         replay_head_vpn     = replay_vpn[j];
         replay_head_context = replay_context[j];
         replay_head_tag     = replay_tag[j];
@@ -784,7 +793,7 @@ module xl_port
 
     clock_gate u_replay_gate (
       .clk    (clk),
-      .enable (replay_alloc && (replay_free_index == 2'(j))),
+      .enable (replay_alloc && (replay_free_index == REPLAY_INDEX_W'(j))),
       .scan_en(scan_en),
       .gclk   (replay_gclk)
     );
