@@ -53,6 +53,9 @@ module xl_port
   localparam int ENTRY_READ    = 0;
 
   localparam int MQ_DEPTH       = 1 << ENTRY_W;
+
+  // Three replay entries for waiting misses and three held for the lookups
+  // that the registered ready admits before their compare.
   localparam int REPLAY_DEPTH   = 6;
   localparam int REPLAY_INDEX_W = $clog2(REPLAY_DEPTH);
   localparam int OUT_DEPTH      = 4;
