@@ -11,6 +11,7 @@ SRAM_MODELS    := $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram_256x64
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad
 .PHONY: check-slvt check-slvt-bad check-floorplan-targets-bad check-final
+.PHONY: check-link-reset
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -149,6 +150,26 @@ check-floorplan-targets-bad: $(CHECK_PLACED_DEF) tests/cases/floorplan_bad_edits
 	done; \
 	if [ $$status = 0 ]; then echo "the floorplan check failed the broken utilization, outline, pin sides and orientation, as it must"; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Reset pins into the other clock
+# ----------------------------------------------------------------------------
+
+# Each reset pin is traced through logic and the synchronizers' clear arcs
+# with test_mode at 0. In the other clock it may reach only the first stage of
+# that clock's link reset synchronizer.
+LINK_RESET_NETLIST ?= $(FLOW)/1_synth/iriomote_mmu.v
+
+#   $(call link_reset_trace,NETLIST,LOG)
+link_reset_trace = ( status=0; \
+  $(STAGE_ENV) CHECK_NETLIST=$(1) $(OPENROAD) scripts/check_link_reset.tcl > $(2) 2>&1 || status=1; \
+  grep -E '^(rst_core_n|rst_noc_n|PASS|FAIL)|^  rst_(core|noc)_n reaches' $(2) || tail -5 $(2); \
+  grep -q '^PASS link reset' $(2) || status=1; \
+  exit $$status )
+
+check-link-reset: $(LINK_RESET_NETLIST)
+	@mkdir -p $(CHECKS)/link_reset
+	@$(call link_reset_trace,$(LINK_RESET_NETLIST),$(CHECKS)/link_reset/log.txt)
 
 # ----------------------------------------------------------------------------
 # Own checks of the final design
