@@ -11,7 +11,7 @@ SRAM_MODELS    := $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram_256x64
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad
 .PHONY: check-slvt check-slvt-bad check-floorplan-targets-bad check-final
-.PHONY: check-link-reset
+.PHONY: check-link-reset check-link-reset-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -159,6 +159,7 @@ check-floorplan-targets-bad: $(CHECK_PLACED_DEF) tests/cases/floorplan_bad_edits
 # with test_mode at 0. In the other clock it may reach only the first stage of
 # that clock's link reset synchronizer.
 LINK_RESET_NETLIST ?= $(FLOW)/1_synth/iriomote_mmu.v
+LINK_RESET_BAD     := $(CHECKS)/link_reset_bad
 
 #   $(call link_reset_trace,NETLIST,LOG)
 link_reset_trace = ( status=0; \
@@ -170,6 +171,31 @@ link_reset_trace = ( status=0; \
 check-link-reset: $(LINK_RESET_NETLIST)
 	@mkdir -p $(CHECKS)/link_reset
 	@$(call link_reset_trace,$(LINK_RESET_NETLIST),$(CHECKS)/link_reset/log.txt)
+
+# The check must fail on a synthesized copy of the RTL whose link resets come
+# straight from the reset synchronizers, for each pin
+check-link-reset-bad: $(RTL_FILES) tests/cases/link_reset_bad_direct.patch
+	@rm -rf $(LINK_RESET_BAD)/copy
+	@mkdir -p $(LINK_RESET_BAD)/copy
+	@cp -r rtl $(LINK_RESET_BAD)/copy/
+	@patch -s -p1 -d $(LINK_RESET_BAD)/copy < tests/cases/link_reset_bad_direct.patch
+	@$(MAKE) --no-print-directory FLOW=$(LINK_RESET_BAD)/flow RTL_FILES="$(addprefix $(LINK_RESET_BAD)/copy/,$(RTL_FILES))" \
+	  $(LINK_RESET_BAD)/flow/1_synth/iriomote_mmu.v > $(LINK_RESET_BAD)/synth_log.txt 2>&1 \
+	  || { tail -20 $(LINK_RESET_BAD)/synth_log.txt; exit 1; }
+	@if $(call link_reset_trace,$(LINK_RESET_BAD)/flow/1_synth/iriomote_mmu.v,$(LINK_RESET_BAD)/log.txt) > $(LINK_RESET_BAD)/summary.txt; then \
+	  cat $(LINK_RESET_BAD)/summary.txt; echo "the link reset check passed link resets taken straight from the reset synchronizers"; exit 1; \
+	fi; \
+	grep -v '^  ' $(LINK_RESET_BAD)/summary.txt; \
+	status=0; \
+	for pair in rst_core_n,clk_noc rst_noc_n,clk_core; do \
+	  port=$${pair%,*}; clock=$${pair#*,}; \
+	  grep "^  $$port reaches .* of $$clock$$" $(LINK_RESET_BAD)/summary.txt > $(LINK_RESET_BAD)/$$port.txt || status=1; \
+	  echo "$$port into $$clock, $$(wc -l < $(LINK_RESET_BAD)/$$port.txt) pins of" \
+	    $$(sed -e 's/.* reaches //' -e 's/[[$$].*//' $(LINK_RESET_BAD)/$$port.txt | sort -u); \
+	done; \
+	if [ $$status = 0 ] && grep -q '^FAIL link reset' $(LINK_RESET_BAD)/summary.txt; then \
+	  echo "the link reset check failed each pin's direct link reset, as it must"; \
+	else echo "the link reset check missed a pin or stopped without a verdict"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Own checks of the final design
