@@ -1649,7 +1649,7 @@ module iriomote_mmu_tb;
       wait_idle("held walks");
     end
 
-    // Full miss queue and replay buffer: seven misses, then no more
+    // Full miss queue and replay buffer: ten misses, then no more
     for (int same_page = 0; same_page < 2; same_page++) begin
       hold_all = 1'b1;
       for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1663,8 +1663,8 @@ module iriomote_mmu_tb;
       end
       cycles(200);
       for (int port = 0; port < NUM_PORTS; port++) begin
-        if (accept_count[port] - accepted_before[port] != 7) begin
-          fail($sformatf("port %0d accepted %0d %s misses with every walk held, expected 7 (4 miss-queue and 3 replay entries)",
+        if (accept_count[port] - accepted_before[port] != 10) begin
+          fail($sformatf("port %0d accepted %0d %s misses with every walk held, expected 10 (4 miss-queue and 6 replay entries)",
                          port, accept_count[port] - accepted_before[port], same_page ? "same-page" : "distinct"));
         end
       end
