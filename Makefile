@@ -17,7 +17,7 @@ all: test
 # Layout flow stages
 -include flow/flow.mk
 
-# Own checks: floorplan, SLVT share, scan shift and reset simulations
+# Own checks: floorplan, SLVT share, scan shift, reset simulations, link reset
 -include tools/sim.mk
 -include scripts/checks.mk
 
@@ -34,14 +34,15 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 function:
 	signoff run $(SIGNOFF_CFG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
-test: function ci-flow check-floorplan-bad check-scan check-scan-bad check-reset check-reset-bad
-	@echo "test: 8 passed, 0 failed"
+test: function ci-flow check-floorplan-bad check-floorplan-targets-bad check-scan check-scan-bad \
+      check-reset check-reset-bad check-slvt check-slvt-bad check-link-reset check-link-reset-bad
+	@echo "test: 13 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, the sign-off command, own checks
 # ----------------------------------------------------------------------------
 
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 8
 SIGNOFF_OUT  := $(BUILD)/signoff/whole
 SIGNOFF_LOG  := $(BUILD)/signoff/whole_log.txt
 
