@@ -24,7 +24,7 @@ ordinary operation, L limits, errors and mode changes, and B budgets.
    * - O1
      - With two walks outstanding, reserving a miss-queue entry for each lookup in flight let a port accept only two lookups in three cycles, and none with four walks.
      - serious
-     - Lookups reserve a place in a three-entry replay buffer instead, and a miss without a free entry waits there.
+     - Lookups reserve a place in a replay buffer instead, and a miss without a free entry waits there. Its size was raised from three to six entries by finding O7.
      - bench run test=merge (hits at one per cycle with 2 to 4 walks outstanding), bench run test=workload
    * - O2
      - A fill's two SRAM cycles or a queued answer after acceptance made a hit take five or six cycles.
@@ -101,3 +101,41 @@ ordinary operation, L limits, errors and mode changes, and B budgets.
      - serious
      - The walk-cache SRAMs stand upright at the north edge, each over the head of an outer TLB channel, pins facing the middle of the die, with the AXI pins spread between them.
      - layout runs of the north band, recorded in runs/ with their router violation counts
+
+2 Second review
+===============
+
+A second reading of the plan and the requirements, after the first routed
+runs, worked four more cases through the plan. Each was then tested on the
+design as it stood. All four held for the plan. The next table keeps them in
+the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B7
+     - The plan turned both walk-cache SRAMs by 90 degrees. A FinFET kit has one gate and fin direction, so the turned bit cells could not be made, although DRC and LVS of the abstracts would pass.
+     - serious
+     - Already fixed by B6 (the SRAMs stand upright). The floorplan check now refuses any instance that is not R0, R180, MX or MY.
+     - floorplan check in CI, broken case with a TLB SRAM at R90
+   * - L6
+     - A reset pin falling alone reached the link registers of the other clock straight from the output of their reset synchronizer, which falls between edges while that domain runs. Some link registers took the reset at one edge and others at the next, so the AXI master could load a read that the ID table missed, and a later read with that ID took the old data.
+     - serious
+     - Each side's link reset passes a two-flop synchronizer in its own clock, so it rises and falls at that clock's edges. The quiet count after release was checked again with the added latency.
+     - link reset netlist check with its broken case (the link reset before the fix), bench run link_reset_skew
+   * - O6
+     - An entry whose walk returned a fault kept taking followers until it was answered and freed. A port probe with three misses ahead of the leader saw three retries join a held fault, one of them accepted after the core had taken a fault answer for the page. The open-ended chain of the case was not reproduced, because only leaders take followers.
+     - minor
+     - A fault result closes its entry to new followers from the cycle it arrives, so a later miss of the page becomes a leader and walks again.
+     - bench run fault_retry, which passes on the design before the fix too, so it does not tell the two apart
+   * - O7
+     - With the miss queue full, three replay entries were all held for lookups not yet compared, so each waiting miss cost a third of the lookup rate. Four misses held and one replayed gave 0.664 lookups per cycle on hits alone.
+     - serious
+     - Six replay entries, three held for lookups in flight and three for waiting misses. Full rate holds with up to three misses waiting.
+     - bench run hit_rate_misses (1.000 in both of its phases), bench run merge

@@ -187,9 +187,15 @@ The pipeline model leaves out the following.
 - A walk starts one cycle after its leader is allocated unless grants are held,
   and its result may arrive in any later cycle. The sweep starts as soon as
   the port has no walk outstanding and no fill claimed.
-- The reset sweep and the replay buffer's plan size (three entries) are not
-  modelled. With two entries and one replay entry the port accepts at a lower
-  rate once the miss queue is full, which is an effect of the reduced size.
+- The reset sweep and the replay buffer's size in the design (six entries) are
+  not modelled. With two entries and one replay entry the port accepts at a
+  lower rate once the miss queue is full, which is an effect of the reduced
+  size.
+- The pipeline model predates the rule that a fault result closes its
+  miss-queue entry to new followers. In the model a follower may still join
+  an entry that holds a fault, which the design no longer allows, so the
+  model admits more behaviours than the design. The model was not run again
+  after that change.
 
 5 Findings and decisions
 ========================
