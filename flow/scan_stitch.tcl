@@ -92,16 +92,48 @@ foreach inst [$block getInsts] {
   dict lappend domain_flops $clock $inst
 }
 
+# Registers in the combinational fan-in of a data pin, up to a few levels
+proc fanin_registers {iterm levels} {
+  set registers {}
+  set pending [list [$iterm getNet]]
+  for {set level 0} {$level < $levels && [llength $pending]} {incr level} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [driving_pin $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set pending $next
+  }
+  return $registers
+}
+
 # A first synchronizer stage samples a register of the other clock. A chain
 # must not end on one, since its output would then reach a port as well as
-# the second stage.
+# the second stage. The search passes logic, since a synchronizer's own
+# reset gate stands between the stage and the register it samples.
 proc first_stage {inst clock} {
-  set source [source_register [$inst findITerm D]]
-  if {$source eq ""} {
-    return 0
+  foreach source [fanin_registers [$inst findITerm D] 4] {
+    set source_clock [clock_source [$source findITerm CLK]]
+    if {$source_clock ne "" && $source_clock ne $clock} {
+      return 1
+    }
   }
-  set source_clock [clock_source [$source findITerm CLK]]
-  expr {$source_clock ne "" && $source_clock ne $clock}
+  return 0
 }
 
 # ----------------------------------------------------------------------------
