@@ -38,9 +38,13 @@ module iriomote_mmu_tb;
   localparam int  RETRY_AXI_LATENCY = 6;
   localparam int  RETRY_TAGS        = 8;
   localparam int  RETRY_REQUESTS    = 4000;
+  localparam int  RETRY_HOLD        = 8;
 
   // Hit rate window in cycles
   localparam int  RATE_WINDOW       = 128;
+
+  // Edge of an event that has not happened
+  localparam longint NEVER          = 64'h7fff_ffff_ffff_ffff;
 
   // ==========================================================================
   // Device under test
@@ -175,7 +179,8 @@ module iriomote_mmu_tb;
     end
     $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
     $display("FIGURE cycles %0d", core_cycle);
-    $display("known hits measured %0d, AXI reads %0d", known_hits, axi_reads);
+    $display("known hits measured %0d, AXI reads %0d, fault answers held to a later walk %0d",
+             known_hits, axi_reads, retry_checks);
     if (known_hits == 0) begin
       failures++;
       $display("BENCH FAIL no hit of known latency was seen");
@@ -396,6 +401,13 @@ module iriomote_mmu_tb;
   longint        last_clear = 0;
   longint        total_faults = 0;
 
+  // Walk faults by port and page: the handshake of each fault answer, the
+  // first lookup since reset, and the entries whose read could have faulted
+  longint        fault_answers [NUM_PORTS][bit [39:0]][$];
+  longint        first_lookup  [NUM_PORTS][bit [39:0]];
+  bit            fault_entries [bit [39:0]][bit [39:0]];
+  longint        retry_checks = 0;
+
   function automatic bit [39:0] page_key(bit [3:0] context_id, bit [47:0] vaddr);
     return {context_id, vaddr[47:12]};
   endfunction
@@ -409,6 +421,8 @@ module iriomote_mmu_tb;
     end
     outstanding_count[port] = 0;
     answered[port].delete();
+    fault_answers[port].delete();
+    first_lookup[port].delete();
     for (int set = 0; set < NUM_SETS; set++) begin
       set_pages[port][set].delete();
     end
@@ -439,6 +453,9 @@ module iriomote_mmu_tb;
                                  set_pages[port][set].num());
     end
     set_pages[port][set][key] = edge_number;
+    if (!first_lookup[port].exists(key)) begin
+      first_lookup[port][key] = edge_number;
+    end
 
     // A third page can evict either of the others
     if (set_pages[port][set].num() > 2 && set_pages[port][set].first(other)) begin
@@ -468,7 +485,8 @@ module iriomote_mmu_tb;
   // Response against every outcome the specification allows
   function automatic void check_translation(int port, bit [7:0] tag, outstanding_t record,
                                             longint answered_at, bit fault,
-                                            bit [27:0] ppn, bit [2:0] attr);
+                                            bit [27:0] ppn, bit [2:0] attr,
+                                            ref bit [39:0] fault_reads [$]);
     bit [1:0]  enables;
     bit [27:0] bases [$];
     longint    first;
@@ -515,10 +533,14 @@ module iriomote_mmu_tb;
                              : (!fault && ppn == expected.ppn && attr == expected.attr)) begin
             match = 1'b1;
           end
+          if (expected.fault) begin
+            fault_reads.push_back(expected.path[expected.depth - 1]);
+          end
           for (int level = 0; level < expected.depth; level++) begin
             if (error_last.exists(expected.path[level])
                 && error_last[expected.path[level]] >= record.accepted - ERROR_WINDOW) begin
               allowed = {allowed, " fault (error response);"};
+              fault_reads.push_back(expected.path[level]);
               if (clean_fault) begin
                 match = 1'b1;
               end
@@ -543,6 +565,7 @@ module iriomote_mmu_tb;
     outstanding_t record;
     bit [1:0]     enables;
     longint       latency;
+    bit [39:0]    fault_reads [$];
 
     tag = xl_rsp_tag[port*8 +: 8];
     fault = xl_rsp_fault[port];
@@ -577,7 +600,10 @@ module iriomote_mmu_tb;
     last_fault_seen[port] = fault;
     last_ppn_seen[port] = ppn;
 
-    check_translation(port, tag, record, edge_number, fault, ppn, attr);
+    check_translation(port, tag, record, edge_number, fault, ppn, attr, fault_reads);
+    if (fault) begin
+      check_fault_walk(port, tag, record, edge_number, fault_reads);
+    end
 
     // Hit latency
     latency = edge_number - record.accepted;
@@ -603,6 +629,108 @@ module iriomote_mmu_tb;
     end else if (set_pages[port][record.vaddr[19:12]].num() <= 2 && !swept_since(record.context_id, record.accepted)) begin
       answered[port][page_key(record.context_id, record.vaddr)] = edge_number;
     end
+  endfunction
+
+  // A lookup accepted at or after the handshake of a fault answer of its
+  // page must be answered from a later walk than the one that gave it. The
+  // walks of one page on one port run one after another, each starting
+  // after the previous fault reached the port, and each ends with a read of
+  // its faulting entry, since invalid entries are never cached. A faulted
+  // walk answers at most four requests, so N fault answers taken by the
+  // acceptance come from at least N/4 walks, and this answer needs one walk
+  // more. Counted here is the longest chain of returned reads of the
+  // page's faulting entries, each issued after the previous one returned.
+  // Reads of other ports and pages can only lengthen the chain. The check
+  // is left out while the context could be disabled at a walk's start (no
+  // read) or an INVALIDATE could close an entry before its walk was granted.
+  function automatic void check_fault_walk(int port, bit [7:0] tag, outstanding_t record,
+                                           longint answered_at, bit [39:0] fault_reads [$]);
+    bit [39:0] key;
+    bit [39:0] address;
+    longint    first;
+    longint    earlier;
+    longint    first_fault;
+    longint    walks_needed;
+    longint    chain;
+    longint    chain_end;
+    longint    issued [$];
+    longint    returned [$];
+    int        order [$];
+
+    key = page_key(record.context_id, record.vaddr);
+    foreach (fault_reads[index]) begin
+      fault_entries[key][fault_reads[index]] = 1'b1;
+    end
+    if (!first_lookup[port].exists(key)) begin
+      return;
+    end
+    first = first_lookup[port][key];
+    if (enables_between(record.context_id, first - CONFIG_DELAY, answered_at) != 2'b10
+        || invalidated_between(record.context_id, first, answered_at)) begin
+      return;
+    end
+
+    earlier = 0;
+    first_fault = NEVER;
+    if (fault_answers[port].exists(key)) begin
+      foreach (fault_answers[port][key][index]) begin
+        if (fault_answers[port][key][index] <= record.accepted) begin
+          earlier++;
+          if (fault_answers[port][key][index] < first_fault) begin
+            first_fault = fault_answers[port][key][index];
+          end
+        end
+      end
+    end
+    fault_answers[port][key].push_back(answered_at);
+    if (earlier == 0) begin
+      return;
+    end
+    retry_checks++;
+    walks_needed = (earlier + mmu_reference::faults_per_walk() - 1) / mmu_reference::faults_per_walk() + 1;
+
+    // Longest chain, taking the earliest return each time
+    if (fault_entries[key].first(address)) begin
+      do begin
+        foreach (read_spans[address][index]) begin
+          if (read_spans[address][index].returned <= answered_at) begin
+            issued.push_back(read_spans[address][index].issued);
+            returned.push_back(read_spans[address][index].returned);
+          end
+        end
+      end while (fault_entries[key].next(address));
+    end
+    foreach (returned[index]) begin
+      order.push_back(index);
+    end
+    order.sort() with (returned[item]);
+    chain = 0;
+    chain_end = -1;
+    foreach (order[index]) begin
+      if (issued[order[index]] > chain_end) begin
+        chain++;
+        chain_end = returned[order[index]];
+      end
+    end
+
+    if (chain < walks_needed) begin
+      fail($sformatf("port %0d tag %h context %0d vaddr %h accepted %0d answered %0d with a fault from a walk that had already answered: %0d fault answers of the page were taken by its acceptance (first at %0d), which needs %0d walks up to this answer, but only %0d walks read a faulting entry of the page one after another by then",
+                     port, tag, record.context_id, record.vaddr, record.accepted, answered_at,
+                     earlier, first_fault, walks_needed, chain));
+    end
+  endfunction
+
+  // An INVALIDATE of the context was running at some edge of [first, last]
+  function automatic bit invalidated_between(bit [3:0] context_id, longint first, longint last);
+    if (inval_active && inval_context == context_id && inval_header <= last) begin
+      return 1'b1;
+    end
+    foreach (inval_start[context_id][index]) begin
+      if (inval_start[context_id][index] <= last && inval_end[context_id][index] >= first) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // An INVALIDATE of the context began after this edge, so the fill behind
@@ -950,7 +1078,16 @@ module iriomote_mmu_tb;
     bit [1:0]  resp;
     bit        last;
     longint    due;
+    longint    issued;
   } axi_read_t;
+
+  // Core cycles at which each read of an entry was issued and returned
+  typedef struct {
+    longint    issued;
+    longint    returned;
+  } read_span_t;
+
+  read_span_t read_spans [bit [39:0]][$];
 
   axi_read_t axi_pending [$];
   axi_read_t axi_beat;
@@ -1024,6 +1161,7 @@ module iriomote_mmu_tb;
 
       // R handshake
       if (axi_rvalid && axi_rready === 1'b1) begin
+        read_spans[axi_beat.address].push_back('{axi_beat.issued, core_cycle});
         axi_id_busy[axi_beat.id] = 1'b0;
         axi_beat_valid = 1'b0;
       end
@@ -1037,6 +1175,7 @@ module iriomote_mmu_tb;
       if (axi_arvalid === 1'b1 && axi_arready) begin
         read.id = axi_arid;
         read.address = axi_araddr;
+        read.issued = core_cycle;
         if ($isunknown({axi_arid, axi_araddr})) begin
           fail("AXI: arid or araddr unknown with arvalid");
         end
@@ -2267,7 +2406,6 @@ module iriomote_mmu_tb;
   // AXI model raises axi_rvalid, and places other stimulus around R.
 
   localparam int     CASE_CONTEXT = 1;
-  localparam longint NEVER        = 64'h7fff_ffff_ffff_ffff;
 
   bit [35:0] case_region;
   int        case_next = 0;
@@ -2906,7 +3044,10 @@ module iriomote_mmu_tb;
   // Port 0 retries one unmapped page in every cycle, with eight tags in
   // rotation and xl_rsp_ready high. Zero to three misses of other pages are
   // held ahead of it, so that its leader takes each miss-queue position, and
-  // released once the retries have started. Some cycles after the first
+  // released once the retries have started. With three ahead, the leader
+  // holds the last entry and its followers the lower ones. xl_rsp_ready is
+  // low for a few cycles after the first fault answer, so that retries
+  // accepted after it are compared while the fault is still held. Some cycles after the first
   // fault answer the leaf is written valid, with no INVALIDATE. A lookup
   // accepted after that must be walked again and answered with the
   // translation. Every walk of the page reads its leaf, so the leaf reads
@@ -2925,6 +3066,7 @@ module iriomote_mmu_tb;
     bit [39:0] held [$];
     bit [27:0] ppn;
     int        first;
+    int        ahead_first;
     longint    leader;
     longint    first_answer;
     longint    cold_walk;
@@ -2940,6 +3082,7 @@ module iriomote_mmu_tb;
     string     problems;
 
     root = stimulus::root_a[context_id];
+    ahead_first = lookup_log[0].size();
     for (int index = 0; index < ahead; index++) begin
       other = region_page(stimulus::random_vpn(), int'(stimulus::random_below(192)));
       stimulus::map_range(root, other, 1, 0, 0);
@@ -2963,6 +3106,16 @@ module iriomote_mmu_tb;
     cycles(8);
     hold_address.delete();
 
+    // Back-pressure from the first fault answer on
+    for (int index = ahead_first; index < first; index++) begin
+      while (lookup_log[0][index].answered < 0) begin
+        @(posedge clk_core);
+      end
+    end
+    hold_from[0] = NEVER;
+    hold_until[0] = NEVER;
+    hold_after_response[0] = 1'b1;
+
     // First answer, from the cold walk
     first_answer = NEVER;
     while (first_answer == NEVER) begin
@@ -2979,6 +3132,7 @@ module iriomote_mmu_tb;
         finish_run();
       end
     end
+    hold_until[0] = first_answer + RETRY_HOLD;
     leader = lookup_log[0][first].accepted;
     cold_walk = first_answer - leader;
     bound = 2 * cold_walk + RETRY_AXI_LATENCY;
