@@ -8,3 +8,8 @@
 # 22 ps leaves 13 ps, where sign-off is to keep 10 to 15 ps.
 set setup_margin         10
 set hold_margin          22
+
+# Slew and load are repaired a fifth inside their limits after the hold
+# buffers, since extraction read long nets slower than the global routes.
+set slew_margin          20
+set cap_margin           20

@@ -32,6 +32,11 @@ write_timing_report $flow_dir/5_route/timing_global_route.rpt 40
 # the overflow of a full route, so every net is routed again.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers at the walk-cache write data drive both SRAMs, 215 um apart,
+# and a BUFx2 there came out at 0.36 ns of slew after extraction against
+# the 0.32 ns limit. Slew and load are repaired again with a margin.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route \
   -congestion_iterations  $congestion_rounds \
