@@ -40,6 +40,10 @@ fp-upright-m5          GDS                  +143.4    0          +5.2       58  
 ci-a8f4bc9             placement            +75.5     0          -6.0       n/a       n/a    n/a
 ci-9099edf             placement            +12.1     0          -7.4       n/a       n/a    n/a
 signoff-first-pass     sign-off             +85.2     0          -94.9      n/a       986    8,640
+flow-f-margins         extracted, filled    +101.2    0          +13.1      1,452     0      8,837
+base-1c3cd75           GDS                  +78.8     0          +17.1      58        0      9,654
+signoff-second-pass    sign-off             +86.6     0          +13.9      n/a       0      9,654
+base-4c31993           GDS                  +66.9     0          +18.4      88        0      9,872
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -51,6 +55,15 @@ clock. From ``fp-base`` on, the AXI port reads its ID table by walker
 number. ``fp-upright`` stood the walk-cache SRAMs upright as an experiment
 outside the plan's floorplan of then, and ``fp-upright-m5`` is the floorplan
 as committed, with those SRAMs upright and no M6 grid of their own.
+
+``flow-f-margins`` is the flow with port buffers, the shift constraints, a
+hold margin of 22 ps and SRAM taps judged at FF, on the RTL with the link
+reset synchronizers but three replay entries, timed one corner a session
+after extraction. Its overflow is the global router's last report before
+detailed routing, which ended with no violation. ``base-1c3cd75`` and
+``base-4c31993`` are clean checkouts of those commits built to GDS and the
+views, with six replay entries (51,115 cells placed before the tree), and
+their setup and hold are the flow's own report after extraction.
 
 ``route-gap-cap`` was the flow before the floorplan of ``fp-east-end``. Its
 clock tree and repair gave the figures in the next table, at SS for setup
@@ -108,3 +121,5 @@ The runs are described in these records:
   their grid from the M5 straps, run ``fp-upright-m5``.
 - ``signoff_first_pass.rst``: the first whole sign-off run, run
   ``signoff-first-pass``.
+- ``signoff_second_pass.rst``: the second whole sign-off run, on run
+  ``base-1c3cd75``, with the two fixes that followed it.
