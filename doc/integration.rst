@@ -8,9 +8,8 @@ Iriomote-MMU integration notes
 Iriomote-MMU (``iriomote_mmu``) is a flat ASAP7 block that translates the
 addresses of eight inference cores. It uses metal layers M1 to M7 and leaves
 M8 and M9 to the chip's power. It holds ten SRAMs and about 52,000 placed
-cells (estimate). The base core outline is about 305 x 122 um and the shrink
-revision's about 283 x 122 um. Both are estimates until the first synthesis
-fixes them. The ports and their protocols are specified in *Iriomote-MMU
+cells (estimate). The base outline, frozen at RTL freeze, is 308.50 x
+123.39 um (38,066 um2), and the shrink revision's is 286.42 x 123.39 um. The ports and their protocols are specified in *Iriomote-MMU
 interface specification*, and the block's design in *Iriomote-MMU design
 plan*.
 
@@ -129,7 +128,7 @@ are reported with the hand-off netlist.
 The scratchpad DMA hub east of the block may need more area, so the block is
 delivered in two revisions, and the chip chooses after its floorplan review.
 The shrink revision gives up a strip along the east edge, 7.1% of the width
-(about 21.8 um), which takes the same netlist to 56% utilization. It is an
+(22.09 um), which takes the same netlist to 56% utilization. It is an
 ECO on the routed base, with these properties:
 
 * the netlist is equivalent to the base's,

@@ -399,27 +399,29 @@ Utilization is the standard-cell area of the synthesized netlist (before scan
 replacement, buffering and the clock tree) plus the SRAM area, over the core
 area. The same measure gives the base's 52% and the shrink's 56%, and the
 routed utilization is reported beside it. The next table derives the outline
-from the plan's estimate and from the first synthesis with 9 walkers, which
-the floorplan script computes from the netlist. The outline is frozen at RTL
-freeze.
+from the plan's estimate and from the netlist frozen at RTL freeze (9
+walkers, six replay entries a port), which the floorplan script computes
+from the netlist. Height is rounded to whole rows and width to whole sites.
 
 ============================================ ============== ==============
-Quantity                                     Estimate       Synthesis
+Quantity                                     Estimate       Frozen netlist
 ============================================ ============== ==============
-standard cells                               6,700 um2      6,732 um2
+standard cells                               6,700 um2      7,192 um2
 eight TLB SRAMs, 16.72 x 84 um               11,236 um2     11,236 um2
 two walk-cache SRAMs, 16.72 x 42 um          1,404 um2      1,404 um2
-cells and SRAMs                              19,340 um2     19,373 um2
-core area at 52%                             37,190 um2     37,234 um2
-height, sqrt(area / 2.5)                     122 um         122.04 um
-width, 2.5 x height                          305 um         305.10 um
+cells and SRAMs                              19,340 um2     19,832 um2
+core area at 52%                             37,190 um2     38,066 um2
+height, sqrt(area / 2.5)                     122 um         123.39 um
+width, 2.5 x height                          305 um         308.50 um
+utilization                                  52%            52.10%
 ============================================ ============== ==============
 
 The shrink revision keeps the netlist and raises utilization to 56%, so its
-core is 52/56 of the base's. Its height stays at 122 um, so the east strip it
-gives up is 1 - 52/56 = 7.1% of the width, about 21.8 um. The shrink core is
-then about 283 x 122 um, a width of 2.32 times the height, and this ratio is
-the shrink's own outline target.
+core is 52/56 of the base's. Its height stays at 123.39 um, so the east strip
+it gives up is 1 - 52/56 = 7.1% of the width. Rounded down to whole sites,
+the shrink core is 286.42 x 123.39 um and the strip 22.09 um wide. The
+shrink's width is 2.32 times its height, and this ratio is the shrink's own
+outline target.
 
 5.2 Macro placement
 -------------------
@@ -428,9 +430,9 @@ The eight TLB SRAMs stand upright along the south edge in four facing pairs.
 Their pins all lie on one long side, so the left SRAM of each pair is mirrored
 and both face the channel between them. The pairs start flush at the west
 core edge, one pair every quarter of the base outline, so each channel is
-about 36 um wide and holds the pipelines of its two ports, and the last SRAM
+about 37 um wide and holds the pipelines of its two ports, and the last SRAM
 stops 1 um short of the strip. The SRAMs are 84 um tall, which leaves a north
-band of about 36 um after halos.
+band of about 37 um after halos.
 
 The walkers, allocator and crossbars occupy the north band. The two
 walk-cache SRAMs stand upright at the north edge, each over the head of an
