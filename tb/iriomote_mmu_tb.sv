@@ -1868,6 +1868,11 @@ module iriomote_mmu_tb;
     enable_context(7, stimulus::root_a[7]);
     wait_config();
 
+    // Walk-cache entries of context 7 survive INVALIDATE of 6
+    for (int trial = 0; trial < 4; trial++) begin
+      cache_survives_invalidate(7, 6, trial);
+    end
+
     // Context 7 pages stay in the TLBs through every INVALIDATE of 6
     for (int port = 0; port < NUM_PORTS; port++) begin
       hot[port] = stimulus::hot_vpn();
@@ -1936,6 +1941,50 @@ module iriomote_mmu_tb;
     wait_idle("lookups after the final INVALIDATE");
     set_backpressure(0);
     hit_stream(7, hot, 8, 50, "other context at the end", 1'b0);
+  endtask
+
+  // A walk of each context fills the walk cache, then INVALIDATE of one
+  // of them. The sweep rewrites the other context's entries unchanged, and
+  // no walk runs between, so a second page of the kept region reads only
+  // its leaf.
+  task automatic cache_survives_invalidate(int kept_context, int swept_context, int trial);
+    bit [35:0] region;
+    bit [35:0] first_page;
+    bit [35:0] second_page;
+    bit [35:0] swept_page;
+    bit [39:0] leaf;
+    bit [27:0] root;
+    longint    reads_before;
+    int        offset;
+
+    root = stimulus::root_a[kept_context];
+    region = stimulus::random_vpn();
+    region[8:0] = '0;
+    offset = int'(stimulus::random_below(192));
+    first_page = region_page(region, offset);
+    second_page = region_page(region, offset + 1 + int'(stimulus::random_below(191)));
+    stimulus::map_range(root, first_page, 1, 0, 0);
+    stimulus::map_range(root, second_page, 1, 0, 0);
+    leaf = mmu_reference::path_address(root, second_page, 3);
+
+    swept_page = stimulus::random_vpn();
+    stimulus::map_range(stimulus::root_a[swept_context], swept_page, 1, 0, 0);
+
+    stimulus::request((trial + 1) % NUM_PORTS, 4'(swept_context), swept_page);
+    wait_idle("walk of the context to be invalidated");
+    stimulus::request(trial % NUM_PORTS, 4'(kept_context), first_page);
+    wait_idle("walk of the context that is kept");
+    cycles(80);
+    stimulus::invalidate(4'(swept_context));
+    wait_config();
+
+    reads_before = axi_reads;
+    stimulus::request((trial + 3) % NUM_PORTS, 4'(kept_context), second_page);
+    wait_idle("walk after INVALIDATE of another context");
+    if (axi_reads - reads_before != 1 || !read_count.exists(leaf)) begin
+      fail($sformatf("walk of context %0d page %h made %0d AXI reads after INVALIDATE of context %0d, expected its leaf only, since page %h of the same level-2 region was walked before it",
+                     kept_context, second_page, axi_reads - reads_before, swept_context, first_page));
+    end
   endtask
 
   task automatic run_faults();
