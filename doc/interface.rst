@@ -352,7 +352,9 @@ every walk that reaches level 3 reads its level-3 entry from memory.
 One case is fixed. When no other walk runs in between, a walk that starts 64
 or more cycles after an earlier walk of the same context and VA[47:21] prefix
 was answered without a fault reads only its level-3 entry, unless an
-INVALIDATE came in between. This holds whichever walker made each walk.
+INVALIDATE of that context came in between. An INVALIDATE of another context
+leaves these entries cached (section 6.4). This holds whichever walker made
+each walk.
 
 Walks that run at the same time in a region not yet cached each read every
 level, because no walk waits for another's fill. Four misses to the four
