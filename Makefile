@@ -28,7 +28,7 @@ all: test
 # CI: function checks, then the flow through placement
 # ----------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: function
 function:
