@@ -146,3 +146,20 @@ The own checks on the final design passed after the run: floorplan targets
 (52.10%, ratio 2.500, orientations, chains), SLVT share 4.20%, scan shift
 through 16 chains of the final netlist, and the reset check on the RTL and
 the final netlist in three reset orders.
+
+The worst paths of the third run are short. The worst setup path at SS is
+the configuration input, which arrives 610 ps after the port registers' mean
+clock and passes its port buffer and two hold buffers:
+
+.. code-block:: text
+
+   Startpoint: cfg_valid (input port clocked by clk_core)
+   Endpoint: u_cfg.payload_next$_SDFFE_PP0P_
+        0.6100    0.8653 ^ input external delay
+        0.0323    0.9093 ^ input4763/Y (BUFx2_ASAP7_75t_R)
+        ...
+                  1.1791   data arrival time
+                  0.0792   slack (MET)
+
+The worst hold path at FF is a scan hop between the chains of ports 2 and
+3, into the SI pin of a replay-buffer register (18.2 ps).
