@@ -383,6 +383,8 @@ module iriomote_mmu_tb;
   longint        hold_from            [NUM_PORTS];
   longint        hold_until           [NUM_PORTS];
   bit            hold_after_response  [NUM_PORTS];
+  bit [63:0]     ready_pattern        [NUM_PORTS];
+  longint        pattern_from         [NUM_PORTS];
   longint        ready_low_cycles     [NUM_PORTS];
   longint        last_ready_low       [NUM_PORTS];
   longint        accept_count         [NUM_PORTS];
@@ -764,6 +766,8 @@ module iriomote_mmu_tb;
       last_ready_low[port] = -1;
       hold_from[port] = -1;
       hold_until[port] = -1;
+      ready_pattern[port] = '1;
+      pattern_from[port] = -64;
     end
   end
 
@@ -866,7 +870,9 @@ module iriomote_mmu_tb;
 
       // Response back-pressure
       rsp_ready_r[port] <= !backpressure_hold[port] && !stimulus::chance(backpressure_percent[port])
-                           && !(core_cycle + 1 >= hold_from[port] && core_cycle + 1 <= hold_until[port]);
+                           && !(core_cycle + 1 >= hold_from[port] && core_cycle + 1 <= hold_until[port])
+                           && !(core_cycle + 1 >= pattern_from[port] && core_cycle + 1 < pattern_from[port] + 64
+                                && !ready_pattern[port][core_cycle + 1 - pattern_from[port]]);
     end
   end
 
@@ -3360,6 +3366,164 @@ module iriomote_mmu_tb;
   endtask
 
   // ==========================================================================
+  // Fills against toggling response ready
+  // ==========================================================================
+
+  // Each port of a group takes a lookup in every cycle while xl_rsp_ready
+  // follows a fixed pattern, and two held leaf reads are released at a swept
+  // offset. The fill and answer cycles of the TLB so fall in every phase of
+  // the pattern, and every accepted lookup must still be answered. A group
+  // holds at most six walks, so that two walkers stay free. Pairs of misses
+  // in the stream let the port see an output cycle that it had kept for a
+  // lookup fall free.
+  localparam int TOGGLE_CONTEXT  = 15;
+  localparam bit [NUM_PORTS-1:0] TOGGLE_GROUP = 8'b0010_1010;
+  localparam int TOGGLE_HOT      = 8;
+  localparam int TOGGLE_LOOKUPS  = 96;
+  localparam int TOGGLE_OFFSETS  = 28;
+  localparam int TOGGLE_DEADLINE = 600;
+
+  int        toggle_next [NUM_PORTS];
+
+  // A fresh page of the port, kept out of the sets of its hot pages
+  function automatic bit [35:0] toggle_page(int port, bit [35:0] hot);
+    bit [35:0] vpn;
+    vpn = hot + 36'(256 * (toggle_next[port] / 240) + 16 + toggle_next[port] % 240);
+    toggle_next[port]++;
+    return vpn;
+  endfunction
+
+  // Low for the first cycles, then low once in every period
+  function automatic bit [63:0] toggle_pattern(int low_first, int length, int period);
+    bit [63:0] pattern;
+    pattern = '1;
+    for (int index = 0; index < low_first + length; index++) begin
+      pattern[index] = index >= low_first && (index - low_first) % period != 0;
+    end
+    return pattern;
+  endfunction
+
+  // Low for the first cycles, then high or low at random
+  function automatic bit [63:0] random_pattern(int low_first, int length);
+    bit [63:0] pattern;
+    pattern = '1;
+    for (int index = 0; index < low_first + length; index++) begin
+      pattern[index] = index >= low_first && stimulus::chance(50);
+    end
+    return pattern;
+  endfunction
+
+  task automatic toggle_fill_trial(bit [NUM_PORTS-1:0] group, bit [35:0] hot [NUM_PORTS], int offset,
+                                   int spacing, int shift, bit [63:0] pattern, int miss_period);
+    bit [35:0] vpn;
+    bit [39:0] leaf [NUM_PORTS][2];
+    int        first [NUM_PORTS];
+    longint    start;
+    longint    deadline;
+    bit        busy;
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      first[port] = lookup_log[port].size();
+      if (!group[port]) begin
+        continue;
+      end
+      for (int miss = 0; miss < 2; miss++) begin
+        vpn = toggle_page(port, hot[port]);
+        stimulus::map_range(stimulus::root_a[TOGGLE_CONTEXT], vpn, 1, 0, 0);
+        leaf[port][miss] = mmu_reference::path_address(stimulus::root_a[TOGGLE_CONTEXT], vpn, 3);
+        release_cycle[leaf[port][miss]] = NEVER;
+        stimulus::request(port, 4'(TOGGLE_CONTEXT), vpn);
+      end
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (!group[port]) begin
+        continue;
+      end
+      wait_read(leaf[port][0], "toggle_fills first held miss");
+      wait_read(leaf[port][1], "toggle_fills second held miss");
+    end
+
+    // Pattern, releases and a lookup in every cycle
+    start = core_cycle + 8;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (!group[port]) begin
+        continue;
+      end
+      ready_pattern[port] = pattern;
+      pattern_from[port] = start;
+      release_cycle[leaf[port][0]] = start + offset;
+      release_cycle[leaf[port][1]] = start + offset + spacing;
+      for (int index = 0; index < TOGGLE_LOOKUPS; index++) begin
+        if (index % miss_period == 2 || index % miss_period == 3) begin
+          vpn = toggle_page(port, hot[port]);
+          stimulus::map_range(stimulus::root_a[TOGGLE_CONTEXT], vpn, 1, 0, 0);
+          stimulus::request(port, 4'(TOGGLE_CONTEXT), vpn, 0, start - 4 - shift);
+        end else begin
+          stimulus::request(port, 4'(TOGGLE_CONTEXT), hot[port] + 36'(index % TOGGLE_HOT), 0, start - 4 - shift);
+        end
+      end
+    end
+
+    deadline = start + TOGGLE_DEADLINE;
+    do begin
+      @(posedge clk_core);
+      busy = 1'b0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        busy |= outstanding_count[port] > 0 || presenting[port] || stimulus::request_queue[port].size() > 0;
+      end
+    end while (busy && core_cycle < deadline);
+
+    // Every accepted lookup is answered
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = first[port]; index < lookup_log[port].size(); index++) begin
+        if (lookup_log[port][index].answered < 0) begin
+          fail($sformatf("toggle_fills offset %0d spacing %0d: port %0d tag %h (vaddr %h) accepted at %0d is not answered after %0d cycles",
+                         offset, spacing, port, lookup_log[port][index].tag, lookup_log[port][index].vaddr,
+                         lookup_log[port][index].accepted, TOGGLE_DEADLINE));
+        end
+      end
+      ready_pattern[port] = '1;
+      pattern_from[port] = -64;
+    end
+    if (busy) begin
+      dump_wanted = 1'b1;
+      finish_run();
+    end
+  endtask
+
+  task automatic run_toggle_fills();
+    bit [35:0] hot [NUM_PORTS];
+    cycle_limit = core_cycle + 80_000;
+
+    enable_context(TOGGLE_CONTEXT, stimulus::root_a[TOGGLE_CONTEXT]);
+    wait_config();
+    arready_percent = 100;
+    rvalid_percent = 100;
+    axi_latency_min = 1;
+    axi_latency_max = 2;
+    set_backpressure(0);
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[TOGGLE_CONTEXT], hot[port], TOGGLE_HOT, 0, 0);
+      toggle_next[port] = 0;
+    end
+    warm(TOGGLE_CONTEXT, hot, TOGGLE_HOT);
+
+    for (int offset = 0; offset < TOGGLE_OFFSETS; offset++) begin
+      toggle_fill_trial(TOGGLE_GROUP, hot, offset, 1 + offset % 3, offset % 4, toggle_pattern(3 + offset % 3, 60, 3), 6);
+      toggle_fill_trial(TOGGLE_GROUP, hot, offset, 1 + offset % 2, (offset + 1) % 4, random_pattern(3, 60), 6);
+      toggle_fill_trial(TOGGLE_GROUP, hot, offset, 2, (offset + 2) % 4, toggle_pattern(4 + offset % 3, 60, 3), 4);
+      toggle_fill_trial(TOGGLE_GROUP, hot, offset, 3, (offset + 3) % 4, random_pattern(3, 60), 4);
+    end
+
+    arready_percent = 80;
+    rvalid_percent = 80;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3378,6 +3542,7 @@ module iriomote_mmu_tb;
       "link_reset_skew": run_link_reset_skew();
       "fault_retry":     run_fault_retry();
       "hit_rate_misses": run_hit_rate_misses();
+      "toggle_fills":    run_toggle_fills();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
