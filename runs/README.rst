@@ -45,6 +45,7 @@ base-1c3cd75           GDS                  +78.8     0          +17.1      58  
 signoff-second-pass    sign-off             +86.6     0          +13.9      n/a       0      9,654
 base-4c31993           GDS                  +66.9     0          +18.4      88        0      9,872
 signoff-third-pass     sign-off             +79.2     0          +18.2      n/a       0      9,872
+signoff-pass           sign-off             +79.2     0          +18.2      n/a       0      9,872
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -124,4 +125,5 @@ The runs are described in these records:
   ``signoff-first-pass``.
 - ``signoff_second_pass.rst``: the second whole sign-off run, on run
   ``base-1c3cd75``, with the two fixes that followed it, and the third run
-  ``signoff-third-pass`` on run ``base-4c31993``.
+  ``signoff-third-pass`` on run ``base-4c31993``, and the passing run
+  ``signoff-pass``.

@@ -163,3 +163,22 @@ clock and passes its port buffer and two hold buffers:
 
 The worst hold path at FF is a scan hop between the chains of ports 2 and
 3, into the SI pin of a replay-buffer register (18.2 ps).
+
+7 Passing run
+=============
+
+``make signoff`` was run on a clean checkout of commit ``5ea255b``, which
+holds the RTL freeze, the pending list without the first run's rows and
+the record of the third run. The flow took 18 minutes and rebuilt a DEF
+identical to that of ``base-4c31993``, and the sign-off command took 46
+minutes. Every check passed, and the record check found every main figure
+within 2% of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS iriomote_mmu: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   own checks of build/flow/6_final, passed: floorplan slvt scan reset-rtl
+   reset-netlist link-reset, failed: none
+   signoff: passed
