@@ -169,9 +169,9 @@ The worst hold path at FF is a scan hop between the chains of ports 2 and
 
 ``make signoff`` was run on a clean checkout of commit ``5ea255b``, which
 holds the RTL freeze, the pending list without the first run's rows and
-the record of the third run. The flow took 18 minutes and rebuilt a DEF
-identical to that of ``base-4c31993``, and the sign-off command took 46
-minutes. Every check passed, and the record check found every main figure
+the record of the third run. The whole target took 60 minutes, of which
+the sign-off command took 46. The flow rebuilt a DEF identical to that of
+``base-4c31993``. Every check passed, and the record check found every main figure
 within 2% of ``runs/signoff.csv``.
 
 .. code-block:: text
