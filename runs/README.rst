@@ -46,6 +46,7 @@ signoff-second-pass    sign-off             +86.6     0          +13.9      n/a 
 base-4c31993           GDS                  +66.9     0          +18.4      88        0      9,872
 signoff-third-pass     sign-off             +79.2     0          +18.2      n/a       0      9,872
 signoff-pass           sign-off             +79.2     0          +18.2      n/a       0      9,872
+signoff-pass-c84494f   sign-off             +79.2     0          +18.2      n/a       0      9,872
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9

@@ -182,3 +182,10 @@ within 2% of ``runs/signoff.csv``.
    own checks of build/flow/6_final, passed: floorplan slvt scan reset-rtl
    reset-netlist link-reset, failed: none
    signoff: passed
+
+The same target was run again in that checkout on commit ``c84494f``, whose
+bench adds the run ``toggle_fills``. No stage of the flow was rebuilt, since
+the RTL, constraints and scripts were unchanged, and the sign-off command
+took 48 minutes (run ``signoff-pass-c84494f``). It gave SIGNOFF PASS with
+29 checks, the same main figures, and 28 of 30 mutants caught over all
+modules and 19 of 20 in control logic. The own checks passed again.
