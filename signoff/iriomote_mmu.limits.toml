@@ -82,3 +82,9 @@ min    = 8.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max    = 4
+
+# Outline frozen at RTL freeze: 308.502 x 123.390 um, W = 2.5 H at 52%
+
+[[goal]]
+figure = "die_area_um2"
+max    = 38067
