@@ -17,6 +17,9 @@ all: test
 # Layout flow stages
 -include flow/flow.mk
 
+# Narrowed-outline revision, an ECO on the routed base
+-include flow/shrink.mk
+
 # Own checks: floorplan, SLVT share, scan shift, reset simulations, link reset
 -include tools/sim.mk
 -include scripts/checks.mk

@@ -172,7 +172,20 @@ written, so an entry that kept taking followers could pass the old fault to a
 core that retries the page after software has mapped it.
 
 A miss that finds no free entry waits in a six-entry replay buffer and is
-looked up again once an entry frees. ``xl_req_ready`` is computed so that
+looked up again once an entry frees. Waiting misses take freed entries in the
+order in which they were accepted. The replay buffer is a queue, and while it
+holds a miss, a lookup that misses and follows no open entry joins its tail
+even when an entry is free. The head is replayed when an entry is free, and
+that entry is reserved for the replay until the replay is compared, so no
+newer miss can take it. A replay that hits or follows an open entry releases
+the reservation. A waiting miss is therefore replayed no later than at the
+sixth entry that frees after it joined the buffer, one for each place ahead
+of it and its own. Without the order and the reservation, a lookup compared
+between the replay's claim and its compare took the freed entry, the replay
+missed again, and under a steady stream of new misses the oldest miss was
+never replayed.
+
+``xl_req_ready`` is computed so that
 every accepted lookup finds its SRAM cycle and, should it miss, a place in the
 miss queue or the replay buffer. The ready register is loaded one cycle ahead,
 so when it is computed the lookup in the request register, the lookup that
