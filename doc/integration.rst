@@ -101,15 +101,18 @@ The block's power pins are its vertical M7 straps (VDD and VSS). The chip's
 horizontal M8 straps are expected to cross them and drop vias onto each one.
 The block's static IR drop of at most 3% on each rail is its own budget,
 measured from its M7 pins. The drop in the chip's grid, from its supply down
-to those pins, adds to it and is the chip's budget. The block's analysis
-assumes the SRAM power in the next table.
+to those pins, adds to it and is the chip's budget. The requirements assume
+the SRAM power in the first two columns of the next table. The block's drop
+analysis takes each SRAM's power from the kit's Liberty view at the workload's
+activity (third column), which is higher, so the drop is judged at the higher
+current. Both figures rest on typical-only SRAM models and are estimates.
 
-================== ====== ============= =========
-SRAM               Count  Power each    Total
-================== ====== ============= =========
-fakeram_256x128    8      2.0 mW        16.0 mW
-fakeram_256x64     2      1.2 mW        2.4 mW
-================== ====== ============= =========
+================== ====== ============= ================== =========
+SRAM               Count  Assumed each  In the analysis    Total
+================== ====== ============= ================== =========
+fakeram_256x128    8      2.0 mW        2.58 to 2.60 mW    20.7 mW
+fakeram_256x64     2      1.2 mW        2.58 to 2.60 mW    5.2 mW
+================== ====== ============= ================== =========
 
 7 Scan
 ======

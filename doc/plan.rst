@@ -495,8 +495,13 @@ M6 straps and vertical M7 straps complete the grid, and the M7 straps are the
 block's power pins. Every SRAM stands upright, so the M5 straps cross the
 SRAMs' horizontal M4 supply pins. The chip's M8 and M9 lie above, so the IR analysis feeds
 the M7 straps where the chip's M8 straps would cross them. The 3% static drop
-is this block's own, measured from its M7 pins. Each 256x128 SRAM counts with
-2.0 mW and each 256x64 SRAM with 1.2 mW, 18.4 mW for the ten.
+is this block's own, measured from its M7 pins. The requirements assume 2.0 mW
+for each 256x128 SRAM and 1.2 mW for each 256x64 SRAM, 18.4 mW for the ten.
+The drop analysis takes each SRAM's power from the kit's Liberty view at the
+workload's activity instead, 2.58 to 2.60 mW for every SRAM and 25.9 mW for
+the ten, because the sign-off command accepts no power below the view's own.
+The drop is therefore judged at a higher SRAM current than the requirements
+assume.
 
 5.5 Clock entry
 ---------------
