@@ -174,28 +174,34 @@ core that retries the page after software has mapped it.
 A miss that finds no free entry waits in a six-entry replay buffer and is
 looked up again once an entry frees. Waiting misses take freed entries in the
 order in which they were accepted. The replay buffer is a queue, and while it
-holds a miss, a lookup that misses and follows no open entry joins its tail
-even when an entry is free. The head is replayed when an entry is free, and
-that entry is reserved for the replay until the replay is compared, so no
-newer miss can take it. A replay that hits or follows an open entry releases
-the reservation. A waiting miss is therefore replayed no later than at the
-sixth entry that frees after it joined the buffer, one for each place ahead
-of it and its own. Without the order and the reservation, a lookup compared
-between the replay's claim and its compare took the freed entry, the replay
-missed again, and under a steady stream of new misses the oldest miss was
-never replayed.
+holds a miss, every lookup that misses joins its tail, even when an entry is
+free or the lookup would follow an open entry. Only a replay can then take an
+entry, so an entry that frees is kept for the head from that cycle. One replay
+is in flight at a time. The head is replayed when an entry is free and takes
+it as a leader or as a follower, and a replay that hits takes no entry, which
+passes to the next head. A waiting miss is therefore replayed no later than
+at the sixth entry that frees after it joined the buffer, one for each place
+ahead of it and its own. An entry frees once it has been answered and, unless
+its result is a fault or an invalidation closed it, its fill has been
+written. Without the order, a lookup compared between a replay's claim and
+its compare took the freed entry, the replay missed again, and under a steady
+stream of new misses the oldest miss was never replayed.
 
-``xl_req_ready`` is computed so that
-every accepted lookup finds its SRAM cycle and, should it miss, a place in the
-miss queue or the replay buffer. The ready register is loaded one cycle ahead,
+``xl_req_ready`` is computed so that every accepted lookup finds its SRAM
+cycle, a place for its answer and, should it miss, a place in the replay
+buffer. Answers wait in a four-entry answer queue behind P3, which ready
+counts in the same way, so a port stops accepting once four answers could be
+held by ``xl_rsp_ready`` low. The ready register is loaded one cycle ahead,
 so when it is computed the lookup in the request register, the lookup that
 may be accepted at the next edge and the one that the new value admits are
 all uncompared. The lookup being compared is counted from the compare itself.
-Three places are held for those three lookups, and the other three take
-waiting misses, so hits run at full rate with the miss queue full and up to
-three misses waiting. With the three entries first planned every place was
-held, and a port with its miss queue full accepted two lookups in three cycles
-with one miss waiting and one in three with two. The three added entries cost
+Ready is high only if the replay places in use after this cycle's compare and
+those three lookups number at most six, so hits run at full rate with the
+miss queue full and up to three misses waiting. Only replay places are
+counted, because a miss that finds the buffer occupied joins it whatever the
+miss queue holds. With the three entries first planned every place was held,
+and a port with its miss queue full accepted two lookups in three cycles with
+one miss waiting and one in three with two. The three added entries cost
 about 340 cells per port.
 
 2.3 Allocator and crossbars
