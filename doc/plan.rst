@@ -190,8 +190,8 @@ stream of new misses the oldest miss was never replayed.
 ``xl_req_ready`` is computed so that every accepted lookup finds its SRAM
 cycle, a place for its answer and, should it miss, a place in the replay
 buffer. Answers wait in a four-entry answer queue behind P3, which ready
-counts in the same way, so a port stops accepting once four answers could be
-held by ``xl_rsp_ready`` low. The ready register is loaded one cycle ahead,
+counts in the same way (the count accepted while ``xl_rsp_ready`` is low is
+given in the interface specification). The ready register is loaded one cycle ahead,
 so when it is computed the lookup in the request register, the lookup that
 may be accepted at the next edge and the one that the new value admits are
 all uncompared. The lookup being compared is counted from the compare itself.
