@@ -14,7 +14,7 @@
             "plusargs": ["+test=workload", "+test=core_reset", "+test=noc_reset", "+test=invalidate", "+test=merge",
                          "+test=faults", "+test=backpressure", "+test=config", "+test=model_cex",
                          "+test=random +seed=1", "+test=random +seed=2",
-                         "+test=link_reset_skew,fault_retry,hit_rate_misses,toggle_fills"]},
+                         "+test=link_reset_skew,fault_retry,hit_rate_misses,toggle_fills,replay_starvation"]},
   "spec": "doc/interface.rst",
   "model": "tb/mmu_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],

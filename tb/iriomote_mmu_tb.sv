@@ -3524,26 +3524,159 @@ module iriomote_mmu_tb;
   endtask
 
   // ==========================================================================
+  // Replay order under a stream of misses
+  // ==========================================================================
+
+  // One port holds four walks and one waiting miss, then takes a miss to a
+  // new page in every cycle that it is ready. Walks read only their leaf,
+  // so entries free at a steady rate. The longest wait from acceptance to
+  // answer, and the most answers of later lookups that came before a
+  // lookup's own, are printed for each stream length.
+  localparam int STARVE_PORT     = 4;
+  localparam int STARVE_CONTEXT  = 14;
+  localparam int STARVE_REGIONS  = 3;
+  localparam int STARVE_HELD     = 5;
+  localparam int STARVE_SHORT    = 96;
+  localparam int STARVE_LONG     = 384;
+
+  // Longest wait of a miss from acceptance to answer on this stream
+  localparam int REPLAY_WAIT_BOUND = 400;
+
+  bit [35:0] starve_region [STARVE_REGIONS];
+  int        starve_next = 0;
+
+  // Pages 1 to 191 of each warmed region, every page used once
+  function automatic bit [35:0] starve_page();
+    bit [35:0] vpn;
+    vpn = starve_region[starve_next / 191] + 36'(1 + starve_next % 191);
+    starve_next++;
+    return vpn;
+  endfunction
+
+  task automatic replay_stream(int length);
+    int        first;
+    longint    start;
+    longint    wait_cycles;
+    longint    longest_wait;
+    int        longest_index;
+    int        passed;
+    int        most_passed;
+    int        most_index;
+    longint    total_wait;
+    int        over;
+
+    // Four walks held in the miss queue, a fifth miss waiting
+    first = lookup_log[STARVE_PORT].size();
+    hold_all = 1'b1;
+    for (int index = 0; index < STARVE_HELD; index++) begin
+      stimulus::request(STARVE_PORT, 4'(STARVE_CONTEXT), starve_page());
+    end
+    wait_cycle(core_cycle + 60);
+    if (lookup_log[STARVE_PORT].size() - first != STARVE_HELD) begin
+      fail($sformatf("replay_starvation: port %0d accepted %0d of %0d misses with their walks held",
+                     STARVE_PORT, lookup_log[STARVE_PORT].size() - first, STARVE_HELD));
+    end
+
+    // A new page in every ready cycle, walks released as the stream starts
+    start = core_cycle + 4;
+    for (int index = 0; index < length; index++) begin
+      stimulus::request(STARVE_PORT, 4'(STARVE_CONTEXT), starve_page(), 0, start - 1);
+    end
+    wait_cycle(start);
+    hold_all = 1'b0;
+    wait_idle("replay_starvation stream", 40_000);
+
+    longest_wait = 0;
+    longest_index = first;
+    most_passed = 0;
+    most_index = first;
+    total_wait = 0;
+    over = 0;
+    for (int index = first; index < lookup_log[STARVE_PORT].size(); index++) begin
+      wait_cycles = lookup_log[STARVE_PORT][index].answered - lookup_log[STARVE_PORT][index].accepted;
+      total_wait += wait_cycles;
+      passed = 0;
+      for (int later = index + 1; later < lookup_log[STARVE_PORT].size(); later++) begin
+        if (lookup_log[STARVE_PORT][later].answered < lookup_log[STARVE_PORT][index].answered) begin
+          passed++;
+        end
+      end
+      if (wait_cycles > longest_wait) begin
+        longest_wait = wait_cycles;
+        longest_index = index;
+      end
+      if (passed > most_passed) begin
+        most_passed = passed;
+        most_index = index;
+      end
+      if (wait_cycles > REPLAY_WAIT_BOUND) begin
+        over++;
+      end
+    end
+    $display("replay_starvation, %0d misses: longest wait %0d cycles (lookup %0d), mean %0.1f, most answers of later lookups before one's own %0d (lookup %0d), stream taken in %0d cycles",
+             length + STARVE_HELD, longest_wait, longest_index - first,
+             real'(total_wait) / real'(length + STARVE_HELD), most_passed, most_index - first,
+             lookup_log[STARVE_PORT][lookup_log[STARVE_PORT].size() - 1].accepted - start);
+    if (over > 0) begin
+      fail($sformatf("replay_starvation: %0d of %0d misses on port %0d waited more than %0d cycles, the longest lookup %0d (tag %h, accepted %0d) %0d cycles",
+                     over, length + STARVE_HELD, STARVE_PORT, REPLAY_WAIT_BOUND, longest_index - first,
+                     lookup_log[STARVE_PORT][longest_index].tag, lookup_log[STARVE_PORT][longest_index].accepted,
+                     longest_wait));
+    end
+  endtask
+
+  task automatic run_replay_starvation();
+    bit [27:0] root;
+    cycle_limit = core_cycle + 40_000;
+
+    root = stimulus::root_a[STARVE_CONTEXT];
+    enable_context(STARVE_CONTEXT, root);
+    wait_config();
+    arready_percent = 100;
+    rvalid_percent = 100;
+    axi_latency_min = 1;
+    axi_latency_max = 2;
+    set_backpressure(0);
+
+    // Upper levels of every region in the walk cache
+    for (int region = 0; region < STARVE_REGIONS; region++) begin
+      starve_region[region] = stimulus::random_vpn();
+      stimulus::map_range(root, starve_region[region], 192, 0, 0);
+      stimulus::request(STARVE_PORT, 4'(STARVE_CONTEXT), starve_region[region]);
+    end
+    wait_idle("replay_starvation regions");
+
+    replay_stream(STARVE_SHORT);
+    replay_stream(STARVE_LONG);
+
+    arready_percent = 80;
+    rvalid_percent = 80;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   task automatic run_test(string name);
     case (name)
-      "workload":        run_workload();
-      "merge":           run_merge();
-      "invalidate":      run_invalidate();
-      "faults":          run_faults();
-      "backpressure":    run_backpressure();
-      "config":          run_config();
-      "core_reset":      run_core_reset();
-      "noc_reset":       run_noc_reset();
-      "model_cex":       run_model_cex();
-      "random":          run_random();
-      "link_reset_skew": run_link_reset_skew();
-      "fault_retry":     run_fault_retry();
-      "hit_rate_misses": run_hit_rate_misses();
-      "toggle_fills":    run_toggle_fills();
-      default:           fail($sformatf("unknown test %s", name));
+      "workload":          run_workload();
+      "merge":             run_merge();
+      "invalidate":        run_invalidate();
+      "faults":            run_faults();
+      "backpressure":      run_backpressure();
+      "config":            run_config();
+      "core_reset":        run_core_reset();
+      "noc_reset":         run_noc_reset();
+      "model_cex":         run_model_cex();
+      "random":            run_random();
+      "link_reset_skew":   run_link_reset_skew();
+      "fault_retry":       run_fault_retry();
+      "hit_rate_misses":   run_hit_rate_misses();
+      "toggle_fills":      run_toggle_fills();
+      "replay_starvation": run_replay_starvation();
+      default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
