@@ -12,7 +12,7 @@ module iriomote_mmu_tb;
   // ==========================================================================
 
   localparam int  NUM_PORTS     = 8;
-  localparam int  NUM_WALKERS   = 9;
+  localparam int  AXI_IDS       = 16;
   localparam int  NUM_SETS      = 256;
   localparam real CORE_PERIOD   = 1.111;
   localparam real CORE_HIGH     = 0.556;
@@ -1098,7 +1098,7 @@ module iriomote_mmu_tb;
   axi_read_t axi_pending [$];
   axi_read_t axi_beat;
   bit        axi_beat_valid = 1'b0;
-  bit        axi_id_busy [16];
+  bit        axi_id_busy [AXI_IDS];
   longint    noc_cycle = 0;
   longint    axi_reads = 0;
   longint    axi_walk_ends = 0;
@@ -1107,6 +1107,9 @@ module iriomote_mmu_tb;
   int        read_count [bit [39:0]];
   bit        ar_waiting = 1'b0;
   logic [43:0] ar_held;
+
+  // Walkers of the design, counted after power-on; until then any ID
+  int        walker_count = AXI_IDS;
 
   // Slave settings
   int        axi_latency_min = 2;
@@ -1153,7 +1156,7 @@ module iriomote_mmu_tb;
       axi_pending.delete();
       axi_beat_valid = 1'b0;
       ar_waiting = 1'b0;
-      for (int id = 0; id < 16; id++) begin
+      for (int id = 0; id < AXI_IDS; id++) begin
         axi_id_busy[id] = 1'b0;
       end
       axi_arready <= 1'b0;
@@ -1185,8 +1188,8 @@ module iriomote_mmu_tb;
         if ($isunknown({axi_arid, axi_araddr})) begin
           fail("AXI: arid or araddr unknown with arvalid");
         end
-        if (axi_arid >= NUM_WALKERS) begin
-          fail($sformatf("AXI: arid %0d is not below the walker count", axi_arid));
+        if (axi_arid >= walker_count) begin
+          fail($sformatf("AXI: arid %0d is not below the walker count %0d", axi_arid, walker_count));
         end
         if (axi_id_busy[axi_arid]) begin
           fail($sformatf("AXI: second read on id %0d (address %h) while one is outstanding", axi_arid, axi_araddr));
@@ -1392,6 +1395,60 @@ module iriomote_mmu_tb;
     end
   endtask
 
+  // The design's walker count, as the most reads outstanding at once.
+  // Every read is held while two misses of each port wait for walkers, so
+  // every walker has its first read outstanding, on IDs 0 to count - 1.
+  localparam int PROBE_CONTEXT = 0;
+
+  task automatic count_walkers();
+    bit [35:0] region;
+    int        busy;
+    int        stable;
+    string     missing;
+
+    enable_context(PROBE_CONTEXT, stimulus::root_a[PROBE_CONTEXT]);
+    wait_config();
+    region = stimulus::random_vpn();
+    stimulus::map_range(stimulus::root_a[PROBE_CONTEXT], region, 2 * NUM_PORTS, 0, 0);
+    hold_all = 1'b1;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      stimulus::request(port, 4'(PROBE_CONTEXT), region + 36'(2 * port));
+      stimulus::request(port, 4'(PROBE_CONTEXT), region + 36'(2 * port + 1));
+    end
+
+    // Reads stop coming once every walker has one
+    busy = 0;
+    stable = 0;
+    while (stable < 64) begin
+      @(posedge clk_core);
+      stable = axi_pending.size() == busy ? stable + 1 : 0;
+      busy = axi_pending.size();
+      if (core_cycle > cycle_limit - 100) begin
+        fail("walker count: reads still arriving");
+        finish_run();
+      end
+    end
+    missing = "";
+    for (int id = 0; id < busy; id++) begin
+      if (!axi_id_busy[id]) begin
+        missing = {missing, $sformatf(" %0d", id)};
+      end
+    end
+    if (missing != "") begin
+      fail($sformatf("walker count: %0d reads outstanding with every read held, but none on ID%s", busy, missing));
+    end
+    if (busy < 6 || busy > 9) begin
+      fail($sformatf("walker count: %0d reads outstanding with every read held, outside the 6 to 9 walkers accepted", busy));
+    end
+    walker_count = busy;
+    $display("walker count %0d, from the reads outstanding with every read held", walker_count);
+    hold_all = 1'b0;
+    wait_idle("walker count");
+    stimulus::set_enable(4'(PROBE_CONTEXT), 1'b0);
+    stimulus::set_base(4'(PROBE_CONTEXT), '0);
+    wait_config();
+  endtask
+
   // Core reset pin low for a time, placed between clock edges
   task automatic pulse_core_reset(real low_ns);
     @(posedge clk_core);
@@ -1568,7 +1625,7 @@ module iriomote_mmu_tb;
   // the answer, which may read only its leaf. The other walks end, and their
   // walk-cache fills land, before the region's level-2 entry returns, so no
   // walk runs between the two.
-  task automatic repeat_walk(int context_id, int busy, int round, ref bit covered [NUM_WALKERS]);
+  task automatic repeat_walk(int context_id, int busy, int round, ref bit covered [AXI_IDS]);
     bit [35:0] busy_vpn;
     bit [39:0] busy_leaf [NUM_PORTS];
     bit [35:0] region;
@@ -1629,13 +1686,13 @@ module iriomote_mmu_tb;
   endtask
 
   task automatic repeat_walks(int context_id, int rounds);
-    bit    covered [NUM_WALKERS];
+    bit    covered [AXI_IDS];
     string missing;
     for (int round = 0; round < rounds; round++) begin
-      repeat_walk(context_id, round % NUM_WALKERS, round, covered);
+      repeat_walk(context_id, round % walker_count, round, covered);
     end
     missing = "";
-    for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+    for (int walker = 0; walker < walker_count; walker++) begin
       if (!covered[walker]) begin
         missing = {missing, $sformatf(" %0d", walker)};
       end
@@ -1720,7 +1777,7 @@ module iriomote_mmu_tb;
     wait_config();
 
     // Repeat walks of level-2 regions, the first walks spread over walkers
-    repeat_walks(4, 3 * NUM_WALKERS);
+    repeat_walks(4, 3 * walker_count);
 
     // DMA bursts: ports in pairs share a context, and odd ports start
     // halfway into their partner's tile
@@ -3719,6 +3776,7 @@ module iriomote_mmu_tb;
 
     setup_contexts();
     power_on();
+    count_walkers();
 
     split_tests(test_name, names);
     foreach (names[index]) begin
