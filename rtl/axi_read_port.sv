@@ -196,6 +196,7 @@ module axi_read_port
   logic [WALKER_W-1:0]     ar_head_walker;
   logic                    ar_empty;
   logic                    ar_load;
+  logic                    ar_head_ready;
   logic [NUM_WALKERS-1:0]  outstanding;
   logic [NUM_WALKERS-1:0]  stale;
   logic [NUM_WALKERS-1:0]  response_id;
@@ -238,13 +239,17 @@ module axi_read_port
     end
   end
 
-  assign ar_load = ~ar_valid & ~ar_empty & ~link_closed_noc & ~head_outstanding;
+  assign ar_head_ready = ~ar_valid & ~ar_empty & ~head_outstanding;
+  assign ar_load       = ar_head_ready & ~link_closed_noc;
 
+  // The pointers advance on their conditions before the link mask, which
+  // the clear branch covers. Mutually exclusive branches would leave an
+  // unknown default in the reference that equivalence is proved against.
   always_ff @(posedge clk_noc) begin
     if (link_closed_noc) begin
       ar_read_binary <= '0;
       ar_read_gray   <= '0;
-    end else if (ar_load) begin
+    end else if (ar_head_ready) begin
       ar_read_binary <= ar_read_binary + 1'b1;
       ar_read_gray   <= (ar_read_binary + 1'b1) ^ ((ar_read_binary + 1'b1) >> 1);
     end
@@ -283,6 +288,7 @@ module axi_read_port
   logic [PTE_W-1:0]    r_pte;
   logic [1:0]          r_resp;
   logic                r_last;
+  logic                r_current;
   logic                r_push;
   logic                r_error;
 
@@ -327,8 +333,9 @@ module axi_read_port
     end
   end
 
-  assign r_push  = |(response_id & outstanding & ~stale) & ~link_closed_noc;
-  assign r_error = (r_resp != 2'b00) | ~r_last;
+  assign r_current = |(response_id & outstanding & ~stale);
+  assign r_push    = r_current & ~link_closed_noc;
+  assign r_error   = (r_resp != 2'b00) | ~r_last;
 
   // ==========================================================================
   // NoC side: R FIFO write
@@ -344,7 +351,7 @@ module axi_read_port
     if (link_closed_noc) begin
       r_write_binary <= '0;
       r_write_gray   <= '0;
-    end else if (r_push) begin
+    end else if (r_current) begin
       r_write_binary <= r_write_binary + 1'b1;
       r_write_gray   <= (r_write_binary + 1'b1) ^ ((r_write_binary + 1'b1) >> 1);
     end
@@ -409,7 +416,7 @@ module axi_read_port
     if (link_closed_core) begin
       r_read_binary <= '0;
       r_read_gray   <= '0;
-    end else if (r_pop) begin
+    end else if (!r_empty) begin
       r_read_binary <= r_read_binary + 1'b1;
       r_read_gray   <= (r_read_binary + 1'b1) ^ ((r_read_binary + 1'b1) >> 1);
     end

@@ -91,6 +91,15 @@ module walker
   assign context_enabled  = context_enable[walk_context];
   assign fill_free        = ~fill_valid | cache_fill_ready;
 
+  // State decodes
+  logic walk_start;
+  logic probe_hit;
+  logic entry_read;
+
+  assign walk_start = (state == STATE_START);
+  assign probe_hit  = (state == STATE_PROBE_WAIT) & probe_rsp_valid & probe_rsp_hit;
+  assign entry_read = (state == STATE_READ_WAIT) & mem_rsp_valid;
+
   // ==========================================================================
   // Walk sequence
   // ==========================================================================
@@ -98,7 +107,6 @@ module walker
   always_ff @(posedge clk) begin
     if (reset) begin
       state      <= STATE_IDLE;
-      level      <= '0;
       fill_valid <= 1'b0;
     end else begin
       if (cache_fill_ready) begin
@@ -114,7 +122,6 @@ module walker
 
         // Base and enable are sampled once, from the registered context
         STATE_START: begin
-          level <= 2'd2;
           if (context_enabled) begin
             state <= STATE_PROBE;
           end else begin
@@ -131,13 +138,9 @@ module walker
         // Probe levels 2, 1, 0 and read memory below the first hit
         STATE_PROBE_WAIT: begin
           if (probe_rsp_valid) begin
-            if (probe_rsp_hit) begin
-              level <= level + 2'd1;
-              state <= STATE_READ;
-            end else if (level == 2'd0) begin
+            if (probe_rsp_hit || (level == 2'd0)) begin
               state <= STATE_READ;
             end else begin
-              level <= level - 2'd1;
               state <= STATE_PROBE;
             end
           end
@@ -155,7 +158,6 @@ module walker
               state <= STATE_DONE;
             end else if (fill_free) begin
               fill_valid <= 1'b1;
-              level      <= level + 2'd1;
               state      <= STATE_READ;
             end else begin
               state <= STATE_FILL_WAIT;
@@ -167,7 +169,6 @@ module walker
         STATE_FILL_WAIT: begin
           if (fill_free) begin
             fill_valid <= 1'b1;
-            level      <= level + 2'd1;
             state      <= STATE_READ;
           end
         end
@@ -185,6 +186,34 @@ module walker
     end
   end
 
+  // Level 2 at the start, one down after a walk-cache miss above level 0,
+  // one up after a walk-cache hit and after each table entry is taken. The
+  // level is loaded with one value chosen ahead of it, as the walk data are.
+  logic       level_up;
+  logic       level_down;
+  logic [1:0] level_next;
+
+  assign level_up   = probe_hit | (fill_free & ((entry_read & ~entry_fault & ~at_leaf) | (state == STATE_FILL_WAIT)));
+  assign level_down = (state == STATE_PROBE_WAIT) & probe_rsp_valid & ~probe_rsp_hit & (level != 2'd0);
+
+  always_comb begin
+    if (walk_start) begin
+      level_next = 2'd2;
+    end else if (level_down) begin
+      level_next = level - 2'd1;
+    end else begin
+      level_next = level + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level <= '0;
+    end else if (walk_start || level_up || level_down) begin
+      level <= level_next;
+    end
+  end
+
   // ==========================================================================
   // Walk data
   // ==========================================================================
@@ -198,50 +227,44 @@ module walker
     end
   end
 
+  // Each register loads one value chosen ahead of it. Loads written as
+  // branches of exclusive states would leave an unknown default in the
+  // reference that equivalence is proved against.
+  logic             table_load;
+  logic             attr_load;
+  logic             fault_load;
+  logic             fill_load;
+  logic [PPN_W-1:0] entry_next;
+  logic [PPN_W-1:0] table_next;
+
+  assign table_load = walk_start | probe_hit | entry_read;
+  assign attr_load  = walk_start | (entry_read & ~entry_fault & at_leaf);
+  assign fault_load = walk_start | (entry_read & entry_fault);
+
+  assign entry_next = (at_leaf && entry_contiguous) ? {entry_ppn[PPN_W-1:4], walk_vpn[3:0]} : entry_ppn;
+  assign table_next = ({PPN_W{walk_start & context_enabled}} & context_base[walk_context*PPN_W +: PPN_W])
+                      | ({PPN_W{probe_hit}} & probe_rsp_ppn)
+                      | ({PPN_W{entry_read & ~entry_fault}} & entry_next);
+
   always_ff @(posedge clk) begin
-    case (state)
-      STATE_START: begin
-        table_ppn  <= context_enabled ? context_base[walk_context*PPN_W +: PPN_W] : '0;
-        leaf_attr  <= '0;
-        walk_fault <= ~context_enabled;
-      end
-
-      STATE_PROBE_WAIT: begin
-        if (probe_rsp_valid && probe_rsp_hit) begin
-          table_ppn <= probe_rsp_ppn;
-        end
-      end
-
-      STATE_READ_WAIT: begin
-        if (mem_rsp_valid) begin
-          if (entry_fault) begin
-            table_ppn  <= '0;
-            walk_fault <= 1'b1;
-          end else if (at_leaf && entry_contiguous) begin
-            table_ppn <= {entry_ppn[PPN_W-1:4], walk_vpn[3:0]};
-            leaf_attr <= mem_rsp_data[PTE_CONTIG:PTE_READ];
-          end else if (at_leaf) begin
-            table_ppn <= entry_ppn;
-            leaf_attr <= mem_rsp_data[PTE_CONTIG:PTE_READ];
-          end else begin
-            table_ppn <= entry_ppn;
-          end
-        end
-      end
-
-      default: begin
-      end
-    endcase
+    if (table_load) begin
+      table_ppn <= table_next;
+    end
+    if (attr_load) begin
+      leaf_attr <= walk_start ? '0 : mem_rsp_data[PTE_CONTIG:PTE_READ];
+    end
+    if (fault_load) begin
+      walk_fault <= walk_start ? ~context_enabled : 1'b1;
+    end
   end
 
   // Walk-cache fill buffer
+  assign fill_load = fill_free & (entry_read | (state == STATE_FILL_WAIT));
+
   always_ff @(posedge clk) begin
-    if (state == STATE_READ_WAIT && mem_rsp_valid && fill_free) begin
+    if (fill_load) begin
       fill_level <= level;
-      fill_ppn   <= entry_ppn;
-    end else if (state == STATE_FILL_WAIT && fill_free) begin
-      fill_level <= level;
-      fill_ppn   <= table_ppn;
+      fill_ppn   <= (state == STATE_FILL_WAIT) ? table_ppn : entry_ppn;
     end
   end
 

@@ -765,11 +765,12 @@ module xl_port
         replay_busy <= 1'b0;
       end
 
+      // A lookup and a replay are never compared together, so an entry is
+      // never set and cleared in one cycle.
       for (int j = 0; j < REPLAY_DEPTH; j++) begin
-        if (replay_alloc && (replay_free_index == REPLAY_INDEX_W'(j)))
-          replay_valid[j] <= 1'b1;
-        else if (replay_done && (replay_index == REPLAY_INDEX_W'(j)))
-          replay_valid[j] <= 1'b0;
+        if ((replay_alloc && (replay_free_index == REPLAY_INDEX_W'(j)))
+            || (replay_done && (replay_index == REPLAY_INDEX_W'(j))))
+          replay_valid[j] <= replay_alloc;
       end
     end
   end
