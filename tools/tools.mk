@@ -40,11 +40,10 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm
 # netlist, and scan_en is held at 0. With two clocks the glitch and crossing
 # guards (control_rule) are off.
 #
-# An x of the RTL, such as a read past the end of an array, is a value that
-# the language leaves free and synthesis picks. So golden_x is dont_care
-# where the reference findings name one, and the job log lists them; else it
-# stays free. With 9 walkers the AXI port reads 9 outstanding flags by a
-# 4-bit walker ID, which alone kept a free job open until its budget ended.
+# The proof is strict (golden_x free): wherever the reference holds an x,
+# the netlist must agree for both values. Reference findings that name an x,
+# such as the default that gatesyn ref leaves open under mutually exclusive
+# branches, are still printed, since the RTL should hold none.
 EQUIV_X_KINDS := ^(x|undriven|full_case|parallel_case)[[:space:]]
 EQUIV_DIR = $(realpath $(dir $(FLOW)))/$(notdir $(FLOW))/4_equiv
 
@@ -69,7 +68,7 @@ $(FLOW)/4_equiv/equiv.pass: $(FLOW)/3_place/iriomote_mmu.v $(FLOW)/1_synth/iriom
 	  "verilog_design2_top: 'iriomote_mmu'" \
 	  "liberty_files: [$(shell echo $(EQUIV_LIBS) | sed 's/ /, /g')]" \
 	  "mode: replace" \
-	  "golden_x: $$(grep -qE '$(EQUIV_X_KINDS)' $(FLOW)/4_equiv/in/findings.txt && echo dont_care || echo free)" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'clk_noc']" \
 	  "control_rule: off" \
