@@ -128,11 +128,11 @@ and for reset (section 8).
    * - Replay of a waiting miss
      - One per replayed lookup.
    * - Answer of a miss
-     - One, when no natural gap in the hit stream is available.
+     - One edge in every five while a miss answer waits to enter the answer queue (section 3.6).
    * - Invalidation sweep
      - While the sweep holds the port's TLB (up to 512).
    * - Response back-pressure
-     - While ``xl_rsp_ready`` is low and until the backlog has drained.
+     - While the answer queue holds two or more responses (section 3.6).
    * - Miss queue full and more than three misses waiting
      - As given in section 3.5, until a miss-queue entry frees.
 
@@ -273,6 +273,64 @@ Each miss that starts a walk is granted to a free walker in round-robin order
 over the ports. Misses of one page on two ports are not merged, and each port
 walks and fills its own copy.
 
+3.6 Answer queue and back-pressure
+----------------------------------
+
+Each port sends its responses through a four-entry answer queue. The head of
+the queue drives ``xl_rsp_valid`` and the response fields, and it leaves the
+queue at its response handshake. Only responses that are in the queue count
+in the rules below. The next table gives the edge at which a response enters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Response
+     - Enters the answer queue at
+   * - Hit of a lookup or of a replayed miss read from the TLB at edge j
+     - edge j + 2. A lookup accepted at edge k is read at edge k + 1 unless it
+       is held in the request register, so a hit enters at edge k + 3.
+   * - Answer of a miss
+     - an edge at which no hit enters and after which the queue would
+       otherwise be empty. The answer is then the head.
+
+A miss answer whose result has arrived therefore waits outside the queue
+while any response is in it, and is never presented behind another response.
+
+An accepted lookup stays in the request register, and is not read at edge j,
+while the responses in the queue after edge j - 1, the lookups and replays
+read at edges j - 2 and j - 1 and the lookup itself would number more than
+four. A port never holds more than one
+accepted lookup that has not been read.
+
+``xl_req_ready`` is high at edge e only if at most one response is in the
+queue after edge e - 1 and every lookup accepted before edge e has been read
+or is read at edge e. The other causes of section 3.1 can hold it low as
+well. While ``xl_rsp_ready`` is held low, a port therefore accepts lookups
+only until five responses that do not wait on a walk are owed, four in the
+queue and one in the request register. Lookups that miss leave the pipeline
+for the miss queue and do not count.
+
+With every lookup a hit, no miss answer waiting and no other stall, the
+acceptance under back-pressure is exactly as the next table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Acceptance and responses
+   * - The port accepts one lookup in every cycle, and ``xl_rsp_ready`` is
+       low at edges t to t + L - 1 (L >= 1) and high from t + L
+     - A lookup is accepted at edge t and none at edges t + 1 to t + L + 2.
+       Acceptance resumes at edge t + L + 3. Responses are taken at edges
+       t + L to t + L + 4, none at t + L + 5 and t + L + 6, and the lookup
+       accepted at t + L + 3 is answered at t + L + 7.
+   * - The port owes no response and has no lookup in flight,
+       ``xl_rsp_ready`` is held low and a lookup is offered in every cycle
+     - Exactly five lookups are accepted, at five consecutive edges, and no
+       more until a response is taken.
+
 4 Page-table walk
 =================
 
@@ -344,17 +402,50 @@ PPN[27:4] = PTE[39:16] and PPN[3:0] = VA[15:12].
 The walkers share a walk cache of level-0 to level-2 table entries. An entry
 is cached only when it was read with an OKAY response and has valid = 1 and
 table = 1. A walk starts from the deepest cached level that matches its
-context and VA prefix and reads the remaining levels from memory. The walk
-cache's timing and replacement are internal, so a walk reads between 1 and 4
-entries, or none when its context is disabled. The leaf is never cached, so
-every walk that reaches level 3 reads its level-3 entry from memory.
+context and VA prefix and reads the remaining levels from memory, so a walk
+reads between 1 and 4 entries, or none when its context is disabled. The leaf
+is never cached, so every walk that reaches level 3 reads its level-3 entry
+from memory.
 
-One case is fixed. When no other walk runs in between, a walk that starts 64
-or more cycles after an earlier walk of the same context and VA[47:21] prefix
-was answered without a fault reads only its level-3 entry, unless an
-INVALIDATE of that context came in between. An INVALIDATE of another context
-leaves these entries cached (section 6.4). This holds whichever walker made
-each walk.
+An entry of level L is keyed by L, the context and the VA prefix that the
+tables above it cover. Two walks share an entry exactly when their contexts
+and prefixes at that level are equal. The next table gives the prefix of each
+level.
+
+===== ========== ================================================
+Level Prefix     Bits of P = VA[47:21] that are cleared for the index
+===== ========== ================================================
+0     VA[47:39]  P[17:0]
+1     VA[47:30]  P[8:0]
+2     VA[47:21]  none
+===== ========== ================================================
+
+The cache has 256 sets of two ways, and both ways of a set have the same
+index. With P = VA[47:21] (P[0] is VA[21]) and the bits of the table cleared,
+the set of an entry of level L is
+
+``set = P[7:0] ^ P[15:8] ^ P[23:16] ^ {5'b0, P[26:24]} ^ {L, L, L, L}``
+
+where L is two bits, so the level adds 0x00, 0x55 or 0xAA. For example, the
+level-2 entries with VA[47:30] = 0 and VA[29:21] equal to 0x000 or 0x101 are
+in set 0xAA, and those with 0x010 or 0x111 in set 0xBA.
+
+A fill is written into its own set, in the way that already holds its key,
+else an invalid way (way 0 first), else the way named by a single
+replacement toggle for the whole cache. The toggle starts at way 0 after
+reset and flips after each fill that used it. An entry is therefore replaced
+only by a fill of its own set that finds both ways valid with other keys.
+While at most two keys have been filled into a set, every entry of that set
+stays cached until an INVALIDATE of its context (section 6.4).
+
+One case of timing is fixed. When no other walk runs in between, a walk that
+starts 64 or more cycles after an earlier walk of the same context and
+VA[47:21] prefix was answered without a fault reads only its level-3 entry,
+unless an INVALIDATE of that context came in between or the entry was
+replaced. An INVALIDATE of another context leaves these entries cached
+(section 6.4). This holds whichever walker made each walk. Otherwise a fill
+reaches the cache some cycles after its read, and a walk that probes before
+then reads the level from memory.
 
 Walks that run at the same time in a region not yet cached each read every
 level, because no walk waits for another's fill. Four misses to the four
@@ -436,7 +527,7 @@ lists the opcodes. Header bits that the table does not name are ignored.
 Out of reset and after the initial TLB sweep, ``cfg_ready`` is high and one
 word is accepted per cycle. After the edge at which an INVALIDATE header is
 accepted, ``cfg_ready`` is low until the invalidation has completed, so the
-next accepted word marks completion.
+next accepted word marks completion. Section 6.4 gives the edges.
 
 6.3 Context changes
 -------------------
@@ -464,11 +555,34 @@ INVALIDATE of context C runs in three steps:
    While the sweep holds a port's TLB, that port's ``xl_req_ready`` is low.
    The sweep closes every miss-queue entry to new followers.
 
-Grants then resume and ``cfg_ready`` rises. Every lookup accepted after
-``cfg_ready`` has risen sees the invalidation. It is answered from a walk that
-started after the invalidation began, or from a TLB entry filled by such a
-walk. A lookup accepted before may be answered from the old or the new tables.
-Entries of other contexts survive.
+Grants then resume and ``cfg_ready`` rises. The sweep reads and rewrites
+set 0 first and set 255 last, two cycles a set, and every port sweeps every
+set. With the header accepted at edge a and no walk outstanding at edge a + 1,
+the invalidation takes the edges in the next table.
+
+================= =======================================================
+Edge              Event
+================= =======================================================
+a                 INVALIDATE header accepted, new grants stop
+a + 1 to a + 519  ``cfg_ready`` low
+a + 4 to a + 519  ``xl_req_ready`` low on every port
+a + 520           ``cfg_ready`` high, ``xl_req_ready`` high unless another
+                  cause of section 3.1 holds it low, grants resume
+================= =======================================================
+
+The next word can thus be accepted at edge a + 520 at the earliest, and
+exactly then when ``cfg_valid`` is high. A walk outstanding at edge a + 1
+delays every later edge in the table by the cycles until no walk is
+outstanding. No walk is outstanding once every lookup that missed has been
+answered and 64 cycles have passed since the last answer was taken.
+
+When ``cfg_ready`` rises, no TLB holds an entry of C in any of its 256 sets,
+the last sets included, and the walk cache holds none either. The first
+lookup of each page of C accepted after that therefore misses and reads its
+leaf over AXI. Every lookup accepted after ``cfg_ready`` has risen sees the
+invalidation. It is answered from a walk that started after the invalidation
+began, or from a TLB entry filled by such a walk. A lookup accepted before may
+be answered from the old or the new tables. Entries of other contexts survive.
 
 6.5 Fault interrupt
 -------------------
