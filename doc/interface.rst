@@ -133,8 +133,8 @@ and for reset (section 8).
      - While the sweep holds the port's TLB (up to 512).
    * - Response back-pressure
      - While the answer queue holds two or more responses (section 3.6).
-   * - Miss queue full and more than three misses waiting
-     - As given in section 3.5, until a miss-queue entry frees.
+   * - More than three misses waiting in the replay buffer
+     - As given in section 3.5, until replays empty it.
 
 In a phase of pure hits with ``xl_rsp_ready`` high, every port accepts and
 answers one lookup every cycle, which gives 8.0 translations per cycle for
@@ -224,7 +224,9 @@ that starts a walk opens an entry, and a later miss whose context and
 VA[47:12] equal those of an open entry follows that entry and starts no walk.
 When the entry's result arrives, every request that followed it is answered
 with the same result. The next table gives the outcome of a later miss of the
-same context and page, by the state of the entry.
+same context and page, by the state of the entry, when the replay buffer
+holds no miss. Otherwise the miss first waits in the buffer, and the outcome
+applies when it is replayed.
 
 .. list-table::
    :header-rows: 1
@@ -249,16 +251,56 @@ and translated with no INVALIDATE. A faulted walk answers at most four
 requests, one per miss-queue entry. A port starts at most one walk for a
 context and page while an open entry or a TLB entry for that page exists.
 
-A miss that finds no free miss-queue entry waits in a six-entry replay buffer
-and is looked up again when an entry frees. A port accepts a lookup only if
-that lookup, and every lookup accepted before it that has not yet been
-compared, would find a miss-queue or replay-buffer place should it miss.
-``xl_req_ready`` comes from a register, so the value that admits a lookup at
-edge k is computed in the cycle that ends at edge k-1, when the lookups
-accepted at edges k-2 and k-1 are not yet compared. Three places are
-therefore held for lookups in flight, and the other three take waiting
-misses. With its miss queue full, only hits arriving and ``xl_rsp_ready``
-high, a port accepts lookups at the rate given in the next table.
+A miss waits in a six-place replay buffer when it finds no free miss-queue
+entry, or when the buffer already holds a miss. The buffer is a queue in
+acceptance order. While it holds a miss, every lookup that misses joins its
+tail, even when an entry is free or the lookup would follow an open entry,
+and only a replay can take a miss-queue entry, so an entry that frees is kept
+for the head. Reset empties the buffer.
+
+The head is replayed when an entry is free and no other replay is in flight.
+It is looked up in the TLB again and then takes the free entry as a leader or
+as a follower, or it hits, takes no entry and is answered, and the entry
+passes to the next head. A replay never returns to the buffer. An entry frees
+at the edge after the later of two events: its answer entering the answer
+queue (section 3.6), and its fill being written or, for a fault, dropped. A
+follower has no fill. The next table gives the edges of a replay when an
+entry frees at edge f and the head can claim the TLB at once.
+
+=========== =================================================================
+Edge        Event
+=========== =================================================================
+f           entry frees, and the head claims the TLB in the cycle after f
+f + 2       ``xl_req_ready`` low for the claimed cycle (section 3.1)
+f + 3       head read from the TLB
+f + 5       head takes the entry, or its hit enters the answer queue
+f + 8       earliest TLB read of the next head
+=========== =================================================================
+
+Replays are therefore at least five cycles apart. A fill and the sweep take
+the TLB cycle before a replay, and a replay whose read finds no room in the
+answer queue (section 3.6) gives up its claim and claims again.
+
+A miss that joins the buffer with k misses ahead of it (k = 0 to 5) is
+replayed no later than at the (k+1)-th entry that frees after it joined, so
+no later than at the sixth. Each miss ahead uses at most one freed entry,
+since a replay that hits passes its entry on. The miss takes its entry or is
+answered as a hit no later than 5(k+1) cycles after that entry frees, not
+counting cycles whose TLB cycle a fill or the sweep has claimed and cycles in
+which a replay waits for room in the answer queue. A lookup accepted after a
+waiting miss is never replayed before it.
+
+``xl_req_ready`` is high at edge e only if W + A <= 6, so that every lookup
+accepted has a replay place should it miss. W is the number of misses in the
+buffer after edge e - 1, with a lookup that joins at that edge counted and a
+replay that takes its entry or hits at that edge not. A counts the lookup
+compared in the cycle that ends at edge e - 1 if it misses, the lookup in the
+request register in that cycle, the lookup that may be accepted at edge
+e - 1, and the one at edge e. Only replay places count, because a miss joins
+the buffer whenever it holds a miss. Three places are held for lookups in
+flight, and the other three take waiting misses. With its miss queue full,
+only hits arriving and ``xl_rsp_ready`` high, a port accepts lookups at the
+rate given in the next table.
 
 ============================== ==============================
 Misses in the replay buffer    Lookups accepted
