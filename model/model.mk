@@ -3,31 +3,77 @@
 # ============================================================================
 
 MODEL_DIR     := $(BUILD)/model
-MODEL_NAMES   := protocol pipeline
 MODEL_THREADS := 4
 RUMUR         ?= rumur
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck
 
+# Runs of make model, the plan's replay rule last
+MODEL_RUNS := protocol pipeline_kept pipeline_kept_invalidate pipeline pipeline_invalidate
+
+# Pipeline variants, as constants changed in a copy of model/pipeline.m
+pipeline_invalidate_set      := REPLAYS=4 INVALIDATES=2
+pipeline_kept_set            := REPLAY_RULE=RULE_KEPT BUDGET_BY_PLACE=1 CHECK_LIVENESS=0
+pipeline_kept_invalidate_set := REPLAY_RULE=RULE_KEPT BUDGET_BY_PLACE=1 REPLAYS=4 INVALIDATES=2
+pipeline_place_set           := BUDGET_BY_PLACE=1
+pipeline_lowest_set          := REPLAY_RULE=RULE_LOWEST
+
 # Hazard variants, each expected to fail
 PROTOCOL_HAZARDS := 1 2 3 4
-PIPELINE_HAZARDS := 1 2 3 4
+PIPELINE_HAZARDS := 1 2 3 4 5 6
+pipeline_hazard_set := REPLAY_RULE=RULE_KEPT
 
-.PHONY: model model-hazards $(addprefix model-,$(MODEL_NAMES))
+BOUND_FAILED := invariant "a waiting miss is replayed within its budget of entry frees" failed
 
-model: $(addprefix model-,$(MODEL_NAMES))
+.PHONY: model model-hazards model-old-replay
+
+model: $(addprefix model-,$(MODEL_RUNS))
 
 $(MODEL_DIR):
 	mkdir -p $@
 
+# Copy $(1) to $(2) with the constants NAME=VALUE of $(3), failing on a
+# name that the model does not hold
+define model_set
+cp $(1) $(2).tmp; \
+for setting in $(3); do \
+  name=$${setting%%=*}; value=$${setting#*=}; \
+  sed -i "s/^\(  $$name *: *\)[A-Z_0-9]*;/\1$$value;/" $(2).tmp; \
+  grep -q "^  $$name *: *$$value;" $(2).tmp || { echo "$(2): no constant $$name"; exit 1; }; \
+done; \
+mv $(2).tmp $(2)
+endef
+
+define model_build
+$(RUMUR) $(RUMUR_FLAGS) --output $(MODEL_DIR)/$(2).c $(1)
+$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(2) $(MODEL_DIR)/$(2).c -lpthread
+endef
+
+$(MODEL_DIR)/protocol.m $(MODEL_DIR)/pipeline.m: $(MODEL_DIR)/%.m: model/%.m | $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/pipeline%.m: model/pipeline.m | $(MODEL_DIR)
+	@test "$(origin pipeline$*_set)" = file || { echo "no pipeline variant pipeline$*"; exit 1; }
+	$(call model_set,$<,$@,$(pipeline$*_set))
+
 # Each verifier must report no error within five minutes
-$(addprefix model-,$(MODEL_NAMES)): model-%: model/%.m | $(MODEL_DIR)
-	$(RUMUR) $(RUMUR_FLAGS) --output $(MODEL_DIR)/$*.c $<
-	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
-	timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { tail -40 $(MODEL_DIR)/$*.log; exit 1; }
+model-%: $(MODEL_DIR)/%.m
+	$(call model_build,$<,$*)
+	timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { grep -A2 "error trace for" $(MODEL_DIR)/$*.log; tail -8 $(MODEL_DIR)/$*.log; exit 1; }
 	grep -q "No error found" $(MODEL_DIR)/$*.log
-	grep -A2 "State Space Explored" $(MODEL_DIR)/$*.log
+	echo "$*: $$(grep -A2 'State Space Explored' $(MODEL_DIR)/$*.log | tail -1)"
+
+# The replay rule before the queue must break the bound on a waiting miss
+model-old-replay: $(MODEL_DIR)/pipeline_lowest.m
+	$(call model_build,$<,pipeline_lowest)
+	if timeout 300 $(MODEL_DIR)/pipeline_lowest > $(MODEL_DIR)/pipeline_lowest.log 2>&1; then \
+	  echo "old replay rule: no counterexample"; \
+	  exit 1; \
+	fi
+	grep -q '$(BOUND_FAILED)' $(MODEL_DIR)/pipeline_lowest.log
+	echo "old replay rule: bound broken after $$(grep -c '^Rule .* fired\.$$' $(MODEL_DIR)/pipeline_lowest.log) cycles," \
+	  "$$(grep -A2 'State Space Explored' $(MODEL_DIR)/pipeline_lowest.log | tail -1)"
 
 # The plan's rules removed one at a time; every variant must fail
 model-hazards: | $(MODEL_DIR)
@@ -36,7 +82,9 @@ model-hazards: | $(MODEL_DIR)
 	  name=$${variant%%:*}; \
 	  number=$${variant##*:}; \
 	  stem=$(MODEL_DIR)/$${name}_hazard$$number; \
-	  sed "s/^  HAZARD *: 0;/  HAZARD : $$number;/" model/$$name.m > $$stem.m; \
+	  settings="HAZARD=$$number"; \
+	  if [ $$name = pipeline ]; then settings="$$settings $(pipeline_hazard_set)"; fi; \
+	  $(call model_set,model/$$name.m,$$stem.m,$$settings); \
 	  $(RUMUR) $(RUMUR_FLAGS) --output $$stem.c $$stem.m; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$stem $$stem.c -lpthread; \
 	  if timeout 300 $$stem > $$stem.log 2>&1; then \

@@ -7,27 +7,55 @@ const
   PAGES       : 2;
   WAYS        : 2;
   ENTRIES     : 2;
-  INVALIDATES : 2;
+  REPLAYS     : 6;
+  INVALIDATES : 0;
   SCHEDULE    : 4;
 
-  -- 0 checks the plan. 1 to 4 each remove one of its rules so that
+  -- 0 leaves out the liveness check, whose proof runs for hours at six
+  -- replay places
+  CHECK_LIVENESS : 1;
+
+  -- Replay rule. RULE_QUEUE is the queue with the head's entry reserved
+  -- from its claim, in which a follower may still take a free entry.
+  -- RULE_KEPT also keeps a free entry for every waiting miss, so a follower
+  -- takes one only when more entries are free than misses wait.
+  -- RULE_LOWEST is the rule that the queue replaced: the lowest valid place
+  -- is replayed, a miss waits only when no entry is free and nothing is
+  -- reserved, so a newer lookup can take the freed entry.
+  RULE_LOWEST : 0;
+  RULE_QUEUE  : 1;
+  RULE_KEPT   : 2;
+  REPLAY_RULE : RULE_QUEUE;
+
+  -- Entry frees that a waiting miss may see before its replay is claimed:
+  -- REPLAYS, or with BUDGET_BY_PLACE one for each miss ahead of it and one
+  -- for itself
+  BUDGET_BY_PLACE : 0;
+
+  -- 0 checks the plan. 1 to 6 each remove one of its rules so that
   -- model.mk can show the counterexample that the rule prevents.
   HAZARD      : 0;
 
-  HAZARD_NO_RESULT_BYPASS : 1;
-  HAZARD_FREE_BEFORE_FILL : 2;
-  HAZARD_ANSWER_OVER_HIT  : 3;
-  HAZARD_CLAIM_ONE_AHEAD  : 4;
+  HAZARD_NO_RESULT_BYPASS     : 1;
+  HAZARD_FREE_BEFORE_FILL     : 2;
+  HAZARD_ANSWER_OVER_HIT      : 3;
+  HAZARD_CLAIM_ONE_AHEAD      : 4;
+  HAZARD_FAULT_KEEPS_OPEN     : 5;
+  HAZARD_READY_COUNTS_ENTRIES : 6;
 
 type
-  Page     : 1..PAGES;
-  Way      : 0..WAYS-1;
-  Entry    : 0..ENTRIES-1;
-  EntryArg : 0..ENTRIES;
-  PageArg  : 0..PAGES;
-  Stamp    : 0..INVALIDATES;
-  Slot     : 0..SCHEDULE-1;
-  Flight   : 0..16;
+  Page       : 1..PAGES;
+  Way        : 0..WAYS-1;
+  Entry      : 0..ENTRIES-1;
+  EntryArg   : 0..ENTRIES;
+  EntryCount : 0..ENTRIES;
+  PageArg    : 0..PAGES;
+  Stamp      : 0..INVALIDATES;
+  Slot       : 0..SCHEDULE-1;
+  Place      : 0..REPLAYS-1;
+  PlaceCount : 0..REPLAYS;
+  Budget     : -ENTRIES-1..REPLAYS;
+  Flight     : 0..16;
 
   -- SRAM operation of a cycle, claimed two cycles ahead
   Operation   : enum { OpLookup, OpFillRead, OpFillWrite, OpSweepRead, OpSweepWrite, OpReplay, OpGap };
@@ -41,6 +69,13 @@ type
     replay : boolean;
     hit    : boolean;
     stamp  : Stamp;
+  end;
+
+  Waiting : record
+    valid   : boolean;
+    page    : Page;
+    seen    : Stamp;
+    watched : boolean;
   end;
 
   TlbWay : record
@@ -72,28 +107,35 @@ type
   end;
 
 var
-  ready       : boolean;
-  skid        : array [0..1] of Lookup;
-  schedule    : array [Slot] of Operation;
-  stage2      : Lookup;
-  stage3      : Lookup;
-  output      : Answer;
-  tlb         : TlbRow;
-  toggle      : Way;
-  fill_entry  : EntryArg;
-  fill_page   : Page;
-  fill_stamp  : Stamp;
-  fill_row    : TlbRow;
-  entries     : array [Entry] of MissEntry;
-  replay      : Lookup;
-  replay_sent : boolean;
-  walk_stamp  : array [Entry] of Stamp;
-  inval       : InvalState;
-  began       : Stamp;
-  ended       : Stamp;
-  in_flight   : Flight;
-  written     : array [Page] of boolean;
-  unfilled    : array [Page] of boolean;
+  ready        : boolean;
+  skid         : array [0..1] of Lookup;
+  schedule     : array [Slot] of Operation;
+  stage2       : Lookup;
+  stage3       : Lookup;
+  output       : Answer;
+  tlb          : TlbRow;
+  toggle       : Way;
+  fill_entry   : EntryArg;
+  fill_page    : Page;
+  fill_stamp   : Stamp;
+  fill_row     : TlbRow;
+  entries      : array [Entry] of MissEntry;
+  replay       : array [Place] of Waiting;
+  replay_busy  : boolean;
+  replay_place : Place;
+  reserved     : boolean;
+  walk_stamp   : array [Entry] of Stamp;
+  inval        : InvalState;
+  began        : Stamp;
+  ended        : Stamp;
+  in_flight    : Flight;
+  written      : array [Page] of boolean;
+  unfilled     : array [Page] of boolean;
+
+  -- One miss in the replay buffer, chosen freely when it joins, counts
+  -- down its budget of entry frees while it waits for its replay's claim
+  watching     : boolean;
+  frees_left   : Budget;
 
 -- Helpers
 function row_hit(row : TlbRow; g : Page) : boolean;
@@ -111,13 +153,39 @@ begin
   return 0;
 end;
 
-function free_count() : 0..ENTRIES;
+function free_count() : EntryCount;
 var
-  count : 0..ENTRIES;
+  count : EntryCount;
 begin
   count := 0;
   for e : Entry do
     if entries[e].state = Free then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function waiting_count() : PlaceCount;
+var
+  count : PlaceCount;
+begin
+  count := 0;
+  for p : Place do
+    if replay[p].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function held_count() : EntryCount;
+var
+  count : EntryCount;
+begin
+  count := 0;
+  for e : Entry do
+    if entries[e].state != Free & !entries[e].answered then
       count := count + 1;
     end;
   end;
@@ -140,17 +208,34 @@ begin
   end;
 end;
 
+-- The watched miss waits and its replay is not claimed
+function watched_waits() : boolean;
+begin
+  if !watching then
+    return false;
+  elsif replay_busy then
+    return !replay[replay_place].watched;
+  else
+    return true;
+  end;
+end;
+
 procedure clear_lookup(var l : Lookup);
 begin
   undefine l;
   l.valid := false;
 end;
 
-procedure clear_entry(e : Entry);
+procedure clear_waiting(var w : Waiting);
 begin
-  undefine entries[e];
-  undefine walk_stamp[e];
-  entries[e].state := Free;
+  undefine w;
+  w.valid := false;
+end;
+
+procedure clear_entry(var entry : MissEntry);
+begin
+  undefine entry;
+  entry.state := Free;
 end;
 
 startstate
@@ -164,8 +249,10 @@ begin
   undefine fill_page;
   undefine fill_stamp;
   undefine replay;
+  undefine replay_place;
   undefine entries;
   undefine walk_stamp;
+  undefine frees_left;
 
   ready := true;
   for i : 0..1 do
@@ -183,10 +270,13 @@ begin
   toggle := 0;
   fill_entry := ENTRIES;
   for e : Entry do
-    clear_entry(e);
+    clear_entry(entries[e]);
   end;
-  clear_lookup(replay);
-  replay_sent := false;
+  for p : Place do
+    clear_waiting(replay[p]);
+  end;
+  replay_busy := false;
+  reserved := false;
   inval := InvalIdle;
   began := 0;
   ended := 0;
@@ -195,6 +285,7 @@ begin
     written[g] := false;
     unfilled[g] := false;
   end;
+  watching := false;
 end;
 
 -- ============================================================================
@@ -202,14 +293,16 @@ end;
 -- ============================================================================
 
 -- Inputs of the cycle: request page (0 for none), the entry whose walk
--- result arrives (ENTRIES for none), its fault flag and an INVALIDATE
--- header. xl_rsp_ready is high throughout.
-ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean do
+-- result arrives (ENTRIES for none), its fault flag, an INVALIDATE header,
+-- and whether a miss joining the replay buffer is the one watched.
+-- xl_rsp_ready is high throughout.
+ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean; watch : boolean do
   rule "cycle"
     ( arrival = ENTRIES
     | ( entries[arrival].state = Leader & entries[arrival].walking ) )
     & ( arrival != ENTRIES | !fault )
     & ( !header | ( inval = InvalIdle & began < INVALIDATES ) )
+    & ( !watch | !watching )
   ==>
   var
     next_entries : array [Entry] of MissEntry;
@@ -218,17 +311,49 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
     leader       : Entry;
     found        : boolean;
     slot         : Entry;
-    room         : boolean;
+    spare        : boolean;
+    queued       : boolean;
+    place        : Place;
+    leaves       : boolean;
     hit_out      : boolean;
     answered     : boolean;
     way          : Way;
     placed       : boolean;
     claim        : Slot;
     needed       : Flight;
+    places       : Flight;
+    room_next    : boolean;
     accepted     : boolean;
+    freed        : EntryCount;
+    counted      : boolean;
   begin
     next_entries := entries;
     next_tlb := tlb;
+
+    -- Places for the ready register, from the registers of this cycle. The
+    -- lookups counted are the P3 miss, the P2 miss, the lookup in the skid
+    -- buffer, the one that the current ready may admit and the one that the
+    -- new value admits. While the buffer holds a miss, a miss that leads
+    -- goes to its tail, so free entries count only with the buffer empty.
+    needed := 1;
+    if ready then
+      needed := needed + 1;
+    end;
+    if skid[0].valid then
+      needed := needed + 1;
+    end;
+    if stage2.valid & !stage2.replay & !stage2.hit then
+      needed := needed + 1;
+    end;
+    if stage3.valid & !stage3.replay & !stage3.hit then
+      needed := needed + 1;
+    end;
+    places := REPLAYS - waiting_count();
+    if REPLAY_RULE = RULE_LOWEST | waiting_count() = 0
+       | HAZARD = HAZARD_READY_COUNTS_ENTRIES then
+      places := places + free_count() - (reserved ? 1 : 0);
+    end;
+    room_next := needed <= places;
 
     -- Output register, taken because xl_rsp_ready is high
     if output.valid then
@@ -246,6 +371,9 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       next_entries[arrival].has_result := true;
       next_entries[arrival].result := walk_stamp[arrival];
       next_entries[arrival].fault := fault;
+      if fault & HAZARD != HAZARD_FAULT_KEEPS_OPEN then
+        next_entries[arrival].open := false;
+      end;
       if !fault & entries[arrival].open then
         unfilled[entries[arrival].page] := true;
       end;
@@ -259,8 +387,10 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       end;
     end;
 
-    -- P3: a hit loads the output register, a miss joins the miss queue
+    -- P3: a hit loads the output register, a miss joins the miss queue or
+    -- the replay buffer
     hit_out := false;
+    leaves := false;
     if stage3.valid then
       if stage3.hit then
         assert stage3.stamp >= stage3.seen
@@ -269,31 +399,67 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
         output.valid := true;
         output.seen := stage3.seen;
         output.stamp := stage3.stamp;
-        if stage3.replay then
-          clear_lookup(replay);
-          replay_sent := false;
-        end;
+        leaves := stage3.replay;
       else
+        -- An entry taking a fault in this cycle is already closed
         found := false;
-        room := false;
+        spare := false;
         for e : Entry do
-          if entries[e].state = Leader & entries[e].page = stage3.page & entries[e].open then
+          if entries[e].state = Leader & entries[e].page = stage3.page & entries[e].open
+             & !( arrival = e & fault & HAZARD != HAZARD_FAULT_KEEPS_OPEN ) then
             found := true;
             leader := e;
           end;
           if entries[e].state = Free then
-            room := true;
+            spare := true;
             slot := e;
           end;
         end;
 
-        if room then
+        -- Only the replay may take the reserved entry
+        if reserved & !stage3.replay & free_count() < 2 then
+          spare := false;
+        end;
+        if REPLAY_RULE = RULE_KEPT & !stage3.replay & free_count() <= waiting_count() then
+          spare := false;
+        end;
+
+        queued := !stage3.replay & !spare;
+        if REPLAY_RULE != RULE_LOWEST & !stage3.replay & !found & waiting_count() > 0 then
+          queued := true;
+        end;
+
+        if REPLAY_RULE != RULE_LOWEST & stage3.replay then
+          assert spare "replay finds its reserved entry taken";
+        end;
+
+        if queued then
+          assert waiting_count() < REPLAYS "miss with no room in the replay buffer";
+          placed := false;
+          for p : Place do
+            if !placed & !replay[p].valid then
+              placed := true;
+              place := p;
+            end;
+          end;
+          replay[place].valid := true;
+          replay[place].page := stage3.page;
+          replay[place].seen := stage3.seen;
+          replay[place].watched := watch;
+          if watch then
+            watching := true;
+            frees_left := BUDGET_BY_PLACE = 1 ? waiting_count() : REPLAYS;
+          end;
+        elsif spare then
+          leaves := stage3.replay;
           next_entries[slot].state := Leader;
           next_entries[slot].page := stage3.page;
           next_entries[slot].seen := stage3.seen;
           next_entries[slot].has_result := false;
           next_entries[slot].answered := false;
           if found then
+            assert !(entries[leader].has_result & entries[leader].fault) & !(arrival = leader & fault)
+              "follower joins a walk that returned a fault";
             next_entries[slot].state := Follower;
             next_entries[slot].leader := leader;
 
@@ -318,19 +484,31 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
             next_entries[slot].open := true;
             next_entries[slot].filled := false;
           end;
-          if stage3.replay then
-            clear_lookup(replay);
-            replay_sent := false;
-          end;
-        elsif stage3.replay then
-          replay_sent := false;
-        else
-          assert !replay.valid "miss with no room in the replay buffer";
-          replay := stage3;
-          replay.hit := false;
-          undefine replay.stamp;
-          replay_sent := false;
         end;
+      end;
+
+      -- A replay leaves the buffer when it hits or takes an entry, and its
+      -- compare ends the reservation either way
+      if stage3.replay then
+        if leaves then
+          if replay[replay_place].watched then
+            watching := false;
+            undefine frees_left;
+          end;
+          if REPLAY_RULE != RULE_LOWEST then
+            for p : Place do
+              if p < REPLAYS - 1 then
+                replay[p] := replay[p + 1];
+              end;
+            end;
+            clear_waiting(replay[REPLAYS - 1]);
+          else
+            clear_waiting(replay[replay_place]);
+          end;
+        end;
+        replay_busy := false;
+        undefine replay_place;
+        reserved := false;
       end;
     end;
 
@@ -346,8 +524,7 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
           output.seen := entries[e].seen;
           output.stamp := entries[e].result;
           if entries[e].state = Follower then
-            clear_entry(e);
-            next_entries[e] := entries[e];
+            clear_entry(next_entries[e]);
           end;
         end;
       end;
@@ -357,8 +534,8 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
     for e : Entry do
       if entries[e].state = Leader & entries[e].answered
          & (entries[e].filled | HAZARD = HAZARD_FREE_BEFORE_FILL) then
-        clear_entry(e);
-        next_entries[e] := entries[e];
+        clear_entry(next_entries[e]);
+        undefine walk_stamp[e];
       end;
     end;
 
@@ -375,7 +552,9 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
         clear_lookup(skid[1]);
       end;
     case OpReplay:
-      issued := replay;
+      issued.valid := true;
+      issued.page := replay[replay_place].page;
+      issued.seen := replay[replay_place].seen;
       issued.replay := true;
     case OpFillRead:
       fill_row := tlb;
@@ -404,7 +583,7 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       next_tlb[way].stamp := fill_stamp;
       written[fill_page] := true;
       unfilled[fill_page] := false;
-      if entries[fill_entry].state = Leader then
+      if entries[fill_entry].state = Leader & next_entries[fill_entry].state = Leader then
         next_entries[fill_entry].filled := true;
       end;
       fill_entry := ENTRIES;
@@ -463,6 +642,27 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       end;
     end;
 
+    -- Entries freed at this edge, counted by the watched miss unless its
+    -- replay is on the way to its compare
+    freed := 0;
+    for e : Entry do
+      if entries[e].state != Free & next_entries[e].state = Free then
+        freed := freed + 1;
+      end;
+    end;
+    if watching & freed > 0 then
+      if replay_busy then
+        counted := !replay[replay_place].watched;
+      else
+        counted := true;
+      end;
+      if counted & frees_left - freed < -ENTRIES then
+        frees_left := -ENTRIES - 1;
+      elsif counted then
+        frees_left := frees_left - freed;
+      end;
+    end;
+
     entries := next_entries;
     tlb := next_tlb;
 
@@ -504,9 +704,19 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       end;
     end;
 
-    if replay.valid & !replay_sent & free_count() > 0 & schedule[claim] = OpLookup then
+    -- The replay is the lowest valid place, which under the queue rule is
+    -- the head, and the queue reserves a free entry for it
+    if waiting_count() > 0 & !replay_busy & free_count() > 0 & schedule[claim] = OpLookup then
       schedule[claim] := OpReplay;
-      replay_sent := true;
+      replay_busy := true;
+      placed := false;
+      for p : Place do
+        if !placed & replay[p].valid then
+          placed := true;
+          replay_place := p;
+        end;
+      end;
+      reserved := REPLAY_RULE != RULE_LOWEST;
     end;
 
     if answer_pending() & hit_out & schedule[claim] = OpLookup
@@ -520,20 +730,9 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       inval := InvalHold;
     end;
 
-    -- Registered ready: the SRAM cycle is free and every lookup in flight
-    -- finds a miss-queue entry or the replay buffer should it miss
-    needed := 1;
-    if skid[0].valid then
-      needed := needed + 1;
-    end;
-    if stage2.valid & !stage2.replay then
-      needed := needed + 1;
-    end;
-    if stage3.valid & !stage3.replay & !stage3.hit then
-      needed := needed + 1;
-    end;
-    ready := schedule[1] = OpLookup
-             & needed <= free_count() + (replay.valid ? 0 : 1);
+    -- Registered ready: the SRAM cycle after next is left to lookups and
+    -- every lookup in flight finds a place should it miss
+    ready := schedule[1] = OpLookup & room_next;
   end;
 end;
 
@@ -547,13 +746,25 @@ invariant "every lookup in flight is held once"
     (skid[0].valid ? 1 : 0) + (skid[1].valid ? 1 : 0)
     + (stage2.valid & !stage2.replay ? 1 : 0)
     + (stage3.valid & !stage3.replay ? 1 : 0)
-    + (replay.valid ? 1 : 0)
+    + waiting_count()
     + (output.valid ? 1 : 0)
-    + (entries[0].state != Free & !entries[0].answered ? 1 : 0)
-    + (entries[1].state != Free & !entries[1].answered ? 1 : 0);
+    + held_count();
 
 invariant "second skid entry unused without back-pressure"
   !skid[1].valid;
+
+invariant "replay in flight refers to a waiting miss"
+  replay_busy -> replay[replay_place].valid;
+
+invariant "reserved entry stays free until the replay's compare"
+  reserved -> ( replay_busy & free_count() >= 1 );
+
+invariant "replay buffer is a queue"
+  REPLAY_RULE != RULE_LOWEST
+  ->
+  forall p : 1..REPLAYS-1 do
+    replay[p].valid -> replay[p - 1].valid
+  end;
 
 -- Data
 invariant "follower has or awaits its leader's result"
@@ -571,6 +782,12 @@ invariant "a written fill stays until the sweep"
     written[g] -> row_hit(tlb, g)
   end;
 
+-- Order: a miss is replayed within its budget of entry frees, so the frees
+-- that it has seen and that were taken by others, counted as those seen
+-- less the entries free now, stay below its budget
+invariant "a waiting miss is replayed within its budget of entry frees"
+  watched_waits() -> frees_left + free_count() >= 1;
+
 -- Deadlock freedom
 liveness "every accepted lookup is answered"
-  in_flight = 0;
+  CHECK_LIVENESS = 0 | in_flight = 0;
