@@ -54,7 +54,7 @@ module xl_port
 
   localparam int MQ_DEPTH       = 1 << ENTRY_W;
 
-  // Three replay entries for waiting misses and three held for the lookups
+  // Three replay places for waiting misses and three held for the lookups
   // that the registered ready admits before their compare.
   localparam int REPLAY_DEPTH   = 6;
   localparam int REPLAY_INDEX_W = $clog2(REPLAY_DEPTH);
@@ -197,7 +197,11 @@ module xl_port
   logic [RESULT_W-1:0]     stored_result;
 
   // Replay buffer
-  logic [REPLAY_DEPTH-1:0] replay_valid;
+  logic [REPLAY_INDEX_W-1:0] replay_head;
+  logic [REPLAY_INDEX_W-1:0] replay_tail;
+  logic [REPLAY_INDEX_W-1:0] replay_count;
+  logic [REPLAY_INDEX_W-1:0] replay_count_next;
+  logic                    replay_waiting;
   logic [VPN_W-1:0]        replay_vpn     [REPLAY_DEPTH];
   logic [CTX_W-1:0]        replay_context [REPLAY_DEPTH];
   logic [TAG_W-1:0]        replay_tag     [REPLAY_DEPTH];
@@ -205,9 +209,6 @@ module xl_port
   logic [CTX_W-1:0]        replay_head_context;
   logic [TAG_W-1:0]        replay_head_tag;
   logic                    replay_busy;
-  logic [REPLAY_INDEX_W-1:0] replay_index;
-  logic [REPLAY_INDEX_W-1:0] replay_pick;
-  logic [REPLAY_INDEX_W-1:0] replay_free_index;
   logic                    replay_alloc;
   logic                    replay_done;
 
@@ -255,12 +256,11 @@ module xl_port
     end
   endfunction
 
-  function automatic logic [REPLAY_INDEX_W-1:0] first_replay(input logic [REPLAY_DEPTH-1:0] bits);
-    first_replay = '0;
-    for (int i = REPLAY_DEPTH - 1; i >= 0; i--) begin
-      if (bits[i])
-        first_replay = REPLAY_INDEX_W'(i);
-    end
+  function automatic logic [REPLAY_INDEX_W-1:0] next_place(input logic [REPLAY_INDEX_W-1:0] place);
+    if (place == REPLAY_INDEX_W'(REPLAY_DEPTH - 1))
+      next_place = '0;
+    else
+      next_place = place + REPLAY_INDEX_W'(1);
   endfunction
 
   function automatic logic [WAY_W-1:0] swept(input logic [WAY_W-1:0] entry,
@@ -332,7 +332,7 @@ module xl_port
   // a new lookup out of the claimed cycle.
   assign fill_request   = !fill_busy && (fill_pending != '0) && !mq_fault[fill_pick]
                           && !inval_pending && !inval_active && !sweep_start;
-  assign replay_request = !replay_busy && (replay_valid != '0) && mq_has_free;
+  assign replay_request = !replay_busy && replay_waiting && mq_has_free;
   assign gap_request    = answer_any && (gap_hold == '0);
 
   always_comb begin
@@ -643,7 +643,9 @@ module xl_port
   assign merge_index   = first_set(mq_merge);
   assign mq_has_free   = mq_valid != '1;
   assign mq_free_index = first_set(~mq_valid);
-  assign queue_alloc   = match_miss & mq_has_free;
+  // While a miss waits, only the replayed head may take an entry, so an entry
+  // that frees is kept for it and no later miss can pass it.
+  assign queue_alloc   = match_miss & mq_has_free & ((match_kind == KIND_REPLAY) | !replay_waiting);
 
   // A result arriving in this cycle is bypassed to a miss joining its leader
   assign arriving_result = walk_rsp_fault ? {1'b1, {(ATTR_W + PPN_W){1'b0}}}
@@ -745,43 +747,51 @@ module xl_port
   // Replay buffer
   // ==========================================================================
 
-  assign replay_alloc      = match_lookup_miss & !mq_has_free;
-  assign replay_pick       = first_replay(replay_valid);
-  assign replay_free_index = first_replay(~replay_valid);
-  assign replay_done       = (match_kind == KIND_REPLAY) & (match_out | queue_alloc);
+  // The buffer is a queue in acceptance order. A lookup that misses joins its
+  // tail while it holds a miss, even with an entry free or an open entry to
+  // follow, and only its head is replayed, one replay at a time.
+  assign replay_waiting = replay_count != '0;
+  assign replay_alloc   = match_lookup_miss & (replay_waiting | !mq_has_free);
+  assign replay_done    = (match_kind == KIND_REPLAY) & (match_out | queue_alloc);
+
+  always_comb begin
+    replay_count_next = replay_count;
+    if (replay_alloc)
+      replay_count_next = replay_count + REPLAY_INDEX_W'(1);
+    else if (replay_done)
+      replay_count_next = replay_count - REPLAY_INDEX_W'(1);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      replay_valid <= '0;
+      replay_head  <= '0;
+      replay_tail  <= '0;
+      replay_count <= '0;
       replay_busy  <= 1'b0;
-      replay_index <= '0;
     end else begin
       if (replay_start) begin
-        replay_busy  <= 1'b1;
-        replay_index <= replay_pick;
+        replay_busy <= 1'b1;
       end else if ((claim_q2 == CLAIM_REPLAY) && !issue_replay) begin
         replay_busy <= 1'b0;
       end else if (match_kind == KIND_REPLAY) begin
         replay_busy <= 1'b0;
       end
 
-      // A lookup and a replay are never compared together, so an entry is
-      // never set and cleared in one cycle.
-      for (int j = 0; j < REPLAY_DEPTH; j++) begin
-        if ((replay_alloc && (replay_free_index == REPLAY_INDEX_W'(j)))
-            || (replay_done && (replay_index == REPLAY_INDEX_W'(j))))
-          replay_valid[j] <= replay_alloc;
-      end
+      replay_count <= replay_count_next;
+      if (replay_alloc)
+        replay_tail <= next_place(replay_tail);
+      if (replay_done)
+        replay_head <= next_place(replay_head);
     end
   end
 
-  // Entry in flight
+  // Head in flight
   always_comb begin
     replay_head_vpn     = replay_vpn[0];
     replay_head_context = replay_context[0];
     replay_head_tag     = replay_tag[0];
     for (int j = 1; j < REPLAY_DEPTH; j++) begin
-      if (replay_index == REPLAY_INDEX_W'(j)) begin
+      if (replay_head == REPLAY_INDEX_W'(j)) begin
         replay_head_vpn     = replay_vpn[j];
         replay_head_context = replay_context[j];
         replay_head_tag     = replay_tag[j];
@@ -797,7 +807,7 @@ module xl_port
 
     clock_gate u_replay_gate (
       .clk    (clk),
-      .enable (replay_alloc && (replay_free_index == REPLAY_INDEX_W'(j))),
+      .enable (replay_alloc && (replay_tail == REPLAY_INDEX_W'(j))),
       .scan_en(scan_en),
       .gclk   (replay_gclk)
     );
@@ -946,24 +956,20 @@ module xl_port
 
   // A lookup is accepted only if it will issue in the cycle after it is
   // taken, will find its output cycle free when the core keeps taking
-  // responses, and will find a miss-queue or replay entry should it miss.
-  // A miss now in the compare stage is counted from the compare itself, so
-  // a port with a full miss queue keeps its full rate.
+  // responses, and will find a replay place should it miss. Only replay
+  // places count, since a miss joins a queue that holds a miss whatever the
+  // miss queue holds. A miss now in the compare stage is counted from the
+  // compare itself, so a port with a full miss queue keeps its full rate.
   always_comb begin
     out_count = '0;
     for (int i = 0; i < OUT_DEPTH; i++)
       out_count = out_count + COUNT_W'(out_valid[i]);
 
-    slots_free = '0;
-    for (int i = 0; i < MQ_DEPTH; i++)
-      slots_free = slots_free + COUNT_W'(!mq_valid[i]);
-    for (int j = 0; j < REPLAY_DEPTH; j++)
-      slots_free = slots_free + COUNT_W'(!replay_valid[j]);
-
-    slots_needed = COUNT_W'(match_lookup_miss) + COUNT_W'(request_valid) + COUNT_W'(req_ready) + COUNT_W'(1);
+    slots_free   = COUNT_W'(REPLAY_DEPTH) - COUNT_W'(replay_count_next);
+    slots_needed = COUNT_W'(miss_now) + COUNT_W'(request_valid) + COUNT_W'(req_ready) + COUNT_W'(1);
   end
 
-  assign slot_ok     = miss_now ? (slots_needed < slots_free) : (slots_needed <= slots_free);
+  assign slot_ok     = slots_needed <= slots_free;
   assign ready_basic = !init_active && !inval_pending && !inval_active && !sweep_start
                        && (claim_next == CLAIM_NONE) && slot_ok;
 
