@@ -134,7 +134,7 @@ and for reset (section 8).
    * - Response back-pressure
      - While the answer queue holds two or more responses (section 3.6).
    * - More than three misses waiting in the replay buffer
-     - As given in section 3.5, until replays empty it.
+     - As given in section 3.5, until replays leave three or fewer.
 
 In a phase of pure hits with ``xl_rsp_ready`` high, every port accepts and
 answers one lookup every cycle, which gives 8.0 translations per cycle for
