@@ -16,6 +16,7 @@ all: test
 
 # Layout flow stages
 -include flow/flow.mk
+-include flow/views.mk
 
 # Narrowed-outline revision, an ECO on the routed base
 -include flow/shrink.mk
