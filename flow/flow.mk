@@ -168,42 +168,6 @@ $(FLOW)/3_place/iriomote_mmu.png $(FLOW)/6_final/iriomote_mmu.png: %.png: %.def 
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ $(OPENROAD) flow/image.tcl > $(@D)/image_log.txt 2>&1
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# GDS, abstract, a timing model for each corner, netlist, parasitics and the
-# constraints of each mode. The timing models are made from a copy of the
-# functional SDC without its driving cells.
-VIEWS := $(FLOW)/7_views
-VIEW_FILES := $(addprefix $(VIEWS)/iriomote_mmu,.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
-
-views: $(VIEW_FILES)
-
-$(VIEWS)/iriomote_mmu.gds: $(FLOW)/6_final/gds_check.pass
-	@mkdir -p $(@D)
-	cp $(FLOW)/6_final/iriomote_mmu.gds $@
-
-$(VIEWS)/iriomote_mmu.v $(VIEWS)/iriomote_mmu.spef: $(VIEWS)/iriomote_mmu%: $(FLOW)/6_final/iriomote_mmu%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/iriomote_mmu.lef: $(FLOW)/6_final/iriomote_mmu.odb flow/views.tcl
-	@mkdir -p $(@D)
-	$(STAGE_ENV) VIEW="abstract" $(PNR) flow/views.tcl > $(VIEWS)/abstract_log.txt 2>&1 || { tail -20 $(VIEWS)/abstract_log.txt; exit 1; }
-
-$(VIEWS)/views.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
-
-$(VIEWS)/iriomote_mmu_%.lib: $(FLOW)/6_final/iriomote_mmu.odb $(VIEWS)/views.sdc flow/views.tcl
-	$(STAGE_ENV) VIEW="liberty $*" VIEWS_SDC=$(VIEWS)/views.sdc $(PNR) flow/views.tcl > $(VIEWS)/liberty_$*_log.txt 2>&1 \
-	  || { tail -20 $(VIEWS)/liberty_$*_log.txt; exit 1; }
-
-$(VIEWS)/iriomote_mmu_%.sdc: $(FLOW)/6_final/iriomote_mmu.odb constraints/iriomote_mmu_%.sdc flow/views.tcl
-	@mkdir -p $(@D)
-	$(STAGE_ENV) VIEW="sdc $*" $(PNR) flow/views.tcl > $(VIEWS)/sdc_$*_log.txt 2>&1 || { tail -20 $(VIEWS)/sdc_$*_log.txt; exit 1; }
-
-# ----------------------------------------------------------------------------
 # CI flow: synthesis to placement, its checks, equivalence, early sign-off
 # ----------------------------------------------------------------------------
 
