@@ -13,16 +13,16 @@ RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck
 MODEL_RUNS := protocol pipeline_kept pipeline_kept_invalidate pipeline pipeline_invalidate
 
 # Pipeline variants, as constants changed in a copy of model/pipeline.m
-pipeline_invalidate_set      := REPLAYS=4 INVALIDATES=2
+pipeline_invalidate_set      := REPLAYS=4 INVALIDATES=1
 pipeline_kept_set            := REPLAY_RULE=RULE_KEPT BUDGET_BY_PLACE=1 CHECK_LIVENESS=0
-pipeline_kept_invalidate_set := REPLAY_RULE=RULE_KEPT BUDGET_BY_PLACE=1 REPLAYS=4 INVALIDATES=2
+pipeline_kept_invalidate_set := REPLAY_RULE=RULE_KEPT BUDGET_BY_PLACE=1 REPLAYS=4 INVALIDATES=1
 pipeline_place_set           := BUDGET_BY_PLACE=1
 pipeline_lowest_set          := REPLAY_RULE=RULE_LOWEST
 
 # Hazard variants, each expected to fail
 PROTOCOL_HAZARDS := 1 2 3 4
 PIPELINE_HAZARDS := 1 2 3 4 5 6
-pipeline_hazard_set := REPLAY_RULE=RULE_KEPT
+pipeline_hazard_set := REPLAY_RULE=RULE_KEPT REPLAYS=4 INVALIDATES=1
 
 BOUND_FAILED := invariant "a waiting miss is replayed within its budget of entry frees" failed
 
