@@ -24,8 +24,11 @@ five minutes. Idle fields are left undefined, so that states differing only in
 dead data are merged.
 
 Each model has a constant ``HAZARD``. At 0 it checks the rules of the plan.
-Values 1 to 4 each remove one rule, and ``make model-hazards`` runs every such
-variant and requires a counterexample from it (section 5).
+Each other value removes one rule (1 to 4 in the protocol model, 1 to 6 in
+the pipeline model), and ``make model-hazards`` runs every such variant and
+requires a counterexample from it (section 5). The pipeline model is run in
+several variants, each a copy with some constants changed by ``model.mk``
+(section 4.2).
 
 2 Properties
 ============
@@ -53,11 +56,24 @@ Order              The sweep starts with no walk, result or walk-cache fill
                    accepted lookup uses the SRAM in the next cycle, and a
                    hit is never kept from the output register, so the hit
                    latency is exactly 4 with ``xl_rsp_ready`` high
-                   (pipeline).
+                   (pipeline). A waiting miss is replayed within its budget
+                   of entry frees, the replay buffer stays in acceptance
+                   order and never overflows, and the entry reserved for a
+                   replay stays free until its compare (pipeline).
+Fault              No follower joins an entry whose walk returned a fault,
+                   from the cycle the fault arrives (pipeline).
 Deadlock freedom   No state is without a successor, and from every state a
                    state is reachable in which every accepted lookup has
                    been answered (rumur liveness).
 =================  ==========================================================
+
+The wait of a replayed miss is checked on one miss, chosen freely when it
+joins the replay buffer. Its budget is either the number of replay places or,
+as the plan states it, one entry free for each miss ahead of it and one for
+itself. The frees that it has seen, less the entries that are free now, are
+the frees taken by others, and these must stay below the budget until its
+replay is claimed. A claim that waits a cycle or two for the SRAM while the
+freed entry stays free is therefore no error.
 
 The data check uses invalidation counts. Each walk records how many
 invalidations had begun when it started, and each lookup records how many had
@@ -142,36 +158,106 @@ SRAM read in cycle 0, is compared in cycle 1, is in P3 in cycle 2, and a hit
 loads the output register at edge 3, which is taken at edge 4.
 
 The SRAM schedule holds the operation of the current cycle and the next three.
-Fills, sweep steps, replays and answer gaps claim the cycle after next, and
-``xl_req_ready`` for the next cycle is registered high only when that cycle is
-left to lookups and when the free miss-queue entries plus the free replay entry
-are at least the lookups that could still miss (the skid buffer, the SRAM
-read, a P3 miss and the new lookup). A fill reads the set in one cycle and
-writes it in the next with the way that holds the page, else an invalid way,
-else the way of the toggle. The sweep reads and rewrites the set in two
-cycles, closes every entry to new followers, and completes with its write.
+Fills, sweep steps, replays and answer gaps claim the cycle after next. A fill
+reads the set in one cycle and writes it in the next with the way that holds
+the page, else an invalid way, else the way of the toggle. The sweep reads and
+rewrites the set in two cycles, closes every entry to new followers, and
+completes with its write. A fault result closes its entry to new followers in
+the cycle it arrives, so a miss of that page compared in that cycle or later
+starts a walk of its own.
 
-4.2 Sizes and run
------------------
+``xl_req_ready`` is a register, computed in each cycle from that cycle's
+registers as the design does. It is set only when the cycle after next is left
+to lookups and the places are at least the lookups that may still need one.
+The lookups counted are the one that the new value admits, the one that the
+current value may admit, the one in the skid buffer, and a P2 or P3 lookup
+that misses. The places are the free replay places, and while the replay
+buffer is empty also the free miss-queue entries less a reserved one. With
+six places, three are thus held for lookups not yet compared and three take
+waiting misses.
 
-The sizes of the pipeline model are listed in the next table.
+The replay buffer has a constant ``REPLAY_RULE`` with three values, listed in
+the next table.
+
+=============  ================================================================
+Rule           Replay buffer
+=============  ================================================================
+RULE_QUEUE     The plan's rule. The buffer is a queue in acceptance order.
+               While it holds a miss, a lookup that misses and follows no open
+               entry joins its tail even with an entry free. The head is
+               claimed when an entry is free, one at a time, and that entry is
+               reserved until the replay is compared. The compare ends the
+               reservation, and a replay that misses takes the entry as a
+               leader or a follower. A follower takes any unreserved free
+               entry.
+RULE_KEPT      As RULE_QUEUE, except that while the buffer holds a miss a
+               follower takes a free entry only when more entries are free
+               than misses wait (the one being replayed included), and joins
+               the tail otherwise (finding F11).
+RULE_LOWEST    The rule before the queue. A miss waits only when no entry is
+               free, the lowest valid place is replayed when an entry is free,
+               a new miss takes the lowest free place, and nothing is
+               reserved. A replay that finds no free entry stays and is
+               claimed again.
+=============  ================================================================
+
+4.2 Sizes and runs
+------------------
+
+The sizes of the pipeline model are listed in the next table. Both pages share
+one set of two ways.
 
 =========================  ========  ==============================================
 Parameter                  Value     Note
 =========================  ========  ==============================================
-Sets                       1         both pages share the set
+Sets                       1
 Ways                       2
 Pages                      2
 Miss-queue entries         2
-Replay entries             1
+Replay places              6 or 4    ``REPLAYS``
 Skid entries               2
-Invalidations              2         back to back allowed
-States                     158554
-Rules fired                914409
-Run time                   14 s      four threads, liveness included
+Invalidations              0 or 1    ``INVALIDATES``
 =========================  ========  ==============================================
 
-4.3 Left out
+With six replay places and one invalidation the state count passed 7.7
+million after three minutes, and with four places and two invalidations the
+kept-entry rule passed 7.3 million states in five minutes without finishing
+or failing. Each rule is therefore run at two sizes: six places without
+invalidation, and four places (three held, one for a waiting miss) with one
+invalidation. The runs are listed in the next table, with the figures of the
+model at commit b079873, each run alone on four threads.
+
+==========================  ===========  ======  =====  =========  ===========  ========  ==================================
+Target                      Rule         Places  Inval  Budget     States       Time      Result
+==========================  ===========  ======  =====  =========  ===========  ========  ==================================
+model-pipeline_kept         RULE_KEPT    6       0      by place   3,392,446    109 s     no error, liveness left out
+model-pipeline_kept_inval.  RULE_KEPT    4       1      by place   not run      not run   not run at b079873
+model-pipeline              RULE_QUEUE   6       0      6 frees    2,843,125    69 s      bound broken after 37 cycles (F11)
+model-pipeline_invalidate   RULE_QUEUE   4       1      4 frees    not run      not run   not run at b079873
+model-pipeline_place        RULE_QUEUE   6       0      by place   2,386        0 s       bound broken after 8 cycles (F11)
+model-old-replay            RULE_LOWEST  6       0      6 frees    10,996,561   231 s     bound broken after 22 cycles
+==========================  ===========  ======  =====  =========  ===========  ========  ==================================
+
+``make model`` fails until the plan's rule is changed, because the two runs
+of RULE_QUEUE are part of it and stand as the open finding F11. Hazard 5 of
+the pipeline model (fault keeps its entry open) fails its fault check after
+73 states. The other pipeline hazards were not run again after the change to
+four places and one invalidation.
+``make model-old-replay`` passes when the old rule breaks the bound.
+
+4.3 Old replay rule
+-------------------
+
+The counterexample of ``model-old-replay`` runs as follows. A miss of page 1
+is watched in place 1 behind another miss in place 0. Page 1's walks end in
+faults, and a fault is never written, so page 1 keeps missing. Newer lookups
+compared while the watched miss waits take each freed entry, as leaders of
+new walks or as their followers, and when place 0 empties a newer miss fills
+it again and is replayed first, being the lowest place. After 22 cycles the
+watched miss has seen six entry frees taken by others without a replay, and
+nothing in the rule ends the sequence while page 1 keeps faulting.
+
+4.4 Left out
 ------------
 
 The pipeline model leaves out the following.
@@ -179,23 +265,28 @@ The pipeline model leaves out the following.
 - ``xl_rsp_ready`` is high throughout, so back-pressure and the hit latency
   under it are left to the testbench's back-pressure run. The second skid
   entry is never used then (an invariant checks it), so it serves only
-  back-pressure.
+  back-pressure. A replay claim that the design drops under back-pressure is
+  not modelled.
+- Claims are decided from the registers after the edge, one cycle earlier
+  than the design decides them, and land in the same cycle as there. The
+  ready register is computed from the registers before the edge, as in the
+  design.
 - With two pages in two ways no fill evicts, so the replacement toggle is
-  never used.
+  never used. Misses go on after the first fills only through faults and
+  invalidations.
 - One context, so the sweep clears every way and disabled contexts are not
   modelled.
 - A walk starts one cycle after its leader is allocated unless grants are held,
   and its result may arrive in any later cycle. The sweep starts as soon as
   the port has no walk outstanding and no fill claimed.
-- The reset sweep and the replay buffer's size in the design (six entries) are
-  not modelled. With two entries and one replay entry the port accepts at a
-  lower rate once the miss queue is full, which is an effect of the reduced
-  size.
-- The pipeline model predates the rule that a fault result closes its
-  miss-queue entry to new followers. In the model a follower may still join
-  an entry that holds a fault, which the design no longer allows, so the
-  model admits more behaviours than the design. The model was not run again
-  after that change.
+- The reset sweep is not modelled. The design's four miss-queue entries are
+  two here. With six places there is no invalidation, and with invalidations
+  there are four places.
+- The liveness check is left out of ``model-pipeline_kept`` (constant
+  ``CHECK_LIVENESS``), because rumur's proof of it ran for more than an hour
+  at six places after the states were explored in about two minutes. Deadlock
+  freedom there rests on the deadlock check and on the bound, which every
+  waiting miss meets. The runs with four places include it.
 
 5 Findings and decisions
 ========================
@@ -266,7 +357,33 @@ F10    pipeline 0      Closing every entry at the sweep, as the plan states,
                        extra walk is accepted. Closing only entries that hold
                        a result or a granted walk would avoid it, but it is
                        not the plan's rule and was not checked.
+F11    pipeline 0,     Open. The plan's replay rule breaks its own bound. An
+       RULE_QUEUE      entry that frees while the head's claim waits for the
+                       SRAM (a fill has claimed the cycle after next), or while
+                       another replay is in flight, is not yet reserved, and a
+                       follower compared in the next cycle takes it. The head
+                       then waits for a further free, and each such steal
+                       adds one. The budget by place breaks in 8 cycles and
+                       the budget of six frees in 37. The proposed rule
+                       (RULE_KEPT) keeps one free entry for every waiting
+                       miss: while the buffer holds a miss, a follower takes a
+                       free entry only when more entries are free than misses
+                       wait (the one being replayed included) and otherwise
+                       joins the tail. It meets the budget by place at both
+                       sizes.
+F12    pipeline 6      ``xl_req_ready`` counts free miss-queue entries as places
+                       only while the replay buffer is empty. While it holds a
+                       miss, a new miss that leads must join its tail, so an
+                       entry is no place for it. The hazard run of this
+                       variant was not made at b079873.
+F13    pipeline 5      A fault result closes its entry in the cycle it
+                       arrives, and the merge compare of that cycle already
+                       sees it closed. Otherwise a follower joins a fault that
+                       is never written (the design review's O6).
 =====  ==============  =========================================================
+
+The old replay rule (``model-old-replay``, section 4.3) breaks the budget of
+six frees, which is the failure that the queue was made to remove.
 
 6 Directed bench cases
 ======================
@@ -338,6 +455,20 @@ C7     F5         Port 0 misses pages L and M first, and the bench holds
                   is released at R + 12, so K can take G's freed entry while
                   tag 2 waits. Check: tags 1 and 2 return G's PPN and tag 3
                   K's.
+C8     F11        Port 0, all four entries busy with leaders of pages A, B, C
+                  and D, whose leaf responses the bench holds. Page A's leaf
+                  entry is invalid, so its walk faults. A second lookup of B
+                  (tag 2) is accepted, misses and waits in the replay buffer
+                  as its only miss. The bench releases A's fault one cycle
+                  before B's leaf response, so A's entry frees in the cycle
+                  after B's result arrives, when B's fill holds the SRAM
+                  cycle that the replay would claim. A third lookup of B (tag 3)
+                  is accepted so that it is compared in the cycle after A's
+                  entry frees, stepped over offsets -3 to +3 around that
+                  cycle. Check: tag 2 is answered before tag 3, since under
+                  the plan's order the waiting miss takes the first freed
+                  entry. A probe of the replay buffer may check instead that
+                  tag 2 is replayed at the first entry free after it joined.
 =====  =========  =============================================================
 
 Every case ends with the checks that every run makes: each accepted lookup is
