@@ -3585,16 +3585,24 @@ module iriomote_mmu_tb;
   // ==========================================================================
 
   // One port holds four walks and one waiting miss, then takes a miss to a
-  // new page in every cycle that it is ready. Walks read only their leaf,
-  // so entries free at a steady rate. The longest wait from acceptance to
-  // answer, and the most answers of later lookups that came before a
-  // lookup's own, are printed for each stream length.
+  // new page in every cycle that it is ready. Every lookup misses and leads
+  // a walk that reads only its leaf, so each answer stands for one entry,
+  // and with xl_rsp_ready high an entry frees within 33 cycles of its
+  // answer. A waiting miss is replayed by the sixth entry that frees after
+  // it joined, and no later lookup takes an entry before it. Between its
+  // acceptance and its answer a lookup therefore sees at most 14 answers of
+  // others: 6 for the entries freed up to its replay, 2 for entries freed
+  // before it joined, 3 for entries answered but not yet filled, and 3 for
+  // the other entries while its own walk runs. Only those three can answer
+  // a later lookup first, since the walks are alike.
   localparam int STARVE_PORT     = 4;
   localparam int STARVE_CONTEXT  = 14;
   localparam int STARVE_REGIONS  = 3;
   localparam int STARVE_HELD     = 5;
   localparam int STARVE_SHORT    = 96;
   localparam int STARVE_LONG     = 384;
+  localparam int STARVE_ANSWERS  = 14;
+  localparam int STARVE_PASSED   = 3;
 
   // Longest wait of a miss from acceptance to answer on this stream
   localparam int REPLAY_WAIT_BOUND = 400;
@@ -3612,15 +3620,18 @@ module iriomote_mmu_tb;
 
   task automatic replay_stream(int length);
     int        first;
+    int        last;
     longint    start;
     longint    wait_cycles;
     longint    longest_wait;
     int        longest_index;
+    int        answers;
     int        passed;
+    int        most_answers;
     int        most_passed;
-    int        most_index;
     longint    total_wait;
     int        over;
+    lookup_t   lookup;
 
     // Four walks held in the miss queue, a fifth miss waiting
     first = lookup_log[STARVE_PORT].size();
@@ -3643,43 +3654,47 @@ module iriomote_mmu_tb;
     hold_all = 1'b0;
     wait_idle("replay_starvation stream", 40_000);
 
+    // Waits, answers of others seen, and later lookups answered first
+    last = lookup_log[STARVE_PORT].size();
     longest_wait = 0;
     longest_index = first;
+    most_answers = 0;
     most_passed = 0;
-    most_index = first;
     total_wait = 0;
     over = 0;
-    for (int index = first; index < lookup_log[STARVE_PORT].size(); index++) begin
-      wait_cycles = lookup_log[STARVE_PORT][index].answered - lookup_log[STARVE_PORT][index].accepted;
+    for (int index = first; index < last; index++) begin
+      lookup = lookup_log[STARVE_PORT][index];
+      wait_cycles = lookup.answered - lookup.accepted;
       total_wait += wait_cycles;
+      answers = 0;
       passed = 0;
-      for (int later = index + 1; later < lookup_log[STARVE_PORT].size(); later++) begin
-        if (lookup_log[STARVE_PORT][later].answered < lookup_log[STARVE_PORT][index].answered) begin
-          passed++;
+      for (int other = first; other < last; other++) begin
+        if (other != index && lookup_log[STARVE_PORT][other].answered > lookup.accepted
+            && lookup_log[STARVE_PORT][other].answered < lookup.answered) begin
+          answers++;
+          if (other > index) begin
+            passed++;
+          end
         end
       end
       if (wait_cycles > longest_wait) begin
         longest_wait = wait_cycles;
         longest_index = index;
       end
-      if (passed > most_passed) begin
-        most_passed = passed;
-        most_index = index;
-      end
-      if (wait_cycles > REPLAY_WAIT_BOUND) begin
+      most_answers = answers > most_answers ? answers : most_answers;
+      most_passed = passed > most_passed ? passed : most_passed;
+      if (wait_cycles > REPLAY_WAIT_BOUND || answers > STARVE_ANSWERS || passed > STARVE_PASSED) begin
         over++;
+        if (over <= 3) begin
+          fail($sformatf("replay_starvation: port %0d lookup %0d of %0d (tag %h, accepted %0d) waited %0d cycles (at most %0d), saw %0d answers of others (at most %0d), %0d of them to later lookups (at most %0d)",
+                         STARVE_PORT, index - first, last - first, lookup.tag, lookup.accepted, wait_cycles,
+                         REPLAY_WAIT_BOUND, answers, STARVE_ANSWERS, passed, STARVE_PASSED));
+        end
       end
     end
-    $display("replay_starvation, %0d misses: longest wait %0d cycles (lookup %0d), mean %0.1f, most answers of later lookups before one's own %0d (lookup %0d), stream taken in %0d cycles",
-             length + STARVE_HELD, longest_wait, longest_index - first,
-             real'(total_wait) / real'(length + STARVE_HELD), most_passed, most_index - first,
-             lookup_log[STARVE_PORT][lookup_log[STARVE_PORT].size() - 1].accepted - start);
-    if (over > 0) begin
-      fail($sformatf("replay_starvation: %0d of %0d misses on port %0d waited more than %0d cycles, the longest lookup %0d (tag %h, accepted %0d) %0d cycles",
-                     over, length + STARVE_HELD, STARVE_PORT, REPLAY_WAIT_BOUND, longest_index - first,
-                     lookup_log[STARVE_PORT][longest_index].tag, lookup_log[STARVE_PORT][longest_index].accepted,
-                     longest_wait));
-    end
+    $display("replay_starvation, %0d misses: longest wait %0d cycles (lookup %0d), mean %0.1f, most answers of others while outstanding %0d, most answers of later lookups before one's own %0d, %0d lookups over a bound, stream taken in %0d cycles",
+             last - first, longest_wait, longest_index - first, real'(total_wait) / real'(last - first),
+             most_answers, most_passed, over, lookup_log[STARVE_PORT][last - 1].accepted - start);
   endtask
 
   task automatic run_replay_starvation();
