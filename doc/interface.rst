@@ -345,16 +345,19 @@ read at edges j - 2 and j - 1 and the lookup itself would number more than
 four. A port never holds more than one
 accepted lookup that has not been read.
 
-``xl_req_ready`` is high at edge e only if at most one response is in the
-queue after edge e - 1 and every lookup accepted before edge e has been read
-or is read at edge e. The other causes of section 3.1 can hold it low as
-well. While ``xl_rsp_ready`` is held low, a port therefore accepts lookups
-only until five responses that do not wait on a walk are owed, four in the
-queue and one in the request register. Lookups that miss leave the pipeline
-for the miss queue and do not count.
+Unless another cause of section 3.1 holds it low, ``xl_req_ready`` is high
+at edge e exactly when at most one response is in the queue after edge
+e - 1. A lookup is held in the request register only while two or more
+responses are in the queue, so it adds no condition of its own. A miss answer
+that waits outside the queue is not counted, although the port drops
+``xl_req_ready`` at one edge in every five while it waits (section 3.1).
+While ``xl_rsp_ready`` is held low, a port therefore accepts lookups only
+until five responses that do not wait on a walk are owed, four in the queue
+and one in the request register. Lookups that miss leave the pipeline for the
+miss queue and do not count.
 
-With every lookup a hit, no miss answer waiting and no other stall, the
-acceptance under back-pressure is exactly as the next table gives.
+With every lookup a hit and no stall other than those named, the acceptance
+under back-pressure is exactly as the next table gives.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +375,13 @@ acceptance under back-pressure is exactly as the next table gives.
        ``xl_rsp_ready`` is held low and a lookup is offered in every cycle
      - Exactly five lookups are accepted, at five consecutive edges, and no
        more until a response is taken.
+   * - One response is held at the head with ``xl_rsp_ready`` low, a miss
+       answer waits for the queue to empty, and a lookup is offered in every
+       cycle. The first lookup is accepted at edge e1
+     - Lookups are accepted at every edge from e1 to e1 + 3 that is not a gap
+       edge of the waiting answer, so three or four in all, and then none
+       until a response is taken. The answer enters only once the queue has
+       emptied.
 
 4 Page-table walk
 =================
