@@ -128,6 +128,9 @@ proc fanin_registers {iterm levels} {
 # reset gate stands between the stage and the register it samples.
 proc first_stage {inst clock} {
   foreach source [fanin_registers [$inst findITerm D] 4] {
+    if {[$source findITerm CLK] eq "NULL"} {
+      continue
+    }
     set source_clock [clock_source [$source findITerm CLK]]
     if {$source_clock ne "" && $source_clock ne $clock} {
       return 1
