@@ -182,8 +182,7 @@ it as a leader or as a follower, and a replay that hits takes no entry, which
 passes to the next head. A waiting miss is therefore replayed no later than
 at the sixth entry that frees after it joined the buffer, one for each place
 ahead of it and its own. An entry frees once it has been answered and, unless
-its result is a fault or an invalidation closed it, its fill has been
-written. Without the order, a lookup compared between a replay's claim and
+its result is a fault, its fill has been written. Without the order, a lookup compared between a replay's claim and
 its compare took the freed entry, the replay missed again, and under a steady
 stream of new misses the oldest miss was never replayed.
 
