@@ -3581,6 +3581,209 @@ module iriomote_mmu_tb;
   endtask
 
   // ==========================================================================
+  // INVALIDATE edges and the sets it reaches
+  // ==========================================================================
+
+  // Every port holds pages of the swept context in the first and the last
+  // sets, then an INVALIDATE is accepted with no walk outstanding and the
+  // next word waiting. cfg_ready and every xl_req_ready must follow the
+  // edges of the specification, and the first lookup of each page after it
+  // must read its leaf again.
+  localparam int SWEEP_CONTEXT = 10;
+  localparam int SWEEP_FIRST   = 520;
+  localparam int SWEEP_SETS    = 8;
+  localparam int SWEEP_TRIALS  = 2;
+
+  function automatic int sweep_set(int index);
+    int sets [SWEEP_SETS] = '{64, 65, 127, 128, 252, 253, 254, 255};
+    return sets[index];
+  endfunction
+
+  task automatic sweep_trial(int trial);
+    bit [35:0] vpn [NUM_PORTS][SWEEP_SETS];
+    bit [39:0] leaf [NUM_PORTS][SWEEP_SETS];
+    int        reads [NUM_PORTS][SWEEP_SETS];
+    bit [27:0] root;
+    longint    header;
+    longint    reads_before;
+    bit        ready_seen;
+    string     late;
+
+    root = stimulus::root_a[SWEEP_CONTEXT];
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < SWEEP_SETS; index++) begin
+        vpn[port][index] = stimulus::hot_vpn() + 36'(sweep_set(index));
+        stimulus::map_range(root, vpn[port][index], 1, 0, 0);
+        leaf[port][index] = mmu_reference::path_address(root, vpn[port][index], 3);
+        stimulus::request(port, 4'(SWEEP_CONTEXT), vpn[port][index]);
+      end
+    end
+    wait_idle("pages of the context to be swept");
+    cycles(FILL_SETTLE + 4);
+
+    // Held by the TLBs: a second lookup reads nothing
+    reads_before = axi_reads;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < SWEEP_SETS; index++) begin
+        stimulus::request(port, 4'(SWEEP_CONTEXT), vpn[port][index]);
+      end
+    end
+    wait_idle("pages held before the INVALIDATE");
+    if (axi_reads != reads_before) begin
+      fail($sformatf("INVALIDATE sets, trial %0d: %0d AXI reads for pages that every TLB should hold", trial,
+                     axi_reads - reads_before));
+    end
+    cycles(70);
+
+    // Header, then a word that waits for cfg_ready
+    stimulus::invalidate(4'(SWEEP_CONTEXT));
+    stimulus::config_word({4'd0, 28'(stimulus::random32())});
+    while (!inval_active) begin
+      @(posedge clk_core);
+    end
+    header = inval_header;
+    ready_seen = 1'b0;
+    late = "";
+    while (core_cycle <= header + SWEEP_FIRST + 2) begin
+      @(posedge clk_core);
+      if (core_cycle > header && core_cycle < header + SWEEP_FIRST && cfg_ready !== 1'b0) begin
+        fail($sformatf("INVALIDATE sets, trial %0d: cfg_ready high at edge a + %0d, low until a + %0d expected",
+                       trial, core_cycle - header, SWEEP_FIRST - 1));
+        break;
+      end
+      if (core_cycle >= header + 4 && core_cycle < header + SWEEP_FIRST && xl_req_ready !== '0) begin
+        fail($sformatf("INVALIDATE sets, trial %0d: xl_req_ready %b at edge a + %0d, every port low from a + 4 to a + %0d expected",
+                       trial, xl_req_ready, core_cycle - header, SWEEP_FIRST - 1));
+        break;
+      end
+      if (core_cycle == header + SWEEP_FIRST) begin
+        ready_seen = cfg_ready === 1'b1 && xl_req_ready === '1;
+      end
+    end
+    if (!ready_seen) begin
+      fail($sformatf("INVALIDATE sets, trial %0d: cfg_ready %b and xl_req_ready %b at edge a + %0d, all high expected",
+                     trial, cfg_ready, xl_req_ready, SWEEP_FIRST));
+    end
+    wait_config();
+
+    // Every page misses once and reads its leaf
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < SWEEP_SETS; index++) begin
+        reads[port][index] = read_count[leaf[port][index]];
+        stimulus::request(port, 4'(SWEEP_CONTEXT), vpn[port][index]);
+      end
+    end
+    wait_idle("lookups after the INVALIDATE");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < SWEEP_SETS; index++) begin
+        if (read_count[leaf[port][index]] != reads[port][index] + 1) begin
+          fail($sformatf("INVALIDATE sets, trial %0d: port %0d page %h in set %0d made %0d leaf reads after the INVALIDATE of its context, expected 1",
+                         trial, port, vpn[port][index], sweep_set(index),
+                         read_count[leaf[port][index]] - reads[port][index]));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_sweep_sets();
+    cycle_limit = core_cycle + 20_000;
+    enable_context(SWEEP_CONTEXT, stimulus::root_a[SWEEP_CONTEXT]);
+    wait_config();
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      sweep_trial(trial);
+    end
+  endtask
+
+  // ==========================================================================
+  // Walk-cache sets
+  // ==========================================================================
+
+  // After a core reset, level-2 regions that share VA[47:30] are walked one
+  // at a time, two regions in each of two sets that differ in one index
+  // bit, for every bit. Each set then holds two keys, so a second page of
+  // every region must read only its leaf. An index bit that one way drops
+  // puts a key into the neighbouring set, where it evicts one.
+  localparam int CACHE_CONTEXT = 11;
+  localparam int CACHE_KEYS    = 32;
+
+  function automatic bit [7:0] cache_set(bit [26:0] prefix, bit [1:0] level);
+    return prefix[7:0] ^ prefix[15:8] ^ prefix[23:16] ^ {5'b0, prefix[26:24]} ^ {level, level, level, level};
+  endfunction
+
+  task automatic run_walk_cache_sets();
+    bit [17:0] high;
+    bit [8:0]  middle [CACHE_KEYS];
+    bit [7:0]  set_of [CACHE_KEYS];
+    bit        used [256];
+    bit [7:0]  base;
+    bit [7:0]  level_base;
+    bit [35:0] vpn;
+    bit [27:0] root;
+    longint    reads_before;
+    int        key;
+    int        start;
+
+    cycle_limit = core_cycle + 40_000;
+
+    // Empty walk cache
+    pulse_core_reset(5.0 * CORE_PERIOD);
+    wait_ready("core reset before the walk-cache sets");
+    root = stimulus::root_a[CACHE_CONTEXT];
+    enable_context(CACHE_CONTEXT, root);
+    wait_config();
+
+    // Two sets per index bit, clear of the level-0 and level-1 sets
+    high = 18'(stimulus::random32());
+    used[cache_set({high[17:9], 18'd0}, 2'd0)] = 1'b1;
+    used[cache_set({high, 9'd0}, 2'd1)] = 1'b1;
+    level_base = cache_set({high, 9'd0}, 2'd2);
+    start = int'(stimulus::random_below(256));
+    key = 0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      for (int step = 0; step < 256; step++) begin
+        base = 8'(start + 37 * step);
+        if (!used[base] && !used[base ^ (8'd1 << bit_index)]) begin
+          break;
+        end
+      end
+      used[base] = 1'b1;
+      used[base ^ (8'd1 << bit_index)] = 1'b1;
+      for (int pair = 0; pair < 2; pair++) begin
+        set_of[key] = pair == 0 ? base : base ^ (8'd1 << bit_index);
+        middle[key] = {1'b0, set_of[key] ^ level_base};
+        set_of[key + 1] = set_of[key];
+        middle[key + 1] = {1'b1, set_of[key] ^ level_base ^ 8'd1};
+        key += 2;
+      end
+    end
+
+    // First pages, one walk at a time
+    for (key = 0; key < CACHE_KEYS; key++) begin
+      if (cache_set({high, middle[key]}, 2'd2) != set_of[key]) begin
+        fail($sformatf("walk-cache sets: key %0d computed in set %h, planned %h", key,
+                       cache_set({high, middle[key]}, 2'd2), set_of[key]));
+      end
+      vpn = {high, middle[key], 9'(64 + 2 * (key / NUM_PORTS))};
+      stimulus::map_range(root, vpn, 2, 0, 0);
+      stimulus::request(key % NUM_PORTS, 4'(CACHE_CONTEXT), vpn);
+      wait_idle("first walk of a walk-cache key");
+    end
+    cycles(80);
+
+    // Second pages read their leaf alone
+    for (key = 0; key < CACHE_KEYS; key++) begin
+      vpn = {high, middle[key], 9'(64 + 2 * (key / NUM_PORTS) + 1)};
+      reads_before = axi_reads;
+      stimulus::request(key % NUM_PORTS, 4'(CACHE_CONTEXT), vpn);
+      wait_idle("second walk of a walk-cache key");
+      if (axi_reads - reads_before != 1 || !read_count.exists(mmu_reference::path_address(root, vpn, 3))) begin
+        fail($sformatf("walk-cache sets: page %h (level-2 key %0d of 2 in set %h, index bit %0d) made %0d AXI reads, expected its leaf only",
+                       vpn, key % 2 + 1, set_of[key], key / 4, axi_reads - reads_before));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Replay order under a stream of misses
   // ==========================================================================
 
@@ -3748,6 +3951,8 @@ module iriomote_mmu_tb;
       "hit_rate_misses":   run_hit_rate_misses();
       "toggle_fills":      run_toggle_fills();
       "replay_starvation": run_replay_starvation();
+      "sweep_sets":        run_sweep_sets();
+      "walk_cache_sets":   run_walk_cache_sets();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
