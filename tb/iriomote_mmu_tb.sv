@@ -3784,6 +3784,206 @@ module iriomote_mmu_tb;
   endtask
 
   // ==========================================================================
+  // Acceptance with xl_rsp_ready low
+  // ==========================================================================
+
+  // Hits only, with no miss answer waiting, so the edges of the answer
+  // queue are exact. A port taking a lookup in every cycle sees
+  // xl_rsp_ready low for L cycles from edge t, and an idle port is offered
+  // a lookup in every cycle while xl_rsp_ready is held low.
+  localparam int QUEUE_CONTEXT = 13;
+  localparam int QUEUE_HOT     = 8;
+  localparam int QUEUE_OWED    = 5;
+
+  // Edges of a port's accepted lookups or answers within [first, last]
+  function automatic string edges_between(int port, longint first, longint last, bit answers);
+    string  text;
+    longint edge_number;
+    text = "";
+    foreach (lookup_log[port][index]) begin
+      edge_number = answers ? lookup_log[port][index].answered : lookup_log[port][index].accepted;
+      if (edge_number >= first && edge_number <= last) begin
+        text = {text, $sformatf(" %0d", edge_number - first)};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic pause_trial(bit [35:0] hot [NUM_PORTS], int trial);
+    longint t;
+    int     length [NUM_PORTS];
+    string  expected;
+    string  seen;
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 80; index++) begin
+        stimulus::request(port, 4'(QUEUE_CONTEXT), hot[port] + 36'(index % QUEUE_HOT));
+      end
+    end
+    t = core_cycle + 30;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      length[port] = 1 + (port + trial) % 6;
+      hold_from[port] = t;
+      hold_until[port] = t + length[port] - 1;
+    end
+    wait_idle("lookups around a pause of xl_rsp_ready");
+
+    // Edges counted from t
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      expected = $sformatf(" 0 %0d", length[port] + 3);
+      seen = edges_between(port, t, t + length[port] + 3, 1'b0);
+      if (seen != expected) begin
+        fail($sformatf("pause of %0d cycles on port %0d: lookups accepted at t +%s, expected t +%s",
+                       length[port], port, seen, expected));
+      end
+      expected = "";
+      for (int edge_number = length[port]; edge_number <= length[port] + 4; edge_number++) begin
+        expected = {expected, $sformatf(" %0d", edge_number)};
+      end
+      expected = {expected, $sformatf(" %0d", length[port] + 7)};
+      seen = edges_between(port, t, t + length[port] + 7, 1'b1);
+      if (seen != expected) begin
+        fail($sformatf("pause of %0d cycles on port %0d: responses taken at t +%s, expected t +%s",
+                       length[port], port, seen, expected));
+      end
+      hold_from[port] = -1;
+      hold_until[port] = -1;
+    end
+  endtask
+
+  task automatic held_from_idle(bit [35:0] hot [NUM_PORTS], int trial);
+    longint start;
+    longint release_edge;
+    string  expected;
+    string  seen;
+
+    start = core_cycle + 4;
+    release_edge = start + 24 + trial;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hold_from[port] = start - 2;
+      hold_until[port] = release_edge;
+      for (int index = 0; index < 20; index++) begin
+        stimulus::request(port, 4'(QUEUE_CONTEXT), hot[port] + 36'(index % QUEUE_HOT), 0, start - 1);
+      end
+    end
+    wait_cycle(release_edge + 1);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      seen = edges_between(port, start - 2, release_edge, 1'b0);
+      expected = "";
+      for (int index = 0; index < QUEUE_OWED; index++) begin
+        expected = {expected, $sformatf(" %0d", index + 2)};
+      end
+      if (seen != expected) begin
+        fail($sformatf("idle port %0d offered a lookup in every cycle with xl_rsp_ready held low: accepted at s +%s, expected s +%s",
+                       port, seen, expected));
+      end
+      hold_from[port] = -1;
+      hold_until[port] = -1;
+    end
+    wait_idle("lookups offered with xl_rsp_ready held low");
+  endtask
+
+  // A miss answer waits while one hit response is held in the queue. With
+  // no lookup offered, xl_req_ready may drop only for the waiting answer
+  // (one edge in five) and for the fill of its result.
+  localparam int WAITING_EDGES = 20;
+
+  function automatic string low_list(int low [NUM_PORTS]);
+    string text;
+    text = "";
+    foreach (low[port]) begin
+      text = {text, $sformatf(" %0d", low[port])};
+    end
+    return text;
+  endfunction
+
+  task automatic answer_waits(bit [35:0] hot [NUM_PORTS], int trial);
+    bit [35:0] vpn [NUM_PORTS];
+    bit [39:0] leaf [NUM_PORTS];
+    longint    from;
+    longint    returned;
+    int        low [NUM_PORTS];
+    int        allowed;
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      vpn[port] = toggle_page(port, hot[port]);
+      stimulus::map_range(stimulus::root_a[QUEUE_CONTEXT], vpn[port], 1, 0, 0);
+      leaf[port] = mmu_reference::path_address(stimulus::root_a[QUEUE_CONTEXT], vpn[port], 3);
+      release_cycle[leaf[port]] = NEVER;
+      stimulus::request(port, 4'(QUEUE_CONTEXT), vpn[port]);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      wait_read(leaf[port], "miss held for a waiting answer");
+    end
+
+    // One hit held in every queue, then the results
+    from = core_cycle + 4;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hold_from[port] = from;
+      hold_until[port] = NEVER;
+      stimulus::request(port, 4'(QUEUE_CONTEXT), hot[port] + 36'(trial % QUEUE_HOT), 0, from);
+    end
+    wait_cycle(from + 12);
+    returned = core_cycle;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      release_cycle[leaf[port]] = returned;
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      while (!rvalid_cycle.exists(leaf[port]) || rvalid_cycle[leaf[port]] < returned) begin
+        @(posedge clk_core);
+      end
+    end
+    cycles(40);
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      low[port] = 0;
+    end
+    repeat (WAITING_EDGES) begin
+      @(posedge clk_core);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        low[port] += int'(xl_req_ready[port] !== 1'b1);
+      end
+    end
+    allowed = (WAITING_EDGES + 4) / 5 + 2;
+    $display("answer waiting behind a held response, trial %0d: xl_req_ready low at%s of %0d edges on ports 0 to 7",
+             trial, low_list(low), WAITING_EDGES);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (low[port] > allowed || xl_rsp_valid[port] !== 1'b1) begin
+        fail($sformatf("port %0d with one response held and a miss answer waiting: xl_req_ready low at %0d of %0d edges, at most %0d allowed (xl_rsp_valid %b)",
+                       port, low[port], WAITING_EDGES, allowed, xl_rsp_valid[port]));
+      end
+      hold_until[port] = core_cycle + 1;
+    end
+    wait_idle("answers after the held response");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hold_from[port] = -1;
+      hold_until[port] = -1;
+    end
+  endtask
+
+  task automatic run_answer_queue();
+    bit [35:0] hot [NUM_PORTS];
+    cycle_limit = core_cycle + 20_000;
+
+    enable_context(QUEUE_CONTEXT, stimulus::root_a[QUEUE_CONTEXT]);
+    wait_config();
+    set_backpressure(0);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[QUEUE_CONTEXT], hot[port], QUEUE_HOT, 0, 0);
+    end
+    warm(QUEUE_CONTEXT, hot, QUEUE_HOT);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      toggle_next[port] = 0;
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      pause_trial(hot, trial);
+      held_from_idle(hot, trial);
+      answer_waits(hot, trial);
+    end
+  endtask
+
+  // ==========================================================================
   // Replay order under a stream of misses
   // ==========================================================================
 
@@ -3953,6 +4153,7 @@ module iriomote_mmu_tb;
       "replay_starvation": run_replay_starvation();
       "sweep_sets":        run_sweep_sets();
       "walk_cache_sets":   run_walk_cache_sets();
+      "answer_queue":      run_answer_queue();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
