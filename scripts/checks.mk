@@ -11,7 +11,7 @@ SRAM_MODELS    := $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram_256x64
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad
 .PHONY: check-slvt check-slvt-bad check-floorplan-targets-bad check-final
-.PHONY: check-link-reset check-link-reset-bad
+.PHONY: check-link-reset check-link-reset-bad check-clocks check-clocks-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -206,6 +206,7 @@ check-link-reset-bad: $(RTL_FILES) tests/cases/link_reset_bad_direct.patch
 FINAL_FLOW    ?= $(FLOW)
 FINAL_DEF     := $(FINAL_FLOW)/6_final/iriomote_mmu.def
 FINAL_NETLIST := $(FINAL_FLOW)/6_final/iriomote_mmu.v
+FINAL_SPEF    := $(FINAL_FLOW)/6_final/iriomote_mmu.spef
 FINAL_CHECKS  := $(CHECKS)/final
 
 #   $(call final_check,NAME,COMMANDS)
@@ -219,8 +220,55 @@ final_checks = rm -rf $(FINAL_CHECKS) && mkdir -p $(FINAL_CHECKS) && ( passed=""
   $(call final_check,reset-rtl,$(call reset_runs,$(RTL_FILES) $(reset_rtl_sources),$(FINAL_CHECKS)/reset_rtl)); \
   $(call final_check,reset-netlist,$(call reset_runs,$(call sim_file_list,$(CHECKS)/cells/models.f) $(FINAL_NETLIST),$(FINAL_CHECKS)/reset_netlist)); \
   $(call final_check,link-reset,$(call link_reset_trace,$(FINAL_NETLIST),$(FINAL_CHECKS)/link_reset_log.txt)); \
+  $(call final_check,clocks,$(call clock_report,$(FINAL_DEF),$(call final_parasitics,SS),$(call final_parasitics,FF),$(FINAL_CHECKS)/clocks.rpt,$(FINAL_CHECKS)/clocks_log.txt)); \
   echo; echo "own checks of $(FINAL_FLOW)/6_final, passed:$${passed:- none}, failed:$${failed:- none}"; \
   test -z "$$failed" )
 
-check-final: $(CHECKS)/cells/models.f $(FINAL_DEF) $(FINAL_NETLIST) $(RTL_FILES)
+check-final: $(CHECKS)/cells/models.f $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(RTL_FILES)
 	@$(final_checks)
+
+# ----------------------------------------------------------------------------
+# Clock trees and SRAM clock leads of the final design
+# ----------------------------------------------------------------------------
+
+# Each SRAM must be clocked ahead of every register that drives its inputs
+# by this window at FF (Iriomote-MMU design plan, section 4, with the taps in
+# section 5.5)
+SRAM_LEAD_MIN_PS := 20
+SRAM_LEAD_MAX_PS := 30
+
+# The sign-off command's extraction is read where its run of this flow is
+# newer than the final layout, as in make signoff, because sign-off times
+# with it and its own via resistances, and the flow's extraction, read
+# otherwise, can place an SRAM lead a few picoseconds apart from it. Both use
+# one set of rules for every corner.
+#   $(call final_parasitics,CORNER)
+final_parasitics = $$(if [ "$(FINAL_FLOW)" = "$(FLOW)" ] && [ $(SIGNOFF_OUT)/parasitics/$(1).spef -nt $(FINAL_DEF) ]; \
+  then echo $(SIGNOFF_OUT)/parasitics/$(1).spef; else echo $(FINAL_SPEF); fi)
+
+#   $(call clock_report,DEF,SS PARASITICS,FF PARASITICS,REPORT,LOG,ENVIRONMENT)
+clock_report = ( status=0; \
+  $(STAGE_ENV) $(6) CHECK_DEF=$(1) CHECK_SPEF_SLOW=$(2) CHECK_SPEF_FAST=$(3) CHECK_REPORT=$(4) \
+    SRAM_LEAD_MIN_PS=$(SRAM_LEAD_MIN_PS) SRAM_LEAD_MAX_PS=$(SRAM_LEAD_MAX_PS) \
+    $(OPENROAD) scripts/check_clocks.tcl > $(5) 2>&1 || status=1; \
+  if grep -q '^Insertion delay' $(5); then sed -n '/^Insertion delay/,$$p' $(5); else tail -5 $(5); fi; \
+  grep -q '^PASS clock report' $(5) || status=1; \
+  exit $$status )
+
+check-clocks: $(FINAL_DEF) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS)/clocks
+	@$(call clock_report,$(FINAL_DEF),$(call final_parasitics,SS),$(call final_parasitics,FF),$(CHECKS)/clocks/clocks.rpt,$(CHECKS)/clocks/log.txt)
+
+# The check must fail on a design whose port 5 SRAM is clocked from the leaf
+# net of one of its port's flip-flops, with every lead of that SRAM below the
+# window
+CLOCKS_BAD := $(CHECKS)/clocks_bad
+
+check-clocks-bad: $(FINAL_DEF) $(FINAL_SPEF) tests/cases/clocks_bad_edits.tcl
+	@mkdir -p $(CLOCKS_BAD)
+	@if $(call clock_report,$(FINAL_DEF),$(call final_parasitics,SS),$(call final_parasitics,FF),$(CLOCKS_BAD)/clocks.rpt,$(CLOCKS_BAD)/log.txt,CHECK_EDITS=tests/cases/clocks_bad_edits.tcl); then \
+	  echo "the clock report passed an SRAM clocked from a leaf net"; exit 1; \
+	elif grep 'clk moved to' $(CLOCKS_BAD)/log.txt && grep '^FAIL g_port\[5\]\..*: lead ' $(CLOCKS_BAD)/log.txt \
+	  | awk '$$6 < $(SRAM_LEAD_MIN_PS) { below = 1 } END { exit !below }'; then \
+	  echo "the clock report failed the SRAM clocked from a leaf net, as it must"; \
+	else echo "the clock report stopped without a verdict on the moved SRAM"; exit 1; fi
