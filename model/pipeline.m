@@ -11,20 +11,17 @@ const
   INVALIDATES : 0;
   SCHEDULE    : 4;
 
-  -- 0 leaves out the liveness check, whose proof runs for hours at six
-  -- replay places
-  CHECK_LIVENESS : 1;
+  -- Left out at six replay places, where rumur's proof of the liveness
+  -- property runs for far longer than the states take to explore
+  CHECK_LIVENESS : 0;
 
-  -- Replay rule. RULE_QUEUE is the queue with the head's entry reserved
-  -- from its claim, in which a follower may still take a free entry.
-  -- RULE_KEPT also keeps a free entry for every waiting miss, so a follower
-  -- takes one only when more entries are free than misses wait.
+  -- Replay rule. Under RULE_QUEUE every miss joins the tail while the
+  -- buffer holds a miss, so only the head's replay takes an entry then.
   -- RULE_LOWEST is the rule that the queue replaced: the lowest valid place
   -- is replayed, a miss waits only when no entry is free and nothing is
   -- reserved, so a newer lookup can take the freed entry.
   RULE_LOWEST : 0;
   RULE_QUEUE  : 1;
-  RULE_KEPT   : 2;
   REPLAY_RULE : RULE_QUEUE;
 
   -- Entry frees that a waiting miss may see before its replay is claimed:
@@ -32,7 +29,11 @@ const
   -- for itself
   BUDGET_BY_PLACE : 0;
 
-  -- 0 checks the plan. 1 to 6 each remove one of its rules so that
+  -- 0 watches no miss, which leaves out the budget to shrink the states
+  -- for the liveness check
+  CHECK_BOUND     : 1;
+
+  -- 0 checks the plan. 1 to 7 each remove one of its rules so that
   -- model.mk can show the counterexample that the rule prevents.
   HAZARD      : 0;
 
@@ -42,6 +43,7 @@ const
   HAZARD_CLAIM_ONE_AHEAD      : 4;
   HAZARD_FAULT_KEEPS_OPEN     : 5;
   HAZARD_READY_COUNTS_ENTRIES : 6;
+  HAZARD_FOLLOWER_TAKES_ENTRY : 7;
 
 type
   Page       : 1..PAGES;
@@ -302,7 +304,7 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
     | ( entries[arrival].state = Leader & entries[arrival].walking ) )
     & ( arrival != ENTRIES | !fault )
     & ( !header | ( inval = InvalIdle & began < INVALIDATES ) )
-    & ( !watch | !watching )
+    & ( !watch | ( CHECK_BOUND = 1 & !watching ) )
   ==>
   var
     next_entries : array [Entry] of MissEntry;
@@ -333,8 +335,8 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
     -- Places for the ready register, from the registers of this cycle. The
     -- lookups counted are the P3 miss, the P2 miss, the lookup in the skid
     -- buffer, the one that the current ready may admit and the one that the
-    -- new value admits. While the buffer holds a miss, a miss that leads
-    -- goes to its tail, so free entries count only with the buffer empty.
+    -- new value admits. Free entries are no places under the queue, since
+    -- after one miss joins the buffer every later miss joins it too.
     needed := 1;
     if ready then
       needed := needed + 1;
@@ -349,8 +351,7 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       needed := needed + 1;
     end;
     places := REPLAYS - waiting_count();
-    if REPLAY_RULE = RULE_LOWEST | waiting_count() = 0
-       | HAZARD = HAZARD_READY_COUNTS_ENTRIES then
+    if REPLAY_RULE = RULE_LOWEST | HAZARD = HAZARD_READY_COUNTS_ENTRIES then
       places := places + free_count() - (reserved ? 1 : 0);
     end;
     room_next := needed <= places;
@@ -416,16 +417,15 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
           end;
         end;
 
-        -- Only the replay may take the reserved entry
+        -- While the buffer holds a miss only the replay takes an entry.
+        -- The hazard lets a follower take any entry not reserved for a
+        -- claimed replay.
         if reserved & !stage3.replay & free_count() < 2 then
           spare := false;
         end;
-        if REPLAY_RULE = RULE_KEPT & !stage3.replay & free_count() <= waiting_count() then
-          spare := false;
-        end;
-
         queued := !stage3.replay & !spare;
-        if REPLAY_RULE != RULE_LOWEST & !stage3.replay & !found & waiting_count() > 0 then
+        if REPLAY_RULE = RULE_QUEUE & !stage3.replay & waiting_count() > 0
+           & !(found & HAZARD = HAZARD_FOLLOWER_TAKES_ENTRY) then
           queued := true;
         end;
 
