@@ -9,20 +9,19 @@ MODEL_CC      ?= gcc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck
 
-# Runs of make model, the plan's replay rule last
-MODEL_RUNS := protocol pipeline_kept pipeline_kept_invalidate pipeline pipeline_invalidate
+# Runs of make model
+MODEL_RUNS := protocol pipeline pipeline_place pipeline_invalidate pipeline_live
 
 # Pipeline variants, as constants changed in a copy of model/pipeline.m
-pipeline_invalidate_set      := REPLAYS=4 INVALIDATES=1
-pipeline_kept_set            := REPLAY_RULE=RULE_KEPT BUDGET_BY_PLACE=1 CHECK_LIVENESS=0
-pipeline_kept_invalidate_set := REPLAY_RULE=RULE_KEPT BUDGET_BY_PLACE=1 REPLAYS=4 INVALIDATES=1
-pipeline_place_set           := BUDGET_BY_PLACE=1
-pipeline_lowest_set          := REPLAY_RULE=RULE_LOWEST
+pipeline_place_set      := BUDGET_BY_PLACE=1
+pipeline_invalidate_set := BUDGET_BY_PLACE=1 REPLAYS=3 INVALIDATES=1
+pipeline_live_set       := CHECK_BOUND=0 CHECK_LIVENESS=1 REPLAYS=4 INVALIDATES=1
+pipeline_lowest_set     := REPLAY_RULE=RULE_LOWEST
 
 # Hazard variants, each expected to fail
 PROTOCOL_HAZARDS := 1 2 3 4
-PIPELINE_HAZARDS := 1 2 3 4 5 6
-pipeline_hazard_set := REPLAY_RULE=RULE_KEPT REPLAYS=4 INVALIDATES=1
+PIPELINE_HAZARDS := 1 2 3 4 5 6 7
+pipeline_hazard_set := BUDGET_BY_PLACE=1
 
 BOUND_FAILED := invariant "a waiting miss is replayed within its budget of entry frees" failed
 
@@ -38,9 +37,9 @@ $(MODEL_DIR):
 define model_set
 cp $(1) $(2).tmp; \
 for setting in $(3); do \
-  name=$${setting%%=*}; value=$${setting#*=}; \
-  sed -i "s/^\(  $$name *: *\)[A-Z_0-9]*;/\1$$value;/" $(2).tmp; \
-  grep -q "^  $$name *: *$$value;" $(2).tmp || { echo "$(2): no constant $$name"; exit 1; }; \
+  constant=$${setting%%=*}; value=$${setting#*=}; \
+  sed -i "s/^\(  $$constant *: *\)[A-Z_0-9]*;/\1$$value;/" $(2).tmp; \
+  grep -q "^  $$constant *: *$$value;" $(2).tmp || { echo "$(2): no constant $$constant"; exit 1; }; \
 done; \
 mv $(2).tmp $(2)
 endef
@@ -75,9 +74,11 @@ model-old-replay: $(MODEL_DIR)/pipeline_lowest.m
 	echo "old replay rule: bound broken after $$(grep -c '^Rule .* fired\.$$' $(MODEL_DIR)/pipeline_lowest.log) cycles," \
 	  "$$(grep -A2 'State Space Explored' $(MODEL_DIR)/pipeline_lowest.log | tail -1)"
 
-# The plan's rules removed one at a time; every variant must fail
+# The plan's rules removed one at a time; every variant must fail, and
+# every variant is run before the target fails
 model-hazards: | $(MODEL_DIR)
 	set -e; \
+	missed=""; \
 	for variant in $(addprefix protocol:,$(PROTOCOL_HAZARDS)) $(addprefix pipeline:,$(PIPELINE_HAZARDS)); do \
 	  name=$${variant%%:*}; \
 	  number=$${variant##*:}; \
@@ -88,9 +89,15 @@ model-hazards: | $(MODEL_DIR)
 	  $(RUMUR) $(RUMUR_FLAGS) --output $$stem.c $$stem.m; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$stem $$stem.c -lpthread; \
 	  if timeout 300 $$stem > $$stem.log 2>&1; then \
-	    echo "$$name hazard $$number: no counterexample"; \
-	    exit 1; \
+	    echo "$$name hazard $$number: no counterexample," \
+	      "$$(grep -A2 'State Space Explored' $$stem.log | tail -1)"; \
+	    missed="$$missed $$name:$$number"; \
+	  elif grep -q "error trace" $$stem.log; then \
+	    echo "$$name hazard $$number: $$(grep -m1 -A2 'error trace' $$stem.log | tail -1)," \
+	      "$$(grep -A2 'State Space Explored' $$stem.log | tail -1)"; \
+	  else \
+	    echo "$$name hazard $$number: no result within five minutes"; \
+	    missed="$$missed $$name:$$number"; \
 	  fi; \
-	  grep -q "error trace" $$stem.log; \
-	  echo "$$name hazard $$number: $$(grep -m1 -A2 'error trace' $$stem.log | tail -1)"; \
-	done
+	done; \
+	test -z "$$missed" || { echo "hazards without a counterexample:$$missed"; exit 1; }
