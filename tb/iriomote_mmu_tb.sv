@@ -385,6 +385,7 @@ module iriomote_mmu_tb;
   bit            hold_after_response  [NUM_PORTS];
   bit [63:0]     ready_pattern        [NUM_PORTS];
   longint        pattern_from         [NUM_PORTS];
+  longint        pattern_span         [NUM_PORTS];
   longint        ready_low_cycles     [NUM_PORTS];
   longint        last_ready_low       [NUM_PORTS];
   longint        accept_count         [NUM_PORTS];
@@ -768,6 +769,7 @@ module iriomote_mmu_tb;
       hold_until[port] = -1;
       ready_pattern[port] = '1;
       pattern_from[port] = -64;
+      pattern_span[port] = 64;
     end
   end
 
@@ -871,8 +873,8 @@ module iriomote_mmu_tb;
       // Response back-pressure
       rsp_ready_r[port] <= !backpressure_hold[port] && !stimulus::chance(backpressure_percent[port])
                            && !(core_cycle + 1 >= hold_from[port] && core_cycle + 1 <= hold_until[port])
-                           && !(core_cycle + 1 >= pattern_from[port] && core_cycle + 1 < pattern_from[port] + 64
-                                && !ready_pattern[port][core_cycle + 1 - pattern_from[port]]);
+                           && !(core_cycle + 1 >= pattern_from[port] && core_cycle + 1 < pattern_from[port] + pattern_span[port]
+                                && !ready_pattern[port][(core_cycle + 1 - pattern_from[port]) % 64]);
     end
   end
 
@@ -3439,6 +3441,9 @@ module iriomote_mmu_tb;
   localparam int TOGGLE_LOOKUPS  = 96;
   localparam int TOGGLE_OFFSETS  = 28;
   localparam int TOGGLE_DEADLINE = 600;
+  localparam int TOGGLE_LONG_OFFSETS = 24;
+  localparam int TOGGLE_LONG_LOOKUPS = 160;
+  localparam int TOGGLE_LONG_SPAN    = 200;
 
   int        toggle_next [NUM_PORTS];
 
@@ -3470,8 +3475,18 @@ module iriomote_mmu_tb;
     return pattern;
   endfunction
 
+  // Low for a cycles, then high for b, over the whole pattern
+  function automatic bit [63:0] duty_pattern(int low, int high);
+    bit [63:0] pattern;
+    for (int index = 0; index < 64; index++) begin
+      pattern[index] = index % (low + high) >= low;
+    end
+    return pattern;
+  endfunction
+
   task automatic toggle_fill_trial(bit [NUM_PORTS-1:0] group, bit [35:0] hot [NUM_PORTS], int offset,
-                                   int spacing, int shift, bit [63:0] pattern, int miss_period);
+                                   int spacing, int shift, bit [63:0] pattern, int miss_period,
+                                   int lookups = TOGGLE_LOOKUPS, int span = 64);
     bit [35:0] vpn;
     bit [39:0] leaf [NUM_PORTS][2];
     int        first [NUM_PORTS];
@@ -3508,9 +3523,10 @@ module iriomote_mmu_tb;
       end
       ready_pattern[port] = pattern;
       pattern_from[port] = start;
+      pattern_span[port] = span;
       release_cycle[leaf[port][0]] = start + offset;
       release_cycle[leaf[port][1]] = start + offset + spacing;
-      for (int index = 0; index < TOGGLE_LOOKUPS; index++) begin
+      for (int index = 0; index < lookups; index++) begin
         if (index % miss_period == 2 || index % miss_period == 3) begin
           vpn = toggle_page(port, hot[port]);
           stimulus::map_range(stimulus::root_a[TOGGLE_CONTEXT], vpn, 1, 0, 0);
@@ -3521,7 +3537,7 @@ module iriomote_mmu_tb;
       end
     end
 
-    deadline = start + TOGGLE_DEADLINE;
+    deadline = start + TOGGLE_DEADLINE * lookups / TOGGLE_LOOKUPS;
     do begin
       @(posedge clk_core);
       busy = 1'b0;
@@ -3536,11 +3552,12 @@ module iriomote_mmu_tb;
         if (lookup_log[port][index].answered < 0) begin
           fail($sformatf("toggle_fills offset %0d spacing %0d: port %0d tag %h (vaddr %h) accepted at %0d is not answered after %0d cycles",
                          offset, spacing, port, lookup_log[port][index].tag, lookup_log[port][index].vaddr,
-                         lookup_log[port][index].accepted, TOGGLE_DEADLINE));
+                         lookup_log[port][index].accepted, deadline - start));
         end
       end
       ready_pattern[port] = '1;
       pattern_from[port] = -64;
+      pattern_span[port] = 64;
     end
     if (busy) begin
       dump_wanted = 1'b1;
@@ -3572,6 +3589,13 @@ module iriomote_mmu_tb;
       toggle_fill_trial(TOGGLE_GROUP, hot, offset, 1 + offset % 2, (offset + 1) % 4, random_pattern(3, 60), 6);
       toggle_fill_trial(TOGGLE_GROUP, hot, offset, 2, (offset + 2) % 4, toggle_pattern(4 + offset % 3, 60, 3), 4);
       toggle_fill_trial(TOGGLE_GROUP, hot, offset, 3, (offset + 3) % 4, random_pattern(3, 60), 4);
+    end
+
+    // Longer streams with a miss in every third lookup, under a pattern
+    // that repeats for the whole trial
+    for (int offset = 0; offset < TOGGLE_LONG_OFFSETS; offset++) begin
+      toggle_fill_trial(TOGGLE_GROUP, hot, offset, 1 + offset % 3, offset % 4, duty_pattern(2, 2), 3,
+                        TOGGLE_LONG_LOOKUPS, TOGGLE_LONG_SPAN);
     end
 
     arready_percent = 80;
