@@ -2,12 +2,19 @@
 # closing_settings.tcl : repair margins from the clock tree on
 # ============================================================================
 
-# Setup is repaired 10 ps past the target for the wires still to come. Hold
-# is repaired 22 ps past it, since the extracted fast corner reads lower,
-# most on long input wires. A margin of 8 ps left 5 ps after extraction, and
-# 22 ps leaves 13 ps, where sign-off is to keep 10 to 15 ps.
+# Setup is repaired 10 ps past the target for the wires still to come.
 set setup_margin         10
-set hold_margin          22
+
+# Hold margins by parasitics
+# Against sign-off, one hold endpoint in a hundred read 5 to 6 ps better on
+# the placement estimate than after extraction, and none read more than
+# 4.2 ps better on the flow's own extraction. The global routes are repaired
+# to the target alone, since their error is larger (7 ps for one endpoint in
+# a hundred), and the ECO after detailed routing pads what extraction leaves
+# under its margin.
+set placed_hold_margin    5
+set routed_hold_margin    0
+set extracted_hold_margin 5
 
 # Slew and load are repaired a fifth inside their limits after the hold
 # buffers, since extraction read long nets slower than the global routes.

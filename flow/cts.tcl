@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/settings.tcl
+source flow/sram_clock_wires.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -20,16 +21,16 @@ set clock_cluster_span   25
 
 # SRAM clocks
 # Each SRAM joins the register tree above the leaves of the registers that
-# drive its inputs, 20 to 30 ps ahead of them at FF, where the lead serves
-# the SRAM's hold. Most of those registers sit behind a clock gate, which
-# counts as a level, and the walk-cache SRAMs stand far from theirs, so up
-# to four levels are tried.
-set sram_clock_lead      25
-set sram_lead_window     {20 30}
+# drive its inputs, 30 to 40 ps ahead of them at FF. The lead serves the
+# SRAM's hold and its read path, and is paid from the setup slack into its
+# inputs, which had 160 ps at SS. Most of those registers sit behind a clock
+# gate, which counts as a level, and the walk-cache SRAMs stand far from
+# theirs, so up to four levels are tried.
+set sram_clock_lead      35
+set sram_lead_window     {30 40}
 set sram_lead_scene      fast
 set sram_clock_levels    {1 2 3 4}
 set sram_tap_tries       6
-set sram_net_layer       M6
 set sram_clock_drivers   {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Scan enable tree
@@ -316,13 +317,10 @@ dict for {sram clock_net} $srams {
   dict set taps $sram [list $sram_driver $registers $candidates]
 }
 
-# The SRAM clock nets are long and the router takes them up to M6 and M7.
-# With the platform's signal estimate, the leads at FF read 8 to 39 ps less
-# than after extraction, and a walk-cache SRAM put 15.7 ps ahead at SS was
-# 54.6 ps ahead once extracted. With M6's resistance and capacitance the
-# leads came within 7 ps of the extracted ones. The clock nets of the tree
-# keep their own estimate.
-set_wire_rc -signal -layer $sram_net_layer
+# The SRAM clock nets are estimated on M6 (sram_clock_wires.tcl), where
+# the leads came within 7 ps of the extracted ones. The clock nets of the
+# tree keep their own estimate.
+set_wire_rc -signal -layer $sram_clock_layer
 
 # Every candidate is tried with each driver size, the driver standing beside
 # the net's driver, and the pair that clocks the SRAM nearest the planned

@@ -6,7 +6,7 @@ source flow/common.tcl
 source flow/settings.tcl
 source flow/timing_report.tcl
 
-load_closing_stage 5_route/5_2_detail_route 1
+load_closing_stage 5_route/5_3_hold_eco 1
 
 # Decap cells placed after routing can break spacing to the wires, so the
 # rows are closed with plain fill, of each threshold voltage in use, since a
@@ -30,6 +30,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set cell_count 0
 set cell_area  0.0
 set sram_area  0.0
+set hold_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -38,6 +39,9 @@ foreach inst [$block getInsts] {
   } elseif {[$master getName] ni $fill_cells && ![string match TAPCELL* [$master getName]]} {
     incr cell_count
     set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
   }
 }
 
@@ -84,6 +88,7 @@ write_timing_report $flow_dir/6_final/timing.rpt 40
 set report [open $flow_dir/6_final/final.rpt w]
 puts $report [format "%-28s %12d" "standard cells" $cell_count]
 puts $report [format "%-28s %12.1f um2" "standard cell area" $cell_area]
+puts $report [format "%-28s %12d" "hold cells" $hold_count]
 puts $report [format "%-28s %12.1f um2" "SRAM area" $sram_area]
 puts $report [format "%-28s %12.2f %%" "routed utilization" [expr {100 * ($cell_area + $sram_area) / $die_area}]]
 puts $report [format "%-28s %12s" "connected ports buffered" "$buffered_count of $port_count"]
@@ -92,6 +97,8 @@ foreach corner {slow fast} {
   puts $report [format "%-28s %12.1f ps" "total negative slack $corner" [total_negative_slack -max -scene $corner]]
   puts $report [format "%-28s %12.1f ps" "worst hold slack $corner" [worst_slack -min -scene $corner]]
 }
+puts $report [format "%-28s %12d" "pins over slew limit" [sta::max_slew_violation_count]]
+puts $report [format "%-28s %12d" "pins over load limit" [sta::max_capacitance_violation_count]]
 if {[llength $unbuffered]} {
   puts $report "ports without a buffer: [lsort -dictionary $unbuffered]"
 }

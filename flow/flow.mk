@@ -25,7 +25,7 @@ endef
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts route final gds views flow ci-flow image check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan place cts route eco final gds views flow ci-flow image check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -74,14 +74,15 @@ $(FLOW)/3_place/iriomote_mmu.def $(FLOW)/3_place/iriomote_mmu.v: $(FLOW)/3_place
 # Clock trees, then setup and hold repair against both corners
 CLOSING_TCL := $(COMMON_TCL) $(SDC_FUNC) $(SDC_FLOW) flow/timing_report.tcl
 
-$(FLOW)/4_cts/cts.sha: $(FLOW)/3_place/iriomote_mmu.odb $(CLOSING_TCL) flow/cts.tcl FORCE
+$(FLOW)/4_cts/cts.sha: $(FLOW)/3_place/iriomote_mmu.odb $(CLOSING_TCL) flow/sram_clock_wires.tcl flow/cts.tcl FORCE
 	$(call write_stamp)
 
 $(FLOW)/4_cts/4_1_cts.odb: $(FLOW)/4_cts/cts.sha
 	$(STAGE_ENV) $(PNR) flow/cts.tcl > $(@D)/4_1_log.txt 2>&1 || { tail -20 $(@D)/4_1_log.txt; exit 1; }
 	@cat $(@D)/sram_clocks.rpt
 
-$(FLOW)/4_cts/repair.sha: $(FLOW)/4_cts/4_1_cts.odb $(CLOSING_TCL) flow/closing_settings.tcl flow/cts_repair.tcl FORCE
+$(FLOW)/4_cts/repair.sha: $(FLOW)/4_cts/4_1_cts.odb $(CLOSING_TCL) flow/closing_settings.tcl flow/sram_clock_wires.tcl \
+                           flow/hold_padding.tcl flow/cts_repair.tcl FORCE
 	$(call write_stamp)
 
 $(FLOW)/4_cts/iriomote_mmu.odb: $(FLOW)/4_cts/repair.sha
@@ -90,7 +91,8 @@ $(FLOW)/4_cts/iriomote_mmu.odb: $(FLOW)/4_cts/repair.sha
 
 # Global routes with repair, then detailed routes. Global routing stops with
 # an error where overflow is left.
-$(FLOW)/5_route/global_route.sha: $(FLOW)/4_cts/iriomote_mmu.odb $(CLOSING_TCL) flow/closing_settings.tcl flow/global_route.tcl FORCE
+$(FLOW)/5_route/global_route.sha: $(FLOW)/4_cts/iriomote_mmu.odb $(CLOSING_TCL) flow/closing_settings.tcl \
+                                   flow/sram_clock_wires.tcl flow/hold_padding.tcl flow/global_route.tcl FORCE
 	$(call write_stamp)
 
 $(FLOW)/5_route/5_1_global_route.odb: $(FLOW)/5_route/global_route.sha
@@ -105,8 +107,18 @@ $(FLOW)/5_route/5_2_detail_route.odb: $(FLOW)/5_route/detail_route.sha
 	$(STAGE_ENV) $(PNR) flow/detail_route.tcl > $(@D)/5_2_log.txt 2>&1 || { tail -20 $(@D)/5_2_log.txt; exit 1; }
 	@grep "antenna violations" $(@D)/5_2_log.txt
 
+# Hold ECO: endpoints that extraction puts below the hold target get delay
+# cells, and the touched nets are routed again
+$(FLOW)/5_route/hold_eco.sha: $(FLOW)/5_route/5_2_detail_route.odb $(CLOSING_TCL) flow/closing_settings.tcl \
+                               flow/hold_padding.tcl flow/hold_eco.tcl FORCE
+	$(call write_stamp)
+
+$(FLOW)/5_route/5_3_hold_eco.odb: $(FLOW)/5_route/hold_eco.sha
+	$(STAGE_ENV) $(PNR) flow/hold_eco.tcl > $(@D)/5_3_log.txt 2>&1 || { tail -20 $(@D)/5_3_log.txt; exit 1; }
+	@grep -v '^ ' $(@D)/hold_eco.rpt
+
 # Fill, final database, extraction and final timing
-$(FLOW)/6_final/final.sha: $(FLOW)/5_route/5_2_detail_route.odb $(CLOSING_TCL) flow/final.tcl FORCE
+$(FLOW)/6_final/final.sha: $(FLOW)/5_route/5_3_hold_eco.odb $(CLOSING_TCL) flow/final.tcl FORCE
 	$(call write_stamp)
 
 $(FLOW)/6_final/iriomote_mmu.odb: $(FLOW)/6_final/final.sha
@@ -132,6 +144,7 @@ floorplan: $(FLOW)/2_floorplan/iriomote_mmu.odb
 place:     $(FLOW)/3_place/iriomote_mmu.odb
 cts:       $(FLOW)/4_cts/iriomote_mmu.odb
 route:     $(FLOW)/5_route/5_2_detail_route.odb
+eco:       $(FLOW)/5_route/5_3_hold_eco.odb
 final:     $(FLOW)/6_final/iriomote_mmu.odb
 gds:       $(FLOW)/6_final/gds_check.pass
 

@@ -5,6 +5,8 @@
 source flow/common.tcl
 source flow/settings.tcl
 source flow/closing_settings.tcl
+source flow/sram_clock_wires.tcl
+source flow/hold_padding.tcl
 source flow/timing_report.tcl
 
 load_closing_stage 4_cts/$design 1
@@ -25,13 +27,18 @@ global_route \
   -congestion_report_file $flow_dir/5_route/congestion.rpt \
   -verbose
 
-estimate_parasitics -global_routing
+estimate_with_sram_clocks -global_routing $flow_dir/5_route
 write_timing_report $flow_dir/5_route/timing_global_route.rpt 40
 
 # Repair on the global routes. The incremental route after it left twice
 # the overflow of a full route, so every net is routed again.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold to the target, delay cells first
+set padding [open $flow_dir/5_route/hold_padding.rpt w]
+puts $padding [join [pad_hold_endpoints $routed_hold_margin $setup_margin hold_route] \n]
+close $padding
+repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 
 # Hold buffers at the walk-cache write data drive both SRAMs, 215 um apart,
 # and a BUFx2 there came out at 0.36 ns of slew after extraction against
@@ -42,7 +49,7 @@ global_route \
   -congestion_iterations  $congestion_rounds \
   -congestion_report_file $flow_dir/5_route/congestion_after_repair.rpt
 
-estimate_parasitics -global_routing
+estimate_with_sram_clocks -global_routing $flow_dir/5_route
 write_timing_report $flow_dir/5_route/timing.rpt 40
 set report [open $flow_dir/5_route/timing.rpt a]
 puts $report ""
