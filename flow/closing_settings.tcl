@@ -8,13 +8,13 @@ set setup_margin         10
 # Hold margins by parasitics
 # Against sign-off, one hold endpoint in a hundred read 5 to 6 ps better on
 # the placement estimate than after extraction, and none read more than
-# 4.2 ps better on the flow's own extraction. The global routes are repaired
+# 5.4 ps better on the flow's own extraction. The global routes are repaired
 # to the target alone, since their error is larger (7 ps for one endpoint in
 # a hundred), and the ECO after detailed routing pads what extraction leaves
 # under its margin.
 set placed_hold_margin    5
 set routed_hold_margin    0
-set extracted_hold_margin 5
+set extracted_hold_margin 6
 
 # Slew and load are repaired a fifth inside their limits after the hold
 # buffers, since extraction read long nets slower than the global routes.
