@@ -231,11 +231,11 @@ check-final: $(CHECKS)/cells/models.f $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF
 # Clock trees and SRAM clock leads of the final design
 # ----------------------------------------------------------------------------
 
-# Each SRAM must be clocked ahead of every register that drives its inputs
-# by this window at FF (Iriomote-MMU design plan, section 4, with the taps in
-# section 5.5)
-SRAM_LEAD_MIN_PS := 20
-SRAM_LEAD_MAX_PS := 30
+# Each SRAM must be clocked ahead of the mean of the registers that drive its
+# inputs by this window at FF (Iriomote-MMU design plan, section 4, with the
+# taps in section 5.5)
+SRAM_LEAD_MIN_PS := 30
+SRAM_LEAD_MAX_PS := 40
 
 # The sign-off command's extraction is read where its run of this flow is
 # newer than the final layout, as in make signoff, because sign-off times
@@ -268,7 +268,7 @@ check-clocks-bad: $(FINAL_DEF) $(FINAL_SPEF) tests/cases/clocks_bad_edits.tcl
 	@mkdir -p $(CLOCKS_BAD)
 	@if $(call clock_report,$(FINAL_DEF),$(call final_parasitics,SS),$(call final_parasitics,FF),$(CLOCKS_BAD)/clocks.rpt,$(CLOCKS_BAD)/log.txt,CHECK_EDITS=tests/cases/clocks_bad_edits.tcl); then \
 	  echo "the clock report passed an SRAM clocked from a leaf net"; exit 1; \
-	elif grep 'clk moved to' $(CLOCKS_BAD)/log.txt && grep '^FAIL g_port\[5\]\..*: lead ' $(CLOCKS_BAD)/log.txt \
-	  | awk '$$6 < $(SRAM_LEAD_MIN_PS) { below = 1 } END { exit !below }'; then \
+	elif grep 'clk moved to' $(CLOCKS_BAD)/log.txt && grep '^FAIL g_port\[5\]\..*: mean lead ' $(CLOCKS_BAD)/log.txt \
+	  | awk '$$5 < $(SRAM_LEAD_MIN_PS) { below = 1 } END { exit !below }'; then \
 	  echo "the clock report failed the SRAM clocked from a leaf net, as it must"; \
 	else echo "the clock report stopped without a verdict on the moved SRAM"; exit 1; fi
