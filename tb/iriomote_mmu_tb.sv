@@ -1110,7 +1110,7 @@ module iriomote_mmu_tb;
   bit        ar_waiting = 1'b0;
   logic [43:0] ar_held;
 
-  // Walkers of the design, counted after power-on; until then any ID
+  // Walkers of the design, counted after power-on, and any ID before
   int        walker_count = AXI_IDS;
 
   // Slave settings
@@ -3475,7 +3475,7 @@ module iriomote_mmu_tb;
     return pattern;
   endfunction
 
-  // Low for a cycles, then high for b, over the whole pattern
+  // Low, then high, repeated over the whole pattern
   function automatic bit [63:0] duty_pattern(int low, int high);
     bit [63:0] pattern;
     for (int index = 0; index < 64; index++) begin
@@ -3631,7 +3631,6 @@ module iriomote_mmu_tb;
     longint    header;
     longint    reads_before;
     bit        ready_seen;
-    string     late;
 
     root = stimulus::root_a[SWEEP_CONTEXT];
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -3667,7 +3666,6 @@ module iriomote_mmu_tb;
     end
     header = inval_header;
     ready_seen = 1'b0;
-    late = "";
     while (core_cycle <= header + SWEEP_FIRST + 2) begin
       @(posedge clk_core);
       if (core_cycle > header && core_cycle < header + SWEEP_FIRST && cfg_ready !== 1'b0) begin
