@@ -24,7 +24,7 @@ five minutes. Idle fields are left undefined, so that states differing only in
 dead data are merged.
 
 Each model has a constant ``HAZARD``. At 0 it checks the rules of the plan.
-Each other value removes one rule (1 to 4 in the protocol model, 1 to 6 in
+Each other value removes one rule (1 to 4 in the protocol model, 1 to 7 in
 the pipeline model), and ``make model-hazards`` runs every such variant and
 requires a counterexample from it (section 5). The pipeline model is run in
 several variants, each a copy with some constants changed by ``model.mk``
@@ -64,7 +64,8 @@ Fault              No follower joins an entry whose walk returned a fault,
                    from the cycle the fault arrives (pipeline).
 Deadlock freedom   No state is without a successor, and from every state a
                    state is reachable in which every accepted lookup has
-                   been answered (rumur liveness).
+                   been answered (rumur liveness, constant
+                   ``CHECK_LIVENESS``).
 =================  ==========================================================
 
 The wait of a replayed miss is checked on one miss, chosen freely when it
@@ -120,7 +121,7 @@ Pages                      1         one context, one walk-cache region
 Invalidations              1         at most one INVALIDATE
 States                     365176    with symmetry reduction
 Rules fired                1984617
-Run time                   17 s      four threads, liveness included
+Run time                   13 s      four threads with liveness, commit 0a9f0bf
 =========================  ========  ==============================================
 
 3.3 Left out
@@ -171,29 +172,25 @@ registers as the design does. It is set only when the cycle after next is left
 to lookups and the places are at least the lookups that may still need one.
 The lookups counted are the one that the new value admits, the one that the
 current value may admit, the one in the skid buffer, and a P2 or P3 lookup
-that misses. The places are the free replay places, and while the replay
-buffer is empty also the free miss-queue entries less a reserved one. With
+that misses. The places are the free replay places alone, since once a miss
+waits every later miss joins the buffer whatever the miss queue holds. With
 six places, three are thus held for lookups not yet compared and three take
 waiting misses.
 
-The replay buffer has a constant ``REPLAY_RULE`` with three values, listed in
+The replay buffer has a constant ``REPLAY_RULE`` with two values, listed in
 the next table.
 
 =============  ================================================================
 Rule           Replay buffer
 =============  ================================================================
-RULE_QUEUE     The plan's rule. The buffer is a queue in acceptance order.
-               While it holds a miss, a lookup that misses and follows no open
-               entry joins its tail even with an entry free. The head is
-               claimed when an entry is free, one at a time, and that entry is
-               reserved until the replay is compared. The compare ends the
-               reservation, and a replay that misses takes the entry as a
-               leader or a follower. A follower takes any unreserved free
-               entry.
-RULE_KEPT      As RULE_QUEUE, except that while the buffer holds a miss a
-               follower takes a free entry only when more entries are free
-               than misses wait (the one being replayed included), and joins
-               the tail otherwise (finding F11).
+RULE_QUEUE     The plan's rule and the default. The buffer is a queue in
+               acceptance order. While it holds a miss, every lookup that
+               misses joins its tail, leaders and followers alike, even with
+               an entry free, so only a replay takes an entry. The head is
+               claimed when an entry is free and no replay is in flight. A
+               replay that misses takes a free entry as a leader or a
+               follower, and one that hits takes none and leaves the entry
+               to the next head.
 RULE_LOWEST    The rule before the queue. A miss waits only when no entry is
                free, the lowest valid place is replayed when an entry is free,
                a new miss takes the lowest free place, and nothing is
@@ -214,36 +211,60 @@ Sets                       1
 Ways                       2
 Pages                      2
 Miss-queue entries         2
-Replay places              6 or 4    ``REPLAYS``
+Replay places              6, 4, 3   ``REPLAYS``
 Skid entries               2
 Invalidations              0 or 1    ``INVALIDATES``
 =========================  ========  ==============================================
 
-With six replay places and one invalidation the state count passed 7.7
-million after three minutes, and with four places and two invalidations the
-kept-entry rule passed 7.3 million states in five minutes without finishing
-or failing. Each rule is therefore run at two sizes: six places without
-invalidation, and four places (three held, one for a waiting miss) with one
-invalidation. The runs are listed in the next table, with the figures of the
-model at commit b079873, each run alone on four threads.
+At six places the plan's rule is checked without invalidation, once with the
+budget of six frees and once with the budget by place. With one invalidation
+the budget by place was checked at four places and passed 7.4 million states
+in five minutes without finishing, so it is run at three places. Rumur's proof
+of the liveness property takes far longer than the exploration of the states
+(at three places with the budget, 1.66 million states in 57 s and the proof
+unfinished after four more minutes). The liveness run therefore watches no
+miss (constant ``CHECK_BOUND``), which leaves the budget out, and is run at
+four places with one invalidation. The runs are listed in the next table,
+with the figures of the model at commit 0a9f0bf, each run alone on four
+threads.
 
 ==========================  ===========  ======  =====  =========  ===========  ========  ==================================
 Target                      Rule         Places  Inval  Budget     States       Time      Result
 ==========================  ===========  ======  =====  =========  ===========  ========  ==================================
-model-pipeline_kept         RULE_KEPT    6       0      by place   3,392,446    109 s     no error, liveness left out
-model-pipeline_kept_inval.  RULE_KEPT    4       1      by place   not run      not run   not run at b079873
-model-pipeline              RULE_QUEUE   6       0      6 frees    2,843,125    69 s      bound broken after 37 cycles (F11)
-model-pipeline_invalidate   RULE_QUEUE   4       1      4 frees    not run      not run   not run at b079873
-model-pipeline_place        RULE_QUEUE   6       0      by place   2,386        0 s       bound broken after 8 cycles (F11)
-model-old-replay            RULE_LOWEST  6       0      6 frees    10,996,561   231 s     bound broken after 22 cycles
+model-pipeline              RULE_QUEUE   6       0      6 frees    4,358,364    94 s      no error, liveness left out
+model-pipeline_place        RULE_QUEUE   6       0      by place   3,392,446    71 s      no error, liveness left out
+model-pipeline_invalidate   RULE_QUEUE   3       1      by place   1,663,789    44 s      no error, liveness left out
+model-pipeline_live         RULE_QUEUE   4       1      none       1,176,827    185 s     no error, liveness included
+model-old-replay            RULE_LOWEST  6       0      6 frees    11,057,406   266 s     bound broken after 22 cycles
 ==========================  ===========  ======  =====  =========  ===========  ========  ==================================
 
-``make model`` fails until the plan's rule is changed, because the two runs
-of RULE_QUEUE are part of it and stand as the open finding F11. Hazard 5 of
-the pipeline model (fault keeps its entry open) fails its fault check after
-73 states. The other pipeline hazards were not run again after the change to
-four places and one invalidation.
-``make model-old-replay`` passes when the old rule breaks the bound.
+``make model`` runs the protocol model and the four runs of RULE_QUEUE, and
+fails if any of them reports an error or runs out of time.
+``make model-old-replay`` passes when the old rule breaks the bound. It
+comes within 34 s of the time limit, because rumur explores most of the states
+before it reaches the counterexample.
+With two miss-queue entries the place-budget run reaches exactly as many states
+as the kept-entry rule of the earlier model did (3,392,446). That rule let a
+follower take a free entry when more entries were free than misses waited.
+With two entries that never happens, since the follower's leader holds one of
+them, so the model could not tell the two rules apart and the kept-entry rule
+was dropped.
+
+The hazard variants of the pipeline model are run at the size of
+``model-pipeline_place``. The next table gives the result of each, from
+``make model-hazards`` at commit 0a9f0bf.
+
+======  ================================  =========  ============================================
+Hazard  Rule removed                      States     Result
+======  ================================  =========  ============================================
+1       result bypass into the merge      1,697      follower without its leader's result (F6)
+2       leader freed only after its fill  1,356      second walk for a held or filled page (F7)
+3       miss answer only where no hit is  87,893     hit waits for a miss answer (F8)
+4       claims two cycles ahead           169        accepted lookup waits for the SRAM (F9)
+5       fault closes its entry            999        follower joins a faulted walk (F13)
+6       ready counts replay places alone  3,586,682  no counterexample in 85 s (F12, section 5.1)
+7       followers join the tail           2,251      budget by place broken in 8 cycles (F11)
+======  ================================  =========  ============================================
 
 4.3 Old replay rule
 -------------------
@@ -280,13 +301,15 @@ The pipeline model leaves out the following.
   and its result may arrive in any later cycle. The sweep starts as soon as
   the port has no walk outstanding and no fill claimed.
 - The reset sweep is not modelled. The design's four miss-queue entries are
-  two here. With six places there is no invalidation, and with invalidations
-  there are four places.
-- The liveness check is left out of ``model-pipeline_kept`` (constant
-  ``CHECK_LIVENESS``), because rumur's proof of it ran for more than an hour
-  at six places after the states were explored in about two minutes. Deadlock
-  freedom there rests on the deadlock check and on the bound, which every
-  waiting miss meets. The runs with four places include it.
+  two here. With six places there is no invalidation, the budget with an
+  invalidation is checked at three places, and liveness only at four places
+  with one invalidation and no budget.
+- The liveness check is left out at six places and in the budget runs
+  (constant ``CHECK_LIVENESS``). Deadlock freedom there rests on the deadlock
+  check and on the bound, which every waiting miss meets.
+- An entry that the sweep closed before its walk was granted is still filled
+  once its result arrives, as the RTL does. Its walk began after the
+  invalidation, so the fill is current.
 
 5 Findings and decisions
 ========================
@@ -357,25 +380,26 @@ F10    pipeline 0      Closing every entry at the sweep, as the plan states,
                        extra walk is accepted. Closing only entries that hold
                        a result or a granted walk would avoid it, but it is
                        not the plan's rule and was not checked.
-F11    pipeline 0,     Open. The plan's replay rule breaks its own bound. An
-       RULE_QUEUE      entry that frees while the head's claim waits for the
-                       SRAM (a fill has claimed the cycle after next), or while
-                       another replay is in flight, is not yet reserved, and a
-                       follower compared in the next cycle takes it. The head
-                       then waits for a further free, and each such steal
-                       adds one. The budget by place breaks in 8 cycles and
-                       the budget of six frees in 37. The proposed rule
-                       (RULE_KEPT) keeps one free entry for every waiting
-                       miss: while the buffer holds a miss, a follower takes a
-                       free entry only when more entries are free than misses
-                       wait (the one being replayed included) and otherwise
-                       joins the tail. It meets the budget by place at both
-                       sizes.
-F12    pipeline 6      ``xl_req_ready`` counts free miss-queue entries as places
-                       only while the replay buffer is empty. While it holds a
-                       miss, a new miss that leads must join its tail, so an
-                       entry is no place for it. The hazard run of this
-                       variant was not made at b079873.
+F11    pipeline 7      While the replay buffer holds a miss, every lookup
+                       that misses joins its tail, followers included, and
+                       only a replay takes an entry. An earlier draft of the
+                       plan let a follower take a free entry that no claimed
+                       replay held. An entry that freed while the head's claim
+                       waited for the SRAM (a fill had claimed the cycle after
+                       next), or while another replay was in flight, was then
+                       taken by a follower compared in the next cycle, and the
+                       head waited for a further free. Under that draft the
+                       budget by place broke in 8 cycles and the budget of six
+                       frees in 37 (model at b079873), and hazard 7, which
+                       restores it, still breaks the budget by place in 8
+                       cycles. The plan adopted the stricter rule, and
+                       ``model-pipeline`` and ``model-pipeline_place`` meet
+                       both budgets with it.
+F12    pipeline 6      ``xl_req_ready`` counts replay places alone. Once a
+                       miss waits, a new miss joins the tail whatever the miss
+                       queue holds, so a free entry is no place for it. The
+                       model does not show this rule to be needed (section
+                       5.1).
 F13    pipeline 5      A fault result closes its entry in the cycle it
                        arrives, and the merge compare of that cycle already
                        sees it closed. Otherwise a follower joins a fault that
@@ -384,6 +408,19 @@ F13    pipeline 5      A fault result closes its entry in the cycle it
 
 The old replay rule (``model-old-replay``, section 4.3) breaks the budget of
 six frees, which is the failure that the queue was made to remove.
+
+5.1 Hazard without a counterexample
+-----------------------------------
+
+Hazard 6 counts free miss-queue entries as places in every cycle. It found no
+error at six places (3,586,682 states in 85 s) nor, in an earlier run, at three places with one
+invalidation, where rumur explored 1.79 million states and ran out of time in
+the liveness proof. The model's ready register counts a miss in P2 and one in
+P3 besides the three uncompared lookups, and with two entries at most one free
+entry can count that a claimed replay does not hold, so the slack seems to
+absorb it. ``make model-hazards`` therefore fails on this variant, and it is
+kept as a listed miss until the model holds the design's four entries or the
+design's exact count.
 
 6 Directed bench cases
 ======================
@@ -465,11 +502,15 @@ C8     F11        Port 0, all four entries busy with leaders of pages A, B, C
                   cycle that the replay would claim. A third lookup of B (tag 3)
                   is accepted so that it is compared in the cycle after A's
                   entry frees, stepped over offsets -3 to +3 around that
-                  cycle. Check: tag 2 is answered before tag 3, since under
-                  the plan's order the waiting miss takes the first freed
-                  entry. A probe of the replay buffer may check instead that
-                  tag 2 is replayed at the first entry free after it joined.
+                  cycle. Check: tag 2 is answered before tag 3, since tag 3
+                  joins the replay buffer behind tag 2 although it could
+                  follow B. Under the earlier draft tag 3 followed B in A's
+                  freed entry and was answered first. A probe of the replay
+                  buffer may check instead that tag 2 is replayed at the
+                  first entry free after it joined.
 =====  =========  =============================================================
+
+Case C8 is not yet in the testbench, and is listed here for it.
 
 Every case ends with the checks that every run makes: each accepted lookup is
 answered once, and ``FIGURE hit_latency_cycles`` is 4.
