@@ -315,8 +315,9 @@ The pipeline model leaves out the following.
 ========================
 
 Every counterexample below was found by the model with the rule removed and
-disappears with the rule in place. The rules are binding for the RTL. The next
-table lists them with the ``HAZARD`` value that shows each one.
+disappears with the rule in place, except that hazard 6 finds none (section
+5.1). The rules are binding for the RTL. The next table lists them with the
+``HAZARD`` value that shows each one.
 
 =====  ==============  =========================================================
 Item   Model, hazard   Rule for the RTL
