@@ -668,7 +668,7 @@ resource, or says that their order is free.
    * - Same page on one port, merge in the cycle the result arrives
      - An arriving translation is passed to the merge compare, so the follower is answered and no second walk starts. An arriving fault closes the entry, and the miss starts a walk of its own (section 3.5).
    * - Same page on one port after the answer, before the fill
-     - Cannot occur, since the fill is written before the first answer. The later lookup hits or follows the entry.
+     - The entry stays open until its fill is written (section 3.4), so the later lookup follows it and is answered with the same translation. Once the fill is written the lookup hits.
    * - Same page on two ports
      - Not merged. Each port walks and fills its own TLB. Reads and answers are in any order.
    * - Fill and lookup of one set

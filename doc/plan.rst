@@ -163,7 +163,7 @@ result arrives or when it joins, whichever is later. A leader requests a walker
 through the port's request slot, which holds one request and returns one credit
 to the port. Every entry has room for its result, so a port takes a result at
 once and never holds a walker. A fill is a read and a write of the set, one
-fill at a time per port, and is written before the result's first answer. An
+fill at a time per port, and may be written after the result's first answer. An
 entry is freed only once it has been answered and its fill written, so a miss
 to a page being filled merges instead of starting a second walk. A fault
 result closes its entry to new followers from the cycle in which it arrives,
