@@ -139,3 +139,70 @@ the same form as section 1.
      - serious
      - Six replay entries, three held for lookups in flight and three for waiting misses. Full rate holds with up to three misses waiting.
      - bench run hit_rate_misses (1.000 in both of its phases), bench run merge
+
+3 Closure review
+================
+
+The block's closure reopened five points of the signed-off base: a lookup
+whose wait had no bound, an unknown left in the equivalence reference, a
+pipeline model older than the RTL, and three mutants that survived against
+behaviour the specification did not yet fix. The replay rule that closes the
+first point changes the architecture, so the changed plan section was
+reviewed in the same way as the plan, by a reviewer given only the
+requirements and that section. The next table keeps the findings in the
+form of section 1. R1 to R5 are the review's findings on the changed rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A waiting miss was always the lowest replay place, and a lookup compared between a replay's claim and its compare could take the entry that had freed for it. Port 4 with its four entries held and one miss waiting, then a stream of misses to new pages: the longest wait grew with the stream, 849 cycles with 101 misses and 3,292 cycles with 389, with 379 answers of later lookups ahead of it.
+     - serious
+     - The replay buffer is a queue in acceptance order. While it holds a miss, every miss joins its tail and only the replayed head takes an entry. A miss with k misses ahead is replayed no later than at the (k+1)-th entry that frees, and takes its entry within 5(k+1) cycles of that free (interface specification, section 3.5).
+     - bench run replay_starvation (longest wait 99 to 102 cycles over twelve seeds, held to the bound of section 3.5), the pipeline model's bound property (the old rule's counterexample is kept as a target of its own). The bound is not checked on other runs, because entry frees cannot be seen at the ports once misses follow or walks differ in length.
+   * - R1
+     - Followers hold entries. A replay of page A that followed an open entry had its reserved entry released and nowhere to be held, and a new lookup that followed an open entry could take a free entry ahead of the waiting head.
+     - serious
+     - Every miss joins a non-empty buffer, followers too, and the head takes its entry as leader or follower. Only a replay that hits takes no entry. The pipeline model found the same case against the draft (hazard 7 now).
+     - pipeline model, the plan's rule and hazard 7 (the draft breaks the bound after 8 cycles); bench run replay_starvation
+   * - R2
+     - The draft's ready rule named no place for the answer, so a port under ``xl_rsp_ready`` low could seem to accept without bound.
+     - minor
+     - No change to the design. The four-entry answer queue is counted in ready, and the interface specification now gives the exact acceptance under back-pressure (section 3.6).
+     - bench run answer_queue
+   * - R3
+     - Counting free miss-queue entries as places with a miss waiting admitted three lookups for two replay places, and all three joined the buffer.
+     - minor
+     - Ready counts replay places alone (W + A at most 6), which keeps the rate table.
+     - bench run hit_rate_misses. Pipeline model hazard 6, which counts free entries, finds no counterexample at the model's two entries and is listed as a miss in *Iriomote-MMU model check*.
+   * - R4
+     - The bound was stated as a count of frees only, and the number of replays in flight was open.
+     - minor
+     - One replay in flight. The specification gives the edges of a replay and the bound in cycles (section 3.5).
+     - bench run replay_starvation
+   * - R5
+     - An entry freed only after its fill, and a fault has none, so four faulting pages would hold every entry.
+     - minor as wording
+     - The design already freed a faulted entry at its answer. The plan now says so.
+     - bench runs faults and fault_retry
+   * - P2
+     - The equivalence reference left an open default (``x Const in iriomote_mmu``) wherever a register was loaded in branches proved exclusive, 99 in all, so the job let an unknown of the RTL take any value.
+     - minor
+     - Each such register loads one value chosen ahead of its branches, and the proof runs with unknowns strict.
+     - equivalence job in CI, strict
+   * - P3
+     - The pipeline model predated the fault rule, the six replay places and the replay order.
+     - minor
+     - The model follows the RTL's rules and bounds the wait of a waiting miss. On the old rule the bound fails after 22 cycles.
+     - make model (doc: *Iriomote-MMU model check*)
+   * - P4
+     - Three mutants survived: walk-cache way 1 with set bit 4 stuck at 0, port 5's answer-queue drain counting a waiting miss answer, and port 6's sweep ending two cycles early. The specification did not fix the walk-cache set index, the acceptance under back-pressure or the edge at which a sweep ends.
+     - minor
+     - The interface specification fixes all three (sections 4.3, 3.6 and 6.4).
+     - bench runs walk_cache_sets, answer_queue and sweep_sets, which catch mutants 11, 29 and 94. Mutants 30 of 30, 20 of 20 in control logic.
