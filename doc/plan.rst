@@ -368,7 +368,7 @@ SRAM model and are estimates.
      - first and last stage registered
    * - Hold into the SRAM inputs at FF
      - 50 ps required, about 45 ps from a register
-     - SRAM clocked 20 to 30 ps early
+     - SRAM clocked 30 to 40 ps early
    * - AXI port at 1.0 GHz
      - 500 ps outside
      - every AXI signal registered
@@ -395,12 +395,54 @@ uncertainty comes on top. A register next to the SRAM delivers new data about
 45 ps after the clock at FF, so each of the 1,252 SRAM inputs (138 per TLB,
 74 per walk-cache SRAM) would fall 13 ps short, and up to 22 ps with skew and
 OCV. Buffering them would take 2,500 to 6,000 cells. Instead, each SRAM clock
-pin joins the register tree one or two levels above the leaves, so the SRAM is
-clocked 20 to 30 ps before the registers that drive it, aiming at 25 ps. This
-leaves a hold margin of about 3 to 12 ps, paid from the setup slack of the
-write path, which has more than 900 ps. Long paths found at the first
-placement are fixed in the RTL until placed timing at SS, with scan, clock
-gates, OCV and uncertainty, is within 5% of the period.
+pin joins the register tree above the leaves, so that the SRAM is clocked
+before the registers that drive it. The lead adds to the hold slack of the
+SRAM inputs and to the setup slack of the read path, and is taken from the
+setup slack of the paths into the SRAM. The next table gives these paths at
+two leads, from runs ``base-6a35875`` and ``hold-eco-a672e70``
+(runs/README.rst). The lead is measured at FF after the tree, as the mean
+late arrival at the input registers less the arrival at the SRAM clock pin,
+with the SRAM clock net estimated on M6. The least hold slack is that of the
+placement before any hold repair, and the setup slacks are those of the
+extracted design at SS.
+
+==================================================  ===========  ===========
+Path                                                lead 25 ps   lead 35 ps
+==================================================  ===========  ===========
+Least hold slack into the SRAM inputs, FF           16.8 ps      30.9 ps
+Least setup slack into the SRAM inputs, SS          161.9 ps     146.3 ps
+Least setup slack of the SRAM read path, SS         235.2 ps     250.8 ps
+==================================================  ===========  ===========
+
+Each SRAM is therefore clocked 30 to 40 ps ahead, aiming at 35 ps. No SRAM
+input then needs a hold cell, and more than 140 ps of setup slack is left
+on both sides of the SRAM. The walk-cache SRAMs stand far from their input
+registers and reach only 22 to 28 ps at the fourth level above the leaves,
+where their inputs still keep 25 ps of hold slack. After extraction the
+leads of the TLB SRAMs read 27 to 29 ps from the early arrivals.
+
+Hold is repaired past the target by the error of the parasitics that each
+stage sees, measured per endpoint against sign-off on run ``base-6a35875``,
+as the next table gives. The error is the sign-off slack less the stage's
+slack, at the first percentile of the scan inputs and of the other register
+inputs that sign-off reads under 40 ps (11,300 and 1,900 endpoints).
+
+============================  ==================  ========  ==========  ======
+Stage                         Parasitics          Scan      Register    Margin
+============================  ==================  ========  ==========  ======
+Repair after the tree         placement estimate  -4.9 ps   -6.2 ps     5 ps
+Repair on the global routes   global routes       -7.2 ps   -6.4 ps     0 ps
+ECO after detailed routing    extraction          -2.3 ps   -2.3 ps     6 ps
+============================  ==================  ========  ==========  ======
+
+The global routes are repaired to the target alone, because the ECO after
+detailed routing pads every endpoint that extraction leaves under 6 ps. The
+largest error of extraction against sign-off was 4.2 ps on this run and
+5.4 ps on run ``hold-eco-a672e70``, which the ECO's margin covers. Each
+margin is counted beyond the 8 ps of hold uncertainty.
+Long paths found at the first placement are fixed in the RTL until placed
+timing at SS, with scan, clock gates, OCV and uncertainty, is within 5% of
+the period.
 
 5 Floorplan
 ===========
@@ -509,8 +551,9 @@ assume.
 ``clk_core`` enters at the south centre, among the port pins that its tree
 serves first. ``clk_noc`` enters at the
 north edge beside the AXI pins and serves only the NoC side of the AXI port.
-The SRAM clock pins are joined to the ``clk_core`` tree after it is built, one
-or two levels above the leaves (section 4).
+The SRAM clock pins are joined to the ``clk_core`` tree after it is built, up
+to four levels above the leaves of their input registers, each through a
+driver of its own, 30 to 40 ps ahead of those registers at FF (section 4).
 
 6 Test and scan
 ===============

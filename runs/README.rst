@@ -47,6 +47,12 @@ base-4c31993           GDS                  +66.9     0          +18.4      88  
 signoff-third-pass     sign-off             +79.2     0          +18.2      n/a       0      9,872
 signoff-pass           sign-off             +79.2     0          +18.2      n/a       0      9,872
 signoff-pass-c84494f   sign-off             +79.2     0          +18.2      n/a       0      9,872
+base-6a35875           GDS                  +66.9     0          +18.4      88        0      9,872
+signoff-base-6a35875   sign-off             +79.2     0          +18.2      n/a       0      9,872
+hold-eco-a672e70       GDS                  +80.7     0          +5.1       62        0      9,027
+signoff-hold-eco       sign-off             +81.0     0          +3.6       n/a       0      9,027
+hold-eco-3854194       GDS                  +80.7     0          +6.0       62        0      9,029
+signoff-hold-3854194   sign-off             +81.6     0          +4.0       n/a       0      9,029
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -128,3 +134,6 @@ The runs are described in these records:
   ``base-1c3cd75``, with the two fixes that followed it, and the third run
   ``signoff-third-pass`` on run ``base-4c31993``, and the passing run
   ``signoff-pass``.
+- ``hold_repair.rst``: hold margins from the measured gap between estimate
+  and extraction, SRAM clock leads, delay cells and the hold ECO, runs
+  ``base-6a35875`` to ``signoff-hold-3854194``.
