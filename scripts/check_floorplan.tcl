@@ -25,6 +25,50 @@ set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set failures 0
 
+# The shrink is checked against the base's routed DEF, whose die, SRAMs and
+# signal pins are read from its text.
+set shrink [info exists ::env(CHECK_BASE_DEF)]
+set base_srams {}
+set base_pins  {}
+if {$shrink} {
+  set base_def [open $::env(CHECK_BASE_DEF)]
+  set section ""
+  set pin ""
+  while {[gets $base_def line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> base_dbu] && $base_dbu != $dbu} {
+      error "the base DEF has $base_dbu units per micron, the shrink $dbu"
+    } elseif {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set base_die [list $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^(COMPONENTS|PINS) } $line -> section]} {
+      continue
+    } elseif {[regexp {^END (COMPONENTS|PINS)} $line -> ended]} {
+      set section ""
+      if {$ended eq "PINS"} {
+        break
+      }
+    } elseif {$section eq "COMPONENTS" && [regexp {^\s*- (\S+) (fakeram\S*) .*\( (-?\d+) (-?\d+) \) (\S+) ;} $line -> name master x y orient]} {
+      dict set base_srams [string map {\\ ""} $name] [list $x $y $orient]
+    } elseif {$section eq "PINS"} {
+      if {[regexp {^\s*- (\S+) .*\+ USE (\S+)} $line -> name use]} {
+        set pin [expr {$use eq "SIGNAL" ? [string map {\\ ""} $name] : ""}]
+      } elseif {$pin ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+        dict set base_pins $pin [list $layer $x0 $y0 $x1 $y1]
+      } elseif {$pin ne "" && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+        if {$orient ne "N"} {
+          error "base pin $pin has orientation $orient, which this check does not read"
+        }
+        lassign [dict get $base_pins $pin] layer x0 y0 x1 y1
+        dict set base_pins $pin [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        set pin ""
+      }
+    }
+  }
+  close $base_def
+  if {![info exists base_die] || [dict size $base_srams] == 0 || [dict size $base_pins] == 0} {
+    error "no die, SRAM or signal pin read from $::env(CHECK_BASE_DEF)"
+  }
+}
+
 proc verdict {passed text} {
   global failures
   if {$passed} {
@@ -80,10 +124,11 @@ foreach inst [$block getInsts] {
   set sram_area [expr {$sram_area + [box_area [$inst getBBox]]}]
 }
 
+set wanted_utilization [expr {$shrink ? $shrink_utilization : $target_utilization}]
 set utilization [expr {($cell_area + $sram_area) / [box_area $core]}]
-verdict [expr {abs($utilization - $target_utilization) < 0.005}] \
+verdict [expr {abs($utilization - $wanted_utilization) < 0.005}] \
   [format "utilization %.2f%% (synthesized cells %.0f um2, SRAMs %.0f um2), target %.0f%%" \
-    [expr {100 * $utilization}] $cell_area $sram_area [expr {100 * $target_utilization}]]
+    [expr {100 * $utilization}] $cell_area $sram_area [expr {100 * $wanted_utilization}]]
 
 # Utilization of the cells in the layout itself, after scan, buffering, the
 # clock tree and repair, without fill, decap and tap cells. It is reported
@@ -101,8 +146,21 @@ puts [format "  layout utilization %.2f%% (%d standard cells of %.1f um2 without
   [expr {100 * ($layout_area + $sram_area) / [box_area $core]}] $layout_cells $layout_area $sram_area]
 
 set aspect [expr {$die_width / $die_height}]
-verdict [expr {abs($aspect - $target_aspect) < 0.01}] \
-  [format "outline %.3f x %.3f um, width over height %.3f, target %.1f" $die_width $die_height $aspect $target_aspect]
+if {$shrink} {
+  # The shrink keeps the base's height and 52/56 of its sites
+  lassign $base_die base_x0 base_y0 base_x1 base_y1
+  set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+  set base_sites  [expr {round(double($base_x1 - $base_x0) / $site_width)}]
+  set shrink_dx   [expr {int(floor($base_sites * $target_utilization / $shrink_utilization)) * $site_width}]
+  set shrink_dy   [expr {$base_y1 - $base_y0}]
+  set wanted_aspect [expr {double($shrink_dx) / $shrink_dy}]
+  verdict [expr {[$die dx] == $shrink_dx && [$die dy] == $shrink_dy && [$die xMin] == $base_x0 && [$die yMin] == $base_y0}] \
+    [format "outline %.3f x %.3f um, width over height %.3f, target %.3f x %.3f um and %.3f (52/56 of the base's %d sites)" \
+      $die_width $die_height $aspect [microns $shrink_dx] [microns $shrink_dy] $wanted_aspect $base_sites]
+} else {
+  verdict [expr {abs($aspect - $target_aspect) < 0.01}] \
+    [format "outline %.3f x %.3f um, width over height %.3f, target %.1f" $die_width $die_height $aspect $target_aspect]
+}
 
 verdict [expr {[llength $tlb_rams] == 8 && [llength $cache_rams] == 2}] \
   "SRAMs: [llength $tlb_rams] TLB and [llength $cache_rams] walk-cache instances"
@@ -111,8 +169,13 @@ verdict [expr {[llength $tlb_rams] == 8 && [llength $cache_rams] == 2}] \
 # Shrink strip
 # ============================================================================
 
-set base_width [expr {floor($die_width * $target_utilization / $shrink_utilization / 0.054) * 0.054}]
-set strip_x0   [expr {round($base_width * $dbu)}]
+if {$shrink} {
+  set strip_x0   [expr {$base_x0 + $shrink_dx}]
+  set base_width [microns $strip_x0]
+} else {
+  set base_width [expr {floor($die_width * $target_utilization / $shrink_utilization / 0.054) * 0.054}]
+  set strip_x0   [expr {round($base_width * $dbu)}]
+}
 
 set macros_in_strip 0
 foreach inst [concat $tlb_rams $cache_rams] {
@@ -122,16 +185,99 @@ foreach inst [concat $tlb_rams $cache_rams] {
 }
 verdict [expr {$macros_in_strip == 0}] [format "no SRAM east of %.3f um (the shrink strip)" $base_width]
 
-set capped_width 0.0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMin] >= $strip_x0 && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= $strip_max_density} {
-    set capped_width [expr {$capped_width + [microns [expr {[$box xMax] - [$box xMin]}]]}]
+if {!$shrink} {
+  set capped_width 0.0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= $strip_x0 && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= $strip_max_density} {
+      set capped_width [expr {$capped_width + [microns [expr {[$box xMax] - [$box xMin]}]]}]
+    }
   }
+  set strip_width [expr {$die_width - $base_width}]
+  verdict [expr {$capped_width >= 0.9 * $strip_width}] \
+    [format "density cap of %d%% over %.1f of the strip's %.1f um" $strip_max_density $capped_width $strip_width]
 }
-set strip_width [expr {$die_width - $base_width}]
-verdict [expr {$capped_width >= 0.9 * $strip_width}] \
-  [format "density cap of %d%% over %.1f of the strip's %.1f um" $strip_max_density $capped_width $strip_width]
+
+# Largest x of a routed wire's centre line. The router's patches lie within
+# a few nanometres of it and are left out.
+proc wire_x_max {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set x_max -1
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set x_max [expr {max($x_max, [lindex [$decoder getPoint] 0])}]
+    }
+  }
+  return $x_max
+}
+
+# The shrink leaves nothing east of its edge: no instance, fill or tap, no
+# row or blockage, no signal wire, no supply shape and no pin shape.
+if {$shrink} {
+  set in_strip {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getBBox] xMax] > $strip_x0} {
+      dict lappend in_strip instances [$inst getName]
+    }
+  }
+  foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] > $strip_x0} {
+      dict lappend in_strip rows [$row getName]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] xMax] > $strip_x0} {
+      dict lappend in_strip blockages $blockage
+    }
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [wire_x_max $wire] > $strip_x0} {
+      dict lappend in_strip wires [$net getName]
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMax] > $strip_x0} {
+          dict lappend in_strip "supply shapes" [$net getName]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMax] > $strip_x0} {
+          dict lappend in_strip "pin shapes" [$bterm getName]
+        }
+      }
+    }
+  }
+  set strip_faults {}
+  dict for {kind names} $in_strip {
+    lappend strip_faults "[llength $names] $kind such as [lindex $names 0]"
+  }
+  verdict [expr {[dict size $in_strip] == 0}] \
+    [format "empty strip east of %.3f um %s" $base_width [join $strip_faults ", "]]
+
+  # SRAMs where the base has them
+  set moved_srams {}
+  foreach inst [concat $tlb_rams $cache_rams] {
+    set name [string map {\\ ""} [$inst getName]]
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $base_srams $name]} {
+      lappend moved_srams "$name not in the base"
+    } else {
+      lassign [dict get $base_srams $name] x y orient
+      set orient [dict get {N R0 S R180 FN MY FS MX} $orient]
+      if {$place ne [list $x $y $orient]} {
+        lappend moved_srams "$name at $place, base $x $y $orient"
+      }
+    }
+  }
+  verdict [expr {[llength $moved_srams] == 0 && [llength [concat $tlb_rams $cache_rams]] == [dict size $base_srams]}] \
+    "SRAM places equal to the base's [lrange $moved_srams 0 2]"
+}
 
 # ============================================================================
 # Pins
@@ -192,6 +338,48 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] "pin sides by prefix [lrange $misplaced 0 4]"
 verdict [expr {[llength $strip_pins] == 0}] "no north or south pin in the strip [lrange $strip_pins 0 4]"
+
+# North and south pins keep the base's shapes, and the east pins its order
+if {$shrink} {
+  set pin_boxes {}
+  foreach bterm [$block getBTerms] {
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin ne ""} {
+      set box [lindex [$bpin getBoxes] 0]
+      dict set pin_boxes [string map {\\ ""} [$bterm getName]] \
+        [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved_pins {}
+  set edge_pin_count 0
+  set base_east {}
+  dict for {name shape} $base_pins {
+    lassign $shape layer x0 y0 x1 y1
+    if {$y0 <= $base_y0 || $y1 >= $base_y1} {
+      incr edge_pin_count
+      if {![dict exists $pin_boxes $name] || [dict get $pin_boxes $name] ne $shape} {
+        lappend moved_pins $name
+      }
+    } elseif {$x1 >= $base_x1} {
+      lappend base_east [list $name $y0]
+    }
+  }
+  verdict [expr {[llength $moved_pins] == 0}] \
+    "north and south pins at the base's places, $edge_pin_count pins [lrange $moved_pins 0 4]"
+
+  set shrink_east {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [pin_side $bterm] eq "right"} {
+      lappend shrink_east [list [string map {\\ ""} [$bterm getName]] [[[lindex [$bterm getBPins] 0] getBBox] yMin]]
+    }
+  }
+  set base_order   [lmap pin [lsort -integer -index 1 $base_east] {lindex $pin 0}]
+  set shrink_order [lmap pin [lsort -integer -index 1 $shrink_east] {lindex $pin 0}]
+  set first_change [lsearch -exact -not [lmap base $base_order shrink $shrink_order {expr {$base eq $shrink}}] 1]
+  verdict [expr {$base_order eq $shrink_order}] \
+    [format "east pin order of the base, %d pins on the east edge, base %d%s" [llength $shrink_order] [llength $base_order] \
+      [expr {$first_change < 0 ? "" : ", first change at [lindex $base_order $first_change]"}]]
+}
 
 # ============================================================================
 # SRAM orientation and the sides their pins face
