@@ -2,7 +2,8 @@
 # ============================================================================
 # power_sources.py : IR-drop feed points from the block's M7 straps
 # ============================================================================
-"""Writes the [power] sources of the sign-off configuration.
+"""Writes the [power] sources of a sign-off configuration, the base's or the
+shrink's, from that revision's routed DEF.
 
 The chip's M8 straps are assumed every 24 um for each supply, VDD at
 y = 6 + 24 k um and VSS at y = 18 + 24 k um. Each feed point is where such a
@@ -22,6 +23,7 @@ END = "# End of feed points"
 def read_def(path):
     units = None
     height = None
+    width = None
     straps = {"VDD": set(), "VSS": set()}
     net = None
     in_special = False
@@ -31,6 +33,7 @@ def read_def(path):
                 units = int(line.split()[3])
             elif line.startswith("DIEAREA"):
                 numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                width = (numbers[2] - numbers[0]) / units
                 height = (numbers[3] - numbers[1]) / units
             elif line.startswith("SPECIALNETS"):
                 in_special = True
@@ -51,6 +54,9 @@ def read_def(path):
     for supply, xs in straps.items():
         if not xs:
             sys.exit(f"power_sources: no M7 stripe of {supply} in {path}")
+        outside = [x for x in xs if not 0 < x < width]
+        if outside:
+            sys.exit(f"power_sources: M7 stripes of {supply} outside the die's {width:.3f} um, at {sorted(outside)}")
     return height, straps
 
 
