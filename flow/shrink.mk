@@ -99,14 +99,15 @@ $(SHRINK_VIEWS)/iriomote_mmu_func.sdc $(SHRINK_VIEWS)/iriomote_mmu_shift.sdc: $(
 # ----------------------------------------------------------------------------
 
 # The final design's checks run on the shrink. The floorplan check reads the
-# base's routed DEF, which turns it to the shrink's targets.
-check-shrink: FINAL_FLOW    := $(SHRINK)
-check-shrink: FINAL_DEF     := $(SHRINK_FINAL).def
-check-shrink: FINAL_NETLIST := $(SHRINK_FINAL).v
-check-shrink: FINAL_CHECKS  := $(CHECKS)/shrink
-check-shrink: export CHECK_BASE_DEF := $(SHRINK_BASE)
+# base's routed DEF, which turns it to the shrink's targets. The checks are
+# included after this file, so their folder is named here in full.
+check-shrink: FINAL_FLOW    = $(SHRINK)
+check-shrink: FINAL_DEF     = $(SHRINK_FINAL).def
+check-shrink: FINAL_NETLIST = $(SHRINK_FINAL).v
+check-shrink: FINAL_CHECKS  = $(CHECKS)/shrink
+check-shrink: export CHECK_BASE_DEF = $(SHRINK_BASE)
 
-check-shrink: $(CHECKS)/cells/models.f $(SHRINK_FINAL).def $(SHRINK_FINAL).v $(SHRINK)/1_synth/iriomote_mmu.v \
+check-shrink: $(BUILD)/checks/cells/models.f $(SHRINK_FINAL).def $(SHRINK_FINAL).v $(SHRINK)/1_synth/iriomote_mmu.v \
               $(SHRINK_BASE) $(RTL_FILES)
 	@$(final_checks)
 
