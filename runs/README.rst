@@ -47,6 +47,8 @@ base-4c31993           GDS                  +66.9     0          +18.4      88  
 signoff-third-pass     sign-off             +79.2     0          +18.2      n/a       0      9,872
 signoff-pass           sign-off             +79.2     0          +18.2      n/a       0      9,872
 signoff-pass-c84494f   sign-off             +79.2     0          +18.2      n/a       0      9,872
+shrink-eco             GDS                  +81.8     0          +18.1      0         0      9,872
+shrink-signoff-first   sign-off, in part    +92.8     0          +17.6      n/a       0      9,872
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -106,6 +108,11 @@ removal check of mode ``shift`` (``func`` hold is +3.0 ps at FF). Its
 separate power and drop run read 0.81% of drop on VDD and 0.76% on VSS, and
 DRC found 45 markers on 81 of 403 windows.
 
+``shrink-eco`` is the narrowed-outline ECO on the database of the base at
+commit ``d369c5c``, and its overflow is that of the global route of the
+nets that it routes again. ``shrink-signoff-first`` judged it with the
+timing, electrical, frozen and layout checks alone.
+
 2 Records
 =========
 
@@ -128,3 +135,5 @@ The runs are described in these records:
   ``base-1c3cd75``, with the two fixes that followed it, and the third run
   ``signoff-third-pass`` on run ``base-4c31993``, and the passing run
   ``signoff-pass``.
+- ``shrink_eco.rst``: the narrowed-outline ECO on the routed base and its
+  sign-off runs, runs ``shrink-eco`` to ``shrink-signoff-first``.
