@@ -49,6 +49,7 @@ signoff-pass           sign-off             +79.2     0          +18.2      n/a 
 signoff-pass-c84494f   sign-off             +79.2     0          +18.2      n/a       0      9,872
 shrink-eco             GDS                  +81.8     0          +18.1      0         0      9,872
 shrink-signoff-first   sign-off, in part    +92.8     0          +17.6      n/a       0      9,872
+shrink-signoff-whole   sign-off             +92.8     0          +17.6      n/a       0      9,872
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -111,7 +112,8 @@ DRC found 45 markers on 81 of 403 windows.
 ``shrink-eco`` is the narrowed-outline ECO on the database of the base at
 commit ``d369c5c``, and its overflow is that of the global route of the
 nets that it routes again. ``shrink-signoff-first`` judged it with the
-timing, electrical, frozen and layout checks alone.
+timing, electrical, frozen and layout checks alone, and
+``shrink-signoff-whole`` with every check.
 
 2 Records
 =========
@@ -136,4 +138,4 @@ The runs are described in these records:
   ``signoff-third-pass`` on run ``base-4c31993``, and the passing run
   ``signoff-pass``.
 - ``shrink_eco.rst``: the narrowed-outline ECO on the routed base and its
-  sign-off runs, runs ``shrink-eco`` to ``shrink-signoff-first``.
+  sign-off runs, runs ``shrink-eco`` to ``shrink-signoff-whole``.

@@ -121,3 +121,53 @@ for the shrink's own targets.
 shrink's DEF: ten rows more of outline, a tap cell in the strip, the last
 TLB SRAM 1 um west, a south pin one track east and two east pins traded. The
 check failed all six of those targets, as it must.
+
+4 Whole sign-off run
+====================
+
+Run ``shrink-signoff-whole`` is ``make signoff-shrink`` with four jobs on
+the same database (commit ``1141a16``), after the east pins were excepted.
+It took 86 minutes beside other runs, and ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF OPEN iriomote_mmu_shrink (not signed off): 28 passed; open:
+   record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every check of the design passed, with the figures in the next table. The
+frozen check found no change of logic, of the north and south pins or of
+the pin order, and none of the 69 excepted names went unused. The share of
+moved and resized cells is the goal ``cells_changed_share``, the moved and
+resized cells over the placed cells.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+die area                            35,341 um2 (goal at most 35,341)
+setup at SS, ``func``               +92.8 ps, ``cfg_valid`` to ``u_cfg.payload_next``
+hold at FF                          +17.6 ps, ``scan_in[10]`` to ``g_port[4].u_port.fault_event``
+removal in ``shift`` at FF          +33.9 ps
+IR drop VDD, VSS                    0.57%, 0.46% (at most 3%)
+power at TT                         35.92 mW
+router violations, opens, shorts    0
+DRC                                 no marker judged, on 76 of 377 windows
+LVS                                 every pin and port on its net
+cells moved, resized                37, 0 (share 0.00057, goal at most 0.2)
+mutants caught                      28 of 30, 19 of 20 in control logic
+==================================  ==========================================
+
+The record check stays open, since ``runs/signoff.csv`` has no row of the
+shrink yet, and ``signoff/pending`` carries it. The lock check had nothing to
+compare in the worktree of the run, which has no locked files beside it.
+Run on the shrink's configuration with the locked files, it passed. DRC
+left 38,348 markers in 15 rules that stock blocks also break, which the
+command does not judge.
+
+5 Not done
+==========
+
+No repair round was needed, so the sizing and buffering step of the ECO
+was not exercised. The shrink's views (``make shrink-views``: GDS, abstract
+of 286.416 x 123.390 um, Liberty at SS and FF, netlist, SPEF and both SDCs)
+were built once and not judged. ``make signoff`` does not yet build or
+judge the shrink.
