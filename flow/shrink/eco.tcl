@@ -202,8 +202,10 @@ foreach bterm [$block getBTerms] {
 
 # Movers are set just west of the new end cap in their own row. Every other
 # cell is locked while they are legalized, so only they move.
+set start_places {}
 foreach inst $movers {
   set box [$inst getBBox]
+  dict set start_places $inst [$inst getLocation]
   $inst setLocation [expr {$cap_x - [$box dx]}] [$box yMin]
 }
 
@@ -235,8 +237,9 @@ check_placement
 
 set moved_distance 0.0
 foreach inst $movers {
-  set box [$inst getBBox]
-  set moved_distance [expr {max($moved_distance, [microns [expr {$cap_x - [$box xMin]}]])}]
+  lassign [dict get $start_places $inst] start_x start_y
+  lassign [$inst getLocation] x y
+  set moved_distance [expr {max($moved_distance, [microns [expr {abs($x - $start_x) + abs($y - $start_y)}]])}]
 }
 
 # ============================================================================
