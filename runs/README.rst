@@ -53,6 +53,9 @@ hold-eco-a672e70       GDS                  +80.7     0          +5.1       62  
 signoff-hold-eco       sign-off             +81.0     0          +3.6       n/a       0      9,027
 hold-eco-3854194       GDS                  +80.7     0          +6.0       62        0      9,029
 signoff-hold-3854194   sign-off             +81.6     0          +4.0       n/a       0      9,029
+shrink-eco             GDS                  +81.8     0          +18.1      0         0      9,872
+shrink-signoff-first   sign-off, in part    +92.8     0          +17.6      n/a       0      9,872
+shrink-signoff-whole   sign-off             +92.8     0          +17.6      n/a       0      9,872
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -112,6 +115,12 @@ removal check of mode ``shift`` (``func`` hold is +3.0 ps at FF). Its
 separate power and drop run read 0.81% of drop on VDD and 0.76% on VSS, and
 DRC found 45 markers on 81 of 403 windows.
 
+``shrink-eco`` is the narrowed-outline ECO on the database of the base at
+commit ``d369c5c``, and its overflow is that of the global route of the
+nets that it routes again. ``shrink-signoff-first`` judged it with the
+timing, electrical, frozen and layout checks alone, and
+``shrink-signoff-whole`` with every check.
+
 2 Records
 =========
 
@@ -137,3 +146,5 @@ The runs are described in these records:
 - ``hold_repair.rst``: hold margins from the measured gap between estimate
   and extraction, SRAM clock leads, delay cells and the hold ECO, runs
   ``base-6a35875`` to ``signoff-hold-3854194``.
+- ``shrink_eco.rst``: the narrowed-outline ECO on the routed base and its
+  sign-off runs, runs ``shrink-eco`` to ``shrink-signoff-whole``.
