@@ -11,6 +11,11 @@ load_closing_stage 5_route/5_2_detail_route 1
 
 set block [ord::get_db_block]
 
+# The flow's extraction reads slews on long nets up to a tenth under
+# sign-off's (0.32 against 0.35 ns on the reset bypass pins), so the limit
+# is held a fifth inside the kit's here, as on the global routes.
+set_max_transition [expr {$library_max_slew * (100 - $slew_margin) / 100.0}] [current_design]
+
 # Each insertion takes the detailed wires off the net that it splits and
 # says so, which the rounds below expect.
 suppress_message GRT 1347
@@ -83,7 +88,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
 
   # Slew and load after the delay cells, on the same parasitics
   if {$slew_pins || $load_pins} {
-    repair_design
+    repair_design -cap_margin $cap_margin
   }
 
   detailed_placement
