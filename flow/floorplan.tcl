@@ -38,16 +38,17 @@ set site       [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Height in whole rows and width in whole sites, at the target ratio
-set core_area  [expr {($cell_area + $sram_area) / $target_utilization}]
-set row_count  [expr {round(sqrt($core_area / $target_aspect) / $row_height)}]
-set height     [expr {$row_count * $row_height}]
-set site_count [expr {round($target_aspect * $height / $site_width)}]
-set width      [expr {$site_count * $site_width}]
+# The outline was derived at RTL freeze from that netlist, in whole rows and
+# sites at the target ratio, and is kept since (Iriomote-MMU design plan,
+# section 5.1).
+set width      $frozen_width
+set height     $frozen_height
 
-# The shrink keeps the west part of the die at 56% utilization
-set base_sites [expr {int(floor($site_count * $target_utilization / $shrink_utilization))}]
-set base_width [expr {$base_sites * $site_width}]
+# The shrink keeps the fewest whole sites of the west part that hold the
+# netlist at 56% utilization
+set shrink_area [expr {($cell_area + $sram_area) / $shrink_utilization}]
+set base_sites  [expr {int(ceil($shrink_area / $height / $site_width))}]
+set base_width  [expr {$base_sites * $site_width}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $width $height] \

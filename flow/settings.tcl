@@ -8,6 +8,10 @@ set target_utilization   0.52
 set target_aspect        2.5
 set shrink_utilization   0.56
 
+# Die and core frozen at RTL freeze, in um
+set frozen_width         308.502
+set frozen_height        123.390
+
 # SRAMs
 set tlb_ram_master       fakeram_256x128
 set cache_ram_master     fakeram_256x64

@@ -147,19 +147,20 @@ puts [format "  layout utilization %.2f%% (%d standard cells of %.1f um2 without
 
 set aspect [expr {$die_width / $die_height}]
 if {$shrink} {
-  # The shrink keeps the base's height and 52/56 of its sites
+  # The shrink keeps the base's height and the fewest whole sites that hold
+  # the netlist at 56%
   lassign $base_die base_x0 base_y0 base_x1 base_y1
   set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
-  set base_sites  [expr {round(double($base_x1 - $base_x0) / $site_width)}]
-  set shrink_dx   [expr {int(floor($base_sites * $target_utilization / $shrink_utilization)) * $site_width}]
   set shrink_dy   [expr {$base_y1 - $base_y0}]
+  set shrink_dx   [expr {int(ceil(($cell_area + $sram_area) / $shrink_utilization / [microns $shrink_dy] / [microns $site_width])) * $site_width}]
   set wanted_aspect [expr {double($shrink_dx) / $shrink_dy}]
   verdict [expr {[$die dx] == $shrink_dx && [$die dy] == $shrink_dy && [$die xMin] == $base_x0 && [$die yMin] == $base_y0}] \
-    [format "outline %.3f x %.3f um, width over height %.3f, target %.3f x %.3f um and %.3f (52/56 of the base's %d sites)" \
-      $die_width $die_height $aspect [microns $shrink_dx] [microns $shrink_dy] $wanted_aspect $base_sites]
+    [format "outline %.3f x %.3f um, width over height %.3f, target %.3f x %.3f um and %.3f (the fewest sites at %.0f%%)" \
+      $die_width $die_height $aspect [microns $shrink_dx] [microns $shrink_dy] $wanted_aspect [expr {100 * $shrink_utilization}]]
 } else {
-  verdict [expr {abs($aspect - $target_aspect) < 0.01}] \
-    [format "outline %.3f x %.3f um, width over height %.3f, target %.1f" $die_width $die_height $aspect $target_aspect]
+  verdict [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001 && abs($aspect - $target_aspect) < 0.01}] \
+    [format "outline %.3f x %.3f um, width over height %.3f, frozen at %.3f x %.3f um, target ratio %.1f" \
+      $die_width $die_height $aspect $frozen_width $frozen_height $target_aspect]
 }
 
 verdict [expr {[llength $tlb_rams] == 8 && [llength $cache_rams] == 2}] \
@@ -173,8 +174,9 @@ if {$shrink} {
   set strip_x0   [expr {$base_x0 + $shrink_dx}]
   set base_width [microns $strip_x0]
 } else {
-  set base_width [expr {floor($die_width * $target_utilization / $shrink_utilization / 0.054) * 0.054}]
-  set strip_x0   [expr {round($base_width * $dbu)}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set strip_x0   [expr {int(ceil(($cell_area + $sram_area) / $shrink_utilization / $die_height / [microns $site_width])) * $site_width}]
+  set base_width [microns $strip_x0]
 }
 
 set macros_in_strip 0

@@ -32,8 +32,8 @@ proc microns {value} {
 # ============================================================================
 
 # Utilization counts the synthesized cells and the SRAMs over the core. The
-# base outline is derived as the floorplan derives it, and the shrink keeps
-# its height and the share 52/56 of its sites.
+# shrink keeps the base's height and the fewest whole sites that hold them
+# at 56%.
 set cell_area 0.0
 set netlist [open $::env(SHRINK_NETLIST)]
 while {[gets $netlist line] >= 0} {
@@ -58,20 +58,17 @@ foreach inst [$block getInsts] {
 
 set site       [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
-set row_height [$site getHeight]
-
-set core_area  [expr {($cell_area + $sram_area) / $target_utilization}]
-set row_count  [expr {round(sqrt($core_area / $target_aspect) / [microns $row_height])}]
-set base_sites [expr {round($target_aspect * $row_count * [microns $row_height] / [microns $site_width])}]
-set sites      [expr {int(floor($base_sites * $target_utilization / $shrink_utilization))}]
-set edge       [expr {$sites * $site_width}]
 
 set die    [$block getDieArea]
 set old_x  [$die xMax]
 set height [$die yMax]
-if {$row_count * $row_height != $height || $base_sites * $site_width != $old_x} {
-  error "the netlist gives an outline of $base_sites sites by $row_count rows, the base has [microns $old_x] x [microns $height] um"
+if {abs([microns $old_x] - $frozen_width) > 0.001 || abs([microns $height] - $frozen_height) > 0.001} {
+  error "the base is [microns $old_x] x [microns $height] um, not the frozen outline of $frozen_width x $frozen_height um"
 }
+
+set shrink_area [expr {($cell_area + $sram_area) / $shrink_utilization}]
+set sites       [expr {int(ceil($shrink_area / [microns $height] / [microns $site_width]))}]
+set edge        [expr {$sites * $site_width}]
 
 # ============================================================================
 # Strip contents
