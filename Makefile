@@ -50,19 +50,33 @@ SIGNOFF_JOBS := 8
 SIGNOFF_OUT  := $(BUILD)/signoff/whole
 SIGNOFF_LOG  := $(BUILD)/signoff/whole_log.txt
 
-# The whole run writes to a folder of its own, since CI's runs and runs by
-# hand use the default one, and its log lies outside it because the command
-# empties that folder first. The own checks run on the final design whatever
-# the command gave, and only SIGNOFF PASS counts as a pass.
+# make signoff RECORD=1 also writes the run's figures into runs/signoff.csv,
+# which is then committed, after a change that moves them
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+
+# The whole run builds the base and the shrink from it, with the views of
+# both. The sign-off command judges the two in parallel, each into a folder
+# of its own with its log outside it, since the command empties that folder
+# first. The own checks run on both final designs whatever the command gave,
+# and only SIGNOFF PASS on both counts as a pass.
 .PHONY: signoff
-signoff: gds views $(CHECKS)/cells/models.f
-	@mkdir -p $(dir $(SIGNOFF_LOG))
+signoff: gds shrink views $(CHECKS)/cells/models.f $(SHRINK_BASE)
+	@mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(SHRINK_SIGNOFF_LOG))
 	@status=0; \
-	echo "== sign-off command, log in $(SIGNOFF_LOG)"; \
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) < /dev/null > $(SIGNOFF_LOG) 2>&1 || status=1; \
-	grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) | tail -1 || tail -5 $(SIGNOFF_LOG); \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || status=1; \
+	echo "== sign-off command on the base, log in $(SIGNOFF_LOG)"; \
+	echo "== sign-off command on the shrink, log in $(SHRINK_SIGNOFF_LOG)"; \
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) < /dev/null > $(SIGNOFF_LOG) 2>&1 & base_job=$$!; \
+	signoff run $(SHRINK_CFG) $(SIGNOFF_FLAGS) --out $(SHRINK_SIGNOFF_OUT) < /dev/null > $(SHRINK_SIGNOFF_LOG) 2>&1 & shrink_job=$$!; \
+	wait $$base_job || status=1; \
+	wait $$shrink_job || status=1; \
+	for log in $(SIGNOFF_LOG) $(SHRINK_SIGNOFF_LOG); do \
+	  grep -E '^SIGNOFF [A-Z]+' $$log | tail -1 || tail -5 $$log; \
+	  grep -q '^SIGNOFF PASS' $$log || status=1; \
+	done; \
+	echo "== own checks of the base"; \
 	$(final_checks) || status=1; \
+	echo "== own checks of the shrink"; \
+	$(MAKE) --no-print-directory check-shrink check-shrink-bad || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: passed"; else echo "signoff: failed"; fi; \
 	exit $$status
 

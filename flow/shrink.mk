@@ -12,7 +12,7 @@ SHRINK_FINAL   := $(SHRINK)/6_final/iriomote_mmu
 # The base's stage scripts run on the shrink's own folder
 SHRINK_ENV := FLOW_DIR=$(SHRINK) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW)
 
-.PHONY: shrink shrink-views check-shrink check-shrink-bad signoff-shrink
+.PHONY: shrink check-shrink check-shrink-bad signoff-shrink
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -62,37 +62,6 @@ $(SHRINK)/1_synth/iriomote_mmu.v: $(SHRINK_NETLIST)
 	cp $< $@
 
 shrink: $(SHRINK)/6_final/gds_check.pass $(SHRINK)/1_synth/iriomote_mmu.v
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-SHRINK_VIEWS := $(SHRINK)/7_views
-
-shrink-views: $(addprefix $(SHRINK_VIEWS)/iriomote_mmu,.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
-
-$(SHRINK_VIEWS)/iriomote_mmu.gds: $(SHRINK)/6_final/gds_check.pass
-	@mkdir -p $(@D)
-	cp $(SHRINK_FINAL).gds $@
-
-$(SHRINK_VIEWS)/iriomote_mmu.v $(SHRINK_VIEWS)/iriomote_mmu.spef: $(SHRINK_VIEWS)/iriomote_mmu%: $(SHRINK_FINAL)%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(SHRINK_VIEWS)/iriomote_mmu.lef: $(SHRINK_FINAL).odb flow/views.tcl
-	@mkdir -p $(@D)
-	$(SHRINK_ENV) VIEW="abstract" $(PNR) flow/views.tcl > $(@D)/abstract_log.txt 2>&1 || { tail -20 $(@D)/abstract_log.txt; exit 1; }
-
-$(SHRINK_VIEWS)/iriomote_mmu_slow.lib $(SHRINK_VIEWS)/iriomote_mmu_fast.lib: $(SHRINK_VIEWS)/iriomote_mmu_%.lib: \
-  $(SHRINK_FINAL).odb $(VIEWS)/views.sdc flow/views.tcl
-	@mkdir -p $(@D)
-	$(SHRINK_ENV) VIEW="liberty $*" VIEWS_SDC=$(VIEWS)/views.sdc $(PNR) flow/views.tcl > $(@D)/liberty_$*_log.txt 2>&1 \
-	  || { tail -20 $(@D)/liberty_$*_log.txt; exit 1; }
-
-$(SHRINK_VIEWS)/iriomote_mmu_func.sdc $(SHRINK_VIEWS)/iriomote_mmu_shift.sdc: $(SHRINK_VIEWS)/iriomote_mmu_%.sdc: \
-  $(SHRINK_FINAL).odb constraints/iriomote_mmu_%.sdc flow/views.tcl
-	@mkdir -p $(@D)
-	$(SHRINK_ENV) VIEW="sdc $*" $(PNR) flow/views.tcl > $(@D)/sdc_$*_log.txt 2>&1 || { tail -20 $(@D)/sdc_$*_log.txt; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Own checks
