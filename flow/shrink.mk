@@ -63,6 +63,12 @@ $(SHRINK)/1_synth/iriomote_mmu.v: $(SHRINK_NETLIST)
 
 shrink: $(SHRINK)/6_final/gds_check.pass $(SHRINK)/1_synth/iriomote_mmu.v
 
+# Picture of the routed shrink, beside the base's
+image: $(SHRINK_FINAL).png
+
+$(SHRINK_FINAL).png: $(SHRINK_FINAL).def flow/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ $(OPENROAD) flow/image.tcl > $(SHRINK)/6_final/image_log.txt 2>&1
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
