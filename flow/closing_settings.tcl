@@ -11,11 +11,12 @@ set setup_margin         10
 # 5.4 ps better on the flow's own extraction. The global routes are repaired
 # to the target alone, since their error is larger (7 ps for one endpoint in
 # a hundred), and the ECO after detailed routing pads what extraction leaves
-# under its margin. That margin is the 5.4 ps plus 2.6 ps for the spread
-# between runs, since a margin of 6 ps left +4.0 ps at sign-off.
+# under its margin. That margin is 10 ps, since margins of 6 and 8 ps left
+# +4.0 and +2.5 ps at sign-off on two netlists, a gap of up to 5.5 ps, and
+# the rest covers the spread between runs.
 set placed_hold_margin    5
 set routed_hold_margin    0
-set extracted_hold_margin 8
+set extracted_hold_margin 10
 
 # Slew and load are repaired a fifth inside their limits after the hold
 # buffers, since extraction read long nets slower than the global routes.

@@ -93,6 +93,16 @@ proc load_stage {stage} {
   set_layout_rules
 }
 
+# test_mode is held at 0 by case analysis, which leaves its own nets with no
+# slew in the layout's timing. Sign-off judges their slew in both modes, so
+# slew and load are counted and repaired with the hold released.
+proc with_test_mode_free {script} {
+  unset_case_analysis [get_ports test_mode]
+  set result [uplevel 1 $script]
+  set_case_analysis 0 [get_ports test_mode]
+  return $result
+}
+
 # A stage from the clock tree on reads both corners and the layout SDC. Once
 # the tree stands, the port budgets count from its mean arrival.
 proc load_closing_stage {stage tree_built} {

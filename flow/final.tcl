@@ -97,8 +97,8 @@ foreach corner {slow fast} {
   puts $report [format "%-28s %12.1f ps" "total negative slack $corner" [total_negative_slack -max -scene $corner]]
   puts $report [format "%-28s %12.1f ps" "worst hold slack $corner" [worst_slack -min -scene $corner]]
 }
-puts $report [format "%-28s %12d" "pins over slew limit" [sta::max_slew_violation_count]]
-puts $report [format "%-28s %12d" "pins over load limit" [sta::max_capacitance_violation_count]]
+puts $report [format "%-28s %12d" "pins over slew limit" [with_test_mode_free {sta::max_slew_violation_count}]]
+puts $report [format "%-28s %12d" "pins over load limit" [with_test_mode_free {sta::max_capacitance_violation_count}]]
 if {[llength $unbuffered]} {
   puts $report "ports without a buffer: [lsort -dictionary $unbuffered]"
 }

@@ -43,7 +43,7 @@ repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 # Hold buffers at the walk-cache write data drive both SRAMs, 215 um apart,
 # and a BUFx2 there came out at 0.36 ns of slew after extraction against
 # the 0.32 ns limit. Slew and load are repaired again with a margin.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_test_mode_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 detailed_placement
 global_route \
   -congestion_iterations  $congestion_rounds \

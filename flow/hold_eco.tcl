@@ -62,8 +62,8 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
 
   set endpoints [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                             -slack_max $extracted_hold_margin]]
-  set slew_pins [sta::max_slew_violation_count]
-  set load_pins [sta::max_capacitance_violation_count]
+  set slew_pins [with_test_mode_free {sta::max_slew_violation_count}]
+  set load_pins [with_test_mode_free {sta::max_capacitance_violation_count}]
   puts $eco_report [format "round %d: %d endpoints under %.1f ps, worst hold %.1f ps at FF and %.1f ps at SS,\
     %d pins over slew, %d over load" $round $endpoints $extracted_hold_margin \
     [worst_slack -min -scene fast] [worst_slack -min -scene slow] $slew_pins $load_pins]
@@ -88,7 +88,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
 
   # Slew and load after the delay cells, on the same parasitics
   if {$slew_pins || $load_pins} {
-    repair_design -cap_margin $cap_margin
+    with_test_mode_free {repair_design -cap_margin $cap_margin}
   }
 
   detailed_placement
