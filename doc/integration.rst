@@ -1,3 +1,7 @@
+.. ==========================================================================
+.. integration.rst : chip integration of both revisions of the block
+.. ==========================================================================
+
 ==============================
 Iriomote-MMU integration notes
 ==============================
@@ -7,11 +11,36 @@ Iriomote-MMU integration notes
 
 Iriomote-MMU (``iriomote_mmu``) is a flat ASAP7 block that translates the
 addresses of eight inference cores. It uses metal layers M1 to M7 and leaves
-M8 and M9 to the chip's power. It holds ten SRAMs and about 52,000 placed
-cells (estimate). The base outline, frozen at RTL freeze, is 308.50 x
-123.39 um (38,066 um2), and the shrink revision's is 286.42 x 123.39 um. The ports and their protocols are specified in *Iriomote-MMU
-interface specification*, and the block's design in *Iriomote-MMU design
-plan*.
+M8 and M9 to the chip's power. It holds ten SRAMs. The ports and their
+protocols are specified in *Iriomote-MMU interface specification*, and the
+block's design in *Iriomote-MMU design plan*.
+
+The block is delivered in two revisions with the same logic, and the chip
+uses one of them. The base has the outline frozen at RTL freeze. The shrink
+gives up a strip along the east edge, so that the scratchpad DMA hub east of
+the block can grow. It is an ECO on the routed base, whose SRAMs, north pins
+and south pins stay where they are (section 9). Both revisions carry the cell
+name ``iriomote_mmu``.
+
+Every figure of this document comes from run ``final-777cd2c``, the clean
+``make signoff`` of commit ``777cd2c``, unless another run is named. The next
+table gives the size of each revision in that run. Utilization is the
+synthesized cell area (7,178.6 um2) and the SRAM area (12,640.3 um2, both
+from the shrink ECO's report) over the core area, as the design plan defines
+it (section 5.1), and the routed figure counts every cell of the final
+layout.
+
+=====================  ======================  ======================
+Figure                 Base                    Shrink
+=====================  ======================  ======================
+outline (die = core)   308.502 x 123.390 um    286.848 x 123.390 um
+area                   38,066 um2              35,394 um2
+cells and SRAMs        19,818.9 um2            19,818.9 um2
+width over height      2.500                   2.325
+utilization            52.06%                  55.99%
+routed utilization     56.92%                  61.22%
+standard cells         53,964                  53,983
+=====================  ======================  ======================
 
 2 Clocks
 ========
@@ -27,9 +56,28 @@ Clock        Function   Scan shift Edge   Source
 ``clk_noc``  1.0 GHz    100 MHz    north  the NoC router's clock
 ============ ========== ========== ====== ===========================================
 
-The port budgets of section 4 assume that each clock reaches the block's pin
-in step with the registers on the other side of that interface. The block's
-clock insertion delay is in its Liberty models.
+``clk_core`` enters near the middle of the south edge and ``clk_noc`` near
+the middle of the north edge, at the places given in section 5. The ten SRAMs
+are clocked by ``clk_core``, and ``clk_noc`` serves only the NoC side of the
+AXI port.
+
+The next table gives each clock's insertion delay, from its pin to the clock
+pins of the block's registers (SRAMs and clock gates left out), taken midway
+between early and late arrival. It was read from the final DEF of each
+revision and the SS or FF SPEF of its views in run ``final-777cd2c``, by one
+timing session for each corner with the functional SDC. The two revisions
+gave the same figures to 0.1 ps. The ``clk_core`` tree also drives the ten
+SRAM clock pins, whose load comes from the typical-only SRAM model at every
+corner, so its figures are estimates.
+
+============ ====== ========= ======== ======== ========
+Clock        Corner Registers Minimum  Mean     Maximum
+============ ====== ========= ======== ======== ========
+``clk_core`` SS     12,142    221.1 ps 232.5 ps 244.5 ps
+``clk_core`` FF     12,142    138.7 ps 148.0 ps 156.9 ps
+``clk_noc``  SS     288       92.9 ps  94.0 ps  96.7 ps
+``clk_noc``  FF     288       59.9 ps  61.0 ps  64.0 ps
+============ ====== ========= ======== ======== ========
 
 3 Resets
 ========
@@ -43,9 +91,9 @@ other clock is still seen. The chip should follow these rules:
    The block relies on no response to a read issued before a NoC reset
    arriving after it.
 2. After ``rst_core_n`` rises, wait for ``cfg_ready``, which rises once the
-   SRAMs have been cleared (interface specification, section 8.2). Then send
-   SET_BASE and SET_ENABLE for each context in use. Every context is disabled
-   after reset, and lookups of a disabled context fault.
+   SRAMs have been cleared (*Iriomote-MMU interface specification*, section
+   8.2). Then send SET_BASE and SET_ENABLE for each context in use. Every
+   context is disabled after reset, and lookups of a disabled context fault.
 3. The cores may present requests at any time. Each port holds
    ``xl_req_ready`` low until it can accept.
 4. After a change of a context's base or page tables, send INVALIDATE of that
@@ -61,8 +109,9 @@ test (``test_mode`` = 1) the reset pins act directly.
 ==============
 
 The next table gives each interface's share of the clock period outside the
-block. Paths of the chip between its registers and the block's pins must fit
-within these input and output delays.
+block, the same in both revisions. Paths of the chip between its registers
+and the block's pins must fit within these input and output delays. The
+minimum delay outside the block is 0 ps on every port.
 
 ================================= ========= ========= ==============
 Interface                         Prefix    Clock     Input, output
@@ -73,39 +122,166 @@ Configuration and fault interrupt ``cfg_``  clk_core  610 ps
 Scan                              ``scan_`` both      30% of period
 ================================= ========= ========= ==============
 
-In scan shift every port has 30% of the 10 ns period. Every port is timed
-with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The block's own share
-of each path is in its Liberty models.
+Each budget is counted from the clock's arrival at the block's registers,
+taken at the register nearest the mean insertion delay of section 2 (the
+reference pin of each delay in the hand-off SDC). The chip must therefore
+clock its own registers of each interface at that insertion delay, or take
+the difference from the budget. In scan shift every port has 30% of the
+10 ns period, and ``scan_en`` and ``test_mode`` have it in both clocks. Every
+port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The
+block's own share of each path is in its Liberty models.
 
-5 Pin edges
-===========
+5 Pins
+======
 
-The pins lie on three edges, as the next table shows. The west edge has none.
+The pins lie on three edges, and the west edge has none. The north and south
+pins are the same in both revisions. The east pins lie at the same heights
+and in the same order in both, on the east edge of each. Each translation
+port's 104 pins are grouped along the south edge below that port's pipeline,
+so each core's DMA engine should sit south of its own group. Within a group
+the pins of the port's signals are interleaved, and the abstract (section 8)
+gives every pin's place.
 
-====== ============================================== ======
-Edge   Pins                                           Count
-====== ============================================== ======
-south  ``xl_*`` of ports 0 to 7 in port order,         834
-       ``clk_core``, ``rst_core_n``
-north  ``axi_*``, ``clk_noc``, ``rst_noc_n``            121
-east   ``cfg_*``, ``scan_*``, ``test_mode``             69
-====== ============================================== ======
+.. Generated pins, scripts/pin_table.py
 
-Each port's 104 pins are grouped along the south edge below that port's
-pipeline, so each core's DMA engine should sit south of its own group.
+The tables of this section are written by ``scripts/pin_table.py`` from the
+final DEFs of run ``final-777cd2c``, ``build/flow/6_final/iriomote_mmu.def``
+(base) and ``build/shrink/6_final/iriomote_mmu.def`` (shrink). Coordinates are
+pin centres in um from the lower-left corner of the die.
+
+The next table gives the pins on each edge and the line on which their centres
+lie.
+
+=====  ====  =====  ===========  ===========
+Edge   Pins  Layer  Base         Shrink
+=====  ====  =====  ===========  ===========
+south  834   M5     y = 0.042    same
+north  121   M5     y = 123.348  same
+east   69    M4     x = 308.460  x = 286.806
+=====  ====  =====  ===========  ===========
+
+The next table gives the x range of each translation signal of ports 0 to 3 on
+the south edge, the same in both revisions.
+
+==================  ================  ================  =================  ==================
+Signal              Port 0            Port 1            Port 2             Port 3
+==================  ================  ================  =================  ==================
+``xl_req_valid``    24.972            51.084            94.572             109.548
+``xl_req_ready``    27.276            51.468            94.764             109.932
+``xl_req_vaddr``    18.732 to 32.172  35.916 to 51.948  90.444 to 106.476  108.204 to 123.660
+``xl_req_context``  26.508 to 29.484  47.148 to 47.628  96.684 to 97.644   112.140 to 113.868
+``xl_req_tag``      24.396 to 28.140  45.036 to 48.972  96.204 to 99.564   107.628 to 108.684
+``xl_rsp_valid``    28.044            48.012            95.340             111.180
+``xl_rsp_ready``    26.796            47.820            95.052             111.468
+``xl_rsp_ppn``      30.060 to 34.476  44.076 to 50.988  93.612 to 102.252  113.100 to 120.780
+``xl_rsp_attr``     34.572 to 34.764  46.380 to 47.340  99.756 to 101.004  112.812 to 113.772
+``xl_rsp_fault``    34.380            48.300            96.396             110.892
+``xl_rsp_tag``      27.084 to 28.812  43.116 to 43.980  95.244 to 96.780   109.644 to 111.276
+port, all pins      18.732 to 34.764  35.916 to 51.948  90.444 to 106.476  107.628 to 123.660
+==================  ================  ================  =================  ==================
+
+The next table gives the x range of each translation signal of ports 4 to 7 on
+the south edge, the same in both revisions.
+
+==================  ==================  ==================  ==================  ==================
+Signal              Port 4              Port 5              Port 6              Port 7
+==================  ==================  ==================  ==================  ==================
+``xl_req_valid``    176.268             191.916             241.932             261.132
+``xl_req_ready``    176.940             192.684             242.220             260.844
+``xl_req_vaddr``    162.156 to 177.900  179.340 to 195.372  233.868 to 249.900  251.052 to 267.084
+``xl_req_context``  170.316 to 172.524  180.588 to 181.644  244.044 to 245.100  257.580 to 261.420
+``xl_req_tag``      175.020 to 178.188  182.508 to 186.924  246.060 to 249.036  258.732 to 263.340
+``xl_rsp_valid``    175.116             189.612             241.068             259.404
+``xl_rsp_ready``    175.308             189.228             240.780             259.500
+``xl_rsp_ppn``      166.380 to 174.924  185.196 to 194.028  237.804 to 246.348  255.468 to 263.724
+``xl_rsp_attr``     171.276 to 171.660  189.324 to 190.572  237.996 to 238.764  255.660 to 255.852
+``xl_rsp_fault``    175.212             189.996             238.188             256.140
+``xl_rsp_tag``      175.884 to 177.420  187.020 to 188.172  246.540 to 248.172  263.820 to 264.588
+port, all pins      162.156 to 178.188  179.340 to 195.372  233.868 to 249.900  251.052 to 267.084
+==================  ==================  ==================  ==================  ==================
+
+The south edge also holds ``clk_core`` at x = 142.668 and ``rst_core_n`` at x
+= 143.148.
+
+The next table gives the pins of the north edge, the same in both revisions.
+
+===============  ====  ==================
+Signal           Pins  x
+===============  ====  ==================
+``axi_araddr``   40    124.716 to 194.220
+``axi_arid``     4     126.828 to 128.460
+``axi_arready``  1     130.380
+``axi_arvalid``  1     130.764
+``axi_rdata``    64    47.724 to 238.092
+``axi_rid``      4     129.036 to 130.476
+``axi_rlast``    1     137.004
+``axi_rready``   1     132.012
+``axi_rresp``    2     137.772 to 137.964
+``axi_rvalid``   1     131.724
+``clk_noc``      1     152.940
+``rst_noc_n``    1     133.836
+===============  ====  ==================
+
+The next table gives the heights of the east pins, the same in both revisions,
+which keep their order from south to north.
+
+=================  ====  =================
+Signal             Pins  y
+=================  ====  =================
+``cfg_fault_irq``  1     0.780
+``scan_in``        16    0.876 to 118.092
+``scan_en``        1     63.756
+``scan_out``       16    78.924 to 83.532
+``cfg_data``       32    90.060 to 122.604
+``cfg_valid``      1     119.724
+``cfg_ready``      1     120.108
+``test_mode``      1     120.300
+=================  ====  =================
+
+.. End of generated pins
 
 6 Power
 =======
 
-The block's power pins are its vertical M7 straps (VDD and VSS). The chip's
-horizontal M8 straps are expected to cross them and drop vias onto each one.
+The block's power pins are its vertical M7 straps (VDD and VSS), which run the
+full height of the die. The straps of each net are 10.8 um apart, and VDD and
+VSS alternate 5.4 um apart. The chip's horizontal M8 straps must cross them
+and drop vias onto each one. The IR-drop analysis assumed M8 straps every
+24 um for each net, VDD at y = 6 + 24 k um and VSS at y = 18 + 24 k um, which
+on the 123.390 um height gives five of each (VDD at 6, 30, 54, 78 and 102 um,
+VSS at 18, 42, 66, 90 and 114 um). It fed each M7 strap where one of them
+crosses it. The chip's straps should cross at these heights, or at least as
+densely.
+
+.. Generated straps, scripts/pin_table.py
+
+The next table gives the M7 straps of each revision, read from the final DEFs
+of run ``final-777cd2c`` by ``scripts/pin_table.py``. Every strap runs the
+full height of the die.
+
+========  ===  ======  =======  =======  ======  =====  ============
+Revision  Net  Straps  First x  Last x   Pitch   Width  M8 crossings
+========  ===  ======  =======  =======  ======  =====  ============
+base      VDD  28      8.100    299.700  10.800  0.544  140
+base      VSS  29      2.700    305.100  10.800  0.544  145
+shrink    VDD  26      8.100    278.100  10.800  0.544  130
+shrink    VSS  27      2.700    283.500  10.800  0.544  135
+========  ===  ======  =======  =======  ======  =====  ============
+
+The IR-drop analysis of the base fed 140 points of VSS, which leave out 5
+crossings of this DEF (the strap at x = 305.1).
+
+.. End of generated straps
+
 The block's static IR drop of at most 3% on each rail is its own budget,
 measured from its M7 pins. The drop in the chip's grid, from its supply down
-to those pins, adds to it and is the chip's budget. The requirements assume
-the SRAM power in the first two columns of the next table. The block's drop
-analysis takes each SRAM's power from the kit's Liberty view at the workload's
-activity (third column), which is higher, so the drop is judged at the higher
-current. Both figures rest on typical-only SRAM models and are estimates.
+to those pins, adds to it and is the chip's budget.
+
+The requirements assume the SRAM power in the first two columns of the next
+table. The block's drop analysis takes each SRAM's power from the kit's
+Liberty view at the workload's activity (third column), which is higher, so
+the drop is judged at the higher current. Both figures rest on typical-only
+SRAM models and are estimates.
 
 ================== ====== ============= ================== =========
 SRAM               Count  Assumed each  In the analysis    Total
@@ -117,46 +293,110 @@ fakeram_256x64     2      1.2 mW        2.58 to 2.60 mW    5.2 mW
 7 Scan
 ======
 
-The block has 16 scan chains, stitched in layout. Chains 0 to 14 shift on
-``clk_core`` and chain 15 on ``clk_noc``, each from ``scan_in[i]`` to
-``scan_out[i]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks
-run at 100 MHz. ``scan_en`` also enables every clock gate, so the chip must
-drive it as a scan signal with the 30% budget. In functional operation the
-chip ties ``scan_en``, ``test_mode`` and ``scan_in`` low. The chain lengths
-are reported with the hand-off netlist.
+The block has 16 scan chains, stitched in layout, the same in both revisions.
+Chains 0 to 14 shift on ``clk_core`` and hold 809 or 810 flip-flops each, and
+chain 15 shifts on ``clk_noc`` and holds 284 (scan report of the placement
+stage). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. In shift,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+``scan_en`` also enables every clock gate, so the chip must drive it as a scan
+signal with the 30% budget. In functional operation the chip ties
+``scan_en``, ``test_mode`` and ``scan_in`` low.
 
-8 Shrink revision
-=================
-
-The scratchpad DMA hub east of the block may need more area, so the block is
-delivered in two revisions, and the chip chooses after its floorplan review.
-The shrink revision gives up a strip along the east edge, 7.1% of the width
-(22.09 um), which takes the same netlist to 56% utilization. It is an
-ECO on the routed base, with these properties:
-
-* the netlist is equivalent to the base's,
-* the SRAMs stay where they are,
-* north and south pins keep their coordinates,
-* east pins keep their order on the new east edge,
-* nothing remains inside the strip,
-* every limit of the base applies unchanged, except the outline ratio, which
-  becomes about 2.32.
-
-9 Hand-off views
+8 Hand-off views
 ================
 
-The Makefile builds the views in the next table for each revision.
+``make views`` writes the views of each revision into a folder of its own,
+with the file names of the next table. The names are the same in both
+folders, and so are the cell name and the Liberty library names, so the chip
+must take all its views of the block from one folder.
 
-========== =============================================== ================
-View       Content                                         Variants
-========== =============================================== ================
-GDS        merged layout with cells and SRAMs               one
-LEF        abstract with pins, obstructions and M7 straps   one
-Liberty    timing model of the block                        SS, TT and FF
-netlist    Verilog with scan chains stitched                one
-SPEF       extracted parasitics                             per corner
-SDC        constraints                                      ``func``, ``shift``
-========== =============================================== ================
+============ =========================================== ===========================
+View         Content                                     File
+============ =========================================== ===========================
+GDS          merged layout with cells and SRAMs          ``iriomote_mmu.gds``
+LEF          abstract with pins, obstructions and M7     ``iriomote_mmu.lef``
+             straps
+Liberty      timing model at SS, TT and FF               ``iriomote_mmu_slow.lib``,
+                                                         ``iriomote_mmu_typical.lib``,
+                                                         ``iriomote_mmu_fast.lib``
+netlist      Verilog with scan chains stitched           ``iriomote_mmu.v``
+SPEF         extracted parasitics at SS, TT and FF       ``iriomote_mmu_slow.spef``,
+                                                         ``iriomote_mmu_typical.spef``,
+                                                         ``iriomote_mmu_fast.spef``
+SDC          constraints of ``func`` and ``shift``       ``iriomote_mmu_func.sdc``,
+                                                         ``iriomote_mmu_shift.sdc``
+============ =========================================== ===========================
 
-The SRAMs have a typical-only timing model, so every figure that rests on it
-is an estimate.
+The next table gives the folder of each revision and the outline of its
+abstract as the read-back of the views found it in run ``final-777cd2c``.
+
+======== ========================== ========================
+Revision Folder                     Abstract
+======== ========================== ========================
+base     ``build/flow/7_views``     308.502 x 123.390 um
+shrink   ``build/shrink/7_views``   286.848 x 123.390 um
+======== ========================== ========================
+
+The kit has one extraction model, so the three SPEF files of a revision are
+extracted alike and differ only in the last digits of a few dozen values. The Liberty models are built without a driving cell on
+the inputs, and the SDC files keep the ``BUFx2_ASAP7_75t_R`` driver of
+section 4. The SRAMs have a typical-only timing model, which every corner
+uses, so the SS and FF timing of every path through an SRAM is an estimate.
+
+9 Changes in the shrink
+=======================
+
+The shrink is an ECO on the routed base of the same run. Its outline is the
+fewest whole sites that hold the netlist at 56% utilization, at the base's
+height. Every limit of the base applies to it unchanged, except the outline
+ratio, which becomes 2.325. The ECO keeps the logic, the SRAM places and the
+north and south pins. It moves the east pins west with the edge at their own
+heights, in their order, and leaves nothing in the strip that it gives up.
+The next table compares the two revisions. The figures come from the ECO's
+report, the reports of the hold ECO and the final stage of each revision, and
+the tables of sections 5 and 6, all of run ``final-777cd2c``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Base
+     - Shrink
+   * - outline
+     - 308.502 x 123.390 um
+     - 286.848 x 123.390 um
+   * - east strip given up
+     -
+     - 21.654 um wide, 138 rows cut, 2 placement blockages, 776 taps and end caps removed, 138 end caps added at the new row ends
+   * - east pins
+     - 69 at x = 308.460 um
+     - 69 at x = 286.806 um, same heights and order
+   * - north and south pins, SRAMs
+     -
+     - unchanged
+   * - cells moved
+     -
+     - 43, at most 1.188 um, none of them in the strip
+   * - hold cells (delay cells of the hold ECO)
+     - 1,245 (598)
+     - 1,264 (617)
+   * - nets routed again
+     -
+     - 112
+   * - M7 straps (VDD, VSS)
+     - 28, 29
+     - 26, 27
+   * - grid shapes changed west of 265.2 um
+     -
+     - 0 of 64,802
+   * - IR-drop feed points (VDD, VSS)
+     - 140, 140
+     - 130, 135
+
+The placer had left the strip free of logic under its partial blockage, so
+the cells moved are those that reached into the sites of the new end caps. The grid was
+built again on the new core by the base's grid script and is unchanged up to
+two M7 pitches from the new edge, so the four straps of the strip (VDD at
+288.9 and 299.7 um, VSS at 294.3 and 305.1 um) are gone. The shrink's hold ECO
+ran on its own extraction and added 19 delay cells.
