@@ -216,5 +216,6 @@ sources.VSS = [
   ["M7",  272.7,   18.0], ["M7",  272.7,   42.0], ["M7",  272.7,   66.0], ["M7",  272.7,   90.0], ["M7",  272.7,  114.0],
   ["M7",  283.5,   18.0], ["M7",  283.5,   42.0], ["M7",  283.5,   66.0], ["M7",  283.5,   90.0], ["M7",  283.5,  114.0],
   ["M7",  294.3,   18.0], ["M7",  294.3,   42.0], ["M7",  294.3,   66.0], ["M7",  294.3,   90.0], ["M7",  294.3,  114.0],
+  ["M7",  305.1,   18.0], ["M7",  305.1,   42.0], ["M7",  305.1,   66.0], ["M7",  305.1,   90.0], ["M7",  305.1,  114.0],
 ]
 # End of feed points
