@@ -56,6 +56,14 @@ signoff-hold-3854194   sign-off             +81.6     0          +4.0       n/a 
 shrink-eco             GDS                  +81.8     0          +18.1      0         0      9,872
 shrink-signoff-first   sign-off, in part    +92.8     0          +17.6      n/a       0      9,872
 shrink-signoff-whole   sign-off             +92.8     0          +17.6      n/a       0      9,872
+base-217e1bb           GDS                  +69.5     0          +4.6       n/a       n/a    9,660
+base-1cd122f           GDS                  +36.0     0          +6.0       n/a       0      9,003
+signoff-1cd122f        sign-off, failed     +41.3     0          +0.4       n/a       0      9,003
+eco-margin8            GDS                  +36.0     0          +8.0       n/a       0      9,012
+signoff-margin8        sign-off, in part    +41.3     0          +2.5       n/a       n/a    9,012
+final-9315054          GDS, shrink stopped  +58.2     0          +8.0       1,236     n/a    9,009
+final-777cd2c          sign-off, base       +86.7     0          +7.6       1,236     0      9,027
+final-777cd2c          sign-off, shrink     +88.8     0          +7.7       n/a       0      9,028
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -148,3 +156,6 @@ The runs are described in these records:
   ``base-6a35875`` to ``signoff-hold-3854194``.
 - ``shrink_eco.rst``: the narrowed-outline ECO on the routed base and its
   sign-off runs, runs ``shrink-eco`` to ``shrink-signoff-whole``.
+- ``closure_runs.rst``: the re-frozen netlist through the flow and sign-off,
+  the slew of the test_mode nets, the hold margin, the shrink's width and
+  hold ECO, and the final run, runs ``base-217e1bb`` to ``final-777cd2c``.

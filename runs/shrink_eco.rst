@@ -171,3 +171,16 @@ was not exercised. The shrink's views (``make shrink-views``: GDS, abstract
 of 286.416 x 123.390 um, Liberty at SS and FF, netlist, SPEF and both SDCs)
 were built once and not judged. ``make signoff`` does not yet build or
 judge the shrink.
+
+5 Later runs
+============
+
+The runs above cut the shrink at 52/56 of the base's sites. With the netlist
+of the second freeze that gave 56.12%, over the 56% of the requirements, so
+the width is now the fewest whole sites that hold the netlist at 56%
+(286.848 um, 55.99%), and the base's strip starts there too. The shrink also
+runs the base's hold ECO on its own extraction before its final stage. The
+shrink of the final run ``final-777cd2c`` moved 43 cells (at most
+1.188 um), resized none, added 19 delay cells and routed 169 nets again, and
+passed sign-off with +88.8 ps of setup at SS and +7.7 ps of hold at FF
+(*closure_runs.rst*).
