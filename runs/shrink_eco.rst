@@ -172,7 +172,7 @@ of 286.416 x 123.390 um, Liberty at SS and FF, netlist, SPEF and both SDCs)
 were built once and not judged. ``make signoff`` does not yet build or
 judge the shrink.
 
-5 Later runs
+6 Later runs
 ============
 
 The runs above cut the shrink at 52/56 of the base's sites. With the netlist
@@ -183,4 +183,6 @@ runs the base's hold ECO on its own extraction before its final stage. The
 shrink of the final run ``final-777cd2c`` moved 43 cells (at most
 1.188 um), resized none, added 19 delay cells and routed 169 nets again, and
 passed sign-off with +88.8 ps of setup at SS and +7.7 ps of hold at FF
-(*closure_runs.rst*).
+(*closure_runs.rst*). ``make signoff`` now builds and judges the shrink, its
+views come from the same rules as the base's (``make views-shrink``), and
+its record rows are in ``runs/signoff.csv``.
