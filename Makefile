@@ -76,7 +76,8 @@ signoff: gds shrink views $(CHECKS)/cells/models.f $(SHRINK_BASE)
 	echo "== own checks of the base"; \
 	$(final_checks) || status=1; \
 	echo "== own checks of the shrink"; \
-	$(MAKE) --no-print-directory check-shrink check-shrink-bad || status=1; \
+	$(MAKE) --no-print-directory check-shrink || status=1; \
+	$(MAKE) --no-print-directory check-shrink-bad || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: passed"; else echo "signoff: failed"; fi; \
 	exit $$status
 
