@@ -102,7 +102,43 @@ and repaired 81 pins over the tightened slew limit in its first round, and
    SIGNOFF PASS iriomote_mmu_shrink: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The record check is not applicable in a run that writes the record, and
-``runs/signoff.csv`` was committed from this run. The next table compares
+``runs/signoff.csv`` was committed from this run.
+
+Every own check of both final designs passed but the clock report, which
+failed on both with the same four SRAMs:
+
+.. code-block:: text
+
+   FAIL g_port[3].u_port.u_ram.u_ram: mean lead 29.3 ps at FF (22.3 to 34.2), window 30 to 40 ps
+   FAIL g_port[4].u_port.u_ram.u_ram: mean lead 27.6 ps at FF (21.2 to 32.8), window 30 to 40 ps
+   FAIL g_port[6].u_port.u_ram.u_ram: mean lead 29.3 ps at FF (20.9 to 34.4), window 30 to 40 ps
+   FAIL u_walk_cache.g_way[0].u_ram.u_ram: mean lead 24.3 ps at FF (22.5 to 26.4), window 30 to 40 ps
+   own checks of build/flow/6_final, passed: floorplan slvt scan reset-rtl reset-netlist link-reset, failed: clocks
+
+The clock-tree stage had chosen the taps of the three port SRAMs at 31.9 to
+35.1 ps on estimated clock nets (``4_cts/sram_clocks.rpt``), and
+extraction reads 4 to 6 ps less. No tap near walk-cache way 0 gave more
+than 21.3 ps on the estimate, so that SRAM was outside the window before
+routing. The miss stands in ``signoff/pending``. Because make stopped at
+the shrink's failing own checks, the shrink's broken-case floorplan check
+did not run. Run afterwards on the same build, it failed every broken
+target, as it must:
+
+.. code-block:: text
+
+   FAIL utilization 54.80% (synthesized cells 7179 um2, SRAMs 12640 um2), target 56%
+   FAIL outline 286.848 x 126.090 um, width over height 2.275, target 286.848 x 123.390 um and 2.325 (the fewest sites at 56%)
+   FAIL empty strip east of 286.848 um 1 instances such as strip_tap
+   FAIL SRAM places equal to the base's {g_port[7].u_port.u_ram.u_ram at 268136 0 R0, base 269136 0 R0}
+   FAIL north and south pins at the base's places, 955 pins {xl_req_valid[0]}
+   FAIL east pin order of the base, 69 pins on the east edge, base 69, first change at cfg_fault_irq
+   the floorplan check failed every broken shrink target, as it must
+
+``make signoff`` now runs that check whatever the shrink's other own checks
+give. The setup slack inside ``clk_noc`` alone, which the sign-off command
+reports only within its worst paths, was read once with the timer on the
+command's parasitics of this run: +168.9 ps at SS in both revisions, and
++90.2 ps (base) and +91.3 ps (shrink) inside ``clk_core``. The next table compares
 the base with the signed-off base of the first freeze.
 
 ========================================  ====================  ====================
