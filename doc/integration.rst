@@ -268,8 +268,8 @@ shrink    VDD  26      8.100    278.100  10.800  0.544  130
 shrink    VSS  27      2.700    283.500  10.800  0.544  135
 ========  ===  ======  =======  =======  ======  =====  ============
 
-The IR-drop analysis of the base fed 140 points of VSS, which leave out 5
-crossings of this DEF (the strap at x = 305.1).
+The feed points of the IR-drop analysis of each revision are exactly these
+crossings.
 
 .. End of generated straps
 
