@@ -64,6 +64,7 @@ signoff-margin8        sign-off, in part    +41.3     0          +2.5       n/a 
 final-9315054          GDS, shrink stopped  +58.2     0          +8.0       1,236     n/a    9,009
 final-777cd2c          sign-off, base       +86.7     0          +7.6       1,236     0      9,027
 final-777cd2c          sign-off, shrink     +88.8     0          +7.7       n/a       0      9,028
+release-777cd2c        release, both        +86.7     0          +7.6       n/a       0      9,027
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9

@@ -163,3 +163,21 @@ points. The base's feed points were written again from this run's DEF
 afterwards, since one VSS strap at x = 305.1 um had none, so the committed
 configuration feeds one strap more than this run did.
 
+
+6 Release runs
+==============
+
+``release-777cd2c`` ran ``signoff run --release`` on both configurations,
+on the layouts and the committed record of ``final-777cd2c``, with the
+base's feed points of the release commit (the VSS strap at x = 305.1 um
+fed) and the empty pending list of ``777cd2c``. Both passed, and the record
+check compared every figure with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS iriomote_mmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iriomote_mmu_shrink: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base's drop stayed at 1.64% VDD and 1.20% VSS with the added feed
+points. The own clock report is not among the command's checks, and its
+miss stands in ``signoff/pending``.
