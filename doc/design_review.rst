@@ -148,8 +148,8 @@ whose wait had no bound, an unknown left in the equivalence reference, a
 pipeline model older than the RTL, and three mutants that survived against
 behaviour the specification did not yet fix. The replay rule that closes the
 first point changes the architecture, so the changed plan section was
-reviewed in the same way as the plan, by a reviewer given only the
-requirements and that section. The next table keeps the findings in the
+reviewed in the same way as the plan, with only the requirements and that
+section as its input. The next table keeps the findings in the
 form of section 1. R1 to R5 are the review's findings on the changed rule.
 
 .. list-table::
