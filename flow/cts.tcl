@@ -45,20 +45,6 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc driving_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # ============================================================================
 # SRAM clock pins off the tree
 # ============================================================================
@@ -203,33 +189,6 @@ proc rise_arrival {iterm} {
     error "no clock arrival at $pin"
   }
   return $late
-}
-
-# The clock net above a net, through the buffer or clock gate that drives it
-proc net_above {net} {
-  set driver [driving_pin $net]
-  if {$driver eq ""} {
-    return ""
-  }
-  set inst [$driver getInst]
-  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-  set iterm [$inst findITerm $input]
-  if {$iterm eq "NULL"} {
-    return ""
-  }
-  $iterm getNet
-}
-
-# A net that reaches the clock port through buffers alone carries the free
-# running clock, and an SRAM may join it.
-proc ungated {net} {
-  while {[set driver [driving_pin $net]] ne ""} {
-    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [net_above $net]
-  }
-  expr {[llength [$net getBTerms]] > 0}
 }
 
 # Mean late clock arrival at a list of registers

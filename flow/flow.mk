@@ -107,15 +107,16 @@ $(FLOW)/5_route/5_2_detail_route.odb: $(FLOW)/5_route/detail_route.sha
 	$(STAGE_ENV) $(PNR) flow/detail_route.tcl > $(@D)/5_2_log.txt 2>&1 || { tail -20 $(@D)/5_2_log.txt; exit 1; }
 	@grep "antenna violations" $(@D)/5_2_log.txt
 
-# Hold ECO: endpoints that extraction puts below the hold target get delay
-# cells, and the touched nets are routed again
+# ECO on the routed database: SRAM taps tuned and endpoints that extraction
+# puts below the hold target given delay cells, the touched nets routed again
 $(FLOW)/5_route/hold_eco.sha: $(FLOW)/5_route/5_2_detail_route.odb $(CLOSING_TCL) flow/closing_settings.tcl \
-                               flow/hold_padding.tcl flow/hold_eco.tcl FORCE
+                               flow/hold_padding.tcl flow/sram_clock_wires.tcl flow/sram_taps.tcl flow/hold_eco.tcl FORCE
 	$(call write_stamp)
 
 $(FLOW)/5_route/5_3_hold_eco.odb: $(FLOW)/5_route/hold_eco.sha
 	$(STAGE_ENV) $(PNR) flow/hold_eco.tcl > $(@D)/5_3_log.txt 2>&1 || { tail -20 $(@D)/5_3_log.txt; exit 1; }
 	@grep -v '^ ' $(@D)/hold_eco.rpt
+	@sed -n '/^after the hold rounds/,$$p' $(@D)/sram_taps.rpt
 
 # Fill, final database, extraction and final timing
 $(FLOW)/6_final/final.sha: $(FLOW)/5_route/5_3_hold_eco.odb $(CLOSING_TCL) flow/final.tcl FORCE

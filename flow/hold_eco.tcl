@@ -1,11 +1,14 @@
 # ============================================================================
-# hold_eco.tcl : hold padding on extracted parasitics, routed again
+# hold_eco.tcl : SRAM clock taps and hold padding on extracted parasitics,
+#                routed again
 # ============================================================================
 
 source flow/common.tcl
 source flow/settings.tcl
 source flow/closing_settings.tcl
 source flow/hold_padding.tcl
+source flow/sram_clock_wires.tcl
+source flow/sram_taps.tcl
 
 load_closing_stage 5_route/5_2_detail_route 1
 
@@ -53,8 +56,94 @@ proc net_pins {} {
   return $pins
 }
 
+# Locks the placed cells, runs the edits of a script inside an incremental
+# global route, legalizes what the edits added or left unplaced, and routes
+# again every net whose pins changed or whose cells moved or changed size.
+# Returns the number of nets routed again.
+proc route_edits {script} {
+  global flow_dir top_routing_layer
+  set block [ord::get_db_block]
+  set pins_before [net_pins]
+  set places {}
+  set fixed {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  global_route -start_incremental
+
+  uplevel 1 $script
+
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set moved_nets {}
+  dict for {inst_name place} $places {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && $place ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set moved_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set touched 0
+  dict for {net_name pins} [net_pins] {
+    if {[dict exists $pins_before $net_name] && [dict get $pins_before $net_name] eq $pins
+        && ![dict exists $moved_nets $net_name]} {
+      continue
+    }
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           $flow_dir/5_route/hold_eco_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    $top_routing_layer \
+    -verbose              1
+  return $touched
+}
+
 # ----------------------------------------------------------------------------
-# Rounds
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+
+# The SRAM leads are brought into the window first, since they move the hold
+# slack at every SRAM input (sram_taps.tcl)
+set tap_report [open $flow_dir/5_route/sram_taps.rpt w]
+puts $tap_report "SRAM lead at FF on the flow's extraction, tuning window $sram_tap_window ps, target $sram_tap_target ps"
+set trial_report [open $flow_dir/5_route/sram_tap_trials.rpt w]
+puts $trial_report [format "%-38s %-26s %5s %-20s %-20s %7s" SRAM "tree net" level driver front "lead ps"]
+for {set round 1} {$round <= $sram_tap_rounds + 1} {incr round} {
+  extract_and_read
+  lassign [choose_sram_taps] extracted choices lines trials
+  puts $tap_report "round $round"
+  foreach line $lines {
+    puts $tap_report "  $line"
+  }
+  puts $trial_report "round $round"
+  foreach line $trials {
+    puts $trial_report "  $line"
+  }
+  if {![llength $choices] || $round > $sram_tap_rounds} {
+    break
+  }
+  puts $tap_report "  [route_edits {apply_sram_taps $choices}] nets routed again"
+}
+
+# ----------------------------------------------------------------------------
+# Hold rounds
 # ----------------------------------------------------------------------------
 
 for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
@@ -71,52 +160,28 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     break
   }
 
-  # Only the new cells may move
-  set pins_before [net_pins]
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend fixed $inst
+  set touched [route_edits {
+    foreach line [pad_hold_endpoints $extracted_hold_margin $setup_margin hold_eco] {
+      puts $eco_report "  $line"
     }
-  }
-  global_route -start_incremental
-
-  foreach line [pad_hold_endpoints $extracted_hold_margin $setup_margin hold_eco] {
-    puts $eco_report "  $line"
-  }
-
-  # Slew and load after the delay cells, on the same parasitics
-  if {$slew_pins || $load_pins} {
-    with_test_mode_free {repair_design -cap_margin $cap_margin}
-  }
-
-  detailed_placement
-  foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # Nets whose pins changed lose their wires and are routed again
-  set touched 0
-  dict for {net_name pins} [net_pins] {
-    if {[dict exists $pins_before $net_name] && [dict get $pins_before $net_name] eq $pins} {
-      continue
+    # Slew and load after the delay cells, on the same parasitics
+    if {$slew_pins || $load_pins} {
+      with_test_mode_free {repair_design -cap_margin $cap_margin}
     }
-    set wire [[$block findNet $net_name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-  global_route -end_incremental
-  detailed_route \
-    -output_drc           $flow_dir/5_route/hold_eco_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    $top_routing_layer \
-    -verbose              1
+  }]
   puts $eco_report "  $touched nets routed again"
 }
+
+# Leads after the hold cells, on the last round's extraction
+puts $tap_report "after the hold rounds"
+foreach entry [sram_tap_list] {
+  lassign $entry sram driver register_clocks
+  lassign [sram_tap_state $driver] net master x y front_master
+  puts $tap_report [format "  %-36s %7.1f ps  %-26s %-20s %s" [$sram getName] [sram_tap_lead $sram $register_clocks] \
+                      [$net getName] $master [expr {$front_master eq "" ? "" : "behind $front_master"}]]
+}
+close $tap_report
+close $trial_report
 
 # ----------------------------------------------------------------------------
 # Antennas and cell count

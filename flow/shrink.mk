@@ -36,14 +36,15 @@ $(SHRINK)/5_route/5_2_detail_route.odb: $(SHRINK)/5_route/detail_route.sha
 	$(SHRINK_ENV) $(PNR) flow/detail_route.tcl > $(@D)/5_2_log.txt 2>&1 || { tail -20 $(@D)/5_2_log.txt; exit 1; }
 	@grep "antenna violations" $(@D)/5_2_log.txt
 
-# Hold and slew on the shrink's extraction, as on the base
+# SRAM taps, hold and slew on the shrink's extraction, as on the base
 $(SHRINK)/5_route/hold_eco.sha: $(SHRINK)/5_route/5_2_detail_route.odb $(CLOSING_TCL) flow/closing_settings.tcl \
-                                 flow/hold_padding.tcl flow/hold_eco.tcl FORCE
+                                 flow/hold_padding.tcl flow/sram_clock_wires.tcl flow/sram_taps.tcl flow/hold_eco.tcl FORCE
 	$(call write_stamp)
 
 $(SHRINK)/5_route/5_3_hold_eco.odb: $(SHRINK)/5_route/hold_eco.sha
 	$(SHRINK_ENV) $(PNR) flow/hold_eco.tcl > $(@D)/5_3_log.txt 2>&1 || { tail -20 $(@D)/5_3_log.txt; exit 1; }
 	@grep -v '^ ' $(@D)/hold_eco.rpt
+	@sed -n '/^after the hold rounds/,$$p' $(@D)/sram_taps.rpt
 
 $(SHRINK)/6_final/final.sha: $(SHRINK)/5_route/5_3_hold_eco.odb $(CLOSING_TCL) flow/final.tcl FORCE
 	$(call write_stamp)

@@ -56,3 +56,48 @@ proc estimate_with_sram_clocks {source scratch_dir} {
     file delete $full_name
   }
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree nets above a register, for the SRAM taps (cts.tcl, sram_taps.tcl)
+# ----------------------------------------------------------------------------
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driving_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock net above a net, through the buffer or clock gate that drives it
+proc net_above {net} {
+  set driver [driving_pin $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set iterm [$inst findITerm $input]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  $iterm getNet
+}
+
+# A net that reaches the clock port through buffers alone carries the free
+# running clock, and an SRAM may join it.
+proc ungated {net} {
+  while {[set driver [driving_pin $net]] ne ""} {
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [net_above $net]
+  }
+  expr {[llength [$net getBTerms]] > 0}
+}
