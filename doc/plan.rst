@@ -421,10 +421,25 @@ Least setup slack of the SRAM read path, SS         235.2 ps     250.8 ps
 
 Each SRAM is therefore clocked 30 to 40 ps ahead, aiming at 35 ps. No SRAM
 input then needs a hold cell, and more than 140 ps of setup slack is left
-on both sides of the SRAM. The walk-cache SRAMs stand far from their input
-registers and reach only 22 to 28 ps at the fourth level above the leaves,
-where their inputs still keep 25 ps of hold slack. After extraction the
-leads of the TLB SRAMs read 27 to 29 ps from the early arrivals.
+on both sides of the SRAM. The window holds the lead of the extracted
+design: the mean, over the registers that drive the SRAM's inputs, of their
+clock arrival less the SRAM's, midway between early and late at FF, as the
+clock report of the final design reads it.
+
+The taps are chosen in two steps. The tree stage joins each SRAM, through a
+driver of its own, to a tree net up to the fourth level above the leaves
+on estimated clock nets. In run ``final-777cd2c`` those estimates read 4 to
+6 ps more lead than extraction on six of the eight TLB SRAMs, three of which
+ended at 27.6 to 29.3 ps, and walk-cache way 0, which stands far from its
+registers, found no tap in the window (21.3 ps estimated, 24.3 ps
+extracted). The ECO stage on the routed database therefore reads each lead
+again on the flow's extraction, which agreed with the sign-off command's
+within 0.5 ps on every SRAM of that run, and moves each SRAM outside 32 to
+38 ps to the tap, up to the sixth level, and the driver size whose change
+of lead on the estimate brings it nearest 35 ps. Where the step from one
+level to the next is too coarse, a buffer in front of the driver takes 8 to
+10 ps away. The next extraction confirms each move, before any hold cell is
+placed.
 
 Hold is repaired past the target by the error of the parasitics that each
 stage sees, measured per endpoint against sign-off on run ``base-6a35875``,
