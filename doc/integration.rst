@@ -22,8 +22,8 @@ the block can grow. It is an ECO on the routed base, whose SRAMs, north pins
 and south pins stay where they are (section 9). Both revisions carry the cell
 name ``iriomote_mmu``.
 
-Every figure of this document comes from run ``final-777cd2c``, the clean
-``make signoff`` of commit ``777cd2c``, unless another run is named. The next
+Every figure of this document comes from run ``final-c7c6c66``, the clean
+``make signoff`` of commit ``c7c6c66``, unless another run is named. The next
 table gives the size of each revision in that run. Utilization is the
 synthesized cell area (7,178.6 um2) and the SRAM area (12,640.3 um2, both
 from the shrink ECO's report) over the core area, as the design plan defines
@@ -38,8 +38,8 @@ area                   38,066 um2              35,394 um2
 cells and SRAMs        19,818.9 um2            19,818.9 um2
 width over height      2.500                   2.325
 utilization            52.06%                  55.99%
-routed utilization     56.92%                  61.22%
-standard cells         53,964                  53,983
+routed utilization     56.91%                  61.21%
+standard cells         53,926                  53,939
 =====================  ======================  ======================
 
 2 Clocks
@@ -64,7 +64,7 @@ AXI port.
 The next table gives each clock's insertion delay, from its pin to the clock
 pins of the block's registers (SRAMs and clock gates left out), taken midway
 between early and late arrival. It was read from the final DEF of each
-revision and the SS or FF SPEF of its views in run ``final-777cd2c``, by one
+revision and the SS or FF SPEF of its views in run ``final-c7c6c66``, by one
 timing session for each corner with the functional SDC. The two revisions
 gave the same figures to 0.1 ps. The ``clk_core`` tree also drives the ten
 SRAM clock pins, whose load comes from the typical-only SRAM model at every
@@ -73,9 +73,9 @@ corner, so its figures are estimates.
 ============ ====== ========= ======== ======== ========
 Clock        Corner Registers Minimum  Mean     Maximum
 ============ ====== ========= ======== ======== ========
-``clk_core`` SS     12,142    221.1 ps 232.5 ps 244.5 ps
-``clk_core`` FF     12,142    138.7 ps 148.0 ps 156.9 ps
-``clk_noc``  SS     288       92.9 ps  94.0 ps  96.7 ps
+``clk_core`` SS     12,142    223.8 ps 234.4 ps 247.4 ps
+``clk_core`` FF     12,142    140.0 ps 149.4 ps 157.2 ps
+``clk_noc``  SS     288       92.9 ps  93.9 ps  96.6 ps
 ``clk_noc``  FF     288       59.9 ps  61.0 ps  64.0 ps
 ============ ====== ========= ======== ======== ========
 
@@ -145,7 +145,7 @@ gives every pin's place.
 .. Generated pins, scripts/pin_table.py
 
 The tables of this section are written by ``scripts/pin_table.py`` from the
-final DEFs of run ``final-777cd2c``, ``build/flow/6_final/iriomote_mmu.def``
+final DEFs of run ``final-c7c6c66``, ``build/flow/6_final/iriomote_mmu.def``
 (base) and ``build/shrink/6_final/iriomote_mmu.def`` (shrink). Coordinates are
 pin centres in um from the lower-left corner of the die.
 
@@ -256,7 +256,7 @@ densely.
 .. Generated straps, scripts/pin_table.py
 
 The next table gives the M7 straps of each revision, read from the final DEFs
-of run ``final-777cd2c`` by ``scripts/pin_table.py``. Every strap runs the
+of run ``final-c7c6c66`` by ``scripts/pin_table.py``. Every strap runs the
 full height of the die.
 
 ========  ===  ======  =======  =======  ======  =====  ============
@@ -328,7 +328,7 @@ SDC          constraints of ``func`` and ``shift``       ``iriomote_mmu_func.sdc
 ============ =========================================== ===========================
 
 The next table gives the folder of each revision and the outline of its
-abstract as the read-back of the views found it in run ``final-777cd2c``.
+abstract as the read-back of the views found it in run ``final-c7c6c66``.
 
 ======== ========================== ========================
 Revision Folder                     Abstract
@@ -354,7 +354,7 @@ north and south pins. It moves the east pins west with the edge at their own
 heights, in their order, and leaves nothing in the strip that it gives up.
 The next table compares the two revisions. The figures come from the ECO's
 report, the reports of the hold ECO and the final stage of each revision, and
-the tables of sections 5 and 6, all of run ``final-777cd2c``.
+the tables of sections 5 and 6, all of run ``final-c7c6c66``.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +379,8 @@ the tables of sections 5 and 6, all of run ``final-777cd2c``.
      -
      - 43, at most 1.188 um, none of them in the strip
    * - hold cells (delay cells of the hold ECO)
-     - 1,245 (598)
-     - 1,264 (617)
+     - 1,205 (558)
+     - 1,218 (571)
    * - nets routed again
      -
      - 112
@@ -391,7 +391,7 @@ the tables of sections 5 and 6, all of run ``final-777cd2c``.
      -
      - 0 of 64,802
    * - IR-drop feed points (VDD, VSS)
-     - 140, 140
+     - 140, 145
      - 130, 135
 
 The placer had left the strip free of logic under its partial blockage, so
@@ -399,4 +399,5 @@ the cells moved are those that reached into the sites of the new end caps. The g
 built again on the new core by the base's grid script and is unchanged up to
 two M7 pitches from the new edge, so the four straps of the strip (VDD at
 288.9 and 299.7 um, VSS at 294.3 and 305.1 um) are gone. The shrink's hold ECO
-ran on its own extraction and added 19 delay cells.
+ran on its own extraction, found every SRAM lead inside its tuning window,
+and added 13 delay cells.
