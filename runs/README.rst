@@ -65,6 +65,9 @@ final-9315054          GDS, shrink stopped  +58.2     0          +8.0       1,23
 final-777cd2c          sign-off, base       +86.7     0          +7.6       1,236     0      9,027
 final-777cd2c          sign-off, shrink     +88.8     0          +7.7       n/a       0      9,028
 release-777cd2c        release, both        +86.7     0          +7.6       n/a       0      9,027
+taps-fdf7720           GDS (flow report)    +79.6     0          +10.0      n/a       0      9,025
+final-c7c6c66          sign-off, base       +85.5     0          +6.7       1,236     0      9,025
+final-c7c6c66          sign-off, shrink     +85.9     0          +6.8       n/a       0      9,026
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -130,6 +133,12 @@ nets that it routes again. ``shrink-signoff-first`` judged it with the
 timing, electrical, frozen and layout checks alone, and
 ``shrink-signoff-whole`` with every check.
 
+``taps-fdf7720`` is the ECO stage with the SRAM taps tuned, run on the
+routed database of ``final-777cd2c``, with the flow's own final report.
+``final-c7c6c66`` is the second clean ``make signoff``; its stages up to the
+detailed route gave the same DEFs as those of ``final-777cd2c``, byte for
+byte.
+
 2 Records
 =========
 
@@ -159,4 +168,5 @@ The runs are described in these records:
   sign-off runs, runs ``shrink-eco`` to ``shrink-signoff-whole``.
 - ``closure_runs.rst``: the re-frozen netlist through the flow and sign-off,
   the slew of the test_mode nets, the hold margin, the shrink's width and
-  hold ECO, and the final run, runs ``base-217e1bb`` to ``final-777cd2c``.
+  hold ECO, the final runs, the SRAM taps tuned on the routed database and
+  the release runs, runs ``base-217e1bb`` to ``release-c7c6c66``.

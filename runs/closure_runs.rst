@@ -27,6 +27,9 @@ signoff-margin8    29ef498    sign-off, slack and electrical       +41.3 ps   +2
 final-9315054      9315054    make signoff, base's flow report     +58.2 ps   +8.0 ps    53,645
 final-777cd2c      777cd2c    make signoff, base                   +86.7 ps   +7.6 ps    53,964
 final-777cd2c      777cd2c    make signoff, shrink                 +88.8 ps   +7.7 ps    53,983
+taps-fdf7720       fdf7720    taps tuned on final-777cd2c's route  +79.6 ps   +10.0 ps   53,926
+final-c7c6c66      c7c6c66    make signoff, base                   +85.5 ps   +6.7 ps    53,926
+final-c7c6c66      c7c6c66    make signoff, shrink                 +85.9 ps   +6.8 ps    53,939
 =================  =========  ===================================  =========  =========  =========
 
 2 Slew of the test_mode nets
@@ -181,3 +184,159 @@ check compared every figure with ``runs/signoff.csv``:
 The base's drop stayed at 1.64% VDD and 1.20% VSS with the added feed
 points. The own clock report is not among the command's checks, and its
 miss stands in ``signoff/pending``.
+
+7 SRAM taps on the routed database
+==================================
+
+The clock report of ``final-777cd2c`` (section 5) failed on four SRAMs. To
+find where the estimate and extraction part, the report was run again on the
+same final DEF with the flow's own extraction in place of the sign-off
+command's: every SRAM's lead agreed within 0.5 ps (ports 3, 4 and 6 at 29.5,
+28.1 and 29.3 ps, way 0 at 24.1 ps). The extraction that the flow can run on
+the routed database is therefore as good a judge as sign-off's. The tree
+stage's estimates, against the extracted leads of the same taps, read as the
+next table gives (``4_cts/sram_clocks.rpt`` of that run and its clock
+report).
+
+=========================  =========  =========  ========
+SRAM                       Estimate   Extracted  Error
+=========================  =========  =========  ========
+port 0                     35.5 ps    30.9 ps    -4.6 ps
+port 1                     34.7 ps    31.5 ps    -3.2 ps
+port 2                     36.0 ps    31.7 ps    -4.3 ps
+port 3                     35.1 ps    29.3 ps    -5.8 ps
+port 4                     31.9 ps    27.6 ps    -4.3 ps
+port 5                     38.5 ps    37.7 ps    -0.8 ps
+port 6                     34.0 ps    29.3 ps    -4.7 ps
+port 7                     37.2 ps    32.3 ps    -4.9 ps
+walk-cache way 0           21.3 ps    24.3 ps    +3.0 ps
+walk-cache way 1           33.3 ps    33.2 ps    -0.1 ps
+=========================  =========  =========  ========
+
+The error is neither one sign nor one size, so a fixed allowance at the tree
+stage would not have served. The ECO stage on the routed database
+(``flow/hold_eco.tcl`` with ``flow/sram_taps.tcl``) now reads each lead on
+the flow's extraction first and moves each SRAM outside 32 to 38 ps. For
+every candidate (tree nets up to six levels above the launching registers'
+leaves, the four nearest of each level, and the SRAM's own tap) and every
+driver size, it estimates the lead and takes the extracted lead plus the
+change on the estimate, since the estimate's error is much the same before
+and after a move. The nets of the moved drivers are routed again, and the
+next extraction confirms the result.
+
+Run ``taps-fdf7720`` ran the stage on the routed database of
+``final-777cd2c`` (``5_2_detail_route.odb``), in four attempts:
+
+1. Four driver sizes, taps up to six levels: in two rounds 9 of 10 SRAMs
+   came inside the window. Port 4 had no candidate between 28.1 ps (its own
+   tap, ``clknet_3_4__f_clk_core``, with BUFx12f) and 43.2 ps (the next
+   level, ``clknet_2_2__f_clk_core``, with BUFx3), and way 0, moved to the
+   root net's ``clknet_0_clk_core`` with BUFx4f, read 38.6 ps after the
+   route against 33.7 ps predicted; the next smaller size gave 31.0 ps.
+2. A buffer in front of the driver was added to the choice, to fill the
+   step between levels, and seven driver sizes. Each trial created and
+   removed the front buffer, and the timer rebuilt its graph each time: 2.3
+   s a trial. The run was stopped.
+3. The front buffer was made once for each SRAM and connected or left
+   aside, and the inputs were taken off before a cell changed size: 0.55 s
+   a trial, still about 24 minutes for the 2,600 trials of the first round.
+   The run was stopped.
+4. The sizes now stop once the lead passes the target, front buffers are
+   tried only on nets whose lead passes it, and four nets of each level are
+   tried. The stage took 6 minutes.
+
+The fourth attempt's report (``5_route/sram_taps.rpt``) gives the moves and
+their outcome:
+
+.. code-block:: text
+
+   round 1
+     g_port[0]  31.1 ps  clknet_2_0_0  BUFx3   -> clknet_3_0__f  BUFx6f  level 3, 35.2 ps predicted
+     g_port[1]  31.9 ps  clknet_2_1__f BUFx4f  -> clknet_1_0_0   BUFx4f  level 5, 35.6 ps predicted
+     g_port[2]  32.0 ps  clknet_3_1__f BUFx6f  -> clknet_3_1__f  BUFx12f level 4, 34.7 ps predicted
+     g_port[3]  29.5 ps  clknet_3_1__f BUFx12f -> clknet_2_1__f  BUFx4f  level 4, 33.0 ps predicted
+     g_port[4]  28.1 ps  clknet_3_4__f BUFx12f -> clknet_2_2__f  BUFx3 behind BUFx4f, level 4, 34.8 ps predicted
+     g_port[6]  29.3 ps  clknet_3_7__f BUFx4f  -> clknet_0       BUFx5   level 6, 34.9 ps predicted
+     way[0]     24.2 ps  clknet_2_1__f BUFx12f -> clknet_0       BUFx5   level 6, 34.7 ps predicted
+     19 nets routed again
+   round 2
+     way[0]     38.4 ps  clknet_0      BUFx5   -> clknet_0       BUFx6f behind BUFx4f, level 6, 36.0 ps predicted
+     5 nets routed again
+   round 3: every SRAM kept
+   after the hold rounds: 32.8 to 37.8 ps (port 0 33.2, 1 34.8, 2 35.0, 3 35.6, 4 33.7,
+     5 37.8, 6 35.4, 7 32.8, way 0 34.1, way 1 33.2)
+
+The prediction erred by -2.0 to +3.7 ps over the eight moves that were
+routed. The front buffer took 8.4 ps (port 4) and 10.0 ps (way 0) off the
+lead on the estimate. The hold rounds that follow then padded 555
+endpoints (596 in ``final-777cd2c``), and the flow's final report gave
++79.6 ps setup at SS (+59.0 ps before) and +10.0 ps hold at FF. On the
+final DEF and extraction of this run the clock report passed, with leads of
+32.7 to 37.7 ps. Port 6 and way 0, now on the root net, lead by 77 to 80 ps
+at SS, which the setup into their inputs pays. Read with the timer on the
+command's parasitics of ``final-c7c6c66`` (section 8), the setup slack into
+the SRAM inputs is 147.2 ps or more at SS (port 6 208.3 ps, way 0 507.3 ps),
+that of the read paths 227.8 ps or more, and the hold slack into the SRAM
+inputs 24.7 ps or more at FF. None of the command's 15 worst setup paths
+starts or ends at an SRAM.
+
+8 Second final run
+==================
+
+``final-c7c6c66`` is ``make signoff RECORD=1`` on a clean checkout of
+commit ``c7c6c66``, with the tap tuning and an empty pending list. It took
+72 minutes on 15 cores. The base's tap rounds repeated those of
+``taps-fdf7720`` to the digit, and the shrink's found every lead inside the
+tuning window. Both revisions passed sign-off, and every own check of both
+final designs passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS iriomote_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iriomote_mmu_shrink: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS clock report: every clock reaches its registers and all 10 SRAMs lead the mean of them by 30 to 40 ps at FF
+   own checks of build/flow/6_final, passed: floorplan slvt scan reset-rtl reset-netlist link-reset clocks, failed: none
+   own checks of build/shrink/6_final, passed: floorplan slvt scan reset-rtl reset-netlist link-reset clocks, failed: none
+   the floorplan check failed every broken shrink target, as it must
+   signoff: passed
+
+``runs/signoff.csv`` was committed from this run. The leads at FF are 32.7
+to 37.8 ps in the base and 32.7 to 37.7 ps in the shrink. The next table
+compares the base with ``final-777cd2c``.
+
+========================================  ====================  ====================
+Figure                                    final-777cd2c         final-c7c6c66
+========================================  ====================  ====================
+routed standard cells                     53,964                53,926
+hold cells                                1,245                 1,205
+standard-cell area                        9,027 um2             9,025 um2
+setup at SS (func)                        +86.7 ps              +85.5 ps
+hold at FF                                +7.6 ps               +6.7 ps
+port-register skew at SS                  11.5 ps               10.4 ps
+SRAM leads at FF (clock report)           24.3 to 37.7 ps       32.7 to 37.8 ps
+IR drop, VDD and VSS                      1.64%, 1.20%          1.03%, 1.19%
+power at TT on the workload               35.94 mW              35.95 mW
+``clk_noc`` setup at SS (own timer)       +168.9 ps             +163.0 ps
+========================================  ====================  ====================
+
+The drop was read in both runs from the command's voltage maps
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). Each worst point is a
+single spot at the west end of a row that starts at an SRAM's east edge,
+where a tree buffer four levels above the leaves stands with SRAM clock
+drivers beside it: VDD at 91.0, 59.1 um (``clkbuf_2_1__f_clk_core`` with the
+driver of port 3) and VSS at 234.2, 77.8 um (``clkbuf_2_3__f_clk_core`` with
+the driver of way 1). Of
+450,829 supply nodes, 6 (VDD) and 7 (VSS) read more than 1%, and 121 and
+141 more than 0.5%. In ``final-777cd2c`` the drivers of port 1 and way 0
+also stood beside ``clkbuf_2_1__f_clk_core``, both being tapped there; the
+tuning moved them to other nets, and the VDD spot fell from 1.64% to
+1.03%. The first freeze's 0.57% was not compared, since its database is not
+kept.
+
+The setup slack inside ``clk_noc`` was read with the timer on the command's
+parasitics: +163.0 ps at SS in both revisions. Inside ``clk_core`` the same
+read gives +78.3 ps (base) and +77.5 ps (shrink), on the output ``cfg_ready``,
+whose required time the hand-off SDC counts from one reference pin, where
+the command, which takes the port budgets from the mean clock arrival, gives
++85.5 ps and +85.9 ps.
+
