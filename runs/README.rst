@@ -68,6 +68,7 @@ release-777cd2c        release, both        +86.7     0          +7.6       n/a 
 taps-fdf7720           GDS (flow report)    +79.6     0          +10.0      n/a       0      9,025
 final-c7c6c66          sign-off, base       +85.5     0          +6.7       1,236     0      9,025
 final-c7c6c66          sign-off, shrink     +85.9     0          +6.8       n/a       0      9,026
+release-c7c6c66        release, both        +85.5     0          +6.7       n/a       0      9,025
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9

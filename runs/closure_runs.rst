@@ -340,3 +340,22 @@ whose required time the hand-off SDC counts from one reference pin, where
 the command, which takes the port budgets from the mean clock arrival, gives
 +85.5 ps and +85.9 ps.
 
+9 Release runs of the second final run
+======================================
+
+``release-c7c6c66`` ran ``signoff run --release`` on both configurations, in
+parallel, on the layouts of ``final-c7c6c66`` and with ``runs/signoff.csv``
+as committed from it (commit ``c35eb98``). Both passed in about 50 minutes,
+and the record check compared every figure (21 of the base, 22 of the
+shrink):
+
+.. code-block:: text
+
+   SIGNOFF PASS iriomote_mmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iriomote_mmu_shrink: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The clock report's broken case was run again on the final DEF and the
+command's parasitics of ``final-c7c6c66``: with port 5's SRAM moved to the
+leaf net of one of its flip-flops it failed, as it must (mean lead -9.6 ps
+at FF, -15.9 to 0.0 ps).
+
