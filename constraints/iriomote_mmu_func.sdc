@@ -2,7 +2,13 @@
 # iriomote_mmu_func.sdc : functional mode, times in ps, loads in fF
 # ============================================================================
 
+# The core clock's period: 1111 ps (900 MHz) for release 1.0's revisions.
+# The 1.0 GHz grade's build and sign-off set CORE_PERIOD_PS = 1000 in the
+# environment; nothing else of the constraints differs between the grades.
 set core_period 1111
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
 set noc_period  1000
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,15 @@ SDC_FUNC  := constraints/iriomote_mmu_func.sdc
 SDC_SHIFT := constraints/iriomote_mmu_shift.sdc
 SDC_FLOW  := constraints/iriomote_mmu_flow.sdc
 
+# The 1.0 GHz grade sets CORE_PERIOD_PS = 1000, which the functional
+# constraints read from the environment; release 1.0's revisions leave it
+# unset (1111 ps). Every stamp names it, so a folder built at one period is
+# redone at another.
+ifdef CORE_PERIOD_PS
+export CORE_PERIOD_PS
+endif
+PERIOD_TAG := $(if $(CORE_PERIOD_PS),CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+
 # Variables that every layout script reads
 STAGE_ENV := FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW)
 
@@ -19,7 +28,7 @@ STAGE_ENV := FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) 
 # a real change alone, and a rebuilt input with the same content stops there.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1) $(PERIOD_TAG))'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
