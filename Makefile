@@ -21,6 +21,9 @@ all: test
 # Narrowed-outline revision, an ECO on the routed base
 -include flow/shrink.mk
 
+# 1.0 GHz core grade of the base, built in a folder of its own
+-include flow/grade.mk
+
 # Own checks: floorplan, SLVT share, scan shift, reset simulations, link reset
 -include tools/sim.mk
 -include scripts/checks.mk
@@ -54,22 +57,39 @@ SIGNOFF_LOG  := $(BUILD)/signoff/whole_log.txt
 # which is then committed, after a change that moves them
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
 
-# The whole run builds the base and the shrink from it, with the views of
-# both. The sign-off command judges the two in parallel, each into a folder
-# of its own with its log outside it, since the command empties that folder
-# first. The own checks run on both final designs whatever the command gave,
-# and only SIGNOFF PASS on both counts as a pass.
-.PHONY: signoff
-signoff: gds shrink views $(CHECKS)/cells/models.f $(SHRINK_BASE)
-	@mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(SHRINK_SIGNOFF_LOG))
+# The whole run builds release 1.0's base, the shrink from it and the 1.0 GHz
+# grade, with the views of each. The grade is built beside the base, its log
+# in a file. The sign-off command judges the three in parallel, each into a
+# folder of its own with its log outside it, since the command empties that
+# folder first. The own checks run on every final design whatever the command
+# gave, and only SIGNOFF PASS on all three counts as a pass.
+GRADE_BUILD_LOG := $(BUILD)/signoff/grade_build_log.txt
+
+.PHONY: signoff signoff-builds
+signoff-builds: $(CHECKS)/cells/models.f
+	@mkdir -p $(dir $(GRADE_BUILD_LOG))
+	@status=0; \
+	echo "== 1.0 GHz grade built alongside, log in $(GRADE_BUILD_LOG)"; \
+	$(grade_make) gds views-base < /dev/null > $(GRADE_BUILD_LOG) 2>&1 & grade_job=$$!; \
+	$(MAKE) --no-print-directory gds shrink views-base views-shrink || status=1; \
+	if wait $$grade_job; then \
+	  grep -E "^worst|overflow|^after the hold|views read back" $(GRADE_BUILD_LOG); \
+	else tail -20 $(GRADE_BUILD_LOG); status=1; fi; \
+	exit $$status
+
+signoff: signoff-builds
+	@mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(SHRINK_SIGNOFF_LOG)) $(dir $(GRADE_SIGNOFF_LOG))
 	@status=0; \
 	echo "== sign-off command on the base, log in $(SIGNOFF_LOG)"; \
 	echo "== sign-off command on the shrink, log in $(SHRINK_SIGNOFF_LOG)"; \
+	echo "== sign-off command on the 1.0 GHz grade, log in $(GRADE_SIGNOFF_LOG)"; \
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) < /dev/null > $(SIGNOFF_LOG) 2>&1 & base_job=$$!; \
 	signoff run $(SHRINK_CFG) $(SIGNOFF_FLAGS) --out $(SHRINK_SIGNOFF_OUT) < /dev/null > $(SHRINK_SIGNOFF_LOG) 2>&1 & shrink_job=$$!; \
+	signoff run $(GRADE_CFG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) < /dev/null > $(GRADE_SIGNOFF_LOG) 2>&1 & grade_job=$$!; \
 	wait $$base_job || status=1; \
 	wait $$shrink_job || status=1; \
-	for log in $(SIGNOFF_LOG) $(SHRINK_SIGNOFF_LOG); do \
+	wait $$grade_job || status=1; \
+	for log in $(SIGNOFF_LOG) $(SHRINK_SIGNOFF_LOG) $(GRADE_SIGNOFF_LOG); do \
 	  grep -E '^SIGNOFF [A-Z]+' $$log | tail -1 || tail -5 $$log; \
 	  grep -q '^SIGNOFF PASS' $$log || status=1; \
 	done; \
@@ -78,6 +98,8 @@ signoff: gds shrink views $(CHECKS)/cells/models.f $(SHRINK_BASE)
 	echo "== own checks of the shrink"; \
 	$(MAKE) --no-print-directory check-shrink || status=1; \
 	$(MAKE) --no-print-directory check-shrink-bad || status=1; \
+	echo "== own checks of the 1.0 GHz grade"; \
+	$(grade_make) check-final || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: passed"; else echo "signoff: failed"; fi; \
 	exit $$status
 

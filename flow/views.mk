@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk : hand-off views of the base and the shrink
+# views.mk : hand-off views of every revision and grade
 # ============================================================================
 
 # Each revision folder holds its final database in 6_final, and its views
@@ -77,10 +77,11 @@ $(eval $(call revision_views,base,$(FLOW)))
 $(eval $(call revision_views,shrink,$(BUILD)/shrink))
 
 # ----------------------------------------------------------------------------
-# Both revisions
+# Every revision and grade
 # ----------------------------------------------------------------------------
 
 # The shrink's views are made too once its stages are in the tree or its
-# final database is there.
+# final database is there. The grade's are made in its own build.
 .PHONY: views
-views: views-base $(if $(or $(wildcard flow/shrink.mk),$(wildcard $(BUILD)/shrink/6_final/iriomote_mmu.odb)),views-shrink)
+views: views-base $(if $(or $(wildcard flow/shrink.mk),$(wildcard $(BUILD)/shrink/6_final/iriomote_mmu.odb)),views-shrink) \
+       views-grade
