@@ -24,9 +24,11 @@ all: test
 # 1.0 GHz core grade of the base, built in a folder of its own
 -include flow/grade.mk
 
-# Own checks: floorplan, SLVT share, scan shift, reset simulations, link reset
+# Own checks: floorplan, SLVT share, scan shift, reset simulations, link reset,
+# walk count proof
 -include tools/sim.mk
 -include scripts/checks.mk
+-include scripts/walk_count.mk
 
 # Murphi models, run outside CI
 -include model/model.mk
@@ -42,8 +44,9 @@ function:
 	signoff run $(SIGNOFF_CFG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 test: function ci-flow check-floorplan-bad check-floorplan-targets-bad check-scan check-scan-bad \
-      check-reset check-reset-bad check-slvt check-slvt-bad check-link-reset check-link-reset-bad
-	@echo "test: 13 passed, 0 failed"
+      check-reset check-reset-bad check-slvt check-slvt-bad check-link-reset check-link-reset-bad \
+      check-walk-count check-walk-count-bad
+	@echo "test: 15 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, the sign-off command, own checks

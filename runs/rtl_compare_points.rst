@@ -48,20 +48,11 @@ the solver's conflict limit.
 The RTL writes the next state as two chains of additions (the grants and the
 fills) and one subtraction. Synthesis built one carry-save tree of 17 full
 adders (``FAx1``) with 41 further cells, 58 cells in all. The two forms of one
-sum share no internal signals for the solver to merge, which is the known hard
-case of arithmetic equivalence. Of the 13,520 outputs of the check's
-combinational problem (``abc.aig``), only the six bits of ``walk_count`` were
-still open. The check's solver steps proved bit 0. The remainder (461 AND nodes)
-was run again by hand with only the conflict limit changed, which gave the
-next table. This was a diagnosis only, and the project does not repeat it.
-
-=================  ============================  ========
-Conflict limit     Bits of ``walk_count`` left   Time
-=================  ============================  ========
-3,000 (sign-off)   1 to 5                        0.8 s
-30,000             some of 1 to 5 (432 nodes)    8.6 s
-100,000            none                          6.5 s
-=================  ============================  ========
+sum share no internal signals for a solver to merge, which is the known hard
+case of arithmetic equivalence. The check's log shows its solver steps ending
+with only the six bits of ``walk_count`` open, bit 0 then proved and bits 1
+to 5 left at its conflict limit. The limit is the sign-off command's own, so
+the note stays on every run of it.
 
 3 Proofs that cover the points
 ==============================
@@ -77,20 +68,15 @@ Sign-off equivalence         synthesized,       paired, 12430 of 12430      prov
                              final
 ``make equiv``               RTL, placed        not paired (outputs and     through what they reach, not bit by bit
                                                 SRAM pins)
-``make equiv-final``         RTL, final         not paired (outputs and     through what they reach, not bit by bit
-                                                SRAM pins)
 ``make check-walk-count``    RTL, synthesized   cut at the cone's           proved, every state
                              or final           registers
 ===========================  =================  ==========================  ============================================
 
 ``make equiv`` asks the equivalence tool whether each power-up of the
 netlist acts as one of the RTL at the outputs and SRAM pins, with registers
-not paired. ``walk_count`` is seen there through ``walks_idle`` and the
-invalidation that waits for it. The same job run on the final netlist
-(``make equiv-final``, ``tools/equiv_final.mk``) finds a netlist not
-equivalent when one carry cell of the counter (``u_alloc._4530_``) is AO21 in
-place of OA21, and names ``xl_req_ready[0]`` as the output that differs.
-Such a proof cannot see a difference that stays in unreachable counts.
+not paired. ``walk_count`` is seen there only through ``walks_idle`` and the
+invalidation that waits for it, so a difference that stays in unreachable
+counts is not seen.
 
 ``make check-walk-count`` (``scripts/walk_count_equiv.tcl``) closes the five
 points. It takes the cone of the six D pins of ``u_alloc.walk_count`` in the
@@ -107,12 +93,10 @@ from the kit's Liberty files and no conflict limit. Its failing case
 4 Run ``rtlpts-9b815ba``
 ========================
 
-The targets of commit ``9b815ba`` ran on the netlists of ``final-c7c6c66``.
-The proofs wrote into ``build/rtlpts-9b815ba``, and the equivalence targets
-took ``FLOW`` as a copy of that run's synthesized and final netlists
-(``build/fc``). ``make equiv`` had left no report in that build, so its job
-was run by hand on the placed netlist with the same settings. The
-equivalence tool ran on 4 threads.
+The proof targets ran on the netlists of ``final-c7c6c66``, and wrote into
+``build/rtlpts-9b815ba``. ``make equiv`` had left no report in that build,
+so its job was run by hand on the placed netlist with the same settings, on
+4 threads.
 
 =============================  ==============  ===============================  ======
 Target                         Netlist         Result                           Time
@@ -124,8 +108,6 @@ Target                         Netlist         Result                           
 ``check-walk-count-bad``       final           FAIL as required (count 19,      27 s
                                                5 grants, 4 fills: 12 for 20)
 job of ``equiv``               placed          equivalent                       40 s
-``equiv-final``                final           equivalent                       26 s
-``equiv-final-bad``            final, mutant   not equivalent, as required      126 s
 =============================  ==============  ===============================  ======
 
 The passing lines read:
@@ -153,5 +135,7 @@ The passing lines read:
   ``u_alloc._4530_`` of this synthesis. A new synthesis renames it, and the
   failing cases then stop with a message that the mutation matched nothing
   until it is chosen again.
-* ``scripts/walk_count.mk`` and ``tools/equiv_final.mk`` are not yet
-  included by the Makefile, so neither CI nor ``make signoff`` runs them.
+* ``make test`` runs the proof and its failing case on the synthesized
+  netlist, and ``make signoff`` runs the proof on each final netlist. The
+  failing case is not run on the 1.0 GHz grade, whose own synthesis names
+  its cells differently.

@@ -5,8 +5,6 @@
 WALK_COUNT_NETLIST ?= $(FLOW)/1_synth/iriomote_mmu.v
 WALK_COUNT_DIR     := $(BUILD)/checks/walk_count
 
-# One carry cell of the counter becomes AO21 in place of OA21
-WALK_COUNT_MUTANT  := s/\bOA21x2_ASAP7_75t_R \\u_alloc\._4530_ /AO21x2_ASAP7_75t_R \\u_alloc._4530_ /
 
 .PHONY: check-walk-count check-walk-count-bad
 
@@ -19,9 +17,9 @@ check-walk-count: $(WALK_COUNT_NETLIST)
 	@$(call walk_count_proof,$<,$(WALK_COUNT_DIR)/proof)
 
 # The proof must fail on a netlist with a wrong carry
-check-walk-count-bad: $(WALK_COUNT_NETLIST)
+check-walk-count-bad: $(WALK_COUNT_NETLIST) tests/cases/walk_count_bad_carry.sed
 	@mkdir -p $(WALK_COUNT_DIR)/bad
-	@sed '$(WALK_COUNT_MUTANT)' $< > $(WALK_COUNT_DIR)/bad/netlist.v
+	@sed -f tests/cases/walk_count_bad_carry.sed $< > $(WALK_COUNT_DIR)/bad/netlist.v
 	@if cmp -s $< $(WALK_COUNT_DIR)/bad/netlist.v; then \
 	  echo "the walk_count mutation matched nothing in $<"; exit 1; fi
 	@if $(call walk_count_proof,$(WALK_COUNT_DIR)/bad/netlist.v,$(WALK_COUNT_DIR)/bad/run) > $(WALK_COUNT_DIR)/bad/log.txt 2>&1; then \
