@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/settings.tcl
 source flow/sram_clock_wires.tcl
+source flow/netlist_queries.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -20,17 +21,17 @@ set clock_cluster_size   20
 set clock_cluster_span   25
 
 # SRAM clocks
-# Each SRAM joins the register tree above the leaves of the registers that
-# drive its inputs, 30 to 40 ps ahead of them at FF. The lead serves the
-# SRAM's hold and its read path, and is paid from the setup slack into its
-# inputs, which had 160 ps at SS. Most of those registers sit behind a clock
-# gate, which counts as a level, and the walk-cache SRAMs stand far from
-# theirs, so up to four levels are tried.
+# Each SRAM joins a branch net of the register tree through a driver of its
+# own, 30 to 40 ps ahead of the registers that drive its inputs at FF, and
+# at SS by that lead scaled as the tree scales. The driver stands beside the
+# branch net's driver, at most 80 um from the SRAM's clock pin, so that the
+# lead is made of tree buffers and not of a long SRAM clock wire, whose
+# delay hardly changes from FF to SS.
 set sram_clock_lead      35
 set sram_lead_window     {30 40}
-set sram_lead_scene      fast
-set sram_clock_levels    {1 2 3 4}
-set sram_tap_tries       6
+set sram_tap_reach       80
+set sram_tap_tries       3
+set sram_tap_path        {10 60}
 set sram_clock_drivers   {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Scan enable tree
@@ -56,7 +57,11 @@ set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set clock_pin [$inst findITerm clk]
-    dict set srams $inst [$clock_pin getNet]
+    set clock_ports [[$clock_pin getNet] getBTerms]
+    if {![llength $clock_ports]} {
+      error "[$inst getName] is not clocked from a port"
+    }
+    dict set srams $inst [[lindex $clock_ports 0] getName]
     $clock_pin disconnect
   }
 }
@@ -179,101 +184,47 @@ estimate_parasitics -placement
 # SRAM clock taps
 # ============================================================================
 
-# Late arrival of a rising clock edge at an instance pin, at the corner
-# where the SRAM lead is judged
-proc rise_arrival {iterm} {
-  global sram_lead_scene
+# Late arrival of a rising clock edge at an instance pin
+proc rise_arrival {scene iterm} {
   set pin [sta::db_to_sta_pin $iterm]
-  with_output_to_variable text {report_arrival -scene $sram_lead_scene -digits 3 $pin}
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\((\S+) \^\) r [-\d.]+:([-\d.]+)} $text -> clock late]} {
     error "no clock arrival at $pin"
   }
   return $late
 }
 
-# Mean late clock arrival at a list of registers
-proc mean_arrival {registers} {
+proc mean_arrival {scene registers} {
   set total 0.0
   foreach register $registers {
-    set total [expr {$total + [rise_arrival [$register findITerm CLK]]}]
+    set total [expr {$total + [rise_arrival $scene [$register findITerm CLK]]}]
   }
   expr {$total / [llength $registers]}
+}
+
+# Distance of an SRAM's leads from the planned one, the SS lead taken back
+# to FF by the ratio of its registers' arrivals, the larger of the two
+proc lead_error {lead_fast lead_slow ratio} {
+  global sram_clock_lead
+  expr {max(abs($lead_fast - $sram_clock_lead), abs($lead_slow / $ratio - $sram_clock_lead))}
 }
 
 # Each SRAM gets a clock driver of its own, so that its clock pin, which
 # loads as much as fifty flip-flops, does not slow the tree net that it
 # joins.
 set taps {}
-dict for {sram clock_net} $srams {
-  set name [$sram getName]
-
-  # Registers that drive the SRAM's inputs
-  set input_pins [get_pins -of_objects [sta::db_to_sta_inst $sram] -filter "direction == input"]
-  set registers {}
-  foreach pin [get_fanin -to $input_pins -startpoints_only] {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      dict set registers $inst 1
-    }
-  }
-  set registers [dict keys $registers]
+dict for {sram clock_port} $srams {
+  set registers [sram_input_registers [sta::db_to_sta_inst $sram]]
   if {![llength $registers]} {
-    error "no register drives the inputs of $name"
+    error "no register drives the inputs of [$sram getName]"
   }
-
-  # Nets one to three levels above their leaves that carry the free running
-  # clock. The root net, driven by the port, is never taken.
-  set clock_pin [$sram findITerm clk]
-  set pin_box [$clock_pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set candidates {}
-  foreach register $registers {
-    set net [[$register findITerm CLK] getNet]
-    for {set level 1} {$level <= [lindex $sram_clock_levels end]} {incr level} {
-      set net [net_above $net]
-      if {$net eq "" || $net eq "NULL"} {
-        break
-      }
-      if {$level ni $sram_clock_levels || ![ungated $net] || [driving_pin $net] eq ""} {
-        continue
-      }
-      lassign [centre [[driving_pin $net] getInst]] driver_x driver_y
-      set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
-      dict set candidates $net [list $level $distance]
-    }
-  }
-  if {![dict size $candidates]} {
-    error "no free running tree net above the registers of $name"
-  }
-
-  # The candidates of each level whose drivers stand nearest the SRAM's
-  # clock pin are tried
-  set nearest {}
-  foreach level $sram_clock_levels {
-    set of_level {}
-    dict for {net entry} $candidates {
-      if {[lindex $entry 0] == $level} {
-        lappend of_level [list $net {*}$entry]
-      }
-    }
-    foreach entry [lrange [lsort -real -index 2 $of_level] 0 $sram_tap_tries-1] {
-      dict set nearest [lindex $entry 0] $level
-    }
-  }
-  set candidates $nearest
-
   set index [dict size $taps]
   set sram_driver [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_drivers 0]] "sram_clock_driver_$index"]
   set driver_net  [odb::dbNet_create $block "sram_clock_$index"]
   [$sram_driver findITerm Y] connect $driver_net
-  $clock_pin connect $driver_net
+  [$sram findITerm clk] connect $driver_net
   $sram_driver setPlacementStatus PLACED
-  dict set taps $sram [list $sram_driver $registers $candidates]
+  dict set taps $sram [list $sram_driver $registers [tree_branch_nets $clock_port]]
 }
 
 # The SRAM clock nets are estimated on M6 (sram_clock_wires.tcl), where
@@ -282,64 +233,78 @@ dict for {sram clock_net} $srams {
 set_wire_rc -signal -layer $sram_clock_layer
 
 # Every candidate is tried with each driver size, the driver standing beside
-# the net's driver, and the pair that clocks the SRAM nearest the planned
-# lead ahead of the mean is kept. A second pass tries again with the other
-# SRAMs joined and the drivers legally placed, since taps that share a net
-# slow each other.
+# the net's driver, and the pair whose leads at FF and SS lie nearest the
+# planned ones is kept. A second pass tries again with the other SRAMs
+# joined and the drivers legally placed, since taps that share a net slow
+# each other.
+lassign $sram_tap_path path_least path_most
 set chosen {}
 foreach pass {1 2} {
   dict for {sram tap} $taps {
-    lassign $tap sram_driver registers candidates
+    lassign $tap sram_driver registers branch_nets
     set driver_input [$sram_driver findITerm A]
     if {[$driver_input getNet] ne "NULL"} {
       $driver_input disconnect
     }
     estimate_parasitics -placement
-    set mean [mean_arrival $registers]
+    set mean_fast [mean_arrival fast $registers]
+    set mean_slow [mean_arrival slow $registers]
+    set ratio [expr {$mean_slow / $mean_fast}]
+    set due [expr {$mean_fast - $sram_clock_lead}]
+    set candidates [sram_tap_candidates $sram $branch_nets $sram_tap_reach $sram_tap_tries \
+                      {rise_arrival fast} [expr {$due - $path_most}] [expr {$due - $path_least}]]
+    if {![llength $candidates]} {
+      error "no branch net within $sram_tap_reach um of [$sram getName] switches $path_least to $path_most ps before it is due"
+    }
     set clock_pin [$sram findITerm clk]
     set best ""
-    dict for {net level} $candidates {
+    foreach {net depth} $candidates {
       lassign [centre [[driving_pin $net] getInst]] driver_x driver_y
       $sram_driver setLocation $driver_x $driver_y
       $driver_input connect $net
       foreach master_name $sram_clock_drivers {
         $sram_driver swapMaster [$db findMaster $master_name]
         estimate_parasitics -placement
-        set gap [expr {abs($mean - [rise_arrival $clock_pin] - $sram_clock_lead)}]
-        if {$best eq "" || $gap < $best_gap} {
-          set best [list $net $level $master_name $driver_x $driver_y]
-          set best_gap $gap
+        set error [lead_error [expr {$mean_fast - [rise_arrival fast $clock_pin]}] \
+                     [expr {$mean_slow - [rise_arrival slow $clock_pin]}] $ratio]
+        if {$best eq "" || $error < $best_error} {
+          set best [list $net $depth $master_name $driver_x $driver_y]
+          set best_error $error
         }
       }
       $driver_input disconnect
     }
-    lassign $best net level master_name driver_x driver_y
+    lassign $best net depth master_name driver_x driver_y
     $sram_driver setLocation $driver_x $driver_y
     $sram_driver swapMaster [$db findMaster $master_name]
     $driver_input connect $net
-    dict set chosen $sram [list $net $level $master_name $registers]
+    dict set chosen $sram [list $net $depth $master_name $registers]
   }
   detailed_placement
 }
 
 file mkdir $flow_dir/4_cts
 set sram_report [open $flow_dir/4_cts/sram_clocks.rpt w]
-puts $sram_report [format "%-36s %-26s %5s %-20s %9s %8s %8s" \
-  SRAM "tree net" level driver registers "mean ps" "lead ps"]
+puts $sram_report [format "%-36s %-26s %5s %-20s %9s %8s %8s %8s" \
+  SRAM "tree net" depth driver registers "FF ps" "SS ps" "SS/r ps"]
 estimate_parasitics -placement
+lassign $sram_lead_window lead_low lead_high
 set in_window 0
 dict for {sram tap} $chosen {
-  lassign $tap net level master_name registers
-  set mean [mean_arrival $registers]
-  set lead [expr {$mean - [rise_arrival [$sram findITerm clk]]}]
-  puts $sram_report [format "%-36s %-26s %5d %-20s %9d %8.1f %8.1f" \
-    [$sram getName] [$net getName] $level $master_name [llength $registers] $mean $lead]
-  lassign $sram_lead_window lead_low lead_high
-  if {$lead >= $lead_low && $lead <= $lead_high} {
+  lassign $tap net depth master_name registers
+  set mean_fast [mean_arrival fast $registers]
+  set mean_slow [mean_arrival slow $registers]
+  set lead_fast [expr {$mean_fast - [rise_arrival fast [$sram findITerm clk]]}]
+  set lead_slow [expr {$mean_slow - [rise_arrival slow [$sram findITerm clk]]}]
+  set scaled [expr {$lead_slow * $mean_fast / $mean_slow}]
+  puts $sram_report [format "%-36s %-26s %5d %-20s %9d %8.1f %8.1f %8.1f" \
+    [$sram getName] [$net getName] $depth $master_name [llength $registers] $lead_fast $lead_slow $scaled]
+  if {$lead_fast >= $lead_low && $lead_fast <= $lead_high && $scaled >= $lead_low && $scaled <= $lead_high} {
     incr in_window
   }
 }
-puts $sram_report "\nSRAMs clocked $lead_low to $lead_high ps ahead at $sram_lead_scene: $in_window of [dict size $chosen]"
+puts $sram_report "\nSS/r is the SS lead over the ratio r of the registers' SS and FF arrivals"
+puts $sram_report "SRAMs $lead_low to $lead_high ps ahead at FF and, scaled, at SS: $in_window of [dict size $chosen]"
 close $sram_report
 
 set_layout_rules

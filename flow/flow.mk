@@ -64,7 +64,7 @@ $(FLOW)/3_place/global_place.sha: $(FLOW)/3_place/3_1_scan_swap.odb $(COMMON_TCL
 $(FLOW)/3_place/3_2_global_place.odb: $(FLOW)/3_place/global_place.sha
 	$(STAGE_ENV) $(PNR) flow/global_place.tcl > $(@D)/3_2_log.txt 2>&1 || { tail -20 $(@D)/3_2_log.txt; exit 1; }
 
-$(FLOW)/3_place/scan_stitch.sha: $(FLOW)/3_place/3_2_global_place.odb $(COMMON_TCL) flow/scan_stitch.tcl FORCE
+$(FLOW)/3_place/scan_stitch.sha: $(FLOW)/3_place/3_2_global_place.odb $(COMMON_TCL) flow/netlist_queries.tcl flow/scan_stitch.tcl FORCE
 	$(call write_stamp)
 
 $(FLOW)/3_place/3_3_scan_stitch.odb: $(FLOW)/3_place/scan_stitch.sha
@@ -83,7 +83,7 @@ $(FLOW)/3_place/iriomote_mmu.def $(FLOW)/3_place/iriomote_mmu.v: $(FLOW)/3_place
 # Clock trees, then setup and hold repair against both corners
 CLOSING_TCL := $(COMMON_TCL) $(SDC_FUNC) $(SDC_FLOW) flow/timing_report.tcl
 
-$(FLOW)/4_cts/cts.sha: $(FLOW)/3_place/iriomote_mmu.odb $(CLOSING_TCL) flow/sram_clock_wires.tcl flow/cts.tcl FORCE
+$(FLOW)/4_cts/cts.sha: $(FLOW)/3_place/iriomote_mmu.odb $(CLOSING_TCL) flow/sram_clock_wires.tcl flow/netlist_queries.tcl flow/cts.tcl FORCE
 	$(call write_stamp)
 
 $(FLOW)/4_cts/4_1_cts.odb: $(FLOW)/4_cts/cts.sha
@@ -119,7 +119,8 @@ $(FLOW)/5_route/5_2_detail_route.odb: $(FLOW)/5_route/detail_route.sha
 # ECO on the routed database: SRAM taps tuned and endpoints that extraction
 # puts below the hold target given delay cells, the touched nets routed again
 $(FLOW)/5_route/hold_eco.sha: $(FLOW)/5_route/5_2_detail_route.odb $(CLOSING_TCL) flow/closing_settings.tcl \
-                               flow/hold_padding.tcl flow/sram_clock_wires.tcl flow/sram_taps.tcl flow/hold_eco.tcl FORCE
+                               flow/hold_padding.tcl flow/sram_clock_wires.tcl flow/netlist_queries.tcl flow/sram_taps.tcl \
+                               flow/hold_eco.tcl FORCE
 	$(call write_stamp)
 
 $(FLOW)/5_route/5_3_hold_eco.odb: $(FLOW)/5_route/hold_eco.sha

@@ -8,6 +8,7 @@ source flow/settings.tcl
 source flow/closing_settings.tcl
 source flow/hold_padding.tcl
 source flow/sram_clock_wires.tcl
+source flow/netlist_queries.tcl
 source flow/sram_taps.tcl
 
 load_closing_stage 5_route/5_2_detail_route 1
@@ -70,7 +71,7 @@ proc route_edits {script} {
     dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend fixed $inst
+      lappend fixed [$inst getName]
     }
   }
   global_route -start_incremental
@@ -78,8 +79,12 @@ proc route_edits {script} {
   uplevel 1 $script
 
   detailed_placement
-  foreach inst $fixed {
-    $inst setPlacementStatus PLACED
+  # A tap move can remove a front buffer that was locked here
+  foreach inst_name $fixed {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   check_placement
 
@@ -122,9 +127,10 @@ proc route_edits {script} {
 # The SRAM leads are brought into the window first, since they move the hold
 # slack at every SRAM input (sram_taps.tcl)
 set tap_report [open $flow_dir/5_route/sram_taps.rpt w]
-puts $tap_report "SRAM lead at FF on the flow's extraction, tuning window $sram_tap_window ps, target $sram_tap_target ps"
+puts $tap_report "SRAM lead at FF and SS on the flow's extraction, tuning window $sram_tap_window ps at FF and at SS\
+  over the registers' SS/FF ratio, target $sram_tap_target ps"
 set trial_report [open $flow_dir/5_route/sram_tap_trials.rpt w]
-puts $trial_report [format "%-38s %-26s %5s %-20s %-20s %7s" SRAM "tree net" level driver front "lead ps"]
+puts $trial_report [format "%-38s %-26s %5s %-20s %-20s %7s %7s" SRAM "tree net" depth driver front "FF ps" "SS ps"]
 for {set round 1} {$round <= $sram_tap_rounds + 1} {incr round} {
   extract_and_read
   lassign [choose_sram_taps] extracted choices lines trials
@@ -177,7 +183,8 @@ puts $tap_report "after the hold rounds"
 foreach entry [sram_tap_list] {
   lassign $entry sram driver register_clocks
   lassign [sram_tap_state $driver] net master x y front_master
-  puts $tap_report [format "  %-36s %7.1f ps  %-26s %-20s %s" [$sram getName] [sram_tap_lead $sram $register_clocks] \
+  lassign [sram_tap_leads $sram $register_clocks] lead_fast lead_slow ratio
+  puts $tap_report [format "  %-36s %6.1f %6.1f ps  ratio %.3f  %-26s %-20s %s" [$sram getName] $lead_fast $lead_slow $ratio \
                       [$net getName] $master [expr {$front_master eq "" ? "" : "behind $front_master"}]]
 }
 close $tap_report

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/settings.tcl
+source flow/netlist_queries.tcl
 
 load_stage 3_place/3_2_global_place
 
@@ -14,16 +15,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Netlist tracing
 # ----------------------------------------------------------------------------
-
-# The instance pin that drives a net, or none where a port does
-proc driving_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 # The input that a buffer, inverter or clock gate passes on
 proc through_pin {inst} {
@@ -142,11 +133,6 @@ proc first_stage {inst clock} {
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # The flip-flops of a clock are cut into strips of equal count from west to
 # east, one strip a chain. Each strip is walked south to north, the next one

@@ -38,7 +38,8 @@ $(SHRINK)/5_route/5_2_detail_route.odb: $(SHRINK)/5_route/detail_route.sha
 
 # SRAM taps, hold and slew on the shrink's extraction, as on the base
 $(SHRINK)/5_route/hold_eco.sha: $(SHRINK)/5_route/5_2_detail_route.odb $(CLOSING_TCL) flow/closing_settings.tcl \
-                                 flow/hold_padding.tcl flow/sram_clock_wires.tcl flow/sram_taps.tcl flow/hold_eco.tcl FORCE
+                                 flow/hold_padding.tcl flow/sram_clock_wires.tcl flow/netlist_queries.tcl flow/sram_taps.tcl \
+                                 flow/hold_eco.tcl FORCE
 	$(call write_stamp)
 
 $(SHRINK)/5_route/5_3_hold_eco.odb: $(SHRINK)/5_route/hold_eco.sha

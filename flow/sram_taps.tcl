@@ -9,28 +9,34 @@
 # (21.3 ps estimated, 24.3 ps extracted). The flow's own extraction read
 # every SRAM's lead within 0.5 ps of sign-off's in that run. So the leads
 # are judged here on the routed database's extraction, and an SRAM outside
-# the tuning window is moved to the tap and driver size whose change of lead
-# on the estimate brings its extracted lead nearest the target. Only the
-# change is taken from the estimate, since its error is much the same before
-# and after a move. The next extraction confirms the move.
+# the tuning window at either corner is moved to the branch net and driver
+# size whose change of lead on the estimate brings its extracted leads
+# nearest the target. Only the change is taken from the estimate, since its
+# error is much the same before and after a move. The next extraction
+# confirms the move.
 
 # The lead is the mean over the registers that drive the SRAM's inputs of
-# their clock arrival less the SRAM's, midway between early and late at FF,
-# as the clock report of the final design takes it (Iriomote-MMU design
-# plan, section 4: 30 to 40 ps, aimed at 35).
+# their clock arrival less the SRAM's, midway between early and late, as
+# the clock report of the final design takes it (Iriomote-MMU design plan,
+# section 4: 30 to 40 ps at FF, aimed at 35, and at SS the same window
+# scaled by the tree's ratio of SS to FF insertion). Here the ratio is that
+# of the SRAM's own registers, which differs from the whole tree's by less
+# than a hundredth.
 set sram_tap_target   35
-set sram_tap_scene    fast
 
-# An SRAM is tuned when its lead lies outside this window, 2 ps inside the
-# plan's on each side for the routes that the other moves change
+# An SRAM is tuned when its lead at FF, or at SS over the ratio, lies
+# outside this window, 2 ps inside the plan's on each side for the routes
+# that the other moves change
 set sram_tap_window   {32 38}
 
-# Taps are sought up to six levels above the registers' leaves, the nearest
-# four nets of each level to the SRAM's clock pin, with each driver size, and
-# each with a buffer in front of the driver, whose delay fills the steps
-# between the levels of the tree (10 to 30 ps at FF)
-set sram_tap_levels   {1 2 3 4 5 6}
-set sram_tap_tries    4
+# Taps are sought on the tree's branch nets whose drivers stand within 80 um
+# of the SRAM's clock pin and switch 10 to 70 ps before the SRAM is due, the
+# nearest three of each depth, with each driver size, and each with a buffer
+# in front of the driver, whose delay fills the steps between the levels of
+# the tree (10 to 30 ps at FF)
+set sram_tap_reach    80
+set sram_tap_tries    3
+set sram_tap_path     {10 70}
 set sram_tap_drivers  {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
                        BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_tap_fronts   {{} BUFx4f_ASAP7_75t_SL}
@@ -43,23 +49,43 @@ set sram_tap_rounds   3
 # ----------------------------------------------------------------------------
 
 # Rising clock arrival at an instance pin, midway between early and late
-proc sram_tap_arrival {iterm} {
-  global sram_tap_scene
+proc sram_tap_arrival {scene iterm} {
   set pin [sta::db_to_sta_pin $iterm]
-  with_output_to_variable text {report_arrival -scene $sram_tap_scene -digits 3 $pin}
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock early late]} {
     error "no clock arrival at [get_full_name $pin]"
   }
   expr {($early + $late) / 2.0}
 }
 
-# Mean lead of an SRAM over the clock pins of its launching registers
-proc sram_tap_lead {sram register_clocks} {
-  set total 0.0
-  foreach iterm $register_clocks {
-    set total [expr {$total + [sram_tap_arrival $iterm]}]
+# Mean lead of an SRAM over the clock pins of its launching registers at FF
+# and at SS, the ratio of the registers' mean arrivals at SS and FF, and
+# their mean arrival at FF
+proc sram_tap_leads {sram register_clocks} {
+  set result {}
+  foreach scene {fast slow} {
+    set total 0.0
+    foreach iterm $register_clocks {
+      set total [expr {$total + [sram_tap_arrival $scene $iterm]}]
+    }
+    set mean($scene) [expr {$total / [llength $register_clocks]}]
+    lappend result [expr {$mean($scene) - [sram_tap_arrival $scene [$sram findITerm clk]]}]
   }
-  expr {$total / [llength $register_clocks] - [sram_tap_arrival [$sram findITerm clk]]}
+  lappend result [expr {$mean(slow) / $mean(fast)}] $mean(fast)
+}
+
+# Distance of the leads from the target, the SS lead taken back to FF by the
+# ratio, the larger of the two
+proc sram_tap_error {lead_fast lead_slow ratio} {
+  global sram_tap_target
+  expr {max(abs($lead_fast - $sram_tap_target), abs($lead_slow / $ratio - $sram_tap_target))}
+}
+
+proc sram_tap_inside {lead_fast lead_slow ratio} {
+  global sram_tap_window
+  lassign $sram_tap_window low high
+  set scaled [expr {$lead_slow / $ratio}]
+  expr {$lead_fast >= $low && $lead_fast <= $high && $scaled >= $low && $scaled <= $high}
 }
 
 # Every SRAM with its clock driver and the clock pins of the registers that
@@ -70,32 +96,15 @@ proc sram_tap_list {} {
     if {![[$sram getMaster] isBlock]} {
       continue
     }
-    set clock_pin [$sram findITerm clk]
-    set driver [driving_pin [$clock_pin getNet]]
+    set driver [driving_pin [[$sram findITerm clk] getNet]]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       error "[$sram getName] has no clock driver of its own"
     }
-    set input_pins {}
-    foreach pin [get_pins -of_objects [sta::db_to_sta_inst $sram] -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] ne "clk"} {
-        lappend input_pins $pin
-      }
-    }
-    set registers {}
-    foreach pin [get_fanin -to $input_pins -startpoints_only] {
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      set master [$inst getMaster]
-      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        dict set registers [$inst findITerm CLK] 1
-      }
-    }
-    if {![dict size $registers]} {
+    set registers [sram_input_registers [sta::db_to_sta_inst $sram]]
+    if {![llength $registers]} {
       error "no register drives the inputs of [$sram getName]"
     }
-    lappend entries [list $sram [$driver getInst] [dict keys $registers]]
+    lappend entries [list $sram [$driver getInst] [lmap register $registers {$register findITerm CLK}]]
   }
   return $entries
 }
@@ -103,45 +112,6 @@ proc sram_tap_list {} {
 # ----------------------------------------------------------------------------
 # Candidates and choice
 # ----------------------------------------------------------------------------
-
-# Free running tree nets above the registers, the nearest of each level to
-# the SRAM's clock pin, and the SRAM's own tap, as pairs of net and level.
-# The root net, driven by the port, is never taken.
-proc sram_tap_candidates {sram register_clocks current} {
-  global sram_tap_levels sram_tap_tries
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [[$sram findITerm clk] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set found {}
-  foreach iterm $register_clocks {
-    set net [$iterm getNet]
-    for {set level 1} {$level <= [lindex $sram_tap_levels end]} {incr level} {
-      set net [net_above $net]
-      if {$net eq "" || $net eq "NULL"} {
-        break
-      }
-      if {$level ni $sram_tap_levels || [dict exists $found $net] || [driving_pin $net] eq "" || ![ungated $net]} {
-        continue
-      }
-      lassign [centre [[driving_pin $net] getInst]] x y
-      dict set found $net [list $level [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
-    }
-  }
-  set candidates [list $current [expr {[dict exists $found $current] ? [lindex [dict get $found $current] 0] : "-"}]]
-  foreach level $sram_tap_levels {
-    set of_level {}
-    dict for {net entry} $found {
-      if {[lindex $entry 0] == $level && $net ne $current} {
-        lappend of_level [list $net {*}$entry]
-      }
-    }
-    foreach entry [lrange [lsort -real -index 2 $of_level] 0 $sram_tap_tries-1] {
-      lappend candidates [lindex $entry 0] $level
-    }
-  }
-  return $candidates
-}
 
 # Estimates with the SRAM clock nets on their routing layer (the tree stage's
 # estimate), the tree's nets on theirs
@@ -227,20 +197,23 @@ proc sram_tap_drop_fronts {drivers} {
   }
 }
 
-# Chooses, for each SRAM whose extracted lead lies outside the tuning window,
-# the state of its driver that the estimate puts nearest the target. The
-# extracted parasitics must be loaded. Returns the extracted leads, the
-# choices as {driver state} pairs, a report line for each SRAM and one for
-# each trial; the design is left as it was, on estimated parasitics.
+# Chooses, for each SRAM whose extracted leads lie outside the tuning
+# window, the state of its driver that the estimate puts nearest the target
+# at both corners. The extracted parasitics must be loaded. Returns the
+# extracted leads, the choices as {driver state} pairs, a report line for
+# each SRAM and one for each trial; the design is left as it was, on
+# estimated parasitics.
 proc choose_sram_taps {} {
-  global sram_tap_target sram_tap_window sram_tap_drivers sram_tap_fronts
-  lassign $sram_tap_window low high
+  global sram_tap_target sram_tap_drivers sram_tap_fronts sram_tap_reach sram_tap_tries sram_tap_path
+  lassign $sram_tap_path path_least path_most
   set srams [sram_tap_list]
   set extracted {}
   foreach entry $srams {
     lassign $entry sram driver register_clocks
-    dict set extracted $sram [sram_tap_lead $sram $register_clocks]
+    dict set extracted $sram [sram_tap_leads $sram $register_clocks]
   }
+  set branch_nets [tree_branch_nets clk_core]
+  set branch_depth [dict create {*}$branch_nets]
 
   set choices {}
   set lines {}
@@ -248,25 +221,41 @@ proc choose_sram_taps {} {
   sram_tap_estimate
   foreach entry $srams {
     lassign $entry sram driver register_clocks
-    set lead [dict get $extracted $sram]
+    lassign [dict get $extracted $sram] lead_fast lead_slow ratio
     set start [sram_tap_state $driver]
-    set line [format "%-36s %7.1f ps  %-26s %-20s %s" [$sram getName] $lead [[lindex $start 0] getName] [lindex $start 1] \
-                [expr {[lindex $start 4] eq "" ? "" : "behind [lindex $start 4]"}]]
-    if {$lead >= $low && $lead <= $high} {
+    set start_net [lindex $start 0]
+    set line [format "%-36s %6.1f %6.1f ps  %-26s %-20s %s" [$sram getName] $lead_fast $lead_slow [$start_net getName] \
+                [lindex $start 1] [expr {[lindex $start 4] eq "" ? "" : "behind [lindex $start 4]"}]]
+    set allowed [dict exists $branch_depth $start_net]
+    if {$allowed && [sram_tap_inside $lead_fast $lead_slow $ratio]} {
       lappend lines "$line  kept"
       continue
     }
-    set estimate [sram_tap_lead $sram $register_clocks]
-    set best [list $start $lead -]
-    dict for {net level} [sram_tap_candidates $sram $register_clocks [lindex $start 0]] {
-      if {$net eq [lindex $start 0]} {
+
+    # A tap off the branch nets is left whatever its leads
+    lassign [sram_tap_leads $sram $register_clocks] estimate_fast estimate_slow - mean_fast
+    if {$allowed} {
+      set best [list $start $lead_fast $lead_slow [dict get $branch_depth $start_net]]
+      set best_error [sram_tap_error $lead_fast $lead_slow $ratio]
+    } else {
+      set best ""
+      set best_error 1e9
+    }
+    set due [expr {$mean_fast - $sram_tap_target}]
+    set candidates [sram_tap_candidates $sram $branch_nets $sram_tap_reach $sram_tap_tries {sram_tap_arrival fast} \
+                      [expr {$due - $path_most}] [expr {$due - $path_least}]]
+    if {$allowed && $start_net ni $candidates} {
+      set candidates [linsert $candidates 0 $start_net [dict get $branch_depth $start_net]]
+    }
+    foreach {net depth} $candidates {
+      if {$net eq $start_net} {
         set place [lrange $start 2 3]
       } else {
         set place [centre [[driving_pin $net] getInst]]
       }
-      # The lead grows with the driver's size, so the sizes stop once one
-      # passes the target. A front buffer only takes lead away, so it is
-      # tried where the net alone passes the target.
+      # The leads grow with the driver's size, so the sizes stop once one
+      # passes the target at both corners. A front buffer only takes lead
+      # away, so it is tried where the net alone passes the target.
       set passed 0
       foreach front_master $sram_tap_fronts {
         if {$front_master ne "" && !$passed} {
@@ -276,13 +265,17 @@ proc choose_sram_taps {} {
           set state [list $net $master {*}$place $front_master]
           sram_tap_set $driver $state
           sram_tap_estimate
-          set predicted [expr {$lead + [sram_tap_lead $sram $register_clocks] - $estimate}]
-          lappend trials [format "%-36s %-26s %5s %-20s %-20s %7.1f" [$sram getName] [$net getName] $level $master \
-                            [expr {$front_master eq "" ? "-" : $front_master}] $predicted]
-          if {abs($predicted - $sram_tap_target) < abs([lindex $best 1] - $sram_tap_target)} {
-            set best [list $state $predicted $level]
+          lassign [sram_tap_leads $sram $register_clocks] trial_fast trial_slow
+          set predicted_fast [expr {$lead_fast + $trial_fast - $estimate_fast}]
+          set predicted_slow [expr {$lead_slow + $trial_slow - $estimate_slow}]
+          set error [sram_tap_error $predicted_fast $predicted_slow $ratio]
+          lappend trials [format "%-36s %-26s %5s %-20s %-20s %7.1f %7.1f" [$sram getName] [$net getName] $depth $master \
+                            [expr {$front_master eq "" ? "-" : $front_master}] $predicted_fast $predicted_slow]
+          if {$error < $best_error} {
+            set best [list $state $predicted_fast $predicted_slow $depth]
+            set best_error $error
           }
-          if {$predicted > $sram_tap_target} {
+          if {min($predicted_fast, $predicted_slow / $ratio) > $sram_tap_target} {
             set passed 1
             break
           }
@@ -291,16 +284,20 @@ proc choose_sram_taps {} {
     }
     sram_tap_set $driver $start
     sram_tap_estimate
-    lassign $best state predicted level
+    if {$best eq ""} {
+      error "no branch net within $sram_tap_reach um of [$sram getName] clocks it $path_least to $path_most ps before it is due"
+    }
+    lassign $best state predicted_fast predicted_slow depth
     if {$state eq $start} {
       lappend lines "$line  no better tap"
       continue
     }
     lappend choices $driver $state
     set front_master [lindex $state 4]
-    lappend lines [format "%s  -> %-26s %-20s %s level %s, %.1f ps predicted (estimate %.1f ps before)" $line \
-                     [[lindex $state 0] getName] [lindex $state 1] \
-                     [expr {$front_master eq "" ? "" : "behind $front_master,"}] $level $predicted $estimate]
+    lappend lines [format "%s  -> %-26s %-20s %s depth %s, %.1f and %.1f ps predicted (estimate %.1f and %.1f ps before)" \
+                     $line [[lindex $state 0] getName] [lindex $state 1] \
+                     [expr {$front_master eq "" ? "" : "behind $front_master,"}] $depth $predicted_fast $predicted_slow \
+                     $estimate_fast $estimate_slow]
   }
   sram_tap_drop_fronts [lmap entry $srams {lindex $entry 1}]
   list $extracted $choices $lines $trials

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/netlist_queries.tcl
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -494,15 +495,6 @@ verdict [expr {$crowded == 0}] [format "no cell within the %.1f um halo of an SR
 # ============================================================================
 # Scan chains
 # ============================================================================
-
-proc driving_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 proc is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
