@@ -3,13 +3,15 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/netlist_queries.tcl
 
 set clocks      {clk_core clk_noc}
 set corner_tags {slow SS fast FF}
 set faults      {}
 
-# The SRAM lead serves hold at the SRAM inputs, so it is judged at FF alone
-# and shown at SS
+# The SRAM lead serves hold at the SRAM inputs and is judged at FF. At SS it
+# must lie in the same window scaled by the tree's own ratio of SS to FF
+# insertion, or it is not made of the tree's buffers.
 set lead_min    $::env(SRAM_LEAD_MIN_PS)
 set lead_max    $::env(SRAM_LEAD_MAX_PS)
 set lead_corner fast
@@ -86,12 +88,14 @@ proc rise_arrival {pin clock corner} {
 # Registers of each clock, without the SRAMs and clock gates
 set arrivals {}
 set insertion {}
+set register_pins {}
 foreach clock $clocks {
   set pins {}
   foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
     if {![$master isBlock] && ![string match ICG* [$master getName]]} {
       lappend pins $pin
+      dict set register_pins $clock [sta::sta_to_db_inst [$pin instance]] [get_full_name $pin]
     }
   }
   if {![llength $pins]} {
@@ -167,32 +171,12 @@ foreach name [lsort [dict keys $srams]] {
   }
 
   # Registers behind the data, address and control pins
-  set input_pins {}
-  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
-    if {$pin ne $clock_pin} {
-      lappend input_pins $pin
-    }
-  }
   set registers {}
   set other_clock 0
-  foreach pin [get_fanin -to $input_pins -startpoints_only] {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set found 0
-    foreach register_pin [get_pins -of_objects [$pin instance] -filter "direction == input"] {
-      set register_pin [get_full_name $register_pin]
-      if {[dict exists $arrivals $sram_clock $lead_corner $register_pin]} {
-        dict set registers $register_pin 1
-        set found 1
-      }
-    }
-    if {!$found} {
+  foreach inst [sram_input_registers $sram] {
+    if {[dict exists $register_pins $sram_clock $inst]} {
+      dict set registers [dict get $register_pins $sram_clock $inst] 1
+    } else {
       incr other_clock
     }
   }
@@ -205,7 +189,7 @@ foreach name [lsort [dict keys $srams]] {
     lappend faults "$name: $other_clock registers that drive its inputs take no rising edge of $sram_clock"
   }
 
-  set entry [list $name [llength $registers]]
+  set entry [list $name $sram_clock [llength $registers]]
   foreach {corner tag} $corner_tags {
     set sram_time [rise_arrival $clock_pin $sram_clock $corner]
     if {$sram_time eq ""} {
@@ -241,26 +225,55 @@ foreach clock $clocks {
     }
   }
 }
+# The tree's own SS to FF ratio of insertion sets each clock's SS window
+set ss_windows {}
+foreach clock $clocks {
+  if {[dict exists $insertion $clock SS] && [dict exists $insertion $clock FF]} {
+    set ratio [expr {[lindex [dict get $insertion $clock SS] 3] / [lindex [dict get $insertion $clock FF] 3]}]
+    dict set ss_windows $clock [list $ratio [expr {$lead_min * $ratio}] [expr {$lead_max * $ratio}]]
+  }
+}
+
 lappend lines ""
-lappend lines "SRAM clock lead over the registers driving its inputs (ps), window $lead_min to $lead_max at FF on the mean"
+lappend lines "SRAM clock lead over the registers driving its inputs (ps), means in windows of $lead_min to $lead_max at FF"
+foreach clock [lsort -unique [lmap entry $leads {lindex $entry 1}]] {
+  if {![dict exists $ss_windows $clock]} {
+    continue
+  }
+  lassign [dict get $ss_windows $clock] ratio ss_low ss_high
+  lappend lines [format "and at SS %.1f to %.1f on %s, scaled by its SS/FF insertion ratio %.3f" $ss_low $ss_high $clock $ratio]
+}
 lappend lines ""
-lappend lines [format "  %-32s %9s %8s %8s %8s %8s %8s %8s  %s" \
+lappend lines [format "  %-34s %9s %8s %8s %8s %8s %8s %8s  %s" \
   SRAM registers "SS min" "SS max" "SS mean" "FF min" "FF max" "FF mean" verdict]
 set outside 0
+set untracked 0
 foreach entry $leads {
-  lassign $entry name count slow_min slow_max slow_mean fast_min fast_max fast_mean
+  lassign $entry name clock count slow_min slow_max slow_mean fast_min fast_max fast_mean
   # The tap is chosen for the mean over the launching registers, whose own
-  # arrivals spread by 8 to 19 ps, so the window holds the mean.
-  if {$fast_mean >= $lead_min && $fast_mean <= $lead_max} {
-    set verdict inside
-  } else {
-    set verdict outside
+  # arrivals spread by 8 to 19 ps, so the windows hold the mean.
+  set verdict {}
+  if {$fast_mean < $lead_min || $fast_mean > $lead_max} {
+    lappend verdict "outside at FF"
     incr outside
     lappend faults [format "%s: mean lead %.1f ps at FF (%.1f to %.1f), window %s to %s ps" \
       $name $fast_mean $fast_min $fast_max $lead_min $lead_max]
   }
-  lappend lines [format "  %-32s %9d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" \
-    $name $count $slow_min $slow_max $slow_mean $fast_min $fast_max $fast_mean $verdict]
+  if {![dict exists $ss_windows $clock]} {
+    lappend verdict "no SS window"
+    lappend faults "$name: no SS window, since $clock has no insertion read at both corners"
+  } else {
+    lassign [dict get $ss_windows $clock] ratio ss_low ss_high
+    if {$slow_mean < $ss_low || $slow_mean > $ss_high} {
+      lappend verdict "does not track at SS"
+      incr untracked
+      lappend faults [format "%s: mean lead %.1f ps at SS (%.1f to %.1f) does not track the tree, window %.1f to %.1f ps" \
+        $name $slow_mean $slow_min $slow_max $ss_low $ss_high]
+    }
+  }
+  lappend lines [format "  %-34s %9d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" \
+    $name $count $slow_min $slow_max $slow_mean $fast_min $fast_max $fast_mean \
+    [expr {[llength $verdict] ? [join $verdict ", "] : "inside"}]]
 }
 
 set report [open $::env(CHECK_REPORT) w]
@@ -278,9 +291,10 @@ foreach fault $faults {
   puts $report "FAIL $fault"
 }
 if {[llength $faults]} {
-  set text "FAIL clock report: [llength $faults] faults, $outside of [llength $leads] SRAMs outside the lead window"
+  set text "FAIL clock report: [llength $faults] faults, of [llength $leads] SRAMs $outside outside the window at FF\
+    and $untracked outside it at SS"
 } else {
-  set text "PASS clock report: every clock reaches its registers and all [llength $leads] SRAMs lead the mean of them by $lead_min to $lead_max ps at FF"
+  set text "PASS clock report: every clock reaches its registers and all [llength $leads] SRAMs lead the mean of them by $lead_min to $lead_max ps at FF and by the scaled window at SS"
 }
 puts $text
 puts $report $text

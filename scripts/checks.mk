@@ -232,8 +232,9 @@ check-final: $(CHECKS)/cells/models.f $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF
 # ----------------------------------------------------------------------------
 
 # Each SRAM must be clocked ahead of the mean of the registers that drive its
-# inputs by this window at FF (Iriomote-MMU design plan, section 4, with the
-# taps in section 5.5)
+# inputs by this window at FF, and at SS by the window times the tree's own
+# ratio of SS to FF insertion, which the report measures (Iriomote-MMU
+# design plan, section 4)
 SRAM_LEAD_MIN_PS := 30
 SRAM_LEAD_MAX_PS := 40
 
@@ -255,20 +256,27 @@ clock_report = ( status=0; \
   grep -q '^PASS clock report' $(5) || status=1; \
   exit $$status )
 
-check-clocks: $(FINAL_DEF) $(FINAL_SPEF)
+check-clocks: $(FINAL_DEF) $(FINAL_SPEF) scripts/check_clocks.tcl flow/netlist_queries.tcl
 	@mkdir -p $(CHECKS)/clocks
 	@$(call clock_report,$(FINAL_DEF),$(call final_parasitics,SS),$(call final_parasitics,FF),$(CHECKS)/clocks/clocks.rpt,$(CHECKS)/clocks/log.txt)
 
-# The check must fail on a design whose port 5 SRAM is clocked from the leaf
-# net of one of its port's flip-flops, with every lead of that SRAM below the
-# window
+# The check must fail on two broken designs. In the first, the port 5 SRAM
+# is clocked from the leaf net of one of its port's flip-flops, with every
+# lead of that SRAM below the window at FF. In the second, its clock driver
+# takes the RVT twin of its cell, whose lead falls at SS by far more than
+# the tree scales it.
 CLOCKS_BAD := $(CHECKS)/clocks_bad
 
-check-clocks-bad: $(FINAL_DEF) $(FINAL_SPEF) tests/cases/clocks_bad_edits.tcl
-	@mkdir -p $(CLOCKS_BAD)
-	@if $(call clock_report,$(FINAL_DEF),$(call final_parasitics,SS),$(call final_parasitics,FF),$(CLOCKS_BAD)/clocks.rpt,$(CLOCKS_BAD)/log.txt,CHECK_EDITS=tests/cases/clocks_bad_edits.tcl); then \
+check-clocks-bad: $(FINAL_DEF) $(FINAL_SPEF) scripts/check_clocks.tcl flow/netlist_queries.tcl tests/cases/clocks_bad_edits.tcl tests/cases/clocks_untracked_edits.tcl
+	@mkdir -p $(CLOCKS_BAD)/leaf $(CLOCKS_BAD)/untracked
+	@if $(call clock_report,$(FINAL_DEF),$(call final_parasitics,SS),$(call final_parasitics,FF),$(CLOCKS_BAD)/leaf/clocks.rpt,$(CLOCKS_BAD)/leaf/log.txt,CHECK_EDITS=tests/cases/clocks_bad_edits.tcl); then \
 	  echo "the clock report passed an SRAM clocked from a leaf net"; exit 1; \
-	elif grep 'clk moved to' $(CLOCKS_BAD)/log.txt && grep '^FAIL g_port\[5\]\..*: mean lead ' $(CLOCKS_BAD)/log.txt \
+	elif grep 'clk moved to' $(CLOCKS_BAD)/leaf/log.txt && grep '^FAIL g_port\[5\]\..*: mean lead .* at FF' $(CLOCKS_BAD)/leaf/log.txt \
 	  | awk '$$5 < $(SRAM_LEAD_MIN_PS) { below = 1 } END { exit !below }'; then \
 	  echo "the clock report failed the SRAM clocked from a leaf net, as it must"; \
 	else echo "the clock report stopped without a verdict on the moved SRAM"; exit 1; fi
+	@if $(call clock_report,$(FINAL_DEF),$(call final_parasitics,SS),$(call final_parasitics,FF),$(CLOCKS_BAD)/untracked/clocks.rpt,$(CLOCKS_BAD)/untracked/log.txt,CHECK_EDITS=tests/cases/clocks_untracked_edits.tcl); then \
+	  echo "the clock report passed an SRAM whose lead does not track the tree"; exit 1; \
+	elif grep 'swapped from' $(CLOCKS_BAD)/untracked/log.txt && grep -q '^FAIL g_port\[5\]\..*at SS .* does not track' $(CLOCKS_BAD)/untracked/log.txt; then \
+	  echo "the clock report failed the SRAM whose lead does not track the tree, as it must"; \
+	else echo "the clock report stopped without a tracking verdict on the SRAM with the RVT driver"; exit 1; fi
