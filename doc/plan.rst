@@ -419,27 +419,58 @@ Least setup slack into the SRAM inputs, SS          161.9 ps     146.3 ps
 Least setup slack of the SRAM read path, SS         235.2 ps     250.8 ps
 ==================================================  ===========  ===========
 
-Each SRAM is therefore clocked 30 to 40 ps ahead, aiming at 35 ps. No SRAM
-input then needs a hold cell, and more than 140 ps of setup slack is left
-on both sides of the SRAM. The window holds the lead of the extracted
+Each SRAM is therefore clocked 30 to 40 ps ahead at FF, aiming at 35 ps. No
+SRAM input then needs a hold cell, and more than 140 ps of setup slack is
+left on both sides of the SRAM. The window holds the lead of the extracted
 design: the mean, over the registers that drive the SRAM's inputs, of their
-clock arrival less the SRAM's, midway between early and late at FF, as the
-clock report of the final design reads it.
+clock arrival less the SRAM's, midway between early and late, as the clock
+report of the final design reads it.
 
-The taps are chosen in two steps. The tree stage joins each SRAM, through a
-driver of its own, to a tree net up to the fourth level above the leaves
-on estimated clock nets. In run ``final-777cd2c`` those estimates read 4 to
-6 ps more lead than extraction on six of the eight TLB SRAMs, three of which
-ended at 27.6 to 29.3 ps, and walk-cache way 0, which stands far from its
-registers, found no tap in the window (21.3 ps estimated, 24.3 ps
-extracted). The ECO stage on the routed database therefore reads each lead
-again on the flow's extraction, which agreed with the sign-off command's
-within 0.5 ps on every SRAM of that run, and moves each SRAM outside 32 to
-38 ps to the tap, up to the sixth level, and the driver size whose change
-of lead on the estimate brings it nearest 35 ps. Where the step from one
-level to the next is too coarse, a buffer in front of the driver takes 8 to
-10 ps away. The next extraction confirms each move, before any hold cell is
-placed.
+The lead must also track the register tree from FF to SS, since at SS it is
+taken from the setup slack of the paths into the SRAM. A lead made of the
+tree's own buffers and short wires grows by the tree's ratio r of mean
+insertion delay at the register clock pins, SS over FF. Wire delay hardly
+changes between the corners, so a lead carried by a long SRAM clock wire
+grows by more than r, because the SRAM's own arrival grows by less. The SS
+window is therefore the FF window times r. The clock report measures r on
+the design that it reads and fails an SRAM whose mean lead at SS lies
+outside that window. The next table derives the window for run
+``final-c7c6c66``.
+
+==================================================  ================
+Quantity                                            Value
+==================================================  ================
+Mean insertion of ``clk_core`` registers, SS        234.3 ps
+Mean insertion of ``clk_core`` registers, FF        149.4 ps
+Ratio r                                             1.569
+SS window, 30 r to 40 r                             47.1 to 62.8 ps
+==================================================  ================
+
+In that run the SRAMs of port 6 and walk-cache way 0 were clocked from the
+root net over SRAM clock wires of 140 and 190 um. They led by 35.4 and 34.1
+ps at FF but by 79.6 and 77.4 ps at SS, 24 ps above r times their FF lead.
+
+The taps are therefore taken from the branch nets of the register tree
+alone. The trunk from the clock port to the first net that feeds two or
+more tree buffers, and that net itself, span the die and are never tapped.
+A branch net can take an SRAM when its driver stands within 80 um of the
+SRAM's clock pin, and the SRAM's own driver is placed beside that driver,
+so the SRAM clock wire stays as short as the tree's own branches. The
+driver size (BUFx3 to BUFx12f) and a BUFx4f in front of the driver, which
+takes 8 to 10 ps away at FF, give the fine steps between the levels of the
+tree.
+
+The taps are chosen in two steps, each for the least of two errors: the FF
+lead less 35 ps, and the SS lead divided by the ratio of its registers'
+arrivals less 35 ps. The tree stage chooses on estimated clock nets. In run
+``final-777cd2c`` those estimates read 4 to 6 ps more lead than extraction
+on six of the eight TLB SRAMs. The ECO stage on the routed database
+therefore reads each lead again at both corners on the flow's extraction,
+which agreed with the sign-off command's within 0.5 ps on every SRAM of
+that run. It moves each SRAM whose FF lead or scaled SS lead lies outside
+32 to 38 ps to the branch net, driver size and front buffer whose change of
+lead on the estimate brings it nearest 35 ps at both corners. The next
+extraction confirms each move, before any hold cell is placed.
 
 Hold is repaired past the target by the error of the parasitics that each
 stage sees, measured per endpoint against sign-off on run ``base-6a35875``,
