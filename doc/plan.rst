@@ -460,9 +460,10 @@ driver size (BUFx3 to BUFx12f) and a BUFx4f in front of the driver, which
 takes 8 to 10 ps away at FF, give the fine steps between the levels of the
 tree.
 
-The taps are chosen in two steps, each for the least of two errors: the FF
-lead less 35 ps, and the SS lead divided by the ratio of its registers'
-arrivals less 35 ps. The tree stage chooses on estimated clock nets. In run
+The taps are chosen in two steps. Each takes the choice whose worse error is
+least, of two errors: the FF lead less 35 ps, and the SS lead divided by
+the ratio of its registers' arrivals, less 35 ps. The tree stage chooses on
+estimated clock nets. In run
 ``final-777cd2c`` those estimates read 4 to 6 ps more lead than extraction
 on six of the eight TLB SRAMs. The ECO stage on the routed database
 therefore reads each lead again at both corners on the flow's extraction,

@@ -153,6 +153,8 @@ registers' ratio (39.5 ps) lies outside the ECO's tuning window, and the
 ECO kept it as the least error.
 
 Sign-off was not run on either layout, so the leads and slacks above are
-those of the flow's extraction. Neither GDS nor the shrink revision was
-built. The shrink's ECO runs the same tap script and was not tried. The
-1.0 GHz grade has no release run to compare with.
+those of the flow's extraction. The GDS of ``sramclk-49ab763`` was merged and
+its check passed (``PASS the GDS holds the database's instances and
+wiring``), and the 1.0 GHz layout stopped at its final database. The shrink
+revision, whose ECO runs the same tap script, was not built. The 1.0 GHz
+grade has no release run to compare with.
