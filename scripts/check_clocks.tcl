@@ -225,6 +225,7 @@ foreach clock $clocks {
     }
   }
 }
+
 # The tree's own SS to FF ratio of insertion sets each clock's SS window
 set ss_windows {}
 foreach clock $clocks {
