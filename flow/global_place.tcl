@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl : timing-driven global placement
+# global_place.tcl : timing- and routability-driven global placement
 # ============================================================================
 
 source flow/common.tcl
@@ -7,6 +7,9 @@ source flow/settings.tcl
 
 load_stage 3_place/3_1_scan_swap
 
-global_placement -timing_driven -density $place_density
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+global_placement -timing_driven -routability_driven \
+  -routability_target_rc_metric $place_route_share \
+  -density                      $place_density
 
 save_stage 3_place/3_2_global_place

@@ -13,8 +13,6 @@ load_closing_stage 4_cts/$design 1
 
 # Signals on M2 to M7 and clocks on M4 to M7 (set_layout_rules). M1 holds
 # only the cells' own pins and the rails, and nothing is routed above M7.
-# A quarter of the tracks is held back for the detailed router.
-set routing_adjustment 0.25
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 
 # The north band below the walk-cache SRAMs was still shedding overflow
@@ -48,6 +46,16 @@ detailed_placement
 global_route \
   -congestion_iterations  $congestion_rounds \
   -congestion_report_file $flow_dir/5_route/congestion_after_repair.rpt
+
+estimate_with_sram_clocks -global_routing $flow_dir/5_route
+
+# Setup again on the routes after the slew repair, which took 4 to 13 ps
+# from the walker-to-allocator response paths, and the last route
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route \
+  -congestion_iterations  $congestion_rounds \
+  -congestion_report_file $flow_dir/5_route/congestion_final.rpt
 
 estimate_with_sram_clocks -global_routing $flow_dir/5_route
 write_timing_report $flow_dir/5_route/timing.rpt 40

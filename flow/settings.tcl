@@ -32,9 +32,12 @@ set pin_layer_hor        M4
 set pin_layer_ver        M5
 
 # Routing
+# A quarter of the tracks is held back for the detailed router, in the
+# placer's own routes as in global routing.
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set top_routing_layer    M7
+set routing_adjustment   0.25
 
 # Power grid
 set rail_width           0.018
@@ -50,7 +53,12 @@ set v6_cut_pitch         0.078
 # The cells fill a third of the room beside the SRAMs. At a target of 0.60
 # the walkers packed below the walk-cache SRAMs and global routing overflowed
 # there, so the target is held near the cells' own share.
+# The placer swells cells where its routes use more than the given share of
+# the tracks. Scan chains, the scan_en tree and the clock trees come after
+# it and raise the horizontal demand by about a third, most in the walker
+# band, so the share is held at 0.70.
 set place_density        0.50
+set place_route_share    0.70
 
 # Scan
 set core_chain_count     15
