@@ -393,7 +393,8 @@ divided by 1.05 for OCV on the path             541
 =============================================== ===========
 
 About 540 ps therefore remain for the path between a translation pin and its
-register, in either direction.
+register, in either direction. At the 1.0 GHz grade, whose port budgets are
+the same in picoseconds, 1,000 ps less the same steps leave about 435 ps.
 
 The SRAM inputs need 50 ps of hold in the SRAM model, and 8 ps of hold
 uncertainty comes on top. A register next to the SRAM delivers new data about
@@ -607,9 +608,10 @@ assume.
 ``clk_core`` enters at the south centre, among the port pins that its tree
 serves first. ``clk_noc`` enters at the
 north edge beside the AXI pins and serves only the NoC side of the AXI port.
-The SRAM clock pins are joined to the ``clk_core`` tree after it is built, up
-to four levels above the leaves of their input registers, each through a
-driver of its own, 30 to 40 ps ahead of those registers at FF (section 4).
+The SRAM clock pins are joined to branch nets of the ``clk_core`` tree after
+it is built, each through a driver of its own placed beside the branch's
+driver, 30 to 40 ps ahead of their input registers at FF and inside the
+tracking window at SS (section 4).
 
 6 Test and scan
 ===============
