@@ -86,7 +86,16 @@ proc route_edits {script} {
       $inst setPlacementStatus PLACED
     }
   }
-  check_placement
+
+  # A new cell that finds no legal site among the locked ones is left
+  # overlapping, as a front buffer of an SRAM tap was left on its driver.
+  # The cells around it are then legalized with it, and the nets of every
+  # cell that moves are routed again below.
+  if {[catch {check_placement -verbose} message]} {
+    puts "legalized again with every cell free: $message"
+    detailed_placement
+    check_placement -verbose
+  }
 
   set moved_nets {}
   dict for {inst_name place} $places {
