@@ -5,8 +5,9 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Every run is pinned to this many threads
-THREADS := 8
+# Every run is pinned to this many threads. make signoff builds the base and
+# the 1.0 GHz grade side by side, and the closing runs were made at four.
+THREADS := 4
 
 SYNTH := gatesyn
 PNR   := laypnr -threads $(THREADS) -no_splash -exit
