@@ -140,13 +140,16 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # Power and IR drop
 # ----------------------------------------------------------------------------
 
+# The testbench clocks clk_core at 1.111 ns and fails any other period, and
+# it is locked for the grade, so the workload runs at 900 MHz and the power
+# check's period item stays open (tb/pending).
 [power]
 workload = "test=workload"
 mode     = "func"
 
 # The requirements assume 2.0 mW for each fakeram_256x128 and 1.2 mW for each
-# fakeram_256x64. The kit's Liberty already gives each of them more at
-# 900 MHz: 1.345 pJ of clock-pin energy on each edge (2.42 mW) and 0.129 mW of
+# fakeram_256x64. The kit's Liberty already gives each of them more on the
+# workload's 900 MHz clock: 1.345 pJ of clock-pin energy on each edge (2.42 mW) and 0.129 mW of
 # leakage, and the workload's pin activity adds 0.02 to 0.04 mW, so the power
 # check reads 2.58 to 2.60 mW for every SRAM (25.9 mW for the ten, against
 # 18.4 mW assumed). A negative macro_mw would lower the Liberty's own power,
