@@ -69,6 +69,21 @@ taps-fdf7720           GDS (flow report)    +79.6     0          +10.0      n/a 
 final-c7c6c66          sign-off, base       +85.5     0          +6.7       1,236     0      9,025
 final-c7c6c66          sign-off, shrink     +85.9     0          +6.8       n/a       0      9,026
 release-c7c6c66        release, both        +85.5     0          +6.7       n/a       0      9,025
+grade-c7c6c66-at-1ns   sign-off slack       -25.5     -57.1      +6.7       n/a       n/a    9,025
+grade-before-576defc   global route         +8.7      0          -1.5       1,190     n/a    n/a
+sramclk-49ab763        GDS (flow report)    +73.4     0          +10.0      n/a       0      9,026
+sramclk-grade-49ab763  sign-off, grade      +41.7     0          +5.2       n/a       0      9,022
+ovf-bisect-3854194     global route         +46.8     0          -6.2              62        n/a    n/a
+ovf-bisect-29ef498     global route         -13.5     -19.2      -2.9       358       n/a    n/a
+ovf-bisect-673de7d     global route         +10.5     0          -1.1              1,236     n/a    n/a
+ovf-e1                 global route         +31.3     0          -2.3       1,484     n/a    n/a
+ovf-e2                 global route         +6.2      0          -4.2       128       n/a    n/a
+ovf-e3                 global route         -8.5      -156.3     -0.7       188       n/a    n/a
+ovf-e4                 global route         +5.9      0          -3.8       79        n/a    n/a
+ovf-e5                 global route         -9.0      -13.4      0.0        110       n/a    n/a
+ovf2-900               sign-off slack       +86.1     0          +8.3       71        0      9,047
+ovf2-1000              sign-off slack       +45.5     0          +4.8       167       0      9,059
+ref-900                ECO stage            n/a       n/a        n/a        71        n/a    n/a
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -140,6 +155,23 @@ routed database of ``final-777cd2c``, with the flow's own final report.
 detailed route gave the same DEFs as those of ``final-777cd2c``, byte for
 byte.
 
+From ``grade-c7c6c66-at-1ns`` on, the runs belong to the 1.0 GHz grade and
+to the review of release 1.0. ``grade-c7c6c66-at-1ns`` is the sign-off
+command's slack check of the release's base with the grade's constraints
+(output setup -25.5 ps, internal -7.6 ps on 7 endpoints, TNS here the sum of
+both groups). ``grade-before-576defc`` is the released flow at 1.0 GHz from
+synthesis (``grade_1ghz.rst``). The ``sramclk`` runs put the SRAM taps on
+branch nets of the tree (``sram_clock_tracking.rst``); the grade's is a
+whole sign-off run, which failed only on the power and drop checks of the
+grade's open row and on the record, which held no grade. The ``ovf`` runs
+are the global-route overflow's bisection and placement trials at 900 MHz
+and 4 threads, with the figures of the router's report after repair
+(``global_route_overflow.rst``), and ``ovf2-900`` and ``ovf2-1000`` carry
+the fix at both periods, judged by the sign-off command's slack check.
+``ref-900`` is the ECO stage on the database of ``ovf2-900`` with the port
+reference pins chosen after each extraction, which was not taken: it
+stopped on a tap buffer left on its driver, which the stage now legalizes.
+
 2 Records
 =========
 
@@ -171,3 +203,15 @@ The runs are described in these records:
   the slew of the test_mode nets, the hold margin, the shrink's width and
   hold ECO, the final runs, the SRAM taps tuned on the routed database and
   the release runs, runs ``base-217e1bb`` to ``release-c7c6c66``.
+- ``grade_1ghz.rst``: the 1.0 GHz grade, from release 1.0's layout timed at
+  1.000 ns and the released flow at the grade's period to its sign-off,
+  runs ``grade-c7c6c66-at-1ns`` to the grade's final and release runs.
+- ``sram_clock_tracking.rst``: SRAM taps on branch nets of the tree, whose
+  lead tracks the tree from FF to SS, runs ``sramclk-49ab763`` and
+  ``sramclk-grade-49ab763``.
+- ``global_route_overflow.rst``: the overflow of the walker band, its
+  bisection and the routability-driven placement, runs ``ovf-bisect-3854194``
+  to ``ovf2-1000``.
+- ``rtl_compare_points.rst``: the five ``walk_count`` points that the
+  sign-off command's RTL check leaves to random cycles, and their proof, run
+  ``rtlpts-9b815ba``.

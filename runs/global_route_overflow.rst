@@ -120,7 +120,8 @@ synthesis at both periods (runs ``ovf2-900`` and ``ovf2-1000``):
 =====================================  ==========  ==========  ==========
 Figure                                 release     900 MHz     1.0 GHz
 =====================================  ==========  ==========  ==========
-Placement WNS, ideal clocks            +32.4 ps    +15.7 ps    +10.5 ps
+Placement WNS, ideal clocks            +32.4 ps    -17.7 ps    +5.8 ps
+WNS after the tree and its repair      +11.6 ps    +15.7 ps    +10.5 ps
 Global-route overflow, last report     1,236       71          167
 Tightest area                          108%        103%        102%
 Global-route WNS at SS                 +12.3 ps    +11.1 ps    +0.9 ps
