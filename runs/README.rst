@@ -73,9 +73,9 @@ grade-c7c6c66-at-1ns   sign-off slack       -25.5     -57.1      +6.7       n/a 
 grade-before-576defc   global route         +8.7      0          -1.5       1,190     n/a    n/a
 sramclk-49ab763        GDS (flow report)    +73.4     0          +10.0      n/a       0      9,026
 sramclk-grade-49ab763  sign-off, grade      +41.7     0          +5.2       n/a       0      9,022
-ovf-bisect-3854194     global route         +46.8     0          -6.2              62        n/a    n/a
+ovf-bisect-3854194     global route         +46.8     0          -6.2       62        n/a    n/a
 ovf-bisect-29ef498     global route         -13.5     -19.2      -2.9       358       n/a    n/a
-ovf-bisect-673de7d     global route         +10.5     0          -1.1              1,236     n/a    n/a
+ovf-bisect-673de7d     global route         +10.5     0          -1.1       1,236     n/a    n/a
 ovf-e1                 global route         +31.3     0          -2.3       1,484     n/a    n/a
 ovf-e2                 global route         +6.2      0          -4.2       128       n/a    n/a
 ovf-e3                 global route         -8.5      -156.3     -0.7       188       n/a    n/a
