@@ -62,10 +62,12 @@ SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
 
 # The whole run builds release 1.0's base, the shrink from it and the 1.0 GHz
 # grade, with the views of each. The grade is built beside the base, its log
-# in a file. The sign-off command judges the three in parallel, each into a
-# folder of its own with its log outside it, since the command empties that
-# folder first. The own checks run on every final design whatever the command
-# gave, and only SIGNOFF PASS on all three counts as a pass.
+# in a file. The sign-off command judges the base and the shrink in parallel,
+# then the grade, each into a folder of its own with its log outside it,
+# since the command empties that folder first. Three runs at once took more
+# than the machine's 47 GB, and each run's own process was killed. The own
+# checks run on every final design whatever the command gave, and only
+# SIGNOFF PASS on all three counts as a pass.
 GRADE_BUILD_LOG := $(BUILD)/signoff/grade_build_log.txt
 
 .PHONY: signoff signoff-builds
@@ -88,10 +90,9 @@ signoff: signoff-builds
 	echo "== sign-off command on the 1.0 GHz grade, log in $(GRADE_SIGNOFF_LOG)"; \
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) < /dev/null > $(SIGNOFF_LOG) 2>&1 & base_job=$$!; \
 	signoff run $(SHRINK_CFG) $(SIGNOFF_FLAGS) --out $(SHRINK_SIGNOFF_OUT) < /dev/null > $(SHRINK_SIGNOFF_LOG) 2>&1 & shrink_job=$$!; \
-	signoff run $(GRADE_CFG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) < /dev/null > $(GRADE_SIGNOFF_LOG) 2>&1 & grade_job=$$!; \
 	wait $$base_job || status=1; \
 	wait $$shrink_job || status=1; \
-	wait $$grade_job || status=1; \
+	signoff run $(GRADE_CFG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) < /dev/null > $(GRADE_SIGNOFF_LOG) 2>&1 || status=1; \
 	for log in $(SIGNOFF_LOG) $(SHRINK_SIGNOFF_LOG) $(GRADE_SIGNOFF_LOG); do \
 	  grep -E '^SIGNOFF [A-Z]+' $$log | tail -1 || tail -5 $$log; \
 	  grep -q '^SIGNOFF PASS' $$log || status=1; \
