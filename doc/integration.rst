@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. integration.rst : chip integration of both revisions of the block
+.. integration.rst : chip integration of the block's revisions and grade
 .. ==========================================================================
 
 ==============================
@@ -15,15 +15,16 @@ M8 and M9 to the chip's power. It holds ten SRAMs. The ports and their
 protocols are specified in *Iriomote-MMU interface specification*, and the
 block's design in *Iriomote-MMU design plan*.
 
-The block is delivered in two revisions with the same logic, and the chip
-uses one of them. The base has the outline frozen at RTL freeze. The shrink
+The block is delivered in two revisions with the same logic, and in a
+1.0 GHz grade of the base (section 10). The chip uses one of them. The base has the outline frozen at RTL freeze. The shrink
 gives up a strip along the east edge, so that the scratchpad DMA hub east of
 the block can grow. It is an ECO on the routed base, whose SRAMs, north pins
 and south pins stay where they are (section 9). Both revisions carry the cell
 name ``iriomote_mmu``.
 
-Every figure of this document comes from run ``final-c7c6c66``, the clean
-``make signoff`` of commit ``c7c6c66``, unless another run is named. The next
+Every figure of this document comes from run ``final-efa17c2``, the
+``make signoff`` of commit ``efa17c2`` (README, section 1), unless another
+run is named. The next
 table gives the size of each revision in that run. Utilization is the
 synthesized cell area (7,178.6 um2) and the SRAM area (12,640.3 um2, both
 from the shrink ECO's report) over the core area, as the design plan defines
@@ -38,8 +39,8 @@ area                   38,066 um2              35,394 um2
 cells and SRAMs        19,818.9 um2            19,818.9 um2
 width over height      2.500                   2.325
 utilization            52.06%                  55.99%
-routed utilization     56.91%                  61.21%
-standard cells         53,926                  53,939
+routed utilization     56.97%                  61.30%
+standard cells         54,108                  54,300
 =====================  ======================  ======================
 
 2 Clocks
@@ -63,21 +64,26 @@ AXI port.
 
 The next table gives each clock's insertion delay, from its pin to the clock
 pins of the block's registers (SRAMs and clock gates left out), taken midway
-between early and late arrival. It was read from the final DEF of each
-revision and the SS or FF SPEF of its views in run ``final-c7c6c66``, by one
-timing session for each corner with the functional SDC. The two revisions
-gave the same figures to 0.1 ps. The ``clk_core`` tree also drives the ten
-SRAM clock pins, whose load comes from the typical-only SRAM model at every
-corner, so its figures are estimates.
+between early and late arrival. It was read by the clock report of the own
+checks from the final DEF of each design and the sign-off command's SS and
+FF parasitics in run ``final-efa17c2``. The shrink's figures lie within
+2 ps of the base's, and the grade's are in section 10. The ``clk_core``
+tree also drives the ten SRAM clock pins, whose load comes from the
+typical-only SRAM model at every corner, so its figures are estimates.
 
 ============ ====== ========= ======== ======== ========
 Clock        Corner Registers Minimum  Mean     Maximum
 ============ ====== ========= ======== ======== ========
-``clk_core`` SS     12,142    223.8 ps 234.4 ps 247.4 ps
-``clk_core`` FF     12,142    140.0 ps 149.4 ps 157.2 ps
-``clk_noc``  SS     288       92.9 ps  93.9 ps  96.6 ps
-``clk_noc``  FF     288       59.9 ps  61.0 ps  64.0 ps
+``clk_core`` SS     12,142    234.8 ps 249.6 ps 260.2 ps
+``clk_core`` FF     12,142    148.2 ps 157.7 ps 167.5 ps
+``clk_noc``  SS     288       97.8 ps  98.7 ps  99.7 ps
+``clk_noc``  FF     288       62.7 ps  63.9 ps  65.6 ps
 ============ ====== ========= ======== ======== ========
+
+Each SRAM is clocked from a branch net of the ``clk_core`` tree through a
+driver of its own, 30.7 to 37.1 ps ahead of the registers that drive its
+inputs at FF and 50.4 to 59.3 ps ahead at SS in the base. The chip sees
+none of this at the block's pins.
 
 3 Resets
 ========
@@ -145,7 +151,7 @@ gives every pin's place.
 .. Generated pins, scripts/pin_table.py
 
 The tables of this section are written by ``scripts/pin_table.py`` from the
-final DEFs of run ``final-c7c6c66``, ``build/flow/6_final/iriomote_mmu.def``
+final DEFs of run ``final-efa17c2``, ``build/flow/6_final/iriomote_mmu.def``
 (base) and ``build/shrink/6_final/iriomote_mmu.def`` (shrink). Coordinates are
 pin centres in um from the lower-left corner of the die.
 
@@ -256,7 +262,7 @@ densely.
 .. Generated straps, scripts/pin_table.py
 
 The next table gives the M7 straps of each revision, read from the final DEFs
-of run ``final-c7c6c66`` by ``scripts/pin_table.py``. Every strap runs the
+of run ``final-efa17c2`` by ``scripts/pin_table.py``. Every strap runs the
 full height of the die.
 
 ========  ===  ======  =======  =======  ======  =====  ============
@@ -328,13 +334,14 @@ SDC          constraints of ``func`` and ``shift``       ``iriomote_mmu_func.sdc
 ============ =========================================== ===========================
 
 The next table gives the folder of each revision and the outline of its
-abstract as the read-back of the views found it in run ``final-c7c6c66``.
+abstract as the read-back of the views found it in run ``final-efa17c2``.
 
 ======== ========================== ========================
 Revision Folder                     Abstract
 ======== ========================== ========================
 base     ``build/flow/7_views``     308.502 x 123.390 um
 shrink   ``build/shrink/7_views``   286.848 x 123.390 um
+grade    ``build/grade/7_views``    308.502 x 123.390 um
 ======== ========================== ========================
 
 The kit has one extraction model, so the three SPEF files of a revision are
@@ -354,7 +361,7 @@ north and south pins. It moves the east pins west with the edge at their own
 heights, in their order, and leaves nothing in the strip that it gives up.
 The next table compares the two revisions. The figures come from the ECO's
 report, the reports of the hold ECO and the final stage of each revision, and
-the tables of sections 5 and 6, all of run ``final-c7c6c66``.
+the tables of sections 5 and 6, all of run ``final-efa17c2``.
 
 .. list-table::
    :header-rows: 1
@@ -377,13 +384,13 @@ the tables of sections 5 and 6, all of run ``final-c7c6c66``.
      - unchanged
    * - cells moved
      -
-     - 43, at most 1.188 um, none of them in the strip
+     - 44, at most 1.188 um, none of them in the strip
    * - hold cells (delay cells of the hold ECO)
-     - 1,205 (558)
-     - 1,218 (571)
+     - 1,222 (643)
+     - 1,414 (835)
    * - nets routed again
      -
-     - 112
+     - 114
    * - M7 straps (VDD, VSS)
      - 28, 29
      - 26, 27
@@ -399,5 +406,46 @@ the cells moved are those that reached into the sites of the new end caps. The g
 built again on the new core by the base's grid script and is unchanged up to
 two M7 pitches from the new edge, so the four straps of the strip (VDD at
 288.9 and 299.7 um, VSS at 294.3 and 305.1 um) are gone. The shrink's hold ECO
-ran on its own extraction, found every SRAM lead inside its tuning window,
-and added 13 delay cells.
+ran on its own extraction, tried another driver for the walk-cache way 0
+SRAM and went back to the base's, and added 192 delay cells
+for the 192 hold endpoints that its first extraction read under the margin
+(the worst at -3.0 ps at FF).
+
+10 The 1.0 GHz grade
+====================
+
+The grade is the base with ``clk_core`` at 1.0 GHz. It has the base's
+outline, SRAM places, grid, M7 straps, interfaces and pin edges, and
+carries the cell name ``iriomote_mmu`` too, so the chip takes all its views
+from the grade's folder (``build/grade/7_views``) or from the base's, never
+from both. Its netlist is synthesized and laid out at 1.000 ns from the same
+RTL, so its cells and wiring differ from the base's, and it is not an ECO of
+it. Its pins lie on the same edges, but the pin placer
+put 898 of the 1,022 signal pins at other places along their edge, up to
+187 um from the base's, so the pin tables of section 5 hold for the base
+and the shrink alone, and the grade's abstract gives its own. The next table
+gives what differs, from run ``final-efa17c2``.
+
+=====================================  ======================  ======================
+Figure                                 Base                    Grade
+=====================================  ======================  ======================
+``clk_core`` period, function          1.111 ns (900 MHz)      1.000 ns (1.0 GHz)
+port budgets outside the block         445, 500, 610 ps        445, 500, 610 ps
+left inside for a translation port     about 540 ps            about 435 ps
+synthesized cells                      45,783                  45,687
+standard cells routed                  54,108                  54,454
+standard-cell area                     9,046.5 um2             9,059.0 um2
+routed utilization                     56.97%                  57.00%
+SLVT share                             5.64%                   6.01%
+``clk_core`` insertion, SS mean        249.6 ps                249.3 ps
+``clk_core`` insertion, FF mean        157.7 ps                154.0 ps
+worst setup slack at SS                +86.1 ps                +45.5 ps
+worst hold slack at FF                 +8.3 ps                 +4.8 ps
+=====================================  ======================  ======================
+
+The chip clocks its own registers of each interface at the insertion delay
+of the grade's clock, as section 4 says for the base. The grade's Liberty
+models are timed at its own period, and the SDC of its views sets
+``clk_core`` to 1.000 ns. The grade's power was not measured at 1.0 GHz
+(the workload runs at 900 MHz), and the estimate of the README, section 4,
+stands in for it.

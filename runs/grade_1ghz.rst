@@ -116,13 +116,113 @@ The ECO stage on the routed database stopped in its second hold round:
    [WARNING DPL-0005] Overlap check failed (1).
    [ERROR DPL-0033] detailed placement checks failed during check placement.
 
-The SRAM tap tuning had moved the port 0 SRAM four times in four rounds
-(31.2, 43.0, 39.2 and 21.4 ps of lead), between a tap at level 6 behind the
-front buffer and taps at levels 4 and 6 without it, while port 1 took the
-same front buffer's net. The front buffer and the taps' rerouted nets were
-then left with an open and a touching wire, and the legalizer could not
-place one cell of the hold round among the locked ones. At 900 MHz the same
-stage had ended in two rounds. The cause is the tap structure itself: a tap
-on the root net or behind a shared front buffer gives a lead that moves by
-more than the window with each small change of the tree, which the SRAM
-clock structure of section 4 removes.
+The SRAM tap tuning had moved the port 0 SRAM in each of four rounds (31.2,
+43.0, 39.2 and 21.4 ps of lead at FF), between a tap behind a front buffer
+and taps without it, while port 1 took the net of the same front buffer.
+The tap edits left an open and a touching wire on those nets, and one cell
+of the next hold round found no legal site among the locked cells. At
+900 MHz the same stage had ended in two rounds.
+
+4 Closure
+=========
+
+4.1 Causes and fixes
+--------------------
+
+Each failing class of sections 2 and 3 was taken to its cause, and each fix
+went into the shared flow, so that the 1.0 revisions are built by it too.
+
+=================================  ==========================================  ============================================
+Class                              Cause                                       Fix
+=================================  ==========================================  ============================================
+walker to walker, ``cfg_ready``    a layout repaired for 1.111 ns               synthesis and repair at 1.000 ns, from the
+at 1.000 ns (section 2)            keeps the slack that period left             grade's own build (``CORE_PERIOD_PS``)
+SRAM taps moving round to round    taps on the root net and behind shared      taps on branch nets of the register tree
+(section 3.2)                      front buffers, whose lead changes by more   only, judged at FF and SS together
+                                   than the window with small changes          (``sram_clock_tracking.rst``)
+cell left overlapping in the ECO   a tap buffer left on its driver among       the stage legalizes again with every cell
+                                   locked cells                                free when a cell overlaps
+global-route overflow              walker band placed without room for the     routability-driven placement at 0.70 of the
+(1,190 tracks)                     scan chains and trees that follow it        router's capacity
+                                                                               (``global_route_overflow.rst``)
+=================================  ==========================================  ============================================
+
+No class needed an RTL change, so the grade keeps the RTL frozen at
+``e2cddbb`` and no patch exists. No skew is used on purpose beyond the SRAM
+lead of the plan, whose window at FF (30 to 40 ps) is the same for both
+grades, and whose SS window the clock report scales by each build's own
+tree. Threshold voltages are left to synthesis and repair, which chose
+SLVT for 6.01% of the grade's cells (5.64% in the base), far under the
+35% limit, so no path needed a swap of its own. The repair settings are
+those of release 1.0: setup repaired 10 ps past the target, hold to the
+target on the routes and 10 ps past it on the extraction.
+
+4.2 Attempts
+------------
+
+=========================  ================================================  ==========  =========  ========
+Run                        Flow                                              WNS (ps)    hold (ps)  Overflow
+=========================  ================================================  ==========  =========  ========
+``grade-before-576defc``   released flow at 1.000 ns                         +8.7 (GR)   -1.5 (GR)  1,190
+``sramclk-grade-49ab763``  taps on branch nets                               +41.7       +5.2       1,220
+``ovf2-1000``              taps on branch nets, routability-driven           +45.5       +4.8       167
+                           placement
+=========================  ================================================  ==========  =========  ========
+
+Setup and hold of the last two are the sign-off command's, at SS and FF.
+``sramclk-grade-49ab763`` passed every check of a whole sign-off run but the
+power and drop checks (the workload period, section 5) and the record,
+which held no figure of the grade then. Its overflow is the router's report
+of that run. The third attempt is the flow of the release.
+
+5 Final run
+===========
+
+Run ``final-efa17c2`` built the grade from synthesis beside the base in a
+clean checkout of ``d04dc96`` and judged it with commit ``efa17c2``
+(README, section 1). The sign-off command read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN iriomote_mmu_1ghz (not signed off): 26 passed; open: power,
+   ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: period_ns=1 setup_slack_ns=0.04552 hold_slack_ns=0.004771
+
+Its layout is byte for byte that of ``ovf2-1000``, and the base's that of
+``ovf2-900``, since both were made at 4 threads from the same inputs. Every
+own check passed on the grade, with the SRAM leads 31.2 to 38.3 ps at FF
+and 50.7 to 60.4 ps at SS (window 48.6 to 64.7 ps, ratio 1.619).
+
+========================================  ==================  ==================
+Figure                                    base, 900 MHz       grade, 1.0 GHz
+========================================  ==================  ==================
+WNS at SS, TNS                            +86.1 ps, 0         +45.5 ps, 0
+hold at FF                                +8.3 ps             +4.8 ps
+port-register skew at SS                  14.9 ps             15.0 ps
+SLVT share                                5.64%               6.01%
+cells synthesized, placed, routed         45,783, 50,332,     45,687, 50,893,
+                                          54,108              54,454
+standard-cell area                        9,046.5 um2         9,059.0 um2
+routed utilization                        56.97%              57.00%
+power at TT                               35.96 mW            not measured
+static drop, VDD and VSS                  0.53%, 0.53%        not judged
+global-route overflow                     71 tracks           167 tracks
+========================================  ==================  ==================
+
+The power and drop checks are open because the testbench, locked for the
+grade, clocks ``clk_core`` at 1.111 ns and fails any other period, while the
+power check needs the workload at the signed-off 1.000 ns. No layout change
+can close them, since the cause is the testbench's constant, and the
+sign-off command's advice to pass the bench the period in
+``power.workload`` would make the bench stop with BENCH FAIL at once. The
+grade's power at 1.0 GHz is estimated at about 39.8 mW and its drop at about
+0.59% per rail (README, section 4.1).
+
+The worst setup path of the grade at SS is the configuration input
+``cfg_valid`` into ``u_cfg.sweep_context`` (+45.5 ps against its 610 ps
+budget), then the walker's table address (``walk_context`` to
+``table_ppn``, +55.3 ps) and the AXI outputs (+67.4 ps). The worst hold
+path at FF is the translation input ``xl_req_vaddr[328]`` into
+``g_port[6].u_port.request_vpn[28]`` (+4.8 ps), one of the input registers
+that the hold ECO pads against the flow's own reference pin (README,
+section 4.3).
