@@ -421,8 +421,10 @@ Least setup slack of the SRAM read path, SS         235.2 ps     250.8 ps
 ==================================================  ===========  ===========
 
 Each SRAM is therefore clocked 30 to 40 ps ahead at FF, aiming at 35 ps. No
-SRAM input then needs a hold cell, and more than 140 ps of setup slack is
-left on both sides of the SRAM. The window holds the lead of the extracted
+SRAM input then needs a hold cell, and the paths on both sides of the SRAM
+keep setup slack, at least 129.8 ps into the SRAM inputs at 900 MHz (run
+``sramclk-49ab763``) and 55.7 ps at the 1.0 GHz grade
+(``sramclk-grade-49ab763``). The window holds the lead of the extracted
 design: the mean, over the registers that drive the SRAM's inputs, of their
 clock arrival less the SRAM's, midway between early and late, as the clock
 report of the final design reads it.
