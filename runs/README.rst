@@ -84,6 +84,12 @@ ovf-e5                 global route         -9.0      -13.4      0.0        110 
 ovf2-900               sign-off slack       +86.1     0          +8.3       71        0      9,047
 ovf2-1000              sign-off slack       +45.5     0          +4.8       167       0      9,059
 ref-900                ECO stage            n/a       n/a        n/a        71        n/a    n/a
+final-d04dc96          GDS, three designs   +61.8     0          +3.6       71        0      9,047
+final-efa17c2          sign-off, base       +86.1     0          +8.3       71        0      9,047
+final-efa17c2          sign-off, shrink     +86.1     0          +8.1       n/a       0      9,058
+final-efa17c2          sign-off, grade      +45.5     0          +4.8       167       0      9,059
+release-efa17c2        release, three       +86.1     0          +8.3       n/a       0      9,047
+drc-seed1-efa17c2      DRC, three designs   n/a       n/a        n/a        n/a       0      n/a
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -171,6 +177,19 @@ the fix at both periods, judged by the sign-off command's slack check.
 ``ref-900`` is the ECO stage on the database of ``ovf2-900`` with the port
 reference pins chosen after each extraction, which was not taken: it
 stopped on a tap buffer left on its driver, which the stage now legalizes.
+
+``final-d04dc96`` is ``make signoff RECORD=1`` on a clean checkout of
+``d04dc96``: it built the three designs and their views in 24 minutes
+(its row gives the base's flow report), and then lost its three sign-off
+runs, started together, to the kernel's out-of-memory killer. Commit
+``efa17c2`` makes the sign-off step judge the base and the shrink first and
+the grade after them. ``final-efa17c2`` is ``make signoff RECORD=1`` of that
+commit in the same clone, which rebuilt nothing and judged the three in 103
+minutes (README, section 1). ``release-efa17c2`` is ``signoff run
+--release`` of the three configurations on those layouts: the base and the
+shrink passed, and the grade failed on its two open rows alone.
+``drc-seed1-efa17c2`` is the sign-off command's DRC group run once more on
+each design with ``--seed 1``, each into its own folder.
 
 2 Records
 =========

@@ -12,13 +12,9 @@ Global route overflow in the walker band
 The runs table gives 62 to 88 tracks of global-route overflow up to run
 ``hold-eco-3854194`` and 1,236 from ``final-9315054`` on, through the
 release (``final-c7c6c66``). The router's last report of that release
-reads:
-
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow: 1236 tracks on 1222 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9010] 1222 gcell edges exceed the adjusted capacity by 1236 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (137.9, 106.0) (140.2, 108.3) um: 108% of what detailed routing can fill
+gives 1,236 tracks over the adjusted capacity on 1,222 gcell edges, every
+one of them with free tracks, and the tightest area at (137.9, 106.0) um,
+at 108% of what detailed routing can fill.
 
 The overflow lies on M4 (517), M6 (380) and M2 (335), in the walker band
 below the walk-cache SRAMs, where the walkers and the allocator take 70 to

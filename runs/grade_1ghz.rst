@@ -56,7 +56,7 @@ Global route WNS at SS           +12.3 ps             +8.7 ps
 Global route TNS at SS           0                    0
 Global route hold at FF          -1.2 ps              -1.5 ps
 Global route overflow            1,236 tracks         1,190 tracks
-ECO stage on the routed database passed              stopped (section 3.2)
+ECO on the routed database       passed               stopped (section 3.2)
 ===============================  ===================  ======================
 
 Synthesis closes most of the period by itself: its estimate puts the
@@ -106,15 +106,11 @@ pessimistic side there.
 3.2 ECO stage
 -------------
 
-The ECO stage on the routed database stopped in its second hold round:
-
-.. code-block:: text
-
-   [WARNING RCX-0570] Net clknet_4_0__f_clk_core is open: its metal does not reach all its pins.
-   [WARNING RCX-0570] Net sram_clock_front_0_net is open: its metal does not reach all its pins.
-   [WARNING RCX-0572] Net sram_clock_0 touches metal of another net.
-   [WARNING DPL-0005] Overlap check failed (1).
-   [ERROR DPL-0033] detailed placement checks failed during check placement.
+The ECO stage on the routed database stopped in its second hold round. Its
+extraction found the tree net ``clknet_4_0__f_clk_core`` and the net of
+the front buffer ``sram_clock_front_0`` open, and the net ``sram_clock_0``
+touching another net's metal, and the legalizer then left one cell
+overlapping, which the stage's placement check stopped on.
 
 The SRAM tap tuning had moved the port 0 SRAM in each of four rounds (31.2,
 43.0, 39.2 and 21.4 ps of lead at FF), between a tap behind a front buffer
