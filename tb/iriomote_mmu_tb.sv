@@ -14,9 +14,7 @@ module iriomote_mmu_tb;
   localparam int  NUM_PORTS     = 8;
   localparam int  AXI_IDS       = 16;
   localparam int  NUM_SETS      = 256;
-  localparam real CORE_PERIOD   = 1.111;
-  localparam real CORE_HIGH     = 0.556;
-  localparam real CORE_LOW      = 0.555;
+  localparam real NOC_PERIOD    = 1.0;
   localparam real NOC_HALF      = 0.5;
   localparam int  HIT_LATENCY   = 4;
   localparam int  CONFIG_DELAY  = 4;
@@ -45,6 +43,14 @@ module iriomote_mmu_tb;
 
   // Edge of an event that has not happened
   localparam longint NEVER          = 64'h7fff_ffff_ffff_ffff;
+
+  // Core periods that the bench can clock. The reset cases place NoC reset
+  // pulses of up to 0.8 ns as shorter than a core period, and hold a NoC
+  // reset of 300 NoC cycles across a hit stream of about 140 core cycles,
+  // so other periods would weaken them unseen.
+  localparam real CORE_PERIOD_DEFAULT = 1.111;
+  localparam real CORE_PERIOD_MIN     = 0.9;
+  localparam real CORE_PERIOD_MAX     = 2.0;
 
   // ==========================================================================
   // Device under test
@@ -105,17 +111,44 @@ module iriomote_mmu_tb;
   // Clocks
   // ==========================================================================
 
-  // Both clocks come from the bench's own constants. The NoC clock starts
-  // with an offset, so the two drift against each other.
+  // The first +period_ns is the one in force, since the simulator returns
+  // the first match and the sign-off command appends its own period last
+  function automatic real period_from_plusargs();
+    real period;
+    period = CORE_PERIOD_DEFAULT;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  real core_period = period_from_plusargs();
+  real core_low;
+  real core_high;
+
+  function automatic bit core_period_usable();
+    return core_period >= CORE_PERIOD_MIN && core_period <= CORE_PERIOD_MAX;
+  endfunction
+
+  // Core clock in whole picoseconds, so that the half periods add up. With a
+  // period that it cannot use the bench stops at its first line.
   initial begin
-    forever begin
-      #(CORE_LOW);
-      clk_core = 1'b1;
-      #(CORE_HIGH);
-      clk_core = 1'b0;
+    longint period_ps;
+    if (core_period_usable()) begin
+      period_ps = longint'(core_period * 1000.0);
+      core_period = real'(period_ps) / 1000.0;
+      core_low = real'(period_ps / 2) / 1000.0;
+      core_high = real'(period_ps - period_ps / 2) / 1000.0;
+      forever begin
+        #(core_low);
+        clk_core = 1'b1;
+        #(core_high);
+        clk_core = 1'b0;
+      end
     end
   end
 
+  // The NoC clock starts 0.237 ns late. At 1.111 ns the two clocks drift
+  // against each other. At 1.000 ns they keep one phase, with every NoC edge
+  // 0.237 ns after a core edge, clear of the bench's own placed edges.
   initial begin
     #0.237;
     forever begin
@@ -1371,10 +1404,10 @@ module iriomote_mmu_tb;
       #0.3;
       rst_noc_n = 1'b1;
       cycles(2);
-      #0.4;
+      #(0.36 * core_period);
       rst_core_n = 1'b1;
     end else begin
-      #0.4;
+      #(0.36 * core_period);
       rst_core_n = 1'b1;
       cycles(2);
       @(posedge clk_noc);
@@ -1451,12 +1484,13 @@ module iriomote_mmu_tb;
     wait_config();
   endtask
 
-  // Core reset pin low for a time, placed between clock edges
-  task automatic pulse_core_reset(real low_ns);
+  // Core reset pin low for a number of core periods, placed between clock
+  // edges
+  task automatic pulse_core_reset(real low_periods);
     @(posedge clk_core);
-    #0.3;
+    #(0.27 * core_period);
     rst_core_n = 1'b0;
-    #(low_ns);
+    #(low_periods * core_period);
     rst_core_n = 1'b1;
   endtask
 
@@ -2400,12 +2434,13 @@ module iriomote_mmu_tb;
       stimulus::config_word({4'd0, stimulus::root_a[3]}, 1_000_000);
       cycles(100 + int'(stimulus::random_below(200)));
 
-      // A request and a configuration word wait at the first cycle after release
+      // A request and a configuration word wait at the first cycle after
+      // release. The short pulses span no rising core edge and exactly one.
       case (trial)
-        0: pulse_core_reset(0.4);
-        1: pulse_core_reset(5.0 * CORE_PERIOD);
-        2: pulse_core_reset(0.9);
-        default: pulse_core_reset(40.0 * CORE_PERIOD);
+        0: pulse_core_reset(0.36);
+        1: pulse_core_reset(5.0);
+        2: pulse_core_reset(0.81);
+        default: pulse_core_reset(40.0);
       endcase
       // The first word after the reset is a header, never the lost payload
       stimulus::config_queue.delete();
@@ -2464,7 +2499,8 @@ module iriomote_mmu_tb;
     end
     warm(5, hot, 16);
 
-    // L1: pulses shorter than a core period in mid-traffic
+    // L1: NoC reset pulses from 0.2 to 1.05 NoC periods in mid-traffic. Those
+    // up to 0.8 ns are shorter than a core period at either core clock.
     for (int trial = 0; trial < 32; trial++) begin
       set_backpressure(5);
       for (int port = 0; port < NUM_PORTS; port++) begin
@@ -2487,7 +2523,7 @@ module iriomote_mmu_tb;
     end
     cycles(3);
     fork
-      pulse_noc_reset(300.0, 0.2);
+      pulse_noc_reset(300.0 * NOC_PERIOD, 0.2);
     join_none
     cycles(8);
     hit_stream_held(5, hot, 16, 120, "hits during a NoC reset");
@@ -2503,7 +2539,7 @@ module iriomote_mmu_tb;
         stimulus::request(port, 4'd4, stimulus::cold_page(region));
       end
       @(posedge clk_core);
-      #0.2;
+      #(0.18 * core_period);
       rst_noc_n = 1'b1;
       wait_idle("miss at the NoC release");
     end
@@ -3094,9 +3130,9 @@ module iriomote_mmu_tb;
       if (trace) begin
         $display("trace %0d: core reset alone, %0d reads in flight", core_cycle, axi_pending.size());
       end
-      #((3.0 + real'(trial)) * CORE_PERIOD);
+      #((3.0 + real'(trial)) * core_period);
       @(posedge clk_core);
-      #(CORE_LOW);
+      #(core_low);
       rst_core_n = 1'b1;
 
       // A request waits at the first cycle after release
@@ -3126,12 +3162,12 @@ module iriomote_mmu_tb;
       end
       wait_reads_in_flight(4, "before the NoC reset");
       @(posedge clk_core);
-      #(CORE_PERIOD * (0.45 + 0.03 * real'(trial)));
+      #(core_period * (0.45 + 0.03 * real'(trial)));
       rst_noc_n = 1'b0;
       if (trace) begin
         $display("trace %0d: NoC reset alone, %0d reads in flight", core_cycle, axi_pending.size());
       end
-      #(2.0 + real'(trial));
+      #((2.0 + real'(trial)) * NOC_PERIOD);
       for (int port = 0; port < NUM_PORTS; port++) begin
         stimulus::request(port, 4'd1, stimulus::cold_page(region));
       end
@@ -3254,7 +3290,7 @@ module iriomote_mmu_tb;
     // Mapping between two edges, seen by every read issued after it
     wait_cycle(first_answer + offset);
     edit_edge = core_cycle;
-    #0.1;
+    #(0.09 * core_period);
     ppn = stimulus::random_ppn();
     mmu_reference::edit_entry(leaf, mmu_reference::leaf_entry(ppn, 1'b1, 1'b1, 1'b0), edit_edge);
     fault_walks = read_count[leaf];
@@ -3748,7 +3784,7 @@ module iriomote_mmu_tb;
     cycle_limit = core_cycle + 40_000;
 
     // Empty walk cache
-    pulse_core_reset(5.0 * CORE_PERIOD);
+    pulse_core_reset(5.0);
     wait_ready("core reset before the walk-cache sets");
     root = stimulus::root_a[CACHE_CONTEXT];
     enable_context(CACHE_CONTEXT, root);
@@ -4193,7 +4229,6 @@ module iriomote_mmu_tb;
   endfunction
 
   initial begin
-    real    period;
     int     seed;
     string  names [$];
     int     failures_before;
@@ -4202,12 +4237,6 @@ module iriomote_mmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    if ($value$plusargs("period_ns=%f", period)) begin
-      if (period < CORE_PERIOD * 0.99 || period > CORE_PERIOD * 1.01) begin
-        $display("BENCH FAIL +period_ns=%f is not the core clock's %f ns", period, CORE_PERIOD);
-        $finish;
-      end
-    end
     stimulus::random_state = stimulus::random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
     stimulus::random_state = stimulus::random_state ^ {test_name.len(), 24'd0} ^ 64'(test_name.getc(0));
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -4215,7 +4244,12 @@ module iriomote_mmu_tb;
       backpressure_hold[port] = 1'b0;
     end
     reset_history(0);
-    $display("test=%s seed=%0d", test_name, seed);
+    $display("test=%s seed=%0d period_ns=%0.3f", test_name, seed, core_period);
+    if (!core_period_usable()) begin
+      $display("BENCH FAIL +period_ns=%0.3f is outside the core periods of %0.3f to %0.3f ns that the bench can clock",
+               core_period, CORE_PERIOD_MIN, CORE_PERIOD_MAX);
+      $finish;
+    end
 
     setup_contexts();
     power_on();
