@@ -15,3 +15,12 @@ sim_file_list = -f $(1)
 sim_library   = -v $(1)
 sim_include   = -I $(1)
 sim_define    = -D $(1)
+
+# A two-state build of a bench into FOLDER/TOP, and the command that runs it
+# with the seed that the sign-off command gives its bench runs (Verilator)
+#   $(call sim_build,TOP,FOLDER,SOURCES AND OPTIONS)
+#   $(call sim_binary,TOP,FOLDER) PLUSARGS
+sim_build  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+             -j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --output-groups $(SIM_THREADS) \
+             --x-initial unique --x-assign unique --top-module $(1) --Mdir $(2) -o $(1) $(3)
+sim_binary = $(2)/$(1) +verilator+seed+1
