@@ -140,22 +140,23 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # Power and IR drop
 # ----------------------------------------------------------------------------
 
-# The testbench clocks clk_core at 1.111 ns and fails any other period, and
-# it is locked for the grade, so the workload runs at 900 MHz and the power
-# check's period item stays open (tb/pending).
+# The testbench clocks clk_core at the first +period_ns that a run is given.
+# The sign-off command appends design.json's 1.111 ns after the run's own
+# plusargs, so the workload below runs at the grade's 1.000 ns.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
 mode     = "func"
 
 # The requirements assume 2.0 mW for each fakeram_256x128 and 1.2 mW for each
 # fakeram_256x64. The kit's Liberty already gives each of them more on the
-# workload's 900 MHz clock: 1.345 pJ of clock-pin energy on each edge (2.42 mW) and 0.129 mW of
-# leakage, and the workload's pin activity adds 0.02 to 0.04 mW, so the power
-# check reads 2.58 to 2.60 mW for every SRAM (25.9 mW for the ten, against
-# 18.4 mW assumed). A negative macro_mw would lower the Liberty's own power,
-# and a zero one is refused, so no macro_mw is set. Every SRAM then counts
-# with 0.6 mW (256x128) or 1.4 mW (256x64) more than the requirements
-# assume, and the drop is judged at the higher current.
+# workload's 1.0 GHz clock: 1.345 pJ of clock-pin energy on each edge
+# (2.69 mW, against 2.42 mW at 900 MHz) and 0.129 mW of leakage, and the
+# workload's pin activity adds a few hundredths of a milliwatt, so every SRAM
+# comes to about 2.85 mW (28.5 mW for the ten, against 18.4 mW assumed). A
+# negative macro_mw would lower the Liberty's own power, and a zero one is
+# refused, so no macro_mw is set. Every SRAM then counts with about 0.85 mW
+# (256x128) or 1.65 mW (256x64) more than the requirements assume, and the
+# drop is judged at the higher current.
 
 # The chip's M8 straps cross the block's M7 pins. The straps are assumed
 # every 24 um for each net, VDD and VSS 12 um apart (VDD at y = 6 + 24 k um,
