@@ -15,3 +15,8 @@ sim_file_list = -f $(1)
 sim_library   = -v $(1)
 sim_include   = -I $(1)
 sim_define    = -D $(1)
+
+# Testbench runs: registers start at 0, since the testbench requires known
+# outputs from the first edge of reset, and the bench's own timescale
+sim_zero_start = --x-initial 0
+sim_timescale  = --timescale $(1)
