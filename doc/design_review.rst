@@ -165,7 +165,7 @@ form of section 1. R1 to R5 are the review's findings on the changed rule.
      - A waiting miss was always the lowest replay place, and a lookup compared between a replay's claim and its compare could take the entry that had freed for it. Port 4 with its four entries held and one miss waiting, then a stream of misses to new pages: the longest wait grew with the stream, 849 cycles with 101 misses and 3,292 cycles with 389, with 379 answers of later lookups ahead of it.
      - serious
      - The replay buffer is a queue in acceptance order. While it holds a miss, every miss joins its tail and only the replayed head takes an entry. A miss with k misses ahead is replayed no later than at the (k+1)-th entry that frees, and takes its entry within 5(k+1) cycles of that free (interface specification, section 3.5).
-     - bench run replay_starvation (longest wait 99 to 102 cycles over twelve seeds, held to the bound of section 3.5), the pipeline model's bound property (the old rule's counterexample is kept as a target of its own). The bound is not checked on other runs, because entry frees cannot be seen at the ports once misses follow or walks differ in length.
+     - ``make check-replay-bound``, whose checker is bound into the miss queue and replay buffer of every port and holds every miss that waits in the replay buffer, in all twelve bench runs, to the bound and the order rule of section 3.5 (106,225 misses, up to five ahead, least margin 0 cycles), and which fails a copy of the RTL that keeps a freed entry from the head for one cycle (``make check-replay-bound-bad``); bench run replay_starvation (longest wait 99 to 102 cycles over twelve seeds, held to the bound of section 3.5); the pipeline model's bound property (the old rule's counterexample is kept as a target of its own).
    * - R1
      - Followers hold entries. A replay of page A that followed an open entry had its reserved entry released and nowhere to be held, and a new lookup that followed an open entry could take a free entry ahead of the waiting head.
      - serious
@@ -185,7 +185,7 @@ form of section 1. R1 to R5 are the review's findings on the changed rule.
      - The bound was stated as a count of frees only, and the number of replays in flight was open.
      - minor
      - One replay in flight. The specification gives the edges of a replay and the bound in cycles (section 3.5).
-     - bench run replay_starvation
+     - ``make check-replay-bound`` on every bench run, bench run replay_starvation
    * - R5
      - An entry freed only after its fill, and a fault has none, so four faulting pages would hold every entry.
      - minor as wording
