@@ -1,6 +1,6 @@
-# ============================================================================
+# =====================================================================
 # sim.mk : simulator commands of the check benches
-# ============================================================================
+# =====================================================================
 
 SIM_THREADS := 4
 
@@ -24,3 +24,8 @@ sim_build  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lin
              -j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --output-groups $(SIM_THREADS) \
              --x-initial unique --x-assign unique --top-module $(1) --Mdir $(2) -o $(1) $(3)
 sim_binary = $(2)/$(1) +verilator+seed+1
+
+# Testbench runs: registers start at 0, since the testbench requires known
+# outputs from the first edge of reset, and the bench's own timescale
+sim_zero_start = --x-initial 0
+sim_timescale  = --timescale $(1)
