@@ -146,16 +146,35 @@ module iriomote_mmu_tb;
     end
   end
 
-  // The NoC clock starts 0.237 ns late. At 1.111 ns the two clocks drift
-  // against each other. At 1.000 ns they keep one phase, with every NoC edge
-  // 0.237 ns after a core edge, clear of the bench's own placed edges.
+  // The NoC clock starts +noc_phase_ns late (0.237 ns when none is given).
+  // At 1.111 ns the two clocks drift against each other. At 1.000 ns they
+  // keep that phase for the whole run, so the runs at that period are
+  // repeated at several phases, each clear of the edges that the bench places
+  // at 0.09 to 0.36 core periods after a core edge.
+  localparam real NOC_PHASE_DEFAULT = 0.237;
+
+  function automatic real noc_phase_from_plusargs();
+    real phase;
+    phase = NOC_PHASE_DEFAULT;
+    void'($value$plusargs("noc_phase_ns=%f", phase));
+    return phase;
+  endfunction
+
+  real noc_phase = noc_phase_from_plusargs();
+
+  function automatic bit noc_phase_usable();
+    return noc_phase >= 0.0 && noc_phase < 2.0 * NOC_HALF;
+  endfunction
+
   initial begin
-    #0.237;
-    forever begin
-      #(NOC_HALF);
-      clk_noc = 1'b1;
-      #(NOC_HALF);
-      clk_noc = 1'b0;
+    if (noc_phase_usable()) begin
+      #(noc_phase);
+      forever begin
+        #(NOC_HALF);
+        clk_noc = 1'b1;
+        #(NOC_HALF);
+        clk_noc = 1'b0;
+      end
     end
   end
 
@@ -4244,10 +4263,14 @@ module iriomote_mmu_tb;
       backpressure_hold[port] = 1'b0;
     end
     reset_history(0);
-    $display("test=%s seed=%0d period_ns=%0.3f", test_name, seed, core_period);
+    $display("test=%s seed=%0d period_ns=%0.3f noc_phase_ns=%0.3f", test_name, seed, core_period, noc_phase);
     if (!core_period_usable()) begin
       $display("BENCH FAIL +period_ns=%0.3f is outside the core periods of %0.3f to %0.3f ns that the bench can clock",
                core_period, CORE_PERIOD_MIN, CORE_PERIOD_MAX);
+      $finish;
+    end
+    if (!noc_phase_usable()) begin
+      $display("BENCH FAIL +noc_phase_ns=%0.3f is outside one NoC period", noc_phase);
       $finish;
     end
 
