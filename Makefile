@@ -25,10 +25,12 @@ all: test
 -include flow/grade.mk
 
 # Own checks: floorplan, SLVT share, scan shift, reset simulations, link reset,
-# walk count proof
+# walk count proof, testbench at both core periods, replay bound
 -include tools/sim.mk
 -include scripts/checks.mk
 -include scripts/walk_count.mk
+-include scripts/bench_period.mk
+-include scripts/replay_bound.mk
 
 # Murphi models, run outside CI
 -include model/model.mk
@@ -45,8 +47,8 @@ function:
 
 test: function ci-flow check-floorplan-bad check-floorplan-targets-bad check-scan check-scan-bad \
       check-reset check-reset-bad check-slvt check-slvt-bad check-link-reset check-link-reset-bad \
-      check-walk-count check-walk-count-bad
-	@echo "test: 15 passed, 0 failed"
+      check-walk-count check-walk-count-bad bench-period check-replay-bound check-replay-bound-bad
+	@echo "test: 18 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, the sign-off command, own checks

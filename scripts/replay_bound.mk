@@ -6,29 +6,8 @@ REPLAY_BOUND := $(BUILD)/checks/replay_bound
 
 .PHONY: check-replay-bound check-replay-bound-bad
 
-# ----------------------------------------------------------------------------
-# Bench sources
-# ----------------------------------------------------------------------------
-
-design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
-
-BENCH_TOP       := $(call design_field,["bench"]["top"])
-BENCH_FILES     := $(call design_field,["bench"]["files"])
-BENCH_TIMESCALE := $(call design_field,["bench"]["timescale"])
-BENCH_RTL       := $(call design_field,["files"])
-BENCH_PORTS     := $(shell sed -n 's/.*NUM_PORTS *= *\([0-9]*\);.*/\1/p' rtl/mmu_pkg.sv)
 REPLAY_CHECKER  := tb/replay_bound_check.sv
-
-BENCH_CELLS := $(wildcard $(foreach kind,SEQ AO INVBUF,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(kind)_RVT_*.v))
-BENCH_SRAMS := $(REPLAY_BOUND)/models/fakeram_256x128.v $(REPLAY_BOUND)/models/fakeram_256x64.v
-
-# The kit's SRAM models OR each written word into the old one, so a fill
-# or a sweep could never clear a bit. The bench reads copies that write the
-# word as given.
-$(REPLAY_BOUND)/models/%.v: $(PLATFORM_DIR)/verilog/%.v
-	@mkdir -p $(@D)
-	@sed 's/<= (wd_in) | (mem\[addr_in\]);/<= (wd_in);/' $< > $@
-	@if cmp -s $< $@; then echo "the OR write was not found in $<"; rm -f $@; exit 1; fi
+BENCH_PORTS     := $(shell sed -n 's/.*NUM_PORTS *= *\([0-9]*\);.*/\1/p' rtl/mmu_pkg.sv)
 
 # ----------------------------------------------------------------------------
 # Bench runs with the checker bound into every port
@@ -48,7 +27,7 @@ replay_bound_runs = rm -rf $(2) && mkdir -p $(2) && ( status=0; \
     name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/_/g'); \
     run_status=0; \
     $(call sim_run,$(BENCH_TOP),$(sim_zero_start) $(call sim_timescale,$(BENCH_TIMESCALE)) \
-      $(foreach model,$(BENCH_CELLS),$(call sim_library,$(model))) $(BENCH_SRAMS) $(1) $(BENCH_FILES) \
+      $(foreach model,$(SEQ_MODEL) $(GATE_MODELS),$(call sim_library,$(model))) $(BENCH_SRAMS) $(1) $(BENCH_FILES) \
       $(REPLAY_CHECKER) $$plusargs) < /dev/null > $(2)/$$name.log 2>&1 || run_status=$$?; \
     python3 scripts/replay_bound_summary.py $(2)/$$name.log "$$name" $$run_status $(BENCH_PORTS) || status=1; \
   done < $(2)/plusargs.txt; \
