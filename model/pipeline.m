@@ -382,7 +382,6 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
         if entries[f].state = Follower & !entries[f].has_result & entries[f].leader = arrival then
           next_entries[f].has_result := true;
           next_entries[f].result := walk_stamp[arrival];
-          next_entries[f].fault := fault;
           undefine next_entries[f].leader;
         end;
       end;
@@ -406,7 +405,7 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
         found := false;
         spare := false;
         for e : Entry do
-          if entries[e].state = Leader & entries[e].page = stage3.page & entries[e].open
+          if entries[e].state = Leader & entries[e].open & entries[e].page = stage3.page
              & !( arrival = e & fault & HAZARD != HAZARD_FAULT_KEEPS_OPEN ) then
             found := true;
             leader := e;
@@ -469,12 +468,10 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
             if entries[leader].has_result then
               next_entries[slot].has_result := true;
               next_entries[slot].result := entries[leader].result;
-              next_entries[slot].fault := entries[leader].fault;
               undefine next_entries[slot].leader;
             elsif arrival = leader & HAZARD != HAZARD_NO_RESULT_BYPASS then
               next_entries[slot].has_result := true;
               next_entries[slot].result := walk_stamp[leader];
-              next_entries[slot].fault := fault;
               undefine next_entries[slot].leader;
             end;
           else
@@ -628,7 +625,7 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
     -- Faults are answered and never written
     for e : Entry do
       if next_entries[e].state = Leader & next_entries[e].has_result
-         & next_entries[e].fault & !next_entries[e].filled then
+         & !next_entries[e].filled & next_entries[e].fault then
         next_entries[e].filled := true;
       end;
     end;
@@ -730,6 +727,30 @@ ruleset request : PageArg; arrival : EntryArg; fault : boolean; header : boolean
       inval := InvalHold;
     end;
 
+    -- Dead data. A follower's page only ties it to a walk not yet
+    -- returned, and a closed leader's page and fault flag are read only
+    -- until its fill is claimed or dropped. Followers never carry the
+    -- fault flag, because the answer's flag is not checked.
+    for e : Entry do
+      if entries[e].state != Free & entries[e].has_result then
+        undefine walk_stamp[e];
+        if entries[e].state = Follower then
+          undefine entries[e].page;
+        elsif !entries[e].open & (entries[e].filled | fill_entry = e) then
+          undefine entries[e].page;
+          if entries[e].filled then
+            undefine entries[e].fault;
+          end;
+          if entries[e].answered then
+            undefine entries[e].result;
+          end;
+        end;
+      end;
+      if entries[e].state = Leader & entries[e].answered then
+        undefine entries[e].seen;
+      end;
+    end;
+
     -- Registered ready: the SRAM cycle after next is left to lookups and
     -- every lookup in flight finds a place should it miss
     ready := schedule[1] = OpLookup & room_next;
@@ -773,8 +794,8 @@ invariant "follower has or awaits its leader's result"
     ->
     ( entries[f].has_result
     | ( entries[entries[f].leader].state = Leader
-      & entries[entries[f].leader].page = entries[f].page
-      & !entries[entries[f].leader].has_result ) )
+      & !entries[entries[f].leader].has_result
+      & entries[entries[f].leader].page = entries[f].page ) )
   end;
 
 invariant "a written fill stays until the sweep"
