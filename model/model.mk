@@ -10,18 +10,23 @@ MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck
 
 # Runs of make model
-MODEL_RUNS := protocol pipeline pipeline_place pipeline_invalidate pipeline_live
+MODEL_RUNS := protocol pipeline pipeline_place pipeline_invalidate pipeline_live pipeline_four
 
 # Pipeline variants, as constants changed in a copy of model/pipeline.m
 pipeline_place_set      := BUDGET_BY_PLACE=1
 pipeline_invalidate_set := BUDGET_BY_PLACE=1 REPLAYS=3 INVALIDATES=1
 pipeline_live_set       := CHECK_BOUND=0 CHECK_LIVENESS=1 REPLAYS=4 INVALIDATES=1
+pipeline_four_set       := ENTRIES=4 REPLAYS=3 BUDGET_BY_PLACE=1
 pipeline_lowest_set     := REPLAY_RULE=RULE_LOWEST
+
+# The design's four entries at six places, which runs out of time and is
+# kept out of make model
+pipeline_four_full_set  := ENTRIES=4 BUDGET_BY_PLACE=1
 
 # Hazard variants, each expected to fail
 PROTOCOL_HAZARDS := 1 2 3 4
 PIPELINE_HAZARDS := 1 2 3 4 5 6 7
-pipeline_hazard_set := BUDGET_BY_PLACE=1
+pipeline_hazard_set := ENTRIES=4 REPLAYS=3 BUDGET_BY_PLACE=1
 
 BOUND_FAILED := invariant "a waiting miss is replayed within its budget of entry frees" failed
 
