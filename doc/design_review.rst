@@ -180,7 +180,7 @@ form of section 1. R1 to R5 are the review's findings on the changed rule.
      - Counting free miss-queue entries as places with a miss waiting admitted three lookups for two replay places, and all three joined the buffer.
      - minor
      - Ready counts replay places alone (W + A at most 6), which keeps the rate table.
-     - bench run hit_rate_misses. Pipeline model hazard 6, which counts free entries, finds no counterexample at the model's two entries and is listed as a miss in *Iriomote-MMU model check*.
+     - bench run hit_rate_misses. Pipeline model hazard 6, which counts free entries, overflows the replay buffer with four entries (*Iriomote-MMU model check*).
    * - R4
      - The bound was stated as a count of frees only, and the number of replays in flight was open.
      - minor

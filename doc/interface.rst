@@ -697,7 +697,7 @@ resource, or says that their order is free.
 
 The protocol decisions taken from the Murphi models of the miss, merge, fill
 and invalidation protocol and of the port pipeline are given in
-*Iriomote-MMU protocol model check*.
+*Iriomote-MMU model check*.
 
 8 Resets
 ========

@@ -2,9 +2,9 @@
 .. model_check.rst : Murphi models of the miss protocol and port
 .. ============================================================================
 
-====================================
-Iriomote-MMU protocol model check
-====================================
+===========================
+Iriomote-MMU model check
+===========================
 
 1 Models
 ========
@@ -21,7 +21,14 @@ queue, replay buffer, fill and sweep engines and output register.
 Both models are run by ``make model`` with rumur, whose C output is built with
 ``-O2 -mcx16`` and run on four threads. The run fails on any error or after
 five minutes. Idle fields are left undefined, so that states differing only in
-dead data are merged.
+dead data are merged. In the pipeline model this covers free entries, empty
+replay places and stages, and also the fields of a busy entry that are no
+longer read: a follower's page once it holds its result, a closed leader's
+page, fault flag and result once its fill is claimed or dropped, an answered
+leader's acceptance count, and a walk's count once it has returned. Followers
+carry no fault flag, since the answer's flag is not checked. The fields of
+busy entries removed 7% of the states at six places and 17% with one
+invalidation.
 
 Each model has a constant ``HAZARD``. At 0 it checks the rules of the plan.
 Each other value removes one rule (1 to 4 in the protocol model, 1 to 7 in
@@ -210,8 +217,8 @@ Parameter                  Value     Note
 Sets                       1
 Ways                       2
 Pages                      2
-Miss-queue entries         2
-Replay places              6, 4, 3   ``REPLAYS``
+Miss-queue entries         2, 4      ``ENTRIES``, the design has 4
+Replay places              6, 4, 3   ``REPLAYS``, the design has 6
 Skid entries               2
 Invalidations              0 or 1    ``INVALIDATES``
 =========================  ========  ==============================================
@@ -224,21 +231,23 @@ of the liveness property takes far longer than the exploration of the states
 (at three places with the budget, 1.66 million states in 57 s and the proof
 unfinished after four more minutes). The liveness run therefore watches no
 miss (constant ``CHECK_BOUND``), which leaves the budget out, and is run at
-four places with one invalidation. The runs are listed in the next table,
-with the figures of the model at commit 0a9f0bf, each run alone on four
-threads.
+four places with one invalidation. The design's four miss-queue entries
+are checked at three places without invalidation. The runs are listed in the
+next table, with the figures of ``make model`` at commit 2c5f0bf and of
+``make model-old-replay`` at commit 0a9f0bf, each run alone on four threads.
 
-==========================  ===========  ======  =====  =========  ===========  ========  ==================================
-Target                      Rule         Places  Inval  Budget     States       Time      Result
-==========================  ===========  ======  =====  =========  ===========  ========  ==================================
-model-pipeline              RULE_QUEUE   6       0      6 frees    4,358,364    94 s      no error, liveness left out
-model-pipeline_place        RULE_QUEUE   6       0      by place   3,392,446    71 s      no error, liveness left out
-model-pipeline_invalidate   RULE_QUEUE   3       1      by place   1,663,789    44 s      no error, liveness left out
-model-pipeline_live         RULE_QUEUE   4       1      none       1,176,827    185 s     no error, liveness included
-model-old-replay            RULE_LOWEST  6       0      6 frees    11,057,406   266 s     bound broken after 22 cycles
-==========================  ===========  ======  =====  =========  ===========  ========  ==================================
+==========================  ===========  =======  ======  =====  =========  ===========  ========  ==================================
+Target                      Rule         Entries  Places  Inval  Budget     States       Time      Result
+==========================  ===========  =======  ======  =====  =========  ===========  ========  ==================================
+model-pipeline              RULE_QUEUE   2        6       0      6 frees    3,994,268    116 s     no error, liveness left out
+model-pipeline_place        RULE_QUEUE   2        6       0      by place   3,156,372    89 s      no error, liveness left out
+model-pipeline_invalidate   RULE_QUEUE   2        3       1      by place   1,377,396    40 s      no error, liveness left out
+model-pipeline_live         RULE_QUEUE   2        4       1      none       981,257      194 s     no error, liveness included
+model-pipeline_four         RULE_QUEUE   4        3       0      by place   1,859,362    79 s      no error, liveness left out
+model-old-replay            RULE_LOWEST  2        6       0      6 frees    11,057,406   266 s     bound broken after 22 cycles
+==========================  ===========  =======  ======  =====  =========  ===========  ========  ==================================
 
-``make model`` runs the protocol model and the four runs of RULE_QUEUE, and
+``make model`` runs the protocol model and the five runs of RULE_QUEUE, and
 fails if any of them reports an error or runs out of time.
 ``make model-old-replay`` passes when the old rule breaks the bound. It
 comes within 34 s of the time limit, because rumur explores most of the states
@@ -250,21 +259,39 @@ With two entries that never happens, since the follower's leader holds one of
 them, so the model could not tell the two rules apart and the kept-entry rule
 was dropped.
 
-The hazard variants of the pipeline model are run at the size of
-``model-pipeline_place``. The next table gives the result of each, from
-``make model-hazards`` at commit 0a9f0bf.
+Four entries at larger sizes ran out of time. The attempts, each stopped by
+the five-minute limit on four threads, are listed in the next table. None
+reported an error before it was stopped, and none came near the 12 GB memory
+limit. States and queue are those of the last progress report, the queue
+being that of the reporting thread, and memory is the verifier's peak
+resident size. The first is kept as ``make model-pipeline_four_full``, outside
+``make model``, and fails at the limit.
 
-======  ================================  =========  ============================================
-Hazard  Rule removed                      States     Result
-======  ================================  =========  ============================================
-1       result bypass into the merge      1,697      follower without its leader's result (F6)
-2       leader freed only after its fill  1,356      second walk for a held or filled page (F7)
-3       miss answer only where no hit is  87,893     hit waits for a miss answer (F8)
-4       claims two cycles ahead           169        accepted lookup waits for the SRAM (F9)
-5       fault closes its entry            999        follower joins a faulted walk (F13)
-6       ready counts replay places alone  3,586,682  no counterexample in 85 s (F12, section 5.1)
-7       followers join the tail           2,251      budget by place broken in 8 cycles (F11)
-======  ================================  =========  ============================================
+=======  ======  =====  =========  ===========  ========  ===========  ========
+Entries  Places  Inval  Budget     States       At        Queued       Memory
+=======  ======  =====  =========  ===========  ========  ===========  ========
+4        6       0      by place   9,680,000    291 s     1,127,626    674 MB
+4        4       0      by place   5,660,000    279 s     88,941       369 MB
+4        3       1      by place   6,850,000    291 s     985,223      516 MB
+=======  ======  =====  =========  ===========  ========  ===========  ========
+
+The hazard variants of the pipeline model are run at the size of
+``model-pipeline_four``. The next table gives the result of each, from
+``make model-hazards`` at commit 2c5f0bf, which passed in 152 s. The verifier
+runs on four threads, so the states explored before the error and the length
+of the trace vary from run to run.
+
+======  ================================  =========  ======  ============================================
+Hazard  Rule removed                      States     Cycles  Result
+======  ================================  =========  ======  ============================================
+1       result bypass into the merge      46         6       follower without its leader's result (F6)
+2       leader freed only after its fill  2,469      9       second walk for a held or filled page (F7)
+3       miss answer only where no hit is  1,660      12      hit waits for a miss answer (F8)
+4       claims two cycles ahead           86         7       accepted lookup waits for the SRAM (F9)
+5       fault closes its entry            255        7       follower joins a faulted walk (F13)
+6       ready counts replay places alone  1,574,545  15      miss with no room in the replay buffer (F12)
+7       followers join the tail           30,397     12      budget by place broken (F11)
+======  ================================  =========  ======  ============================================
 
 4.3 Old replay rule
 -------------------
@@ -301,9 +328,15 @@ The pipeline model leaves out the following.
   and its result may arrive in any later cycle. The sweep starts as soon as
   the port has no walk outstanding and no fill claimed.
 - The reset sweep is not modelled. The design's four miss-queue entries are
-  two here. With six places there is no invalidation, the budget with an
-  invalidation is checked at three places, and liveness only at four places
-  with one invalidation and no budget.
+  checked only at three replay places, without invalidation and without the
+  liveness check. The design's six places, the invalidation and the liveness
+  check are checked with two entries, which leaves out every state in which
+  more than two entries are busy together: three or four followers of one
+  walk answered in consecutive cycles, a replay claimed while two or more
+  other entries free, and the kept-entry rule's case of more free entries
+  than waiting misses (section 4.2). With six places there is no
+  invalidation, the budget with an invalidation is checked at three places,
+  and liveness only at four places with one invalidation and no budget.
 - The liveness check is left out at six places and in the budget runs
   (constant ``CHECK_LIVENESS``). Deadlock freedom there rests on the deadlock
   check and on the bound, which every waiting miss meets.
@@ -315,8 +348,7 @@ The pipeline model leaves out the following.
 ========================
 
 Every counterexample below was found by the model with the rule removed and
-disappears with the rule in place, except that hazard 6 finds none (section
-5.1). The rules are binding for the RTL. The next table lists them with the
+disappears with the rule in place. The rules are binding for the RTL. The next table lists them with the
 ``HAZARD`` value that shows each one.
 
 =====  ==============  =========================================================
@@ -392,15 +424,15 @@ F11    pipeline 7      While the replay buffer holds a miss, every lookup
                        head waited for a further free. Under that draft the
                        budget by place broke in 8 cycles and the budget of six
                        frees in 37 (model at b079873), and hazard 7, which
-                       restores it, still breaks the budget by place in 8
-                       cycles. The plan adopted the stricter rule, and
+                       restores it, still breaks the budget by place (8
+                       cycles at two entries, 12 at four). The plan adopted the stricter rule, and
                        ``model-pipeline`` and ``model-pipeline_place`` meet
                        both budgets with it.
 F12    pipeline 6      ``xl_req_ready`` counts replay places alone. Once a
                        miss waits, a new miss joins the tail whatever the miss
-                       queue holds, so a free entry is no place for it. The
-                       model does not show this rule to be needed (section
-                       5.1).
+                       queue holds, so a free entry is no place for it.
+                       Counting free entries overflows the replay buffer with
+                       four entries, and not with two (section 5.1).
 F13    pipeline 5      A fault result closes its entry in the cycle it
                        arrives, and the merge compare of that cycle already
                        sees it closed. Otherwise a follower joins a fault that
@@ -410,18 +442,34 @@ F13    pipeline 5      A fault result closes its entry in the cycle it
 The old replay rule (``model-old-replay``, section 4.3) breaks the budget of
 six frees, which is the failure that the queue was made to remove.
 
-5.1 Hazard without a counterexample
------------------------------------
+5.1 Ready counting free entries
+-------------------------------
 
-Hazard 6 counts free miss-queue entries as places in every cycle. It found no
-error at six places (3,586,682 states in 85 s) nor, in an earlier run, at three places with one
-invalidation, where rumur explored 1.79 million states and ran out of time in
-the liveness proof. The model's ready register counts a miss in P2 and one in
-P3 besides the three uncompared lookups, and with two entries at most one free
-entry can count that a claimed replay does not hold, so the slack seems to
-absorb it. ``make model-hazards`` therefore fails on this variant, and it is
-kept as a listed miss until the model holds the design's four entries or the
-design's exact count.
+Hazard 6 counts free miss-queue entries as places in every cycle. With two
+entries it found no error, at six places (3,586,682 states in 85 s) or at
+three places (25,396 states), because at most one free entry can count that a
+claimed replay does not hold, and the ready register's count of misses in P2
+and P3 absorbs it. With four entries at three places it overflows the replay
+buffer after 15 cycles (1,574,545 states in 49 s). The trace runs as follows.
+
+1. A lookup of page 2 and three of page 1 are accepted in consecutive
+   cycles. Page 2 and the first page 1 become leaders, and the other two
+   follow page 1, so all four entries are busy.
+2. Both walks return faults. A further page 1 lookup is compared while no
+   entry is free and waits in place 0.
+3. The four entries are answered and freed in consecutive cycles, and the
+   head's replay is claimed on the first free. The entries freed after it
+   are counted as places, so ``xl_req_ready`` stays high while the buffer
+   fills.
+4. Page 1 faulted and is never written, so every lookup accepted meanwhile
+   misses and joins the tail. The replay leaves the head and takes an
+   entry, the next head is claimed, and a miss then finds all three places
+   full.
+
+The plan's rule passes at the same size (``model-pipeline_four``), so the
+four-entry model found no counterexample against the plan and adds no bench
+case. The design review's case of three lookups admitted for two replay
+places is the same failure.
 
 6 Directed bench cases
 ======================
