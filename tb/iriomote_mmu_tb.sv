@@ -4153,6 +4153,157 @@ module iriomote_mmu_tb;
   endtask
 
   // ==========================================================================
+  // Model case C8: a freed entry kept for the replay head
+  // ==========================================================================
+
+  // Port 0 holds leaders of pages A to D at their leaf reads, and a second
+  // lookup of B (tag 2) waits in the replay buffer. A's leaf is invalid.
+  // A's fault answer is taken at edge f, at which its entry frees. When B's
+  // result is first held by the port in cycle f, B's fill claims the TLB
+  // cycle that the replay would claim, B's first answer is taken at f + 2,
+  // and the fill's read and write keep xl_req_ready low at edges f + 2 and
+  // f + 4 after a high edge f + 1. The replay claims the cycle in between.
+  // A third lookup of B (tag 3) is offered from edge f + k, k from -3 to +3,
+  // so that the TLB compares it in cycle f + k + 1 unless a claim holds it
+  // off. An attempt whose edges show another alignment is repeated with the
+  // releases moved.
+  localparam int KEPT_ATTEMPTS = 10;
+  localparam int KEPT_WINDOW   = 80;
+  localparam int KEPT_LATENCY  = 9;
+
+  task automatic kept_entry_attempt(int offset, int spacing, longint latency, output bit aligned,
+                                    output longint measured, output longint answer_gap, output string edges);
+    bit [35:0] vpn [4];
+    bit [39:0] leaf [4];
+    bit        ready_at [KEPT_WINDOW];
+    longint    release_edge;
+    longint    planned;
+    longint    freed;
+    int        first;
+    lookup_t   tag2;
+    lookup_t   tag3;
+
+    for (int index = 0; index < 4; index++) begin
+      vpn[index] = case_page();
+      leaf[index] = held_leaf(vpn[index]);
+    end
+    mmu_reference::set_entry(stimulus::root_a[CASE_CONTEXT], vpn[0], 3, mmu_reference::junk() & ~64'h1);
+
+    // Four leaders, then tag 2 waiting as the only miss
+    first = lookup_log[0].size();
+    for (int index = 0; index < 4; index++) begin
+      stimulus::request(0, 4'(CASE_CONTEXT), vpn[index]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      wait_read(leaf[index], "C8 leader");
+    end
+    stimulus::request(0, 4'(CASE_CONTEXT), vpn[1]);
+    wait_cycle(core_cycle + 12);
+    if (lookup_log[0].size() != first + 5) begin
+      fail($sformatf("C8 offset %0d: %0d lookups accepted, expected the four leaders and tag 2",
+                     offset, lookup_log[0].size() - first));
+    end
+
+    // Releases, tag 3, and xl_req_ready edge by edge
+    release_edge = core_cycle + 12;
+    release_cycle[leaf[0]] = release_edge;
+    release_cycle[leaf[1]] = release_edge + spacing;
+    planned = release_edge + latency;
+    stimulus::request(0, 4'(CASE_CONTEXT), vpn[1], 0, planned + offset - 1);
+    while (core_cycle < release_edge + KEPT_WINDOW) begin
+      @(negedge clk_core);
+      if (core_cycle >= release_edge && core_cycle < release_edge + KEPT_WINDOW) begin
+        ready_at[core_cycle - release_edge] = xl_req_ready[0];
+      end
+    end
+    release_cycle[leaf[2]] = core_cycle;
+    release_cycle[leaf[3]] = core_cycle;
+    wait_answers(0, core_cycle + 300);
+    if (outstanding_count[0] > 0 || lookup_log[0].size() != first + 6) begin
+      fail($sformatf("C8 offset %0d: %0d lookups unanswered, %0d accepted", offset, outstanding_count[0],
+                     lookup_log[0].size() - first));
+      dump_wanted = 1'b1;
+      finish_run();
+      return;
+    end
+
+    // Edges against f
+    freed = lookup_log[0][first].answered;
+    measured = freed - release_edge;
+    answer_gap = lookup_log[0][first + 1].answered - freed;
+    tag2 = lookup_log[0][first + 4];
+    tag3 = lookup_log[0][first + 5];
+    aligned = planned == freed && answer_gap == 2 && measured + 5 < KEPT_WINDOW && ready_at[measured + 1]
+              && !ready_at[measured + 2] && !ready_at[measured + 4];
+    edges = $sformatf("B answered at f + %0d, xl_req_ready at f + 1 to f + 5: %b%b%b%b%b, tag 3 accepted at f %s%0d, tags 2 and 3 answered at f + %0d and f + %0d",
+                      answer_gap, ready_at[measured + 1], ready_at[measured + 2], ready_at[measured + 3],
+                      ready_at[measured + 4], ready_at[measured + 5], tag3.accepted >= freed ? "+ " : "- ",
+                      tag3.accepted >= freed ? tag3.accepted - freed : freed - tag3.accepted,
+                      tag2.answered - freed, tag3.answered - freed);
+
+    if (!lookup_log[0][first].fault) begin
+      fail($sformatf("C8 offset %0d: the lookup of page A was not answered with a fault", offset));
+    end
+    void'(same_answers(0, first + 1, vpn[1], case_ppn(vpn[1]), $sformatf("C8 offset %0d", offset)));
+    if (aligned && tag3.answered < tag2.answered) begin
+      fail($sformatf("C8 offset %0d: tag 3 answered before tag 2 (%s)", offset, edges));
+    end
+  endtask
+
+  task automatic run_replay_kept_entry();
+    bit [35:0] vpn;
+    longint    latency;
+    longint    measured;
+    longint    answer_gap;
+    int        spacing;
+    bit        aligned;
+    string     edges;
+    cycle_limit = core_cycle + 40_000;
+
+    enable_context(CASE_CONTEXT, stimulus::root_a[CASE_CONTEXT]);
+    wait_config();
+    arready_percent = 100;
+    rvalid_percent = 100;
+    axi_latency_min = 1;
+    axi_latency_max = 2;
+    set_backpressure(0);
+
+    // Upper levels of the case's region in the walk cache
+    case_region = stimulus::random_vpn();
+    case_next = 0;
+    vpn = case_page();
+    stimulus::map_range(stimulus::root_a[CASE_CONTEXT], vpn, 1, 0, 0);
+    stimulus::request(0, 4'(CASE_CONTEXT), vpn);
+    wait_idle("walk of the C8 region");
+
+    latency = KEPT_LATENCY;
+    spacing = 1;
+    for (int offset = -3; offset <= 3; offset++) begin
+      aligned = 1'b0;
+      for (int attempt = 0; attempt < KEPT_ATTEMPTS && !aligned; attempt++) begin
+        kept_entry_attempt(offset, spacing, latency, aligned, measured, answer_gap, edges);
+        if (!aligned) begin
+          $display("C8 offset %0d attempt %0d: not aligned, f = R + %0d planned R + %0d, B released %0d cycles after A, %s",
+                   offset, attempt, measured, latency, spacing, edges);
+          latency = measured;
+          spacing = spacing + 2 - int'(answer_gap);
+          spacing = spacing < 0 ? 0 : (spacing > 4 ? 4 : spacing);
+        end
+      end
+      if (!aligned) begin
+        fail($sformatf("C8 offset %0d: no attempt of %0d reached the alignment", offset, KEPT_ATTEMPTS));
+      end else begin
+        $display("C8 offset %0d: f = R + %0d, B released %0d cycles after A, %s", offset, measured, spacing, edges);
+      end
+    end
+
+    arready_percent = 80;
+    rvalid_percent = 80;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4176,6 +4327,7 @@ module iriomote_mmu_tb;
       "sweep_sets":        run_sweep_sets();
       "walk_cache_sets":   run_walk_cache_sets();
       "answer_queue":      run_answer_queue();
+      "replay_kept_entry": run_replay_kept_entry();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
