@@ -4304,6 +4304,191 @@ module iriomote_mmu_tb;
   endtask
 
   // ==========================================================================
+  // Lookup waiting in the request register across a fill
+  // ==========================================================================
+
+  // Cycle c0 is the first in which a port holds the walk result of page M,
+  // and the port claims its TLB for the fill's read in c0, for the gap of
+  // M's answer in c0 + 1 and for the fill's write in c0 + 2. Every port
+  // takes a hit in every cycle, except that the lookups accepted at edges
+  // c0 - 1 and c0 are of page M, so they miss and leave the pipeline. With
+  // xl_rsp_ready low at edge c0 + 1, the hit accepted then waits in the
+  // request register, and the claims keep it there while the answer queue
+  // drains to one response. With xl_rsp_ready low again at edge c0 + 4,
+  // xl_req_ready must stay low at edge c0 + 5, because the waiting hit issues
+  // only in cycle c0 + 5, after the fill's write, and a lookup accepted at
+  // c0 + 5 would take its register. c0 is found as two edges before the
+  // answer of M in an idle port, and the release is stepped around it.
+  localparam int WAITING_CONTEXT  = 5;
+  localparam int WAITING_HOT      = 8;
+  localparam int WAITING_SPACING  = 3;
+  localparam int WAITING_BEFORE   = 12;
+  localparam int WAITING_AFTER    = 16;
+  localparam int WAITING_LEAD     = 48;
+  localparam int WAITING_DEADLINE = 300;
+  localparam int WAITING_TRIALS   = 10;
+
+  bit [35:0] waiting_region;
+  int        waiting_next = 0;
+
+  // A fresh page on every port, held at its leaf read
+  task automatic waiting_misses(output bit [35:0] vpn [NUM_PORTS], output bit [39:0] leaf [NUM_PORTS],
+                                output int first [NUM_PORTS]);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      waiting_next++;
+      vpn[port] = waiting_region + 36'(waiting_next);
+      stimulus::map_range(stimulus::root_a[WAITING_CONTEXT], vpn[port], 1, 0, 0);
+      leaf[port] = mmu_reference::path_address(stimulus::root_a[WAITING_CONTEXT], vpn[port], 3);
+      release_cycle[leaf[port]] = NEVER;
+      first[port] = lookup_log[port].size();
+      stimulus::request(port, 4'(WAITING_CONTEXT), vpn[port]);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      wait_read(leaf[port], "waiting_lookup miss");
+    end
+  endtask
+
+  task automatic run_waiting_lookup();
+    bit [35:0] hot [NUM_PORTS];
+    bit [35:0] vpn [NUM_PORTS];
+    bit [39:0] leaf [NUM_PORTS];
+    int        first [NUM_PORTS];
+    longint    latency [NUM_PORTS];
+    longint    base;
+    longint    planned;
+    longint    start;
+    longint    deadline;
+    int        held;
+    int        next_accept;
+    int        shift [NUM_PORTS];
+    int        reached [NUM_PORTS];
+    bit        busy;
+    string     line;
+    cycle_limit = core_cycle + 40_000;
+
+    enable_context(WAITING_CONTEXT, stimulus::root_a[WAITING_CONTEXT]);
+    wait_config();
+    arready_percent = 100;
+    rvalid_percent = 100;
+    axi_latency_min = 1;
+    axi_latency_max = 2;
+    set_backpressure(0);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[WAITING_CONTEXT], hot[port], WAITING_HOT, 0, 0);
+    end
+    warm(WAITING_CONTEXT, hot, WAITING_HOT);
+    waiting_region = stimulus::random_vpn();
+    waiting_next = 0;
+    stimulus::map_range(stimulus::root_a[WAITING_CONTEXT], waiting_region, 1, 0, 0);
+    stimulus::request(0, 4'(WAITING_CONTEXT), waiting_region);
+    wait_idle("waiting_lookup region");
+
+    // c0 from the answer of M in an idle port
+    waiting_misses(vpn, leaf, first);
+    base = core_cycle + 8;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      release_cycle[leaf[port]] = base + WAITING_SPACING * port;
+    end
+    wait_idle("waiting_lookup calibration");
+    line = "";
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      latency[port] = lookup_log[port][first[port]].answered - 2 - rvalid_cycle[leaf[port]];
+      line = {line, $sformatf(" %0d", latency[port])};
+    end
+    $display("waiting_lookup: c0 - R on ports 0 to 7:%s", line);
+
+    // Trials, each port's release moved until the edges show the alignment
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      shift[port] = 0;
+      reached[port] = 0;
+    end
+    for (int trial = 0; trial < WAITING_TRIALS; trial++) begin
+      waiting_misses(vpn, leaf, first);
+      base = core_cycle + WAITING_LEAD;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        planned = base + WAITING_SPACING * port;
+        release_cycle[leaf[port]] = planned - latency[port] + shift[port];
+        start = planned - WAITING_BEFORE;
+        for (int index = 0; index < WAITING_BEFORE + WAITING_AFTER; index++) begin
+          if (start + index == planned - 1 || start + index == planned) begin
+            stimulus::request(port, 4'(WAITING_CONTEXT), vpn[port], 0, start - 1);
+          end else begin
+            stimulus::request(port, 4'(WAITING_CONTEXT), hot[port] + 36'(index % WAITING_HOT), 0, start - 1);
+          end
+        end
+
+        // xl_rsp_ready low at edges c0 + 1 and c0 + 4
+        ready_pattern[port] = 64'hffff_ffff_ffff_fff6;
+        pattern_from[port] = planned + 1;
+        pattern_span[port] = 4;
+      end
+
+      deadline = base + WAITING_DEADLINE;
+      do begin
+        @(posedge clk_core);
+        busy = 1'b0;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          busy |= outstanding_count[port] > 0 || presenting[port] || stimulus::request_queue[port].size() > 0;
+        end
+      end while (busy && core_cycle < deadline);
+
+      // Every accepted lookup answered. The hit accepted at c0 + 1 waits
+      // until cycle c0 + 5 and is answered at c0 + 9, and the next lookup
+      // is accepted at c0 + 6, only where the release met c0.
+      line = "";
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        planned = base + WAITING_SPACING * port;
+        held = -1;
+        next_accept = -1;
+        for (int index = first[port] + 1; index < lookup_log[port].size(); index++) begin
+          if (lookup_log[port][index].answered < 0) begin
+            fail($sformatf("waiting_lookup trial %0d: port %0d tag %h (vaddr %h) accepted at c0 + %0d is not answered",
+                           trial, port, lookup_log[port][index].tag, lookup_log[port][index].vaddr,
+                           lookup_log[port][index].accepted - planned));
+          end else if (lookup_log[port][index].accepted == planned + 1) begin
+            held = int'(lookup_log[port][index].answered - lookup_log[port][index].accepted);
+            if (index + 1 < lookup_log[port].size()) begin
+              next_accept = int'(lookup_log[port][index + 1].accepted - planned);
+            end
+          end
+        end
+        if (held == 8 && next_accept == 6) begin
+          reached[port]++;
+        end else if (held < 0) begin
+          shift[port]++;
+        end else begin
+          shift[port]--;
+        end
+        line = {line, $sformatf(" %0d/%0d", held, next_accept)};
+        ready_pattern[port] = '1;
+        pattern_from[port] = -64;
+        pattern_span[port] = 64;
+      end
+      $display("waiting_lookup trial %0d: latency of the hit accepted at c0 + 1, and the next acceptance, on ports 0 to 7:%s",
+               trial, line);
+      if (busy) begin
+        dump_wanted = 1'b1;
+        finish_run();
+      end
+    end
+    line = "";
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      line = {line, $sformatf(" %0d", reached[port])};
+      if (reached[port] == 0) begin
+        fail($sformatf("waiting_lookup: port %0d never held a lookup across a fill with one response queued in %0d trials",
+                       port, WAITING_TRIALS));
+      end
+    end
+    $display("waiting_lookup: trials with the lookup held across the fill's write on ports 0 to 7:%s", line);
+
+    arready_percent = 80;
+    rvalid_percent = 80;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4328,6 +4513,7 @@ module iriomote_mmu_tb;
       "walk_cache_sets":   run_walk_cache_sets();
       "answer_queue":      run_answer_queue();
       "replay_kept_entry": run_replay_kept_entry();
+      "waiting_lookup":    run_waiting_lookup();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
