@@ -170,7 +170,7 @@ form of section 1. R1 to R5 are the review's findings on the changed rule.
      - Followers hold entries. A replay of page A that followed an open entry had its reserved entry released and nowhere to be held, and a new lookup that followed an open entry could take a free entry ahead of the waiting head.
      - serious
      - Every miss joins a non-empty buffer, followers too, and the head takes its entry as leader or follower. Only a replay that hits takes no entry. The pipeline model found the same case against the draft (hazard 7 now).
-     - pipeline model, the plan's rule and hazard 7 (the draft breaks the bound after 8 cycles); bench run replay_starvation
+     - pipeline model, the plan's rule and hazard 7 (the draft breaks the bound after 8 cycles); bench runs replay_starvation and replay_kept_entry (model case C8, which a copy of the RTL with the draft's rule fails)
    * - R2
      - The draft's ready rule named no place for the answer, so a port under ``xl_rsp_ready`` low could seem to accept without bound.
      - minor

@@ -426,7 +426,8 @@ design's exact count.
 6 Directed bench cases
 ======================
 
-Each counterexample is replayed by ``+test=model_cex`` at the top-level ports.
+Each counterexample is replayed at the top-level ports by ``+test=model_cex``
+(C1 to C7) and ``+test=replay_kept_entry`` (C8), which share one bench run.
 The walk result's arrival at the port cannot be seen from outside, so each case
 holds the AXI response of the page's leaf read and steps the other stimulus
 over a window of offsets around its release. Cycle R is the ``clk_core`` cycle
@@ -511,7 +512,36 @@ C8     F11        Port 0, all four entries busy with leaders of pages A, B, C
                   first entry free after it joined.
 =====  =========  =============================================================
 
-Case C8 is not yet in the testbench, and is listed here for it.
+In the RTL a fault frees its entry at the edge at which its answer is taken,
+when the queue is empty and ``xl_rsp_ready`` high, and a translation claims
+its fill in the first cycle in which the port holds it. C8 therefore takes
+the edge f of A's fault answer as the edge at which A's entry frees, and the
+alignment of the model as B's result held from cycle f. The port then shows
+B's first answer at f + 2, ``xl_req_ready`` high at f + 1 and low at f + 2
+and f + 4 for the fill's read and write, and low at f + 3 for the replay,
+which the fill has put back by one cycle against the edge table of the
+interface specification (section 3.5). With the two leaf responses released
+one cycle apart, B's result reaches the port in cycle f - 1 and its answer is
+taken at f + 1. The bench moves B's release and the placement of tag 3 after
+each attempt whose edges differ from the alignment, and fails an offset that
+is not aligned within ten attempts. B is released two or three cycles after A
+at 1.111 ns and two cycles after it at 1.000 ns.
+
+Tag 3 is offered from edge f + k. It is accepted at f + k for k = -3 to -1,
+at f + 1 for k = 0 and 1, because A's answer claims a gap that keeps
+``xl_req_ready`` low at edge f, and at f + 5 for k = 2 and 3, after the three
+claims. At k = -2 and -1 it is compared in the two cycles in which A's entry
+is free and no replay is claimed, which is the case of the finding. The next
+table gives the edges of the aligned attempts, which are the same at both
+periods.
+
+=========  ============  ===============  ===============
+k          Tag 3         Tag 2 answered   Tag 3 answered
+=========  ============  ===============  ===============
+-3 to -1   f + k         f + 8            f + 12
+0, 1       f + 1         f + 8            f + 12
+2, 3       f + 5, hit    f + 8            f + 9
+=========  ============  ===============  ===============
 
 Every case ends with the checks that every run makes: each accepted lookup is
 answered once, and ``FIGURE hit_latency_cycles`` is 4.
@@ -538,6 +568,8 @@ C6     sweep leaves entries open to followers          not caught: answers move 
                                                        into the output queue under back-pressure,
                                                        so no entry is open at the sweep
 C7     follower keeps its leader link                  not caught, for the same reason as C6
+C8     follower takes a free entry that no claimed     caught, tag 3 answered at f + 3 and f + 4,
+       replay holds, as in the earlier draft           before tag 2, at k = -2 and -1
 =====  ==============================================  ==========================================
 
 In C7 the third page's leaf read is issued about R + 26, so its response
