@@ -90,6 +90,8 @@ final-efa17c2          sign-off, shrink     +86.1     0          +8.1       n/a 
 final-efa17c2          sign-off, grade      +45.5     0          +4.8       167       0      9,059
 release-efa17c2        release, three       +86.1     0          +8.3       n/a       0      9,047
 drc-seed1-efa17c2      DRC, three designs   n/a       n/a        n/a        n/a       0      n/a
+irdrop-c7c6c66-layout  power and drop       n/a       n/a        n/a        n/a       n/a    9,025
+irdrop-unstack         power and drop       n/a       n/a        n/a        n/a       0      9,025
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -191,6 +193,12 @@ shrink passed, and the grade failed on its two open rows alone.
 ``drc-seed1-efa17c2`` is the sign-off command's DRC group run once more on
 each design with ``--seed 1``, each into its own folder.
 
+The ``irdrop`` runs are the sign-off command's power and drop checks alone.
+``irdrop-c7c6c66-layout`` judged the base layout of ``final-c7c6c66`` with
+the configuration of release 1.1, and ``irdrop-unstack`` judged that layout
+after an ECO that moved six SRAM clock drivers away from the tree buffers
+beside them (its DRC is the router's count).
+
 2 Records
 =========
 
@@ -234,3 +242,6 @@ The runs are described in these records:
 - ``rtl_compare_points.rst``: the five ``walk_count`` points that the
   sign-off command's RTL check leaves to random cycles, and their proof, run
   ``rtlpts-9b815ba``.
+- ``ir_drop_change.rst``: why the base's static drop fell from 1.03% and
+  1.19% to 0.53% between the release runs, runs ``irdrop-c7c6c66-layout``
+  and ``irdrop-unstack``.
