@@ -90,6 +90,8 @@ final-efa17c2          sign-off, shrink     +86.1     0          +8.1       n/a 
 final-efa17c2          sign-off, grade      +45.5     0          +4.8       167       0      9,059
 release-efa17c2        release, three       +86.1     0          +8.3       n/a       0      9,047
 drc-seed1-efa17c2      DRC, three designs   n/a       n/a        n/a        n/a       0      n/a
+shrinkhold-95ed929     GDS (flow report)    +64.8     0          +10.0      n/a       0      9,058
+shrinkhold-55ce1f1     sign-off slack       +86.1     0          +8.1       n/a       0      9,047
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -191,6 +193,12 @@ shrink passed, and the grade failed on its two open rows alone.
 ``drc-seed1-efa17c2`` is the sign-off command's DRC group run once more on
 each design with ``--seed 1``, each into its own folder.
 
+``shrinkhold-95ed929`` rebuilt the shrink of release 1.1 from the base's
+final database of run ``final-efa17c2`` with the released scripts, and gave
+the same final DEF. ``shrinkhold-55ce1f1`` rebuilt it with the hold ECO's
+constraints read over its extraction, and was judged by the sign-off
+command's slack, electrical, clocks, placement and routing checks.
+
 2 Records
 =========
 
@@ -234,3 +242,6 @@ The runs are described in these records:
 - ``rtl_compare_points.rst``: the five ``walk_count`` points that the
   sign-off command's RTL check leaves to random cycles, and their proof, run
   ``rtlpts-9b815ba``.
+- ``shrink_hold_cells.rst``: the delay cells of the shrink's hold ECO (13 in
+  release 1.0, 192 in release 1.1) and the port budgets' reference register,
+  runs ``shrinkhold-95ed929`` and ``shrinkhold-55ce1f1``.
