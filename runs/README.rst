@@ -92,6 +92,8 @@ release-efa17c2        release, three       +86.1     0          +8.3       n/a 
 drc-seed1-efa17c2      DRC, three designs   n/a       n/a        n/a        n/a       0      n/a
 irdrop-c7c6c66-layout  power and drop       n/a       n/a        n/a        n/a       n/a    9,025
 irdrop-unstack         power and drop       n/a       n/a        n/a        n/a       0      9,025
+shrinkhold-95ed929     GDS (flow report)    +64.8     0          +10.0      n/a       0      9,058
+shrinkhold-55ce1f1     sign-off slack       +86.1     0          +8.1       n/a       0      9,047
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -199,6 +201,12 @@ the configuration of release 1.1, and ``irdrop-unstack`` judged that layout
 after an ECO that moved six SRAM clock drivers away from the tree buffers
 beside them (its DRC is the router's count).
 
+``shrinkhold-95ed929`` rebuilt the shrink of release 1.1 from the base's
+final database of run ``final-efa17c2`` with the released scripts, and gave
+the same final DEF. ``shrinkhold-55ce1f1`` rebuilt it with the hold ECO's
+constraints read over its extraction, and was judged by the sign-off
+command's slack, electrical, clocks, placement and routing checks.
+
 2 Records
 =========
 
@@ -245,3 +253,6 @@ The runs are described in these records:
 - ``ir_drop_change.rst``: why the base's static drop fell from 1.03% and
   1.19% to 0.53% between the release runs, runs ``irdrop-c7c6c66-layout``
   and ``irdrop-unstack``.
+- ``shrink_hold_cells.rst``: the delay cells of the shrink's hold ECO (13 in
+  release 1.0, 192 in release 1.1) and the port budgets' reference register,
+  runs ``shrinkhold-95ed929`` and ``shrinkhold-55ce1f1``.
