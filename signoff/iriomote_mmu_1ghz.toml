@@ -151,8 +151,8 @@ mode     = "func"
 # fakeram_256x64. The kit's Liberty already gives each of them more on the
 # workload's 1.0 GHz clock: 1.345 pJ of clock-pin energy on each edge
 # (2.69 mW, against 2.42 mW at 900 MHz) and 0.129 mW of leakage, and the
-# workload's pin activity adds a few hundredths of a milliwatt, so every SRAM
-# comes to about 2.85 mW (28.5 mW for the ten, against 18.4 mW assumed). A
+# workload's pin activity adds a few hundredths of a milliwatt, so the power
+# check reads 28.6 mW for the ten SRAMs, against 18.4 mW assumed. A
 # negative macro_mw would lower the Liberty's own power, and a zero one is
 # refused, so no macro_mw is set. Every SRAM then counts with about 0.85 mW
 # (256x128) or 1.65 mW (256x64) more than the requirements assume, and the
