@@ -165,7 +165,7 @@ form of section 1. R1 to R5 are the review's findings on the changed rule.
      - A waiting miss was always the lowest replay place, and a lookup compared between a replay's claim and its compare could take the entry that had freed for it. Port 4 with its four entries held and one miss waiting, then a stream of misses to new pages: the longest wait grew with the stream, 849 cycles with 101 misses and 3,292 cycles with 389, with 379 answers of later lookups ahead of it.
      - serious
      - The replay buffer is a queue in acceptance order. While it holds a miss, every miss joins its tail and only the replayed head takes an entry. A miss with k misses ahead is replayed no later than at the (k+1)-th entry that frees, and takes its entry within 5(k+1) cycles of that free (interface specification, section 3.5).
-     - ``make check-replay-bound``, whose checker is bound into the miss queue and replay buffer of every port and holds every miss that waits in the replay buffer, in all twelve bench runs, to the bound and the order rule of section 3.5 (106,225 misses, up to five ahead, least margin 0 cycles), and which fails a copy of the RTL that keeps a freed entry from the head for one cycle (``make check-replay-bound-bad``); bench run replay_starvation (longest wait 99 to 102 cycles over twelve seeds, held to the bound of section 3.5); the pipeline model's bound property (the old rule's counterexample is kept as a target of its own).
+     - ``make check-replay-bound``, whose checker is bound into the miss queue and replay buffer of every port and holds every miss that waits in the replay buffer, in all twelve bench runs, to the bound and the order rule of section 3.5 (106,354 misses, up to five ahead, least margin 0 cycles), and which fails a copy of the RTL that keeps a freed entry from the head for one cycle (``make check-replay-bound-bad``); bench run replay_starvation (longest wait 99 to 102 cycles over twelve seeds, held to the bound of section 3.5); the pipeline model's bound property (the old rule's counterexample is kept as a target of its own).
    * - R1
      - Followers hold entries. A replay of page A that followed an open entry had its reserved entry released and nowhere to be held, and a new lookup that followed an open entry could take a free entry ahead of the waiting head.
      - serious
@@ -205,4 +205,4 @@ form of section 1. R1 to R5 are the review's findings on the changed rule.
      - Three mutants survived: walk-cache way 1 with set bit 4 stuck at 0, port 5's answer-queue drain counting a waiting miss answer, and port 6's sweep ending two cycles early. The specification did not fix the walk-cache set index, the acceptance under back-pressure or the edge at which a sweep ends.
      - minor
      - The interface specification fixes all three (sections 4.3, 3.6 and 6.4).
-     - bench runs walk_cache_sets, answer_queue and sweep_sets, which catch mutants 11, 29 and 94. Mutants 30 of 30, 20 of 20 in control logic.
+     - bench runs walk_cache_sets, answer_queue and sweep_sets, which catch mutants 11, 29 and 94. Mutants 30 of 30, 20 of 20 in control logic. Bench case waiting_lookup, which holds a lookup in every port's request register across a fill while the answer queue drains, catches mutant 20 of that draw (port 5 accepting a lookup over a waiting one, number 21 in the draw of the frozen RTL), which random trials alone had caught.
