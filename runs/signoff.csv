@@ -32,6 +32,7 @@ iriomote_mmu_1ghz,exceptions,26
 iriomote_mmu_1ghz,hold_slack_ns,0.004771
 iriomote_mmu_1ghz,max_delays_ns,11
 iriomote_mmu_1ghz,period_ns,1
+iriomote_mmu_1ghz,power_mw,39.5283
 iriomote_mmu_1ghz,setup_slack_ns,0.04552
 iriomote_mmu_1ghz,synth_cells,45687
 iriomote_mmu_1ghz,timed_endpoints,54154
@@ -42,17 +43,17 @@ iriomote_mmu_shrink,bench_hit_latency_cycles,4
 iriomote_mmu_shrink,bench_hit_translations_per_cycle,8
 iriomote_mmu_shrink,bench_lookups_per_cycle_queue_full,1
 iriomote_mmu_shrink,bench_lookups_per_cycle_replay_waiting,1
-iriomote_mmu_shrink,cell_area_um2,9057.75
-iriomote_mmu_shrink,cells_changed_share,0.000828729
+iriomote_mmu_shrink,cell_area_um2,9047.27
+iriomote_mmu_shrink,cells_changed_share,0.000831455
 iriomote_mmu_shrink,core_area_um2,35394.2
 iriomote_mmu_shrink,die_area_um2,35394.2
 iriomote_mmu_shrink,excepted_endpoints,592
 iriomote_mmu_shrink,exceptions,26
-iriomote_mmu_shrink,hold_slack_ns,0.008073
+iriomote_mmu_shrink,hold_slack_ns,0.008077
 iriomote_mmu_shrink,max_delays_ns,11
 iriomote_mmu_shrink,period_ns,1.111
-iriomote_mmu_shrink,power_mw,35.9591
-iriomote_mmu_shrink,setup_slack_ns,0.086056
+iriomote_mmu_shrink,power_mw,35.9588
+iriomote_mmu_shrink,setup_slack_ns,0.086069
 iriomote_mmu_shrink,synth_cells,45783
 iriomote_mmu_shrink,timed_endpoints,54154
-iriomote_mmu_shrink,wire_length_um,608344
+iriomote_mmu_shrink,wire_length_um,608238
