@@ -94,6 +94,16 @@ irdrop-c7c6c66-layout  power and drop       n/a       n/a        n/a        n/a 
 irdrop-unstack         power and drop       n/a       n/a        n/a        n/a       0      9,025
 shrinkhold-95ed929     GDS (flow report)    +64.8     0          +10.0      n/a       0      9,058
 shrinkhold-55ce1f1     sign-off slack       +86.1     0          +8.1       n/a       0      9,047
+grade-power-64f1dd9    power and drop       n/a       n/a        n/a        n/a       n/a    9,059
+drc-seeds-efa17c2      DRC, base, grade     n/a       n/a        n/a        n/a       0      n/a
+final-469af40          sign-off, base       +86.1     0          +8.3       71        0      9,047
+final-6e154cf          sign-off, base       +86.1     0          +8.3       71        0      9,047
+final-6e154cf          sign-off, shrink     +86.1     0          +8.1       n/a       0      9,047
+final-8f77597          sign-off, base       +86.1     0          +8.3       71        0      9,047
+final-8f77597          sign-off, shrink     +86.1     0          +8.1       n/a       0      9,047
+final-8f77597          sign-off, grade      +45.5     0          +4.8       167       0      9,059
+release-8f77597        release, three       +86.1     0          +8.3       n/a       0      9,047
+drc-seeds-8f77597      DRC, three designs   n/a       n/a        n/a        n/a       0      n/a
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -207,6 +217,64 @@ the same final DEF. ``shrinkhold-55ce1f1`` rebuilt it with the hold ECO's
 constraints read over its extraction, and was judged by the sign-off
 command's slack, electrical, clocks, placement and routing checks.
 
+``grade-power-64f1dd9`` is the sign-off command's power and drop checks on
+the grade's layout of run ``final-efa17c2``, with the testbench whose core
+clock follows ``+period_ns`` and the workload at 1.000 ns.
+
+The ``drc-seeds`` runs are the DRC group alone (``signoff run CONFIG --only
+drc --seed N``, each draw into a folder of its own). ``drc-seeds-efa17c2``
+drew ``--seed`` 2 to 4 on the base and 2 and 3 on the grade of run
+``final-efa17c2``, whose flow inputs release 1.2 keeps for both.
+``drc-seeds-8f77597`` is ``make signoff-builds`` on a clean checkout of
+commit ``8f77597`` on a new machine (23 minutes; the final reports give
+the cells and cell area of run ``final-8f77597`` on all three designs),
+then draws on that build at 3 jobs each, five at a time, of 32 to 41
+minutes each: ``--seed`` 5 to 8 on the base, 4 to 7 on the grade and 1
+to 7 on the shrink. Every draw found no marker in the judged rules, and
+37,102 to 41,557 markers in 13 to 15 of the rules that stock blocks break too
+(README, section 4.2), none in any other rule. The earlier draws' windows
+were listed again on the same build: each of the default draw and
+``--seed`` 1 to 4 on the base, 1 to 3 on the grade and the default draw on
+the shrink was started, and stopped once it had written its window files,
+before its deck ran. The default draw and ``--seed 1`` together give 128
+of the base's 403 windows and 122 of the shrink's 377, the counts that
+release 1.1 gave for run ``drc-seed1-efa17c2``, and 129 of the grade's
+403, where release 1.1 gave 128; the script of that count was not kept,
+and the difference of one window was not traced. With ``--seed`` 2 to 4
+(base) and 2 and 3 (grade) they give 205 and 186 windows.
+``scripts/drc_windows.py`` counts the windows of each draw folder and
+their union:
+
+======  =========================================  ====================
+Design  Draws (``--seed``)                         Windows judged
+======  =========================================  ====================
+base    default and 1 to 8                         247 of 403
+shrink  default and 1 to 7                         229 of 377
+grade   default and 1 to 7                         240 of 403
+======  =========================================  ====================
+
+The base's and the grade's default draws and draws 1 to 4 (base) and 1 to
+3 (grade) ran on the layouts of run ``final-efa17c2``, and the shrink's
+default draw on that of run ``final-8f77597``; the shrink's draws on
+release 1.1's layout are not counted, since its layout changed.
+
+``final-469af40`` is ``make signoff RECORD=1 RELEASE=1``
+on a clean checkout of commit ``469af40``. It built all three designs and
+passed the base, and the kernel's out-of-memory killer stopped the shrink's
+sign-off process while two DRC draws ran beside the two sign-off runs; it
+was stopped there. ``final-6e154cf`` is the same target on a clean checkout
+of ``6e154cf``, with nothing beside it. It passed the base and the shrink
+and their own checks, and its build folder was lost when its machine was
+shut down during the grade's sign-off and the base's release run, so its
+grade and release figures do not exist. ``final-8f77597`` is the same
+target on a clean checkout of ``8f77597`` on a new machine, with only a CI
+run of the same commit beside its layout build, and ``release-8f77597``
+its release runs. The base's figures in the three runs, as the table
+gives them, equal those of ``final-efa17c2``, and ``final-8f77597``
+recorded the same figures for the base and the grade as ``final-efa17c2``
+to the last digit of the record. The build folders of all three runs are
+lost with their machines; the committed record holds their figures.
+
 2 Records
 =========
 
@@ -256,3 +324,7 @@ The runs are described in these records:
 - ``shrink_hold_cells.rst``: the delay cells of the shrink's hold ECO (13 in
   release 1.0, 192 in release 1.1) and the port budgets' reference register,
   runs ``shrinkhold-95ed929`` and ``shrinkhold-55ce1f1``.
+- ``bench_core_period.rst``: the testbench's core clock at both periods,
+  model case C8, mutant 20, the replay bound in every run and the grade's
+  power and drop, runs ``bench-f34f015``, ``replay-f34f015`` and
+  ``grade-power-64f1dd9``.

@@ -233,6 +233,11 @@ stood, as ``ir_drop_change.rst`` describes, while the estimate scaled the
 base's drop at a place where no such buffer stands. It is under a third of
 the 3% limit.
 
+Run ``final-8f77597``, the clean ``make signoff`` of release 1.2, gave the
+same power and drop figures to the digits of this table, and its power
+check's workload on the grade's final netlist at 1.000 ns printed 8.000 hit
+translations per cycle and a hit latency of 4 cycles, the bench's figures.
+
 6 Not checked
 =============
 

@@ -214,6 +214,12 @@ sign-off command's advice to pass the bench the period in
 grade's power at 1.0 GHz is estimated at about 39.8 mW and its drop at about
 0.59% per rail (README, section 4.1).
 
+In release 1.2 the testbench's core clock follows ``+period_ns``, and the
+power check runs the workload at 1.000 ns on this layout: 39.53 mW in run
+``grade-power-64f1dd9`` and again in run ``final-8f77597``, with a static
+drop of 0.89% on VDD and 0.59% on VSS, so both rows closed and the grade
+is signed off (``bench_core_period.rst``).
+
 The worst setup path of the grade at SS is the configuration input
 ``cfg_valid`` into ``u_cfg.sweep_context`` (+45.5 ps against its 610 ps
 budget), then the walker's table address (``walk_context`` to

@@ -150,5 +150,12 @@ since their layouts are held identical to release 1.1. The shrink's ECO
 on the outline still reports its global-route timing against the pick
 without wires (-9.9 ps of hold at FF in its own report), which no repair
 reads. Run ``shrinkhold-55ce1f1`` was judged by the five sign-off checks
-above only. Its frozen, equivalence, DRC, LVS, power and drop checks, its
-timing views and the project's own checks of the shrink were not run.
+above only.
+
+Run ``final-8f77597`` then built the shrink with the change from a clean
+checkout and judged it with every check: SIGNOFF PASS (29 passed), with
+the same 14 delay cells, setup +86.1 ps and hold +8.1 ps. Its frozen check
+counts 45 cells moved, 14 added, none removed or resized, 150 nets
+rerouted, and a changed share of 0.08% of the cells. The two earlier clean
+runs ``final-469af40`` and ``final-6e154cf`` built the shrink from the same
+flow inputs, and the second judged it with the same verdict and slacks.
