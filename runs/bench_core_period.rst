@@ -214,17 +214,17 @@ estimate, the base's figures scaled by 1.111 except leakage) and after
 (the power and drop checks on release 1.1's grade layout with the workload
 at 1.000 ns, run ``grade-power-64f1dd9``).
 
-===========================  ======================  =========================================
-Figure                       Before (estimate)       After (measured)
-===========================  ======================  =========================================
-Power at TT, workload        about 39.8 mW           39.53 mW
-Internal, switching, leakage n/a                     34.03, 4.08, 1.42 mW
-SRAMs (ten)                  about 28.5 mW           28.61 mW
-Clock, sequential, comb.     n/a                     4.78, 4.53, 1.61 mW
-Workload                     n/a                     148,064.5 ns, 5,853 nJ
-Static drop, VDD             about 0.59%             0.886% (6.20 mV) at clkbuf_2_0__f_clk_core (91.044, 69.93)
-Static drop, VSS             about 0.59%             0.593% (4.15 mV) at clkbuf_leaf_44_clk_core (262.278, 84.78)
-===========================  ======================  =========================================
+============================  ======================  =========================================
+Figure                        Before (estimate)       After (measured)
+============================  ======================  =========================================
+Power at TT, workload         about 39.8 mW           39.53 mW
+Internal, switching, leakage  n/a                     34.03, 4.08, 1.42 mW
+SRAMs (ten)                   about 28.5 mW           28.61 mW
+Clock, sequential, comb.      n/a                     4.78, 4.53, 1.61 mW
+Workload                      n/a                     148,064.5 ns, 5,853 nJ
+Static drop, VDD              about 0.59%             0.886% (6.20 mV) at clkbuf_2_0__f_clk_core (91.044, 69.93)
+Static drop, VSS              about 0.59%             0.593% (4.15 mV) at clkbuf_leaf_44_clk_core (262.278, 84.78)
+============================  ======================  =========================================
 
 Power came within 1% of the estimate. The VDD drop did not: its worst
 point is an upper tree buffer at the row end beside port 3's SRAM halo
