@@ -40,11 +40,10 @@ GROUP_MIX = {
     "xnor2": ("xnor2", "XNOR2x2_ASAP7_75t_L", ("A", "B"), ("Y",)),
     "dff_0": ("dff", "SDFHx1_ASAP7_75t_R", ("D",), ()),
     "dff_1": ("dff", "SDFHx1_ASAP7_75t_R", ("D",), ()),
-    "icg":   ("icg", "ICGx1_ASAP7_75t_L", ("ENA", "SE"), ("GCLK",)),
+    "icg":   ("icg", "ICGx1_ASAP7_75t_L", ("ENA",), ("GCLK",)),
     "tie_0": ("tie", "TIELOx1_ASAP7_75t_R", (), ()),
     "tie_1": ("tie", "TIELOx1_ASAP7_75t_R", (), ()),
     "tie_2": ("tie", "TIELOx1_ASAP7_75t_R", (), ()),
-    "tie_3": ("tie", "TIELOx1_ASAP7_75t_R", (), ()),
 }
 KINDS = ["inv", "buf", "nand2", "nor2", "and2", "or2", "aoi21", "oai21",
          "aoi22", "oai22", "xor2", "xnor2", "dff", "icg"]
@@ -799,6 +798,8 @@ def check_connections(spares, report, clock_ports):
             known.add(CLOCK_PIN[kind])
         if kind == "dff":
             known |= set(SCAN_INPUTS) | {SCAN_OUTPUT}
+        if kind == "icg":
+            known.add("SE")
         signal_pins = {pin for pin, (_, use) in spares.macros[comp.master].pins.items()
                        if use not in ("POWER", "GROUND")}
         if comp.master == master and signal_pins != known:
@@ -852,9 +853,9 @@ def check_connections(spares, report, clock_ports):
                 if group_clock.setdefault(group, port) != port:
                     report.fail(f"clock {group_name} has spares on {group_clock[group]} and {port}")
 
-        # Scan chain
-        if kind == "dff":
-            for pin in SCAN_INPUTS:
+        # Scan chain, and scan_en at the clock gate
+        if kind in ("dff", "icg"):
+            for pin in SCAN_INPUTS if kind == "dff" else ("SE",):
                 net = spares.net_of(comp, pin)
                 drivers = [] if net is None else spares.drivers(net)
                 if len(drivers) != 1 or drivers[0][0] != "PIN" and \
@@ -863,7 +864,9 @@ def check_connections(spares, report, clock_ports):
                 else:
                     scan_pins += 1
             net = spares.net_of(comp, SCAN_OUTPUT)
-            if net is None or len(design.nets[net]) < 2:
+            if kind == "icg":
+                pass
+            elif net is None or len(design.nets[net]) < 2:
                 report.fail(f"scan {comp.name} {SCAN_OUTPUT} drives nothing, not in a chain")
             else:
                 scan_pins += 1
