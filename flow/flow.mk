@@ -64,7 +64,8 @@ $(FLOW)/3_place/global_place.sha: $(FLOW)/3_place/3_1_scan_swap.odb $(COMMON_TCL
 $(FLOW)/3_place/3_2_global_place.odb: $(FLOW)/3_place/global_place.sha
 	$(STAGE_ENV) $(PNR) flow/global_place.tcl > $(@D)/3_2_log.txt 2>&1 || { tail -20 $(@D)/3_2_log.txt; exit 1; }
 
-$(FLOW)/3_place/scan_stitch.sha: $(FLOW)/3_place/3_2_global_place.odb $(COMMON_TCL) flow/netlist_queries.tcl flow/scan_stitch.tcl FORCE
+$(FLOW)/3_place/scan_stitch.sha: $(FLOW)/3_place/3_2_global_place.odb $(COMMON_TCL) flow/netlist_queries.tcl flow/spares.tcl \
+                                   flow/scan_stitch.tcl FORCE
 	$(call write_stamp)
 
 $(FLOW)/3_place/3_3_scan_stitch.odb: $(FLOW)/3_place/scan_stitch.sha

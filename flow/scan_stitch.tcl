@@ -83,6 +83,9 @@ foreach inst [$block getInsts] {
   dict lappend domain_flops $clock $inst
 }
 
+# Spare cell groups, their flip-flops chained with the rest
+source flow/spares.tcl
+
 # Registers in the combinational fan-in of a data pin, up to a few levels
 proc fanin_registers {iterm levels} {
   set registers {}

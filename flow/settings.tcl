@@ -64,3 +64,20 @@ set place_route_share    0.70
 set core_chain_count     15
 set noc_chain_count      1
 set scan_twin            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Spare cells
+# Groups stand on a lattice of 34 x 17 um whose rows are offset by half a
+# pitch. Holes are then filled until every row's sites lie within the reach
+# of each kind, a little under the 20 um that the plan allows.
+set spare_pitch_x        34.0
+set spare_pitch_y        17.0
+set spare_reach          19.8
+set spare_search         12.0
+set spare_rows {
+  {dff_0 SDFHx1_ASAP7_75t_R dff_1 SDFHx1_ASAP7_75t_R tie_0 TIELOx1_ASAP7_75t_R icg ICGx1_ASAP7_75t_L
+   xor2 XOR2x2_ASAP7_75t_L xnor2 XNOR2x2_ASAP7_75t_L}
+  {inv_0 INVx2_ASAP7_75t_L inv_1 INVx2_ASAP7_75t_L buf BUFx4_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L
+   nor2 NOR2x1_ASAP7_75t_L tie_1 TIELOx1_ASAP7_75t_R and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
+   aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L tie_2 TIELOx1_ASAP7_75t_R
+   aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L}
+}

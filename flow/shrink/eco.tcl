@@ -199,10 +199,19 @@ foreach bterm [$block getBTerms] {
 
 # Movers are set just west of the new end cap in their own row. Every other
 # cell is locked while they are legalized, so only they move.
+# The strip's spare cells move too, and are fixed again once legal.
 set start_places {}
+set moved_spares {}
 foreach inst $movers {
   set box [$inst getBBox]
   dict set start_places $inst [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    if {![string match spare_* [$inst getName]]} {
+      error "fixed cell [$inst getName] stands in the strip"
+    }
+    $inst setPlacementStatus PLACED
+    lappend moved_spares $inst
+  }
   $inst setLocation [expr {$cap_x - [$box dx]}] [$box yMin]
 }
 
@@ -229,6 +238,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $moved_spares {
+  $inst setPlacementStatus FIRM
 }
 check_placement
 
@@ -349,6 +361,7 @@ puts $report [format "%-34s %12d" "blockages removed" $blockage_count]
 puts $report [format "%-34s %12d" "rows cut" [llength $cut_rows]]
 puts $report [format "%-34s %12d" "cells moved" [llength $movers]]
 puts $report [format "%-34s %12d" "of them in the strip" $strip_cells]
+puts $report [format "%-34s %12d" "of them spare cells" [llength $moved_spares]]
 puts $report [format "%-34s %12.3f um" "largest move" $moved_distance]
 puts $report [format "%-34s %12d" "east pins moved" [dict size $east_nets]]
 puts $report [format "%-34s %12d" "nets routed again" [dict size $reroute]]
