@@ -615,6 +615,77 @@ it is built, each through a driver of its own placed beside the branch's
 driver, 30 to 40 ps ahead of their input registers at FF and inside the
 tracking window at SS (section 4).
 
+5.6 Spare cells
+---------------
+
+Spare cells let a late fix to the control logic be made in metal alone. They
+stand in groups, and every group holds the same cells, listed in the next
+table. Two inverters allow a net to be spliced without a change of polarity,
+the two-input gates and AOI/OAI cells rebuild a small term of a state machine
+or a qualifier, the XOR and XNOR compare or toggle, the buffer drives a long
+or loaded net, the scan flip-flops add state, and the clock gate lets a fix
+gate a new register.
+
+==================== ============================ ====== ===== ===============
+Kind                 Cell                         Count  Vt    Output
+==================== ============================ ====== ===== ===============
+``inv``              ``INVx2``                    2      LVT   open
+``buf``              ``BUFx4``                    1      LVT   open
+``nand2``, ``nor2``  ``NAND2x1``, ``NOR2x1``      1 each LVT   open
+``and2``, ``or2``    ``AND2x2``, ``OR2x2``        1 each LVT   open
+``aoi21``, ``oai21`` ``AOI21x1``, ``OAI21x1``     1 each LVT   open
+``aoi22``, ``oai22`` ``AOI22x1``, ``OAI22x1``     1 each LVT   open
+``xor2``, ``xnor2``  ``XOR2x2``, ``XNOR2x2``      1 each LVT   open
+``dff``              ``SDFHx1``                   2      RVT   scan chain
+``icg``              ``ICGx1``                    1      LVT   open
+tie                  ``TIELOx1``                  3      RVT   tied inputs
+==================== ============================ ====== ===== ===============
+
+A metal-only change cannot swap a cell's threshold voltage, so each spare
+kind is given the one that a fix is most likely to need. The logic cells and
+the clock gate are LVT, which gives a fix on a path with little slack most of
+the SLVT cells' speed at a fraction of their leakage. They add nothing to the
+SLVT share of section 7, which the spares lower slightly. The flip-flops are
+RVT, as are nearly all of the design's registers, so that a new register
+behaves in the chains and at hold like its neighbours.
+
+Every data input of a spare is tied low by one of its group's three tie
+cells, the nearest in its row, and every combinational output is left open.
+A spare register with a tied clock would be unclocked, so the flip-flops and
+the clock gate take the clock of their domain, and the tree builder hangs
+them on a leaf net like any register. ``clk_noc`` serves a group where at least
+a third of the flip-flops within reach of the group are on the NoC side,
+which is the case only beside the AXI logic, and ``clk_core`` every other
+group.
+The flip-flops have SE on ``scan_en`` and are stitched into the chains like
+every other register (section 6), with D tied, so a fix that uses one
+rewires only D and QN. The clock gate has SE on ``scan_en`` like every clock
+gate of the design, its enable tied low and its output open.
+
+The groups are created after global placement, before the scan chains are
+stitched, and are fixed where they stand. Each group fills two abutting
+rows, about 5.0 um wide. The groups stand on a lattice of 34 by 17 um whose
+rows are offset by half a pitch, which puts every point of open room within
+17 um of a lattice point. Each lattice point takes the nearest free two-row
+place within 12 um, so the points over the SRAMs move into the channels and
+the north band or are dropped. The script then measures, row by row, the
+distance from every site to the nearest cell of each kind, and adds groups
+where a site lies beyond 19.8 um, under the 20 um that is allowed. It does
+so for the base and again for the shrink's core with the strip's groups
+left out. No group stands within a tap cell's width of the shrink's edge,
+so the shrink moves a strip group whole or not at all, and the strip's
+density blockages are cut around its groups, since a fixed cell may not
+stand under a placement blockage.
+
+The logic spares and tie cells carry dont_touch. The flip-flops and the
+clock gate do not, since the clock tree and the ``scan_en`` tree connect
+their pins again. No stage after the stitch moves, resizes or removes a
+spare. The shrink alone moves the strip's spares west with the strip's
+other cells, legalizes them and fixes them again. A project script reads
+each DEF and reports the spares by kind, their share of the standard-cell
+area, the farthest site from each kind, their ties and open outputs, and
+their places against the base's placed DEF.
+
 6 Test and scan
 ===============
 
