@@ -28,6 +28,7 @@ all: test
 # walk count proof, testbench at both core periods, replay bound
 -include tools/sim.mk
 -include scripts/checks.mk
+-include scripts/spares.mk
 -include scripts/walk_count.mk
 -include scripts/bench_period.mk
 -include scripts/replay_bound.mk
@@ -47,8 +48,9 @@ function:
 
 test: function ci-flow check-floorplan-bad check-floorplan-targets-bad check-scan check-scan-bad \
       check-reset check-reset-bad check-slvt check-slvt-bad check-link-reset check-link-reset-bad \
-      check-walk-count check-walk-count-bad bench-period check-replay-bound check-replay-bound-bad
-	@echo "test: 18 passed, 0 failed"
+      check-walk-count check-walk-count-bad bench-period check-replay-bound check-replay-bound-bad \
+      check-spares check-spares-bad
+	@echo "test: 20 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, the sign-off command, own checks

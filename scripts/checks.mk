@@ -221,6 +221,7 @@ final_checks = rm -rf $(FINAL_CHECKS) && mkdir -p $(FINAL_CHECKS) && ( passed=""
   $(call final_check,reset-netlist,$(call reset_runs,$(call sim_file_list,$(CHECKS)/cells/models.f) $(FINAL_NETLIST),$(FINAL_CHECKS)/reset_netlist)); \
   $(call final_check,link-reset,$(call link_reset_trace,$(FINAL_NETLIST),$(FINAL_CHECKS)/link_reset_log.txt)); \
   $(call final_check,walk-count,$(call walk_count_proof,$(FINAL_NETLIST),$(FINAL_CHECKS)/walk_count)); \
+  $(call final_check,spares,$(spare_final)); \
   $(call final_check,clocks,$(call clock_report,$(FINAL_DEF),$(call final_parasitics,SS),$(call final_parasitics,FF),$(FINAL_CHECKS)/clocks.rpt,$(FINAL_CHECKS)/clocks_log.txt)); \
   echo; echo "own checks of $(FINAL_FLOW)/6_final, passed:$${passed:- none}, failed:$${failed:- none}"; \
   test -z "$$failed" )
