@@ -186,6 +186,15 @@ check-floorplan-bad: $(FLOW)/3_place/iriomote_mmu.odb
 	elif grep "^FAIL" $(FLOW)/bad_case/log.txt; then echo "check_floorplan failed the broken floorplan, as it must"; \
 	else tail -5 $(FLOW)/bad_case/log.txt; echo "check_floorplan stopped without a verdict"; exit 1; fi
 
+# Power of the spare cells at TT, for the run records
+.PHONY: spare-power
+spare-power: $(FLOW)/6_final/spare_power.rpt
+
+$(FLOW)/6_final/spare_power.rpt: $(FLOW)/6_final/iriomote_mmu.def $(FLOW)/6_final/iriomote_mmu.spef flow/spare_power.tcl
+	$(STAGE_ENV) POWER_DEF=$< POWER_SPEF=$(FLOW)/6_final/iriomote_mmu.spef POWER_REPORT=$@ \
+	  $(OPENROAD) flow/spare_power.tcl > $(@D)/spare_power_log.txt 2>&1 || { tail -20 $(@D)/spare_power_log.txt; exit 1; }
+	@tail -1 $@
+
 # Pictures of the placed and the routed design
 image: $(FLOW)/3_place/iriomote_mmu.png $(FLOW)/6_final/iriomote_mmu.png
 
