@@ -137,7 +137,8 @@ proc nearest_place {target_x target_y width} {
 # ----------------------------------------------------------------------------
 
 # Each group fills two rows, its cells abutted. A tied input takes the
-# nearest tie cell of its own row. The flip-flop's SI is left for the
+# nearest tie cell of its own row. No net takes its cell's name, which
+# extraction would write as a pin of that cell. The flip-flop's SI is left for the
 # stitch, and its SE and the clock gate's SE join scan_en. The flip-flops and
 # the clock gate carry no dont_touch, since the clock tree and the scan_en
 # tree connect their pins again.
@@ -176,7 +177,7 @@ proc make_group {index x row_y domain} {
         [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_${role}_qn]
       }
       if {[string match tie_* $role]} {
-        set net [odb::dbNet_create $block ${name}_$role]
+        set net [odb::dbNet_create $block ${name}_${role}_low]
         [$inst findITerm L] connect $net
         lappend ties [list $centre $net]
         continue
