@@ -46,10 +46,11 @@ proc read_timing_views {} {
 
 # Setup binds at the slow corner and hold at the fast one. The SRAMs have a
 # typical view only, which both corners share.
-proc read_corner_views {} {
+proc read_corner_views {{corners {slow fast}}} {
   global lib_dir
-  define_corners slow fast
-  foreach {corner tag} {slow SS fast FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get {slow SS fast FF} $corner]
     foreach vt {RVT LVT SLVT} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
@@ -105,16 +106,36 @@ proc with_test_mode_free {script} {
 
 # A stage from the clock tree on reads both corners and the layout SDC. Once
 # the tree stands, the port budgets count from its mean arrival.
-proc load_closing_stage {stage tree_built} {
-  global flow_dir flow_sdc
-  read_corner_views
-  read_db $flow_dir/$stage.odb
+proc read_layout_constraints {tree_built} {
+  global flow_sdc
   set ::clock_tree_built $tree_built
   read_sdc $flow_sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
   set_layout_rules
+}
+
+proc load_closing_stage {stage tree_built} {
+  global flow_dir
+  read_corner_views
+  read_db $flow_dir/$stage.odb
+  read_layout_constraints $tree_built
+}
+
+# Extraction of the routed wires, read for every corner of the session. It
+# goes on through shorts and opens, which the router's report counts.
+#
+# A routed stage extracts ahead of its constraints, since the SDC picks the
+# port budgets' reference register while it is read, and without wires it
+# picked one up to 8 ps off the extracted mean arrival at FF.
+proc extract_corners {spef_file} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $spef_file
+  foreach corner [sta::scenes] {
+    read_spef -corner [$corner name] $spef_file
+  }
 }
 
 # Cells that a stage adds take their supplies from the grid's rules first

@@ -1,12 +1,12 @@
 # ============================================================================
-# final.tcl : fill, final database, extraction and final timing
+# final.tcl : fill, final database, extraction and routed figures
 # ============================================================================
 
 source flow/common.tcl
 source flow/settings.tcl
-source flow/timing_report.tcl
 
-load_closing_stage 5_route/5_3_hold_eco 1
+read_corner_views
+read_db $flow_dir/5_route/5_3_hold_eco.odb
 
 # Decap cells placed after routing can break spacing to the wires, so the
 # rows are closed with plain fill, of each threshold voltage in use, since a
@@ -78,13 +78,10 @@ set die [$block getDieArea]
 set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
 
 # Extraction comes after the database is written, since it drops the
-# router's patches. It goes on through shorts and opens, which the router's
-# report counts, so that a layout left with violations can still be timed.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $flow_dir/6_final/$design.spef
-read_spef $flow_dir/6_final/$design.spef
+# router's patches. The constraints follow it, as in the hold ECO.
+extract_corners $flow_dir/6_final/$design.spef
+read_layout_constraints 1
 
-write_timing_report $flow_dir/6_final/timing.rpt 40
 set report [open $flow_dir/6_final/final.rpt w]
 puts $report [format "%-28s %12d" "standard cells" $cell_count]
 puts $report [format "%-28s %12.1f um2" "standard cell area" $cell_area]
@@ -92,11 +89,6 @@ puts $report [format "%-28s %12d" "hold cells" $hold_count]
 puts $report [format "%-28s %12.1f um2" "SRAM area" $sram_area]
 puts $report [format "%-28s %12.2f %%" "routed utilization" [expr {100 * ($cell_area + $sram_area) / $die_area}]]
 puts $report [format "%-28s %12s" "connected ports buffered" "$buffered_count of $port_count"]
-foreach corner {slow fast} {
-  puts $report [format "%-28s %12.1f ps" "worst setup slack $corner" [worst_slack -max -scene $corner]]
-  puts $report [format "%-28s %12.1f ps" "total negative slack $corner" [total_negative_slack -max -scene $corner]]
-  puts $report [format "%-28s %12.1f ps" "worst hold slack $corner" [worst_slack -min -scene $corner]]
-}
 puts $report [format "%-28s %12d" "pins over slew limit" [with_test_mode_free {sta::max_slew_violation_count}]]
 puts $report [format "%-28s %12d" "pins over load limit" [with_test_mode_free {sta::max_capacitance_violation_count}]]
 if {[llength $unbuffered]} {

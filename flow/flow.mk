@@ -128,12 +128,23 @@ $(FLOW)/5_route/5_3_hold_eco.odb: $(FLOW)/5_route/hold_eco.sha
 	@grep -v '^ ' $(@D)/hold_eco.rpt
 	@sed -n '/^after the hold rounds/,$$p' $(@D)/sram_taps.rpt
 
-# Fill, final database, extraction and final timing
-$(FLOW)/6_final/final.sha: $(FLOW)/5_route/5_3_hold_eco.odb $(CLOSING_TCL) flow/final.tcl FORCE
+# Fill, final database and extraction, then the final timing of each corner
+# in a session of its own
+FINAL_TCL := $(CLOSING_TCL) flow/final.tcl flow/final_timing.tcl
+
+define final_timing
+	for corner in slow fast; do \
+	  $(1) CORNER=$$corner $(PNR) flow/final_timing.tcl > $(@D)/timing_$${corner}_log.txt 2>&1 \
+	    || { tail -20 $(@D)/timing_$${corner}_log.txt; exit 1; }; \
+	done
+endef
+
+$(FLOW)/6_final/final.sha: $(FLOW)/5_route/5_3_hold_eco.odb $(FINAL_TCL) FORCE
 	$(call write_stamp)
 
 $(FLOW)/6_final/iriomote_mmu.odb: $(FLOW)/6_final/final.sha
 	$(STAGE_ENV) $(PNR) flow/final.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@$(call final_timing,$(STAGE_ENV))
 	@cat $(@D)/final.rpt
 
 $(FLOW)/6_final/iriomote_mmu.def $(FLOW)/6_final/iriomote_mmu.v $(FLOW)/6_final/iriomote_mmu.spef: $(FLOW)/6_final/iriomote_mmu.odb

@@ -11,7 +11,11 @@ source flow/sram_clock_wires.tcl
 source flow/netlist_queries.tcl
 source flow/sram_taps.tcl
 
-load_closing_stage 5_route/5_2_detail_route 1
+read_corner_views
+read_db $flow_dir/5_route/5_2_detail_route.odb
+file mkdir $flow_dir/5_route
+extract_corners $flow_dir/5_route/hold_eco.spef
+read_layout_constraints 1
 
 set block [ord::get_db_block]
 
@@ -28,7 +32,6 @@ suppress_message GRT 1347
 # round confirms it.
 set eco_rounds 3
 
-file mkdir $flow_dir/5_route
 set eco_report [open $flow_dir/5_route/hold_eco.rpt w]
 
 # ----------------------------------------------------------------------------
@@ -36,12 +39,8 @@ set eco_report [open $flow_dir/5_route/hold_eco.rpt w]
 # ----------------------------------------------------------------------------
 
 proc extract_and_read {} {
-  global platform flow_dir
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-  write_spef $flow_dir/5_route/hold_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/5_route/hold_eco.spef
-  }
+  global flow_dir
+  extract_corners $flow_dir/5_route/hold_eco.spef
 }
 
 # The instance pins of every net, to find the nets that the edits touched
@@ -141,7 +140,9 @@ puts $tap_report "SRAM lead at FF and SS on the flow's extraction, tuning window
 set trial_report [open $flow_dir/5_route/sram_tap_trials.rpt w]
 puts $trial_report [format "%-38s %-26s %5s %-20s %-20s %7s %7s" SRAM "tree net" depth driver front "FF ps" "SS ps"]
 for {set round 1} {$round <= $sram_tap_rounds + 1} {incr round} {
-  extract_and_read
+  if {$round > 1} {
+    extract_and_read
+  }
   lassign [choose_sram_taps] extracted choices lines trials
   puts $tap_report "round $round"
   foreach line $lines {

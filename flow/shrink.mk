@@ -12,13 +12,6 @@ SHRINK_FINAL   := $(SHRINK)/6_final/iriomote_mmu
 # The base's stage scripts run on the shrink's own folder
 SHRINK_ENV := FLOW_DIR=$(SHRINK) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW)
 
-# The stages after detailed routing read the layout constraints over their
-# database's extraction, so that the port budgets count from the register
-# nearest the extracted mean clock arrival, as in sign-off
-SHRINK_SDC    := flow/shrink/extracted.sdc
-SHRINK_ROUTED := FLOW_DIR=$(SHRINK) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SHRINK_SDC) \
-                 SDC_LAYOUT=$(SDC_FLOW)
-
 .PHONY: shrink check-shrink check-shrink-bad signoff-shrink
 
 # ----------------------------------------------------------------------------
@@ -43,33 +36,23 @@ $(SHRINK)/5_route/5_2_detail_route.odb: $(SHRINK)/5_route/detail_route.sha
 	$(SHRINK_ENV) $(PNR) flow/detail_route.tcl > $(@D)/5_2_log.txt 2>&1 || { tail -20 $(@D)/5_2_log.txt; exit 1; }
 	@grep "antenna violations" $(@D)/5_2_log.txt
 
-# Extraction of the detailed routes, which the hold ECO reads ahead of its
-# constraints. The ECO writes its own of the final routes.
-$(SHRINK)/5_route/5_2_detail_route.spef: $(SHRINK)/5_route/5_2_detail_route.odb flow/shrink/extract.tcl
-	$(SHRINK_ENV) $(PNR) flow/shrink/extract.tcl > $(@D)/5_2_extract_log.txt 2>&1 \
-	  || { tail -20 $(@D)/5_2_extract_log.txt; exit 1; }
-
-$(SHRINK)/5_route/hold_eco.spef: $(SHRINK)/5_route/5_3_hold_eco.odb
-
 # SRAM taps, hold and slew on the shrink's extraction, as on the base
 $(SHRINK)/5_route/hold_eco.sha: $(SHRINK)/5_route/5_2_detail_route.odb $(CLOSING_TCL) flow/closing_settings.tcl \
                                  flow/hold_padding.tcl flow/sram_clock_wires.tcl flow/netlist_queries.tcl flow/sram_taps.tcl \
-                                 flow/hold_eco.tcl $(SHRINK_SDC) $(SHRINK)/5_route/5_2_detail_route.spef FORCE
+                                 flow/hold_eco.tcl FORCE
 	$(call write_stamp)
 
 $(SHRINK)/5_route/5_3_hold_eco.odb: $(SHRINK)/5_route/hold_eco.sha
-	$(SHRINK_ROUTED) ROUTED_SPEF=$(SHRINK)/5_route/5_2_detail_route.spef $(PNR) flow/hold_eco.tcl \
-	  > $(@D)/5_3_log.txt 2>&1 || { tail -20 $(@D)/5_3_log.txt; exit 1; }
+	$(SHRINK_ENV) $(PNR) flow/hold_eco.tcl > $(@D)/5_3_log.txt 2>&1 || { tail -20 $(@D)/5_3_log.txt; exit 1; }
 	@grep -v '^ ' $(@D)/hold_eco.rpt
 	@sed -n '/^after the hold rounds/,$$p' $(@D)/sram_taps.rpt
 
-$(SHRINK)/6_final/final.sha: $(SHRINK)/5_route/5_3_hold_eco.odb $(CLOSING_TCL) flow/final.tcl $(SHRINK_SDC) \
-                             $(SHRINK)/5_route/hold_eco.spef FORCE
+$(SHRINK)/6_final/final.sha: $(SHRINK)/5_route/5_3_hold_eco.odb $(FINAL_TCL) FORCE
 	$(call write_stamp)
 
 $(SHRINK_FINAL).odb: $(SHRINK)/6_final/final.sha
-	$(SHRINK_ROUTED) ROUTED_SPEF=$(SHRINK)/5_route/hold_eco.spef $(PNR) flow/final.tcl \
-	  > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	$(SHRINK_ENV) $(PNR) flow/final.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@$(call final_timing,$(SHRINK_ENV))
 	@cat $(@D)/final.rpt
 
 $(SHRINK_FINAL).def $(SHRINK_FINAL).v $(SHRINK_FINAL).spef: $(SHRINK_FINAL).odb
