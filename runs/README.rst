@@ -104,6 +104,10 @@ final-8f77597          sign-off, shrink     +86.1     0          +8.1       n/a 
 final-8f77597          sign-off, grade      +45.5     0          +4.8       167       0      9,059
 release-8f77597        release, three       +86.1     0          +8.3       n/a       0      9,047
 drc-seeds-8f77597      DRC, three designs   n/a       n/a        n/a        n/a       0      n/a
+slack-before-c2f3ca8   slack, base          +86.1     0          +8.3       n/a       n/a    9,047
+slack-f7fd535          slack, base          +85.8     0          +7.1       n/a       n/a    9,045
+slack-f7fd535          slack, shrink        +86.1     0          +8.1       n/a       n/a    9,047
+slack-f7fd535          slack, grade         +44.4     0          +7.9       n/a       n/a    9,064
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -275,6 +279,12 @@ recorded the same figures for the base and the grade as ``final-efa17c2``
 to the last digit of the record. The build folders of all three runs are
 lost with their machines; the committed record holds their figures.
 
+``slack-before-c2f3ca8`` is the sign-off command's slack check alone on a
+copy of release 1.2's build of the base. ``slack-f7fd535`` rebuilt the
+three designs from the hold ECO on, on release 1.2's detailed routes, with
+commit ``f7fd535``, and judged each with the slack check alone. Their rows
+give the sign-off figures and the final reports' cell area.
+
 2 Records
 =========
 
@@ -328,3 +338,6 @@ The runs are described in these records:
   model case C8, mutant 20, the replay bound in every run and the grade's
   power and drop, runs ``bench-f34f015``, ``replay-f34f015`` and
   ``grade-power-64f1dd9``.
+- ``flow_signoff_slack.rst``: the flow's final slack against the sign-off
+  command's, with the extraction read before the constraints and one
+  corner a session, runs ``slack-before-c2f3ca8`` and ``slack-f7fd535``.
