@@ -13,7 +13,14 @@ load_closing_stage 4_cts/$design 1
 
 # Signals on M2 to M7 and clocks on M4 to M7 (set_layout_rules). M1 holds
 # only the cells' own pins and the rails, and nothing is routed above M7.
-set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+#
+# The router holds back a quarter of M2 and M3, where the cells' pins are
+# reached, and a tenth of M4 to M7. With a quarter on every layer, 70 edges
+# of the north band stayed one or two tracks over, all with free tracks,
+# most at the M5 strap columns, whose via stacks from M2 already take M4
+# tracks, and the detailed router routed the band clean.
+set_global_routing_layer_adjustment M2-M3 $routing_adjustment
+set_global_routing_layer_adjustment M4-$top_routing_layer $upper_routing_adjustment
 
 # The north band below the walk-cache SRAMs was still shedding overflow
 # after the default 50 rounds, by about a tenth between reports, so the

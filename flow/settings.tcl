@@ -32,12 +32,14 @@ set pin_layer_hor        M4
 set pin_layer_ver        M5
 
 # Routing
-# A quarter of the tracks is held back for the detailed router, in the
-# placer's own routes as in global routing.
+# A quarter of the tracks is held back for the detailed router in the
+# placer's own routes. Global routing holds back a quarter of M2 and M3 and
+# a tenth of M4 to M7.
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set top_routing_layer    M7
 set routing_adjustment   0.25
+set upper_routing_adjustment 0.10
 
 # Power grid
 set rail_width           0.018

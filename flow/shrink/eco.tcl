@@ -335,9 +335,10 @@ foreach net [dict keys $reroute] {
 # Global routes, timing judged on them
 # ============================================================================
 
-# The settings are the base's: a quarter of the tracks is held back, and the
-# router gets the base's rounds against overflow.
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+# The settings are the base's: a quarter of M2 and M3 and a tenth of M4 to
+# M7 are held back, and the router gets the base's rounds against overflow.
+set_global_routing_layer_adjustment M2-M3 $routing_adjustment
+set_global_routing_layer_adjustment M4-$top_routing_layer $upper_routing_adjustment
 global_route \
   -congestion_iterations  500 \
   -congestion_report_file $result_dir/congestion.rpt \
