@@ -128,14 +128,17 @@ foreach inst [$block getInsts] {
 }
 
 set group_regions {}
+set group_votes {}
 dict for {group place} $centres {
   lassign $place x y
   if {$y < $tlb_top} {
     dict set group_regions $group "south channel"
+    dict set group_votes $group 0
     continue
   }
   if {$x > $east_edge} {
     dict set group_regions $group east
+    dict set group_votes $group 0
     continue
   }
   set votes {}
@@ -154,6 +157,7 @@ dict for {group place} $centres {
     }
   }
   dict set group_regions $group $best
+  dict set group_votes $group $best_votes
 }
 
 # ============================================================================
@@ -223,21 +227,37 @@ proc nets_around {place} {
   return $found
 }
 
+# The nearest net of the group's own unit, else the nearest of any
 proc best_splice {group} {
-  global centres
+  global centres group_regions region_units
   set place [dict get $centres $group]
+  set units {}
+  foreach {unit region} $region_units {
+    if {$region eq [dict get $group_regions $group]} {
+      lappend units $unit
+    }
+  }
   set best ""
   foreach net [nets_around $place] {
     set candidate [splice_candidate $net $place]
     if {$candidate eq ""} {
       continue
     }
-    set spread 0.0
+    set score 0.0
     foreach iterm [list [lindex $candidate 0] {*}[lindex $candidate 1]] {
-      set spread [expr {$spread + [distance $place [centre [$iterm getInst]]]}]
+      set score [expr {$score + [distance $place [centre [$iterm getInst]]]}]
     }
-    if {$best eq "" || $spread < [lindex $best 0]} {
-      set best [list $spread $net {*}$candidate]
+    set own 0
+    foreach unit $units {
+      if {[string match $unit* [[[lindex $candidate 0] getInst] getName]]} {
+        set own 1
+      }
+    }
+    if {!$own} {
+      set score [expr {$score + 1000.0}]
+    }
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net {*}$candidate]
     }
   }
   return $best
@@ -247,16 +267,21 @@ proc best_splice {group} {
 # Groups of the trial
 # ============================================================================
 
-# One group in each region first, then the group farthest from those
-# already taken, until the count is reached
+# One group in each region first, the one with most cells of its unit
+# around it, then the group farthest from those already taken, until the
+# count is reached
 set chosen {}
 set splices {}
 foreach region $regions {
-  set found 0
-  foreach group [dict keys $groups] {
-    if {[dict get $group_regions $group] ne $region} {
-      continue
+  set ranked {}
+  dict for {group votes} $group_votes {
+    if {[dict get $group_regions $group] eq $region} {
+      lappend ranked [list $votes $group]
     }
+  }
+  set found 0
+  foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+    set group [lindex $entry 1]
     set splice [best_splice $group]
     if {$splice ne ""} {
       lappend chosen $group
