@@ -18,9 +18,9 @@ set_layout_rules
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Groups spliced and groups that also take the chain through every kind
+# Groups spliced, of which the two farthest apart also take the chain
+# through every kind
 set splice_count 10
-set chain_count  2
 
 # Spliced nets lie within this distance of their group, and leave these
 # slacks, in ps, since the inverter pair and its detour add delay
