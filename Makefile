@@ -24,6 +24,9 @@ all: test
 # 1.0 GHz core grade of the base, built in a folder of its own
 -include flow/grade.mk
 
+# Metal-only ECO trial on a copy of the routed base
+-include flow/trial.mk
+
 # Own checks: floorplan, SLVT share, scan shift, reset simulations, link reset,
 # walk count proof, testbench at both core periods, replay bound
 -include tools/sim.mk
