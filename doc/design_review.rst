@@ -150,7 +150,8 @@ behaviour the specification did not yet fix. The replay rule that closes the
 first point changes the architecture, so the changed plan section was
 reviewed in the same way as the plan, with only the requirements and that
 section as its input. The next table keeps the findings in the
-form of section 1. R1 to R5 are the review's findings on the changed rule.
+form of section 1. R1 to R5 are the review's findings on the changed rule,
+and P5 records the spare cells added in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +207,8 @@ form of section 1. R1 to R5 are the review's findings on the changed rule.
      - minor
      - The interface specification fixes all three (sections 4.3, 3.6 and 6.4).
      - bench runs walk_cache_sets, answer_queue and sweep_sets, which catch mutants 11, 29 and 94. Mutants 30 of 30, 20 of 20 in control logic. Bench case waiting_lookup, which holds a lookup in every port's request register across a fill while the answer queue drains, catches mutant 20 of that draw (port 5 accepting a lookup over a waiting one, number 21 in the draw of the frozen RTL), which random trials alone had caught.
+   * - P5
+     - The block had no spare cells, so a functional fix found after tapeout would need every mask again.
+     - serious
+     - Spare groups of fixed mix, tied inputs and open outputs, with clocked and chained flip-flops and a clock gate, stand within 20 um of every core site of the base, the shrink and the grade (plan, section 5.6). A metal-only ECO stage takes a list of pin edits on the routed database and routes the touched nets again.
+     - ``make check-spares`` and its broken cases in CI, the spare check among the own checks of the three final designs in ``make signoff``, and ``make trial`` with ``make signoff-trial``, a metal-only change through every spare kind on a copy of the routed base, whose verdict the run records give
