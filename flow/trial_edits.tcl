@@ -319,16 +319,72 @@ while {[llength $chosen] < $splice_count} {
 }
 
 # The chain groups are the pair that lies farthest apart
+# The chain reads a net of its own group's clock domain, driven near the
+# group, so that the flip-flop's D and the clock gate's ENA stay within one
+# clock and no crossing is added. The two groups farthest apart among those
+# with such a net take the chains.
+proc chain_read_net {group} {
+  global centres splices chain_reserve
+  set place [dict get $centres $group]
+  set clock [clock_names [get_property [get_pins ${group}_dff_0/CLK] clocks]]
+  set best ""
+  foreach net [nets_around $place] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]
+        || [lindex [dict get $splices $group] 1] eq $net} {
+      continue
+    }
+    set pin [get_pins [pin_name $driver]]
+    if {[get_property $pin is_clock] || [clock_names [get_property $pin clock_domains]] ne $clock} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $chain_reserve} {
+      continue
+    }
+    set gap [distance $place [centre $inst]]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $net]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  list [[lindex $best 1] getName] $clock
+}
+
+set chain_sources {}
+foreach group $chosen {
+  set source [chain_read_net $group]
+  if {[llength $source]} {
+    dict set chain_sources $group $source
+  }
+}
 set chain_groups {}
 set widest -1
-foreach first $chosen {
-  foreach second $chosen {
+foreach first [dict keys $chain_sources] {
+  foreach second [dict keys $chain_sources] {
     set gap [distance [dict get $centres $first] [dict get $centres $second]]
     if {$gap > $widest} {
       set widest $gap
       set chain_groups [list $first $second]
     }
   }
+}
+if {[llength [lsort -unique $chain_groups]] < 2} {
+  error "fewer than two spliced groups have a net of their clock for a chain"
 }
 
 # ============================================================================
@@ -371,47 +427,10 @@ foreach group $chosen {
     $x $y $net_name [llength $loads] $setup $hold]
 }
 
-# The chain reads a net of its own group's clock domain, driven near the
-# group, so that the flip-flop's D and the clock gate's ENA stay within one
-# clock and no crossing is added
 puts $report ""
 puts $report [format "%-10s %-14s %-44s %s" "chain" region "read net" clock]
 foreach group $chain_groups {
-  set place [dict get $centres $group]
-  set clock [clock_names [get_property [get_pins ${group}_dff_0/CLK] clocks]]
-  set best ""
-  foreach net [nets_around $place] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    set inst [$driver getInst]
-    if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]
-        || [lindex [dict get $splices $group] 1] eq $net} {
-      continue
-    }
-    set pin [get_pins [pin_name $driver]]
-    if {[get_property $pin is_clock] || [clock_names [get_property $pin clock_domains]] ne $clock} {
-      continue
-    }
-    set setup [get_property $pin slack_max]
-    if {$setup eq "" || $setup < $chain_reserve} {
-      continue
-    }
-    set gap [distance $place [centre $inst]]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $net]
-    }
-  }
-  if {$best eq ""} {
-    error "no net of $clock near $group for the chain"
-  }
-  set read_net [[lindex $best 1] getName]
+  lassign [dict get $chain_sources $group] read_net clock
   edit "# $group: chain from $read_net through every other kind into dff_0/D and icg/ENA"
   set input $read_net
   set step 0
