@@ -300,9 +300,10 @@ fakeram_256x64     2      1.2 mW        2.58 to 2.60 mW    5.2 mW
 ======
 
 The block has 16 scan chains, stitched in layout, the same in both revisions.
-Chains 0 to 14 shift on ``clk_core`` and hold 809 or 810 flip-flops each, and
-chain 15 shifts on ``clk_noc`` and holds 284 (scan report of the placement
-stage). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. In shift,
+Chains 0 to 14 shift on ``clk_core`` and hold 821 or 822 flip-flops each, and
+chain 15 shifts on ``clk_noc`` and holds 288, the spare flip-flops of
+section 11 among them (scan report of the placement stage, run
+``final-da90ba7``). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. In shift,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
 ``scan_en`` also enables every clock gate, so the chip must drive it as a scan
 signal with the 30% budget. In functional operation the chip ties
@@ -449,3 +450,28 @@ models are timed at its own period, and the SDC of its views sets
 ``clk_core`` to 1.000 ns. The grade's power is measured on the bench's
 workload at 1.000 ns: 39.53 mW at TT, of which 28.61 mW is the SRAMs' at
 their Liberty power, with a static drop of 0.89% on VDD and 0.59% on VSS.
+
+11 Spare cells
+==============
+
+The base, the shrink and the grade carry 92 groups of spare cells for
+metal-only fixes, each with the mix of the plan (section 5.6): two
+``INVx2``, a ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2`` and
+``XNOR2x2`` in LVT, two RVT ``SDFHx1`` scan flip-flops and an LVT ``ICGx1``
+clock gate, with three ``TIELOx1`` cells that tie their inputs low. The
+groups are named ``spare_gNN`` and their cells ``spare_gNN_KIND``, so a fix
+can select them by pattern. They stand in the TLB channels, along the
+south edge, in the north band and in the east strip, with every core site
+within 20 um of each kind. The placement report
+(``build/flow/3_place/spares.rpt``) gives each group's place and clock.
+90 groups are clocked by ``clk_core`` and the two beside the AXI logic by
+``clk_noc``. The spare flip-flops are in the scan chains of section 7, and
+every spare's output is open or, for the flip-flops, on its chain.
+
+The GDS, the netlist and the SPEF of every revision's views hold the spares
+as placed cells, and the spare check of the final designs
+(``make signoff``) finds every group complete, fixed, tied and in place.
+In the shrink the east strip's groups were moved west with the strip's
+other cells. A metal-only fix of the block changes its GDS, netlist and
+SPEF and leaves its cells, pins and outline where they are.
