@@ -212,6 +212,15 @@ image: $(FLOW)/3_place/iriomote_mmu.png $(FLOW)/6_final/iriomote_mmu.png
 $(FLOW)/3_place/iriomote_mmu.png $(FLOW)/6_final/iriomote_mmu.png: %.png: %.def flow/image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ $(OPENROAD) flow/image.tcl > $(@D)/image_log.txt 2>&1
 
+# Picture of the spare cell groups of the routed design
+.PHONY: spare-image
+spare-image: $(FLOW)/6_final/iriomote_mmu_spares.png
+
+$(FLOW)/6_final/iriomote_mmu_spares.png: $(FLOW)/6_final/iriomote_mmu.def flow/spare_image.py
+	klayout -zz -r flow/spare_image.py -rd platform=$(PLATFORM_DIR) -rd def_file=$< -rd png_file=$@ \
+	  > $(@D)/spare_image_log.txt 2>&1 || { tail -20 $(@D)/spare_image_log.txt; exit 1; }
+	@tail -1 $(@D)/spare_image_log.txt
+
 # ----------------------------------------------------------------------------
 # CI flow: synthesis to placement, its checks, equivalence, early sign-off
 # ----------------------------------------------------------------------------
