@@ -474,11 +474,17 @@ foreach {domain inst} $spare_flops {
 }
 
 # A fixed cell may not stand under a placement blockage, even a partial one,
-# so the strip's density blockages are cut around its groups.
+# so the strip's density blockages are cut around its groups. Fill stops at
+# a blockage too, which left each strip group a well island without a tap,
+# so the cut runs on from the group to the end caps at the east edge, whose
+# wells the fill then joins.
 set cut_blockages 0
 foreach place $group_places {
   lassign $place group_x0 group_y0
   set group_x1 [expr {$group_x0 + $group_width}]
+  if {$group_x0 >= $strip_edge} {
+    set group_x1 [[$block getDieArea] xMax]
+  }
   set group_y1 [expr {$group_y0 + 2 * $spare_row_h}]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
