@@ -47,14 +47,14 @@ in ps, at the global-route stage's report).
 Run        Change                                                 Overflow  Setup   Hold
 =========  =====================================================  ========  ======  =====
 release    none                                                   71        +11.1   -4.8
-A1         placer's capacity cut by 0.2 on M2, M4, M6 over the    166       +11.1   -5.2
+grt-A1     placer's capacity cut by 0.2 on M2, M4, M6 over the    166       +11.1   -5.2
            middle window
-A2         the same cut over the whole band                       120       +18.7   -3.4
-B28        density capped at 28% over the middle window           86        +7.4    -7.5
-B33        density capped at 33% (the window emptied, every net   445       +5.2    -4.0
+grt-A2     the same cut over the whole band                       120       +18.7   -3.4
+grt-B28    density capped at 28% over the middle window           86        +7.4    -7.5
+grt-B33    density capped at 33% (the window emptied, every net   445       +5.2    -4.0
            passing through it)
-S2, S3     release settings, placer seed 2 and 3                  9, 139    +6.8    +0.2
-T1, T3     routability target 0.60, seed 1 and 3                  41, 86    +14.2   -4.2
+grt-S2/S3  release settings, placer seed 2 and 3                  9, 139    +6.8    +0.2
+grt-T1/T3  routability target 0.60, seed 1 and 3                  41, 86    +14.2   -4.2
 =========  =====================================================  ========  ======  =====
 
 Placement draws alone spread the overflow from 9 to 139 tracks, so no
@@ -74,20 +74,24 @@ placer keeps its uniform quarter, so placement is unchanged. The next table
 gives the first global route on the clock-tree database of a base and a
 grade with spare cells (63 groups), in tracks.
 
-=================================================  ======  ======
-Router's reserve                                   Base    Grade
-=================================================  ======  ======
-0.25 on M2 to M7 (release 1.2)                     70      n/a
-0.25 on M2 to M4, 0.15 on M5 to M7                 37      n/a
-0.25 on M2 and M3, 0.15 on M4 to M7                7       43
-0.25 on M2 and M3, 0.10 on M4 to M7                1       1
-=================================================  ======  ======
+======================  =================================================  ======  ======
+Run                     Router's reserve                                   Base    Grade
+======================  =================================================  ======  ======
+gr-reserve-025          0.25 on M2 to M7 (release 1.2)                     70      n/a
+gr-reserve-015-m5       0.25 on M2 to M4, 0.15 on M5 to M7                 37      n/a
+gr-reserve-015          0.25 on M2 and M3, 0.15 on M4 to M7                7       43
+gr-reserve-010          0.25 on M2 and M3, 0.10 on M4 to M7                1       1
+gr-reserve-005-m6       0.25 on M2 and M3, 0.10 on M4, M5, 0.05 on M6, M7  1       1
+gr-reserve-020-m2       0.20 on M2 and M3, 0.10 on M4, M5, 0.05 on M6, M7  1       1
+======================  =================================================  ======  ======
 
-A band-only reserve (``set_global_routing_region_adjustment``) was tried
-too, but the region's share is taken on top of the layer's, and the first
-routes overflowed by half again. With 0.10 on M4 to M7, the whole
-global-route stage (route, repair, two more routes) ended with one edge one
-track over on each design, the detailed route of the base had no violation,
+Lowering the reserve further, on M6 and M7 or on M2 and M3 too, left the
+same single track. A band-only reserve (``set_global_routing_region_adjustment``,
+run ``gr-band-010``) was tried too, but the region's share is taken on top
+of the layer's, and the first routes overflowed by half again, so it was
+stopped. With 0.10 on M4 to M7, the whole
+global-route stage (route, repair, two more routes, run
+``gr-reserve-010-stage``) ended with one edge one track over on each design, the detailed route of the base had no violation,
 and setup at the stage's report was +17.5 ps (base) and +6.9 ps (grade).
 
 4 Release runs

@@ -1,0 +1,69 @@
+.. ==========================================================================
+.. spare_cells.rst : spare cell groups of release 1.3
+.. ==========================================================================
+
+===========
+Spare cells
+===========
+
+1 Groups
+========
+
+Release 1.3 adds spare cell groups to the layout (plan, section 5.6). In
+runs ``final-da90ba7`` and ``final-34d2d7a`` the scan stitch placed the
+same 92 groups on the base: 63 on
+the 34 x 17 um lattice and 29 more where sites lay beyond 19.8 um of some
+kind, most of them along the top and bottom edges, in the TLB channels and
+in the east strip, which the base must cover too. The placement report
+reads:
+
+.. code-block:: text
+
+   groups                                             92
+   of them on the lattice                             63
+   spare area                                      233.4 um2
+   strip blockages cut around groups                  12
+   reach of every kind from every site             19.80 um
+
+Each group holds 19 cells of 2.54 um2, 1,748 cells in all. Two groups,
+``spare_g21`` and ``spare_g22`` beside the AXI logic, have 189 and 238 of the
+NoC side's flip-flops within reach against 368 and 104 of the core's, and
+are clocked by ``clk_noc``. The other 90 are clocked by ``clk_core``. The
+184 spare flip-flops lengthen the 15 core chains from 809 or 810 to 821 or
+822 flip-flops and the NoC chain from 284 to 288.
+
+2 Findings on the way
+=====================
+
+Five faults of the first builds were found by the checks and mended before
+the release run.
+
+- A fixed cell may not stand under a placement blockage, even a partial
+  one, and legal placement stopped (DPL-0033) on 95 spares in the strip.
+  The strip's density blockages are now cut around its groups.
+- With dont_touch on the clock gate, the clock-tree stage stopped
+  (ODB-0370) when it rebuilt the ``scan_en`` tree through the gate's SE.
+  The clock gate, like the flip-flops, carries no dont_touch.
+- Each tie net first had its tie cell's name. Extraction wrote the net's
+  nodes under that name, read back as pins of the cell, so the grade's
+  timing views found no parasitics on 2,268 spare pins, and the netlist
+  reader of sign-off's equivalence and frozen checks stopped on the trial
+  (a net and a cell of one name). The nets are now ``spare_gNN_tie_K_low``.
+- The first pattern left the whole top band uncovered, since the hole
+  search kept one row segment a row. The spare check on the placed DEF
+  found sites 42.8 um from the nearest inverter. The search now takes every
+  segment and measures each kind exactly, row by row.
+- Fill stops at a placement blockage too, so each group in the strip stood
+  as a well island with no tap. The sign-off command's well check failed
+  the base of run ``final-da90ba7`` on 17 n-wells at the strip's groups:
+
+  .. code-block:: text
+
+     FAIL  lvs          6 of 7 items passed, 647 s
+             fail wells: 17 n-wells reach no tap (fill every row): 297.513,93.2175 um,
+             303.291,73.2375 um, 297.513,93.6225 um, 302.157,92.0025 um, ...
+
+  The strip's blockage is now cut from each strip group to the east edge,
+  so the fill joins the group's wells to the end caps there. That run's
+  base was stopped, and the release run ``final-34d2d7a`` started again
+  from an empty folder.
