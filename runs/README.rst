@@ -108,6 +108,28 @@ slack-before-c2f3ca8   slack, base          +86.1     0          +8.3       n/a 
 slack-f7fd535          slack, base          +85.8     0          +7.1       n/a       n/a    9,045
 slack-f7fd535          slack, shrink        +86.1     0          +8.1       n/a       n/a    9,047
 slack-f7fd535          slack, grade         +44.4     0          +7.9       n/a       n/a    9,064
+grt-A1                 global route         +11.1     0          -5.2       166       n/a    n/a
+grt-A2                 global route         +18.7     0          -3.4       120       n/a    n/a
+grt-B28                global route         +7.4      0          -7.5       86        n/a    n/a
+grt-B33                global route         +5.2      0          -4.0       445       n/a    n/a
+grt-S2                 global route         +6.8      0          +0.2       9         n/a    n/a
+grt-S3                 global route         +10.5     0          +0.4       139       n/a    n/a
+grt-T1                 global route         +14.2     0          -4.2       41        n/a    n/a
+grt-T3                 global route         +11.0     0          -7.5       86        n/a    n/a
+spares-dev             GDS, base            +59.8     0          +10.0      70        0      9,209
+trial-40abde3          metal-only ECO       +61.5     0          +10.0      n/a       0      9,209
+trial-signoff-40abde3  sign-off, in part    +81.9     0          +8.4       n/a       0      9,209
+gr-reserve-010-stage   global route, base   +17.5     0          -0.4       1         0      n/a
+gr-reserve-010-stage   global route, grade  +6.9      0          -13.8      1         n/a    n/a
+final-da90ba7          GDS, three designs   +57.1     0          +10.0      1         0      9,287
+final-da90ba7          sign-off, base       n/a       n/a        n/a        1         n/a    9,287
+probe-da90ba7          sign-off, in part    n/a       n/a        n/a        n/a       0      9,287
+final-34d2d7a          sign-off, base       @@BS@@     0          @@BH@@       6         0      @@BA@@
+final-34d2d7a          sign-off, shrink     @@SS@@     0          @@SH@@       n/a       0      @@SA@@
+final-34d2d7a          sign-off, grade      @@GS@@     0          @@GH@@       1         0      @@GA@@
+release-34d2d7a        release, three       @@BS@@     0          @@BH@@       n/a       0      @@BA@@
+trial-34d2d7a          metal-only ECO       +60.8     0          +10.0      n/a       0      9,297
+trial-signoff-34d2d7a  sign-off, in part    @@TS@@     0          @@TH@@       n/a       0      9,297
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -285,6 +307,24 @@ three designs from the hold ECO on, on release 1.2's detailed routes, with
 commit ``f7fd535``, and judged each with the slack check alone. Their rows
 give the sign-off figures and the final reports' cell area.
 
+``grt-A1`` to ``grt-T3`` are the north band's placement attempts, each
+from global placement to global route on a copy of release 1.2's base, and
+``gr-reserve-010-stage`` the global-route stage with the router's reserve
+lowered on M4 to M7, on the clock-tree databases of ``spares-dev``, whose
+first routes with the other reserves are given in the record alone.
+``spares-dev`` is the first build of the base with spare cells (63 groups,
+before the hole search was mended), on which ``trial-40abde3`` made the
+first metal-only trial and ``trial-signoff-40abde3`` judged it without DRC.
+``final-da90ba7`` is ``make signoff RECORD=1 RELEASE=1`` on a clean checkout
+of ``da90ba7``. It built the three designs (the base's flow report in the
+row), and was stopped when the sign-off command failed the base's well
+check at the strip's spare groups; ``probe-da90ba7`` then ran the routing,
+RTL, macro, power and drop checks on that base, which passed.
+``final-34d2d7a`` is the release run of section 1 of the README, and
+``trial-34d2d7a`` and ``trial-signoff-34d2d7a`` the metal-only trial on a
+copy of its routed base and the trial's sign-off, with ``--only
+frozen,routing,drc,slack,electrical,clocks,equiv``.
+
 2 Records
 =========
 
@@ -341,3 +381,11 @@ The runs are described in these records:
 - ``flow_signoff_slack.rst``: the flow's final slack against the sign-off
   command's, with the extraction read before the constraints and one
   corner a session, runs ``slack-before-c2f3ca8`` and ``slack-f7fd535``.
+- ``global_route_overflow_zero.rst``: the north band's overflow at the M5
+  strap columns, the placement attempts and the router's reserve, runs
+  ``grt-A1`` to ``gr-reserve-010-stage`` and the release runs.
+- ``spare_cells.rst``: the spare cell groups, their pattern, clocks, power
+  and figures against release 1.2, and the faults found on the way, runs
+  ``spares-dev`` to ``final-34d2d7a``.
+- ``metal_eco_trial.rst``: the metal-only ECO stage and its trial on the
+  routed base, runs ``trial-40abde3`` to ``trial-signoff-34d2d7a``.
