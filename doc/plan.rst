@@ -691,7 +691,8 @@ their places against the base's placed DEF.
 
 Every flip-flop except the reset synchronizers is a scan flip-flop. The 16
 chains are stitched by placement within one clock domain, 15 on ``clk_core``
-and one on ``clk_noc``, so no lockup latch is needed. Clock gates are ASAP7
+and one on ``clk_noc``, so no lockup latch is needed. The spare flip-flops
+of section 5.6 are stitched with the rest. Clock gates are ASAP7
 ICG cells with SE on ``scan_en``. A project script shifts a pattern through
 every chain of the netlist, and a four-state simulation checks that no control
 output is unknown after each reset.
