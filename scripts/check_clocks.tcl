@@ -55,10 +55,14 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 if {![regexp {Found \d+ unannotated drivers} $annotation]} {
   lappend faults "parasitic annotation report not understood"
 }
+# An open output, such as a spare clock gate's, has no net to annotate.
 set bare_clock_nets 0
 foreach line [split $annotation \n] {
   if {[regexp {^\s+(\S+)\s*$} $line -> driver]} {
     set pin [get_pins -quiet $driver]
+    if {[llength $pin] && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      continue
+    }
     if {$driver in $clocks || ([llength $pin] && [sta::is_clock $pin])} {
       incr bare_clock_nets
     }
