@@ -91,6 +91,7 @@ $(SHRINK_FINAL).png: $(SHRINK_FINAL).def flow/image.tcl
 check-shrink: FINAL_FLOW    = $(SHRINK)
 check-shrink: FINAL_DEF     = $(SHRINK_FINAL).def
 check-shrink: FINAL_NETLIST = $(SHRINK_FINAL).v
+check-shrink: FINAL_SPEF    = $(SHRINK_FINAL).spef
 check-shrink: FINAL_CHECKS  = $(CHECKS)/shrink
 check-shrink: export CHECK_BASE_DEF = $(SHRINK_BASE)
 
