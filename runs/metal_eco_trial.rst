@@ -149,7 +149,33 @@ worst hold slack at FF, start and end       +10.0 ps, +10.0 ps
 4 Sign-off
 ==========
 
-@@TRIALSIGNOFF@@
+Run ``trial-signoff-34d2d7a`` judged the trial of run ``trial-34d2d7a``
+with ``signoff run signoff/iriomote_mmu_trial.toml --only
+frozen,routing,drc,slack,electrical,clocks,equiv`` and four jobs, beside
+two sign-off runs of the release run. It took 66 minutes, and every check
+passed:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 414 s
+   PASS  equiv        6 of 6 items passed, 608 s
+   PASS  electrical   13 of 13 items passed, 1386 s
+   PASS  slack        45 of 45 items passed, 1388 s
+   PASS  routing      6 of 6 items passed, 1892 s
+   PASS  clocks       16 of 16 items passed, 3262 s
+   PASS  drc          3 of 3 items passed, 3917 s
+   SIGNOFF PARTIAL iriomote_mmu_trial (not signed off): 7 passed; not run: ...
+
+The frozen check found no cell added, removed, moved or resized against the
+base's routed DEF, with its layers, pins and outline kept. The netlist is
+equivalent to the release's synthesized netlist with scan held off.
+Routing found no marker, open or short (613,618 um of wire, 110 um more
+than the base), and setup at SS (+81.1 ps) and hold at FF (+7.5 ps) equal
+the base's in sign-off, since no spliced path is the worst. The DRC deck
+ran on 81 of the die's 403 windows and found no marker in the rules that
+it judges, and 39,876 in the 13 rules that stock blocks break too (39,878
+on the base). The verdict is PARTIAL because ``--only`` leaves the other
+checks out, as the trial asks.
 
 5 Open
 ======

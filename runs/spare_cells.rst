@@ -32,7 +32,27 @@ are clocked by ``clk_noc``. The other 90 are clocked by ``clk_core``. The
 184 spare flip-flops lengthen the 15 core chains from 809 or 810 to 821 or
 822 flip-flops and the NoC chain from 284 to 288.
 
-2 Findings on the way
+2 Power
+=======
+
+``make spare-power`` timed the spares of the release's base (run
+``final-34d2d7a``) at TT with its extraction and the functional
+constraints. Their inputs are tied and their outputs open, so only the
+clock pins of the flip-flops and clock gates switch. The report reads:
+
+.. code-block:: text
+
+   kind      cells  internal uW switching uW   leakage uW     total uW
+   dff         184      222.210       10.713        0.049      232.973
+   icg          92       57.867        0.000        0.279       58.146
+   inv         184        0.000        0.000        0.192        0.192
+   ...
+   all                  280.077       10.713        1.814      292.604
+
+The spares draw 0.29 mW, 0.8% of the base's 36.49 mW on the workload, 99%
+of it in the clock pins. The sign-off command's power figures include it.
+
+3 Findings on the way
 =====================
 
 Five faults of the first builds were found by the checks and mended before
