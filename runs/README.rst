@@ -126,7 +126,7 @@ final-da90ba7          sign-off, base       n/a       n/a        n/a        1   
 probe-da90ba7          sign-off, in part    n/a       n/a        n/a        n/a       0      9,287
 final-34d2d7a          sign-off, base       +81.1     0          +7.5       6         0      9,297
 final-34d2d7a          sign-off, shrink     +80.4     0          +8.4       n/a       0      9,300
-final-34d2d7a          sign-off, grade      @@GS@@    0          @@GH@@     1         0      @@GA@@
+final-34d2d7a          sign-off, grade      +50.3     0          +6.6       1         0      9,307
 release-34d2d7a        release, three       +81.1     0          +7.5       n/a       0      9,297
 trial-34d2d7a          metal-only ECO       +60.8     0          +10.0      n/a       0      9,297
 trial-signoff-34d2d7a  sign-off, in part    +81.1     0          +7.5       n/a       0      9,297

@@ -118,3 +118,27 @@ shrink's ECO on the outline still pick their reference register at SS and
 FF together, and the outline ECO still times its global routes before any
 extraction, which no repair reads. The flow's hold at FF stays 2.3 ps above
 sign-off on the base, since the flow's own extraction was kept.
+
+6 Release run
+=============
+
+The release run ``final-34d2d7a`` built the three designs with spare cells
+from a clean checkout, with this change in its flow. The next table gives
+the flow's final report against the sign-off command in the functional
+mode, in ps.
+
+==========  ===============  ===============  ==========  ==========
+Design      Setup SS flow    Setup SS         Hold FF     Hold FF
+            / sign-off       gap              flow /      gap
+                                              sign-off
+==========  ===============  ===============  ==========  ==========
+Base        60.5 / 81.1      20.6             10.0 / 7.5  2.5
+Shrink      73.0 / 80.4      7.4              9.5 / 8.4   1.1
+Grade       41.5 / 50.3      8.8              8.6 / 6.6   2.0
+==========  ===============  ===============  ==========  ==========
+
+Hold at FF agrees within 2 ps on the shrink and the grade, and the base is
+2.5 ps apart, the flow above sign-off, as in section 4, where the same
+kind of gap on the base was traced to the flow's extraction. Setup at SS
+stays 7 to 21 ps below sign-off for the reasons of section 4. The
+remaining gaps were not traced again on this run's paths.
