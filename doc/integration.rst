@@ -465,8 +465,10 @@ can select them by pattern. They stand in the TLB channels, along the
 south edge, in the north band and in the east strip, with every core site
 within 20 um of each kind. The placement report
 (``build/flow/3_place/spares.rpt``) gives each group's place and clock.
-90 groups are clocked by ``clk_core`` and the two beside the AXI logic by
-``clk_noc``. The spare flip-flops are in the scan chains of section 7, and
+In the base and the shrink, 90 groups are clocked by ``clk_core`` and the
+two beside the AXI logic by ``clk_noc``. The grade, placed in a build of
+its own, has its groups at the same places, and one of them beside its AXI
+logic on ``clk_noc``. The spare flip-flops are in the scan chains of section 7, and
 every spare's output is open or, for the flip-flops, on its chain.
 
 The GDS, the netlist and the SPEF of every revision's views hold the spares
