@@ -22,14 +22,14 @@ the block can grow. It is an ECO on the routed base, whose SRAMs, north pins
 and south pins stay where they are (section 9). Both revisions carry the cell
 name ``iriomote_mmu``.
 
-Every figure of this document comes from run ``final-efa17c2``, the
-``make signoff`` of commit ``efa17c2`` (README, section 1), unless another
-run is named. The next
-table gives the size of each revision in that run. Utilization is the
-synthesized cell area (7,178.6 um2) and the SRAM area (12,640.3 um2, both
-from the shrink ECO's report) over the core area, as the design plan defines
-it (section 5.1), and the routed figure counts every cell of the final
-layout.
+Every figure of this document comes from run ``final-34d2d7a``, the clean
+``make signoff`` of commit ``34d2d7a`` for release 1.3 (README, section 1),
+unless another run is named. The next table gives the size of each revision
+in that run. Utilization is the synthesized cell area (7,178.6 um2) and the
+SRAM area (12,640.3 um2, both from the shrink ECO's report) over the core
+area, as the design plan defines it (section 5.1), and the routed figure
+counts every cell of the final layout, the 1,748 spare cells of section 11
+among them.
 
 =====================  ======================  ======================
 Figure                 Base                    Shrink
@@ -39,8 +39,8 @@ area                   38,066 um2              35,394 um2
 cells and SRAMs        19,818.9 um2            19,818.9 um2
 width over height      2.500                   2.325
 utilization            52.06%                  55.99%
-routed utilization     56.97%                  61.30%
-standard cells         54,108                  54,300
+routed utilization     57.63%                  61.99%
+standard cells         56,127                  56,177
 =====================  ======================  ======================
 
 2 Clocks
@@ -65,24 +65,27 @@ AXI port.
 The next table gives each clock's insertion delay, from its pin to the clock
 pins of the block's registers (SRAMs and clock gates left out), taken midway
 between early and late arrival. It was read by the clock report of the own
-checks from the final DEF of each design and the sign-off command's SS and
-FF parasitics in run ``final-efa17c2``. The shrink's figures lie within
-2 ps of the base's, and the grade's are in section 10. The ``clk_core``
-tree also drives the ten SRAM clock pins, whose load comes from the
-typical-only SRAM model at every corner, so its figures are estimates.
+checks, as mended after the run (README, section 1), from the base's final
+DEF of run ``final-34d2d7a`` and the sign-off command's SS and FF
+parasitics. The registers include the spare flip-flops of section 11. The
+shrink's means, read on its own final extraction, lie within 2.6 ps of the
+base's, and its earliest ``clk_core`` registers are 11.1 ps (SS) and 6.4 ps
+(FF) earlier than the base's. The grade's figures are in section 10. The
+``clk_core`` tree also drives the ten SRAM clock pins, whose load comes from
+the typical-only SRAM model at every corner, so its figures are estimates.
 
 ============ ====== ========= ======== ======== ========
 Clock        Corner Registers Minimum  Mean     Maximum
 ============ ====== ========= ======== ======== ========
-``clk_core`` SS     12,142    234.8 ps 249.6 ps 260.2 ps
-``clk_core`` FF     12,142    148.2 ps 157.7 ps 167.5 ps
-``clk_noc``  SS     288       97.8 ps  98.7 ps  99.7 ps
-``clk_noc``  FF     288       62.7 ps  63.9 ps  65.6 ps
+``clk_core`` SS     12,322    237.6 ps 252.6 ps 265.2 ps
+``clk_core`` FF     12,322    150.2 ps 161.8 ps 170.8 ps
+``clk_noc``  SS     292       94.2 ps  95.6 ps  100.7 ps
+``clk_noc``  FF     292       60.6 ps  62.2 ps  67.5 ps
 ============ ====== ========= ======== ======== ========
 
 Each SRAM is clocked from a branch net of the ``clk_core`` tree through a
-driver of its own, 30.7 to 37.1 ps ahead of the registers that drive its
-inputs at FF and 50.4 to 59.3 ps ahead at SS in the base. The chip sees
+driver of its own, 32.6 to 38.3 ps ahead of the registers that drive its
+inputs at FF and 53.2 to 62.4 ps ahead at SS in the base. The chip sees
 none of this at the block's pins.
 
 3 Resets
@@ -151,7 +154,7 @@ gives every pin's place.
 .. Generated pins, scripts/pin_table.py
 
 The tables of this section are written by ``scripts/pin_table.py`` from the
-final DEFs of run ``final-efa17c2``, ``build/flow/6_final/iriomote_mmu.def``
+final DEFs of run ``final-34d2d7a``, ``build/flow/6_final/iriomote_mmu.def``
 (base) and ``build/shrink/6_final/iriomote_mmu.def`` (shrink). Coordinates are
 pin centres in um from the lower-left corner of the die.
 
@@ -262,7 +265,7 @@ densely.
 .. Generated straps, scripts/pin_table.py
 
 The next table gives the M7 straps of each revision, read from the final DEFs
-of run ``final-efa17c2`` by ``scripts/pin_table.py``. Every strap runs the
+of run ``final-34d2d7a`` by ``scripts/pin_table.py``. Every strap runs the
 full height of the die.
 
 ========  ===  ======  =======  =======  ======  =====  ============
@@ -292,8 +295,8 @@ SRAM models and are estimates.
 ================== ====== ============= ================== =========
 SRAM               Count  Assumed each  In the analysis    Total
 ================== ====== ============= ================== =========
-fakeram_256x128    8      2.0 mW        2.58 to 2.60 mW    20.7 mW
-fakeram_256x64     2      1.2 mW        2.58 to 2.60 mW    5.2 mW
+fakeram_256x128    8      2.0 mW        2.58 to 2.59 mW    20.7 mW
+fakeram_256x64     2      1.2 mW        2.58 to 2.63 mW    5.2 mW
 ================== ====== ============= ================== =========
 
 7 Scan
@@ -302,9 +305,9 @@ fakeram_256x64     2      1.2 mW        2.58 to 2.60 mW    5.2 mW
 The block has 16 scan chains, stitched in layout, the same in both revisions.
 Chains 0 to 14 shift on ``clk_core`` and hold 821 or 822 flip-flops each, and
 chain 15 shifts on ``clk_noc`` and holds 288, the spare flip-flops of
-section 11 among them (scan report of the placement stage, run
-``final-da90ba7``). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. In shift,
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+section 11 among them (scan report of the placement stage). Each chain runs
+from ``scan_in[i]`` to ``scan_out[i]``. In shift, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz.
 ``scan_en`` also enables every clock gate, so the chip must drive it as a scan
 signal with the 30% budget. In functional operation the chip ties
 ``scan_en``, ``test_mode`` and ``scan_in`` low.
@@ -335,7 +338,7 @@ SDC          constraints of ``func`` and ``shift``       ``iriomote_mmu_func.sdc
 ============ =========================================== ===========================
 
 The next table gives the folder of each revision and the outline of its
-abstract as the read-back of the views found it in run ``final-efa17c2``.
+abstract as the read-back of the views found it in run ``final-34d2d7a``.
 
 ======== ========================== ========================
 Revision Folder                     Abstract
@@ -362,7 +365,7 @@ north and south pins. It moves the east pins west with the edge at their own
 heights, in their order, and leaves nothing in the strip that it gives up.
 The next table compares the two revisions. The figures come from the ECO's
 report, the reports of the hold ECO and the final stage of each revision, and
-the tables of sections 5 and 6, all of run ``final-efa17c2``.
+the tables of sections 5 and 6, all of run ``final-34d2d7a``.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +379,7 @@ the tables of sections 5 and 6, all of run ``final-efa17c2``.
      - 286.848 x 123.390 um
    * - east strip given up
      -
-     - 21.654 um wide, 138 rows cut, 2 placement blockages, 776 taps and end caps removed, 138 end caps added at the new row ends
+     - 21.654 um wide, 138 rows cut, 22 placement blockages, 776 taps and end caps removed, 138 end caps added at the new row ends
    * - east pins
      - 69 at x = 308.460 um
      - 69 at x = 286.806 um, same heights and order
@@ -385,13 +388,13 @@ the tables of sections 5 and 6, all of run ``final-efa17c2``.
      - unchanged
    * - cells moved
      -
-     - 44, at most 1.188 um, none of them in the strip
+     - 339, at most 44.658 um, 336 of them from the strip (228 spare cells)
    * - hold cells (delay cells of the hold ECO)
-     - 1,222 (643)
-     - 1,414 (835)
+     - 1,451 (771)
+     - 1,501 (821)
    * - nets routed again
      -
-     - 114
+     - 243, and 102 by the shrink's hold ECO
    * - M7 straps (VDD, VSS)
      - 28, 29
      - 26, 27
@@ -402,15 +405,19 @@ the tables of sections 5 and 6, all of run ``final-efa17c2``.
      - 140, 145
      - 130, 135
 
-The placer had left the strip free of logic under its partial blockage, so
-the cells moved are those that reached into the sites of the new end caps. The grid was
-built again on the new core by the base's grid script and is unchanged up to
-two M7 pitches from the new edge, so the four straps of the strip (VDD at
-288.9 and 299.7 um, VSS at 294.3 and 305.1 um) are gone. The shrink's hold ECO
-ran on its own extraction, tried another driver for the walk-cache way 0
-SRAM and went back to the base's, and added 192 delay cells
-for the 192 hold endpoints that its first extraction read under the margin
-(the worst at -3.0 ps at FF).
+The strip of the base held 12 spare groups (228 cells) and 108 other cells, 67
+of them buffers of the east ports and 9 of the clock tree, and the ECO moved
+all of them west. The three other cells moved are those that reached into the
+sites of the new end caps. The grid was built again on the new core by the
+base's grid script and is unchanged up to two M7 pitches from the new edge, so
+the four straps of the strip (VDD at 288.9 and 299.7 um, VSS at 294.3 and
+305.1 um) are gone. The shrink's hold ECO ran on its own extraction. It moved
+the clock of the port 4 TLB SRAM between two branches of the tree in turn and
+left it on another branch than the base's, through a ``BUFx4f`` placed
+elsewhere, 31.4 ps ahead of its input registers at FF. This driver is the one
+cell resized, and sign-off counts it as a 340th cell moved. It added 50 delay
+cells for the 50 hold endpoints that its first round read under the 10 ps
+margin (the worst at -7.2 ps at FF).
 
 10 The 1.0 GHz grade
 ====================
@@ -422,10 +429,10 @@ from the grade's folder (``build/grade/7_views``) or from the base's, never
 from both. Its netlist is synthesized and laid out at 1.000 ns from the same
 RTL, so its cells and wiring differ from the base's, and it is not an ECO of
 it. Its pins lie on the same edges, but the pin placer
-put 898 of the 1,022 signal pins at other places along their edge, up to
+put 898 of the 1,024 signal pins at other places along their edge, up to
 187 um from the base's, so the pin tables of section 5 hold for the base
 and the shrink alone, and the grade's abstract gives its own. The next table
-gives what differs, from run ``final-efa17c2``.
+gives what differs, from run ``final-34d2d7a``.
 
 =====================================  ======================  ======================
 Figure                                 Base                    Grade
@@ -434,22 +441,22 @@ Figure                                 Base                    Grade
 port budgets outside the block         445, 500, 610 ps        445, 500, 610 ps
 left inside for a translation port     about 540 ps            about 435 ps
 synthesized cells                      45,783                  45,687
-standard cells routed                  54,108                  54,454
-standard-cell area                     9,046.5 um2             9,059.0 um2
-routed utilization                     56.97%                  57.00%
-SLVT share                             5.64%                   6.01%
-``clk_core`` insertion, SS mean        249.6 ps                249.3 ps
-``clk_core`` insertion, FF mean        157.7 ps                154.0 ps
-worst setup slack at SS                +86.1 ps                +45.5 ps
-worst hold slack at FF                 +8.3 ps                 +4.8 ps
+standard cells routed                  56,127                  56,412
+standard-cell area                     9,296.8 um2             9,306.7 um2
+routed utilization                     57.63%                  57.65%
+SLVT share                             5.51%                   5.84%
+``clk_core`` insertion, SS mean        252.6 ps                237.8 ps
+``clk_core`` insertion, FF mean        161.8 ps                151.3 ps
+worst setup slack at SS                +81.1 ps                +50.3 ps
+worst hold slack at FF                 +7.5 ps                 +6.6 ps
 =====================================  ======================  ======================
 
 The chip clocks its own registers of each interface at the insertion delay
 of the grade's clock, as section 4 says for the base. The grade's Liberty
 models are timed at its own period, and the SDC of its views sets
 ``clk_core`` to 1.000 ns. The grade's power is measured on the bench's
-workload at 1.000 ns: 39.53 mW at TT, of which 28.61 mW is the SRAMs' at
-their Liberty power, with a static drop of 0.89% on VDD and 0.59% on VSS.
+workload at 1.000 ns: 40.10 mW at TT, of which 28.62 mW is the SRAMs' at
+their Liberty power, with a static drop of 0.96% on VDD and 0.98% on VSS.
 
 11 Spare cells
 ==============
