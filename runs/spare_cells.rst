@@ -52,7 +52,51 @@ clock pins of the flip-flops and clock gates switch. The report reads:
 The spares draw 0.29 mW, 0.8% of the base's 36.49 mW on the workload, 99%
 of it in the clock pins. The sign-off command's power figures include it.
 
-3 Findings on the way
+3 Release 1.3 against release 1.2
+=================================
+
+The next table gives each design's figures before (release 1.2, run
+``final-8f77597``) and after (run ``final-34d2d7a``). Cells, area,
+utilization, hold-repair cells and overflow are the flow's final and
+global-route reports, slack, power and drop the sign-off command's, and
+the spare figures the spare check's on each final DEF.
+
+==================================  ==================  ==================  ==================
+Figure                              Base                Shrink              Grade
+==================================  ==================  ==================  ==================
+routed cells, before                54,108              54,122              54,454
+routed cells, after                 56,127              56,177              56,412
+of them spare cells                 1,748               1,748               1,748
+standard-cell area, before (um2)    9,046.5             9,047.3             9,059.0
+standard-cell area, after (um2)     9,296.8             9,299.8             9,306.7
+routed utilization, before          56.97%              61.27%              57.00%
+routed utilization, after           57.63%              61.99%              57.65%
+setup at SS, before (ps)            +86.1               +86.1               +45.5
+setup at SS, after (ps)             +81.1               +80.4               +50.3
+hold at FF, before (ps)             +8.3                +8.1                +4.8
+hold at FF, after (ps)              +7.5                +8.4                +6.6
+hold-repair cells, before           1,222               1,236               1,166
+hold-repair cells, after            1,451               1,501               1,384
+power at TT, before (mW)            35.96               35.96               39.53
+power at TT, after (mW)             36.49               36.48               40.10
+drop VDD / VSS, before              0.53% / 0.53%       0.53% / 0.53%       0.89% / 0.59%
+drop VDD / VSS, after               0.64% / 1.44%       0.64% / 1.44%       0.96% / 0.98%
+global-route overflow, before       71                  n/a                 167
+global-route overflow, after        6                   n/a                 1
+scan chains, before                 15 x 809-810, 284   the base's          not recorded
+scan chains, after                  15 x 821-822, 288   the base's          15 x 821-822, 286
+spare area share                    2.51%               2.51%               2.51%
+farthest site from a kind (um)      19.71 (XOR2)        19.71 (XOR2)        19.71 (XOR2)
+==================================  ==================  ==================  ==================
+
+The spares add 233.4 um2 and 1,748 cells to each design and raise routed
+utilization by about 0.6 points. Hold repair added 218 to 265 cells more
+than in release 1.2, and where they stand was not traced. The shrink's cells that moved rose from 45 to 340, 228
+of them the strip's spare cells, still 0.61% of the cells against the fifth
+allowed. The worst drop on VSS rose to 1.44% at a clock buffer at a row
+end beside an SRAM halo (README, section 4.3).
+
+4 Findings on the way
 =====================
 
 Five faults of the first builds were found by the checks and mended before
