@@ -130,6 +130,7 @@ final-34d2d7a          sign-off, grade      +50.3     0          +6.6       1   
 release-34d2d7a        release, three       +81.1     0          +7.5       n/a       0      9,297
 trial-34d2d7a          metal-only ECO       +60.8     0          +10.0      n/a       0      9,297
 trial-signoff-34d2d7a  sign-off, in part    +81.1     0          +7.5       n/a       0      9,297
+clocks-34d2d7a         clock report, three  n/a       n/a        n/a        n/a       n/a    9,297
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -320,8 +321,12 @@ of ``da90ba7``. It built the three designs (the base's flow report in the
 row), and was stopped when the sign-off command failed the base's well
 check at the strip's spare groups; ``probe-da90ba7`` then ran the routing,
 RTL, macro, power and drop checks on that base, which passed.
-``final-34d2d7a`` is the release run of section 1 of the README, and
-``trial-34d2d7a`` and ``trial-signoff-34d2d7a`` the metal-only trial on a
+``final-34d2d7a`` is the release run of section 1 of the README.
+``clocks-34d2d7a`` ran the mended clock report (commits ``119716e`` and
+``53d9c00``) on that run's three final designs, with the sign-off
+command's parasitics for the base and the grade and the shrink's own
+extraction, and passed on all three. ``trial-34d2d7a``
+and ``trial-signoff-34d2d7a`` are the metal-only trial on a
 copy of its routed base and the trial's sign-off, with ``--only
 frozen,routing,drc,slack,electrical,clocks,equiv``.
 
