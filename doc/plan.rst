@@ -673,9 +673,10 @@ distance from every site to the nearest cell of each kind, and adds groups
 where a site lies beyond 19.8 um, under the 20 um that is allowed. It does
 so for the base and again for the shrink's core with the strip's groups
 left out. No group stands within a tap cell's width of the shrink's edge,
-so the shrink moves a strip group whole or not at all, and the strip's
-density blockages are cut around its groups, since a fixed cell may not
-stand under a placement blockage.
+so the shrink moves a strip group whole or not at all. The strip's density
+blockages are cut from each of its groups to the east edge, since a fixed
+cell may not stand under a placement blockage and fill stops at one, so
+that the fill joins the group's wells to the end caps there.
 
 The logic spares and tie cells carry dont_touch. The flip-flops and the
 clock gate do not, since the clock tree and the ``scan_en`` tree connect
