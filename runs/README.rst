@@ -131,6 +131,7 @@ release-34d2d7a        release, three       +81.1     0          +7.5       n/a 
 trial-34d2d7a          metal-only ECO       +60.8     0          +10.0      n/a       0      9,297
 trial-signoff-34d2d7a  sign-off, in part    +81.1     0          +7.5       n/a       0      9,297
 clocks-34d2d7a         clock report, three  n/a       n/a        n/a        n/a       n/a    9,297
+final-b76239d          sign-off, three      +81.1     0          +7.5       6         0      9,297
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -325,7 +326,11 @@ RTL, macro, power and drop checks on that base, which passed.
 ``clocks-34d2d7a`` ran the mended clock report (commits ``119716e`` and
 ``53d9c00``) on that run's three final designs, with the sign-off
 command's parasitics for the base and the grade and the shrink's own
-extraction, and passed on all three. ``trial-34d2d7a``
+extraction, and passed on all three. ``final-b76239d`` is ``make
+signoff-builds`` and then ``make signoff RECORD=1`` on a clean checkout of
+``b76239d``, with the mended report: the same final DEFs and record as
+``final-34d2d7a``, SIGNOFF PASS on all three and every own check passed.
+``trial-34d2d7a``
 and ``trial-signoff-34d2d7a`` are the metal-only trial on a
 copy of its routed base and the trial's sign-off, with ``--only
 frozen,routing,drc,slack,electrical,clocks,equiv``.
