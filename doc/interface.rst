@@ -205,8 +205,9 @@ The way is chosen as follows:
    and flips after each fill that used it.
 
 A fault result is answered and never written. The port writes a result into
-its TLB after it presents the first answer that carries it, within 32 cycles
-of that answer's handshake unless an invalidation sweep holds the TLB. Until
+its TLB once the result reaches the port, whether or not an answer that
+carries it has been presented, and within 32 cycles of that answer's
+handshake unless an invalidation sweep holds the TLB. Until
 the write the miss-queue entry stays open, so a lookup of the page accepted in
 between follows the entry and is answered as a miss with the same result. A
 lookup accepted 32 or more cycles after the answer's handshake finds the
