@@ -343,7 +343,10 @@ while any response is in it, and is never presented behind another response.
 An accepted lookup stays in the request register, and is not read at edge j,
 while the responses in the queue after edge j - 1, the lookups and replays
 read at edges j - 2 and j - 1 and the lookup itself would number more than
-four. A port never holds more than one
+four. Nor is it read at an edge whose TLB cycle a fill, the sweep, a replay or
+the gap of a waiting miss answer has claimed (the edge after the one at which
+that claim holds ``xl_req_ready`` low), and a miss answer can then enter ahead
+of it. A port never holds more than one
 accepted lookup that has not been read.
 
 Unless another cause of section 3.1 holds it low, ``xl_req_ready`` is high
