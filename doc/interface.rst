@@ -529,7 +529,11 @@ four-entry return FIFO has room for one more beat. It is low only while that
 FIFO could overflow. A response is
 an error when ``axi_rresp`` is not OKAY (2'b00) or ``axi_rlast`` is low. An
 error faults the walk, fills nothing in the walk cache and fills nothing in
-the TLB. A response whose ID has no read outstanding is taken and ignored.
+the TLB. A read is outstanding from the edge at which ``axi_arvalid`` rises
+for it until its response, and AXI forbids a response before the read's
+address handshake. A response whose ID has no read outstanding is taken and
+ignored. An ignored response never enters the FIFO, but ``axi_rready`` counts
+the beat taken at the last edge as if it did.
 
 5.3 Ordering
 ------------
