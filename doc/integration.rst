@@ -48,7 +48,9 @@ standard cells         56,127                  56,177
 
 The block takes two clocks, which are asynchronous to each other, as the next
 table shows. Every crossing between them is inside the block, through
-synchronizers, so the chip needs no phase relation between them.
+synchronizers, so the chip needs no phase relation between them. Neither
+clock period may be more than 1.4 times the other while either reset can be
+asserted, frequency changes included, because the link reset relies on it.
 
 ============ ========== ========== ====== ===========================================
 Clock        Function   Scan shift Edge   Source

@@ -723,9 +723,11 @@ pulse shorter than one period of that clock is seen, and two more flip-flops
 take both pins' synchronized resets into each clock. The link reset therefore
 changes only at an edge of its own clock. It empties both asynchronous FIFOs
 between the domains and their pointer synchronizers, and each side of the
-link stays closed for 3 cycles after its link reset ends. The next table
-gives the edges, counted in each clock from the first edge after the pin
-changes.
+link stays closed for 3 cycles after its link reset ends. Neither clock
+period may be more than 1.4 times the other while either reset can be
+asserted, frequency changes included, because the link reset relies on it.
+The next table gives the edges, counted in each clock from the first edge
+after the pin changes.
 
 =========== ==================== =================================
 Reset       Active from          Inactive from
