@@ -101,13 +101,15 @@ other clock is still seen. The chip should follow these rules:
 1. Reset the NoC router's end of the AXI link together with ``rst_noc_n``.
    The block relies on no response to a read issued before a NoC reset
    arriving after it.
-2. After ``rst_core_n`` rises, wait for ``cfg_ready``, which rises once the
+2. Either clock may stop while its own reset pin is low, after three of its
+   edges in the reset, if it runs for four edges before the pin rises.
+3. After ``rst_core_n`` rises, wait for ``cfg_ready``, which rises once the
    SRAMs have been cleared (*Iriomote-MMU interface specification*, section
    8.2). Then send SET_BASE and SET_ENABLE for each context in use. Every
    context is disabled after reset, and lookups of a disabled context fault.
-3. The cores may present requests at any time. Each port holds
+4. The cores may present requests at any time. Each port holds
    ``xl_req_ready`` low until it can accept.
-4. After a change of a context's base or page tables, send INVALIDATE of that
+5. After a change of a context's base or page tables, send INVALIDATE of that
    context and wait for ``cfg_ready`` before relying on the new tables.
 
 A core reset alone leaves the NoC side running, and the router keeps

@@ -715,7 +715,9 @@ and invalidation protocol and of the port pipeline are given in
 
 Each reset pin is asserted asynchronously and released through a two-flop
 synchronizer in its own clock. The synchronized reset is active from the
-moment the pin falls until 2 edges of its clock after the pin rises.
+moment the pin falls until 2 edges of its clock after the pin rises. Either
+clock may stop while its own reset pin is low, after three of its edges in the
+reset, if it runs for four edges before the pin rises.
 
 The link between the domains has a reset in each clock, active while either
 pin is low. Each pin also has a synchronizer in the other clock, so even a
