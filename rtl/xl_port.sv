@@ -80,6 +80,10 @@ module xl_port
 
   localparam logic [2:0] GAP_SPACING = 3'd4;
 
+  // Cycles that a miss answer waits before the port stops accepting lookups
+  // until it enters the answer queue
+  localparam logic [3:0] ANSWER_PATIENCE = 4'd12;
+
   // ==========================================================================
   // Declarations
   // ==========================================================================
@@ -166,6 +170,7 @@ module xl_port
   logic [ENTRY_W-1:0]      fill_pick;
   logic                    fill_drop;
   logic                    fill_write_now;
+  logic [ENTRY_W-1:0]      fill_last;
 
   // Miss queue
   logic [MQ_DEPTH-1:0]     mq_valid;
@@ -225,6 +230,9 @@ module xl_port
   logic                    out_enter;
   logic [ANSWER_W-1:0]     enter_data;
   logic                    out_drained;
+  logic [ENTRY_W-1:0]      answer_last;
+  logic [3:0]              answer_wait;
+  logic                    answer_overdue;
 
   // Walk request link
   logic                    walk_credit;
@@ -233,6 +241,7 @@ module xl_port
   logic                    walk_send;
   logic [ENTRY_W-1:0]      send_index;
   logic                    walk_gclk;
+  logic [ENTRY_W-1:0]      send_last;
 
   // Acceptance
   logic [COUNT_W-1:0]      out_count;
@@ -253,6 +262,16 @@ module xl_port
     for (int i = 3; i >= 0; i--) begin
       if (bits[i])
         first_set = 2'(i);
+    end
+  endfunction
+
+  // First set bit after place last, in the order last + 1, last + 2, last + 3
+  // and last, so that an entry passed over is picked before the last one again
+  function automatic logic [1:0] first_after(input logic [3:0] bits, input logic [1:0] last);
+    first_after = last;
+    for (int k = 4; k >= 1; k--) begin
+      if (bits[2'(last + 2'(k))])
+        first_after = 2'(last + 2'(k));
     end
   endfunction
 
@@ -573,8 +592,16 @@ module xl_port
     assign fill_pending[i] = mq_valid[i] & mq_leader[i] & mq_has_result[i] & !mq_filled[i];
   end
 
-  assign fill_pick = first_set(fill_pending);
+  // Fills are picked round robin over the entries, so none waits without bound
+  assign fill_pick = first_after(fill_pending, fill_last);
   assign fill_drop = !fill_busy && (fill_pending != '0) && mq_fault[fill_pick];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      fill_last <= 2'(MQ_DEPTH - 1);
+    else if (fill_start || fill_drop)
+      fill_last <= fill_pick;
+  end
 
   always_comb begin
     if (way_match[0])
@@ -828,17 +855,36 @@ module xl_port
   // ==========================================================================
 
   // An answer enters only where no hit does and nothing waits ahead of it,
-  // so it never delays a hit.
+  // so it never delays a hit. Answers are picked round robin over the
+  // entries, and one that has waited ANSWER_PATIENCE cycles holds acceptance
+  // until it enters, so that responses leaving at a slow, steady rate cannot
+  // keep the queue from draining.
   for (genvar i = 0; i < MQ_DEPTH; i++) begin : g_answer
     assign answer_ready[i] = mq_valid[i] & mq_has_result[i] & !mq_answered[i];
   end
 
   assign answer_any    = answer_ready != '0;
-  assign answer_index  = first_set(answer_ready);
+  assign answer_index  = first_after(answer_ready, answer_last);
   assign out_pop       = out_valid[0] & rsp_ready;
   assign out_drained   = !out_valid[1] & (!out_valid[0] | rsp_ready);
   assign answer_insert = answer_any & !match_out & out_drained;
   assign out_enter     = match_out | answer_insert;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_last <= 2'(MQ_DEPTH - 1);
+      answer_wait <= '0;
+    end else begin
+      if (answer_insert)
+        answer_last <= answer_index;
+      if (!answer_any || answer_insert)
+        answer_wait <= '0;
+      else if (!answer_overdue)
+        answer_wait <= answer_wait + 4'd1;
+    end
+  end
+
+  assign answer_overdue = answer_wait == ANSWER_PATIENCE;
   assign enter_data    = match_out ? {match_tag, match_fault, match_attr, match_ppn}
                                    : {mq_tag[answer_index], mq_fault[answer_index],
                                       mq_attr[answer_index], mq_ppn[answer_index]};
@@ -925,15 +971,20 @@ module xl_port
 
   assign walk_credit_now = walk_credit | walk_req_credit;
   assign walk_send       = walk_credit_now && (send_ready != '0);
-  assign send_index      = first_set(send_ready);
+  // Leaders are sent round robin over the entries, so a leader waits for at
+  // most three others of its port
+  assign send_index      = first_after(send_ready, send_last);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_req_valid <= 1'b0;
       walk_credit    <= 1'b1;
+      send_last      <= 2'(MQ_DEPTH - 1);
     end else begin
       walk_req_valid <= walk_send;
       walk_credit    <= walk_credit_now & !walk_send;
+      if (walk_send)
+        send_last <= send_index;
     end
   end
 
@@ -971,7 +1022,7 @@ module xl_port
 
   assign slot_ok     = slots_needed <= slots_free;
   assign ready_basic = !init_active && !inval_pending && !inval_active && !sweep_start
-                       && (claim_next == CLAIM_NONE) && slot_ok;
+                       && (claim_next == CLAIM_NONE) && slot_ok && !answer_overdue;
 
   // Both outcomes of rsp_ready are prepared, so the input only selects
   for (genvar taken = 0; taken < 2; taken++) begin : g_outcome

@@ -3960,9 +3960,8 @@ module iriomote_mmu_tb;
     wait_idle("lookups offered with xl_rsp_ready held low");
   endtask
 
-  // A miss answer waits while one hit response is held in the queue. With
-  // no lookup offered, xl_req_ready may drop only for the waiting answer
-  // (one edge in five) and for the fill of its result.
+  // A miss answer waits while one hit response is held in the queue. Once
+  // it has waited 12 cycles, xl_req_ready stays low until it enters.
   localparam int WAITING_EDGES = 20;
 
   function automatic string low_list(int low [NUM_PORTS]);
@@ -3980,7 +3979,6 @@ module iriomote_mmu_tb;
     longint    from;
     longint    returned;
     int        low [NUM_PORTS];
-    int        allowed;
 
     for (int port = 0; port < NUM_PORTS; port++) begin
       vpn[port] = toggle_page(port, hot[port]);
@@ -4021,13 +4019,12 @@ module iriomote_mmu_tb;
         low[port] += int'(xl_req_ready[port] !== 1'b1);
       end
     end
-    allowed = (WAITING_EDGES + 4) / 5 + 2;
     $display("answer waiting behind a held response, trial %0d: xl_req_ready low at%s of %0d edges on ports 0 to 7",
              trial, low_list(low), WAITING_EDGES);
     for (int port = 0; port < NUM_PORTS; port++) begin
-      if (low[port] > allowed || xl_rsp_valid[port] !== 1'b1) begin
-        fail($sformatf("port %0d with one response held and a miss answer waiting: xl_req_ready low at %0d of %0d edges, at most %0d allowed (xl_rsp_valid %b)",
-                       port, low[port], WAITING_EDGES, allowed, xl_rsp_valid[port]));
+      if (low[port] != WAITING_EDGES || xl_rsp_valid[port] !== 1'b1) begin
+        fail($sformatf("port %0d with one response held and a miss answer waiting 40 cycles: xl_req_ready low at %0d of %0d edges, expected all (xl_rsp_valid %b)",
+                       port, low[port], WAITING_EDGES, xl_rsp_valid[port]));
       end
       hold_until[port] = core_cycle + 1;
     end
