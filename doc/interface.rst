@@ -128,7 +128,7 @@ and for reset (section 8).
    * - Replay of a waiting miss
      - One per replayed lookup.
    * - Answer of a miss
-     - One edge in every five while a miss answer waits to enter the answer queue (section 3.6).
+     - One edge in every five while a miss answer waits to enter the answer queue, and every edge from the one after it has waited 12 cycles until the edge after it enters (section 3.6).
    * - Invalidation sweep
      - While the sweep holds the port's TLB (up to 512).
    * - Response back-pressure
@@ -313,8 +313,13 @@ Misses in the replay buffer    Lookups accepted
 ============================== ==============================
 
 Each miss that starts a walk is granted to a free walker in round-robin order
-over the ports. Misses of one page on two ports are not merged, and each port
-walks and fills its own copy.
+over the ports. Within a port, the miss-queue entries are sent to the
+allocator, answered and filled in round-robin order, each in a rotation of
+its own that starts after the entry last served. A miss that starts a walk is
+therefore sent to the allocator with at most three other walk requests of
+its port ahead of it, and a waiting result is answered and filled with at most
+three of its port's others ahead of it. Misses of one page on two ports are
+not merged, and each port walks and fills its own copy.
 
 3.6 Answer queue and back-pressure
 ----------------------------------
@@ -339,6 +344,15 @@ in the rules below. The next table gives the edge at which a response enters.
 
 A miss answer whose result has arrived therefore waits outside the queue
 while any response is in it, and is never presented behind another response.
+Responses that leave at a slow, steady rate can keep the queue from emptying
+while hits go on entering, so a miss answer that has waited 12 cycles holds
+``xl_req_ready`` low from the next edge until the edge after it enters. The
+lookups in flight then finish, and the answer enters no later than the first
+edge after which the queue would otherwise be empty once the core has taken
+every response owed to a lookup accepted before the hold, at most eleven:
+four in the queue, one in the request register and six replayed misses that
+hit. Several waiting answers enter in round-robin order over the miss-queue
+entries, each with its own wait.
 
 An accepted lookup stays in the request register, and is not read at edge j,
 while the responses in the queue after edge j - 1, the lookups and replays
@@ -352,9 +366,11 @@ accepted lookup that has not been read.
 Unless another cause of section 3.1 holds it low, ``xl_req_ready`` is high
 at edge e exactly when at most one response is in the queue after edge
 e - 1. A lookup is held in the request register only while two or more
-responses are in the queue, so it adds no condition of its own. A miss answer
+responses are in the queue or its TLB cycle is claimed, and either keeps
+``xl_req_ready`` low, so it adds no condition of its own. A miss answer
 that waits outside the queue is not counted, although the port drops
-``xl_req_ready`` at one edge in every five while it waits (section 3.1).
+``xl_req_ready`` at one edge in every five while it waits, and at every edge
+once it has waited 12 cycles (section 3.1).
 While ``xl_rsp_ready`` is held low, a port therefore accepts lookups only
 until five responses that do not wait on a walk are owed, four in the queue
 and one in the request register. Lookups that miss leave the pipeline for the
@@ -383,9 +399,10 @@ under back-pressure is exactly as the next table gives.
        answer waits for the queue to empty, and a lookup is offered in every
        cycle. The first lookup is accepted at edge e1
      - Lookups are accepted at every edge from e1 to e1 + 3 that is not a gap
-       edge of the waiting answer, so three or four in all, and then none
-       until a response is taken. The answer enters only once the queue has
-       emptied.
+       edge of the waiting answer and comes before the answer's hold (12
+       cycles of waiting, section 3.1), so at most four in all, and then none
+       until the answer has entered. The answer enters only once the queue
+       has emptied.
 
 4 Page-table walk
 =================
@@ -686,7 +703,7 @@ resource, or says that their order is free.
    * - Two walkers finishing for one port
      - One result per port per cycle, round robin over the walkers. The other waits. Order free.
    * - Hit and miss answer for one output cycle
-     - The hit goes first. The answer takes a free output cycle.
+     - The hit goes first. The answer takes a free output cycle, and once it has waited 12 cycles the port stops accepting lookups until it has entered (section 3.6).
    * - More walk requests than free walkers
      - Grants in round-robin order over the ports. The others wait in their ports.
    * - Reads of several walkers

@@ -152,8 +152,12 @@ The count is exactly four edges, with no spare cycle, so every stall is taken
 before acceptance. A fill, a sweep step or a replayed lookup claims its SRAM
 cycle two cycles ahead and drops ``xl_req_ready`` for the cycle that would
 have used it. A miss answer takes an output cycle that no hit will use, either
-a natural gap or one made by dropping ``xl_req_ready`` for one cycle. Only
-``xl_rsp_ready`` held low by the core can delay an accepted hit.
+a natural gap or one made by dropping ``xl_req_ready`` for one cycle. Under a
+slow, steady ``xl_rsp_ready`` the answer queue may never drain while hits keep
+entering, so once an answer has waited 12 cycles the port stops accepting
+lookups until it has entered, and its wait is bounded by the responses
+already owed. Only ``xl_rsp_ready`` held low by the core can delay an
+accepted hit.
 
 The miss queue has four entries, one per missed request. A miss compares its
 context and VA[47:12] against the registered entries and follows a match
@@ -161,7 +165,9 @@ instead of starting a walk. A result arriving in a cycle is bypassed into that
 cycle's merge compare, and a follower takes its leader's result when the
 result arrives or when it joins, whichever is later. A leader requests a walker
 through the port's request slot, which holds one request and returns one credit
-to the port. Every entry has room for its result, so a port takes a result at
+to the port. Leaders are sent, results answered and fills made in round-robin
+order over the four entries, so none is passed over by more than three
+others of its port while the port keeps missing. Every entry has room for its result, so a port takes a result at
 once and never holds a walker. A fill is a read and a write of the set, one
 fill at a time per port, and may be written after the result's first answer. An
 entry is freed only once it has been answered and its fill written, so a miss
