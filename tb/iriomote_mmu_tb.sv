@@ -3960,9 +3960,13 @@ module iriomote_mmu_tb;
     wait_idle("lookups offered with xl_rsp_ready held low");
   endtask
 
-  // A miss answer waits while one hit response is held in the queue. Once
-  // it has waited 12 cycles, xl_req_ready stays low until it enters.
+  // A miss answer waits while one hit response is held in the queue. Until
+  // it has waited 12 cycles, xl_req_ready may drop only for its gap (one
+  // edge in five) and for the fill of its result. From then it stays low
+  // until the answer enters.
   localparam int WAITING_EDGES = 20;
+  localparam int WAITING_TRACE = 60;
+  localparam int WAITING_EARLY = 10;
 
   function automatic string low_list(int low [NUM_PORTS]);
     string text;
@@ -3979,6 +3983,9 @@ module iriomote_mmu_tb;
     longint    from;
     longint    returned;
     int        low [NUM_PORTS];
+    int        early [NUM_PORTS];
+    int        first_low [NUM_PORTS];
+    bit        ready_trace [NUM_PORTS][WAITING_TRACE];
 
     for (int port = 0; port < NUM_PORTS; port++) begin
       vpn[port] = toggle_page(port, hot[port]);
@@ -4008,23 +4015,44 @@ module iriomote_mmu_tb;
         @(posedge clk_core);
       end
     end
-    cycles(40);
 
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      low[port] = 0;
-    end
-    repeat (WAITING_EDGES) begin
+    // Ready at each edge after the read's response
+    for (int index = 0; index < WAITING_TRACE; index++) begin
       @(posedge clk_core);
       for (int port = 0; port < NUM_PORTS; port++) begin
-        low[port] += int'(xl_req_ready[port] !== 1'b1);
+        ready_trace[port][index] = xl_req_ready[port] === 1'b1;
       end
     end
-    $display("answer waiting behind a held response, trial %0d: xl_req_ready low at%s of %0d edges on ports 0 to 7",
-             trial, low_list(low), WAITING_EDGES);
+
+    // The first low edge is the answer's first gap or its fill's claim
     for (int port = 0; port < NUM_PORTS; port++) begin
+      first_low[port] = -1;
+      early[port] = 0;
+      low[port] = 0;
+      for (int index = WAITING_TRACE - 1; index >= 0; index--) begin
+        if (!ready_trace[port][index]) begin
+          first_low[port] = index;
+        end
+      end
+      for (int index = 0; index < WAITING_EARLY; index++) begin
+        if (first_low[port] >= 0 && first_low[port] + index < WAITING_TRACE) begin
+          early[port] += int'(!ready_trace[port][first_low[port] + index]);
+        end
+      end
+      for (int index = WAITING_TRACE - WAITING_EDGES; index < WAITING_TRACE; index++) begin
+        low[port] += int'(!ready_trace[port][index]);
+      end
+    end
+    $display("answer waiting behind a held response, trial %0d: xl_req_ready low at%s of the first %0d edges from the first low one, and at%s of the last %0d edges, on ports 0 to 7",
+             trial, low_list(early), WAITING_EARLY, low_list(low), WAITING_EDGES);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (first_low[port] < 0 || early[port] > 4) begin
+        fail($sformatf("port %0d with one response held and a miss answer waiting less than 12 cycles: xl_req_ready low at %0d of %0d edges, at most 4 allowed (two gaps and the fill)",
+                       port, early[port], WAITING_EARLY));
+      end
       if (low[port] != WAITING_EDGES || xl_rsp_valid[port] !== 1'b1) begin
-        fail($sformatf("port %0d with one response held and a miss answer waiting 40 cycles: xl_req_ready low at %0d of %0d edges, expected all (xl_rsp_valid %b)",
-                       port, low[port], WAITING_EDGES, xl_rsp_valid[port]));
+        fail($sformatf("port %0d with one response held and a miss answer whose read returned %0d edges before: xl_req_ready low at %0d of %0d edges, expected all (xl_rsp_valid %b)",
+                       port, WAITING_TRACE - WAITING_EDGES, low[port], WAITING_EDGES, xl_rsp_valid[port]));
       end
       hold_until[port] = core_cycle + 1;
     end
