@@ -438,6 +438,7 @@ module iriomote_mmu_tb;
   bit [63:0]     ready_pattern        [NUM_PORTS];
   longint        pattern_from         [NUM_PORTS];
   longint        pattern_span         [NUM_PORTS];
+  int            pattern_period       [NUM_PORTS];
   longint        ready_low_cycles     [NUM_PORTS];
   longint        last_ready_low       [NUM_PORTS];
   longint        accept_count         [NUM_PORTS];
@@ -822,6 +823,7 @@ module iriomote_mmu_tb;
       ready_pattern[port] = '1;
       pattern_from[port] = -64;
       pattern_span[port] = 64;
+      pattern_period[port] = 64;
     end
   end
 
@@ -926,7 +928,7 @@ module iriomote_mmu_tb;
       rsp_ready_r[port] <= !backpressure_hold[port] && !stimulus::chance(backpressure_percent[port])
                            && !(core_cycle + 1 >= hold_from[port] && core_cycle + 1 <= hold_until[port])
                            && !(core_cycle + 1 >= pattern_from[port] && core_cycle + 1 < pattern_from[port] + pattern_span[port]
-                                && !ready_pattern[port][(core_cycle + 1 - pattern_from[port]) % 64]);
+                                && !ready_pattern[port][(core_cycle + 1 - pattern_from[port]) % pattern_period[port]]);
     end
   end
 
