@@ -14,7 +14,7 @@
             "plusargs": ["+test=workload", "+test=core_reset", "+test=noc_reset", "+test=invalidate,sweep_sets,walk_cache_sets", "+test=merge",
                          "+test=faults", "+test=backpressure,answer_queue,waiting_lookup", "+test=config", "+test=model_cex,replay_kept_entry",
                          "+test=random +seed=1", "+test=random +seed=2",
-                         "+test=link_reset_skew,fault_retry,hit_rate_misses,toggle_fills,replay_starvation"]},
+                         "+test=link_reset_skew,fault_retry,hit_rate_misses,toggle_fills,replay_starvation,walk_send_order"]},
   "spec": "doc/interface.rst",
   "model": "tb/mmu_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],

@@ -4546,6 +4546,111 @@ module iriomote_mmu_tb;
   endtask
 
   // ==========================================================================
+  // Walk requests under a miss stream on every port
+  // ==========================================================================
+
+  // Port p takes a new page of context p at every edge at which it is
+  // ready, so every lookup misses and leads a walk. With about as many
+  // streaming ports as walkers, a port's leaders queue for its walk request
+  // link while its other entries free and take new leaders. Every lookup
+  // must be answered within SEND_WAIT_BOUND cycles, a few times the longest
+  // wait of a miss that is sent in turn.
+  localparam int SEND_HOT         = 8;
+  localparam int SEND_STREAM      = 4000;
+  localparam int SEND_WAIT_BOUND  = 1000;
+  localparam int SEND_LATENCY_MIN = 2;
+  localparam int SEND_LATENCY_MAX = 20;
+
+  task automatic run_walk_send_order();
+    bit [35:0] hot [NUM_PORTS];
+    bit [35:0] region [NUM_PORTS];
+    int        first [NUM_PORTS];
+    longint    start;
+    longint    wait_cycles;
+    longint    longest;
+    int        longest_index;
+    int        over;
+    int        passed;
+    lookup_t   lookup;
+    string     line;
+    cycle_limit = core_cycle + 40_000;
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      enable_context(port, stimulus::root_a[port]);
+    end
+    wait_config();
+    arready_percent = 100;
+    rvalid_percent = 100;
+    axi_latency_min = SEND_LATENCY_MIN;
+    axi_latency_max = SEND_LATENCY_MAX;
+    set_backpressure(0);
+
+    // Known hits, so that the test can run alone
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[port], hot[port], SEND_HOT, 0, 0);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < SEND_HOT; index++) begin
+        stimulus::request(port, 4'(port), hot[port] + 36'(index));
+      end
+    end
+    wait_idle("walk_send_order warming");
+    cycles(FILL_SETTLE + 4);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < SEND_HOT; index++) begin
+        stimulus::request(port, 4'(port), hot[port] + 36'(index));
+      end
+    end
+    wait_idle("walk_send_order hits");
+
+    // A new page at every ready edge of the stream
+    start = core_cycle + 8;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      region[port] = stimulus::random_vpn();
+      stimulus::map_range(stimulus::root_a[port], region[port], SEND_STREAM, 0, 0);
+      first[port] = lookup_log[port].size();
+      for (int index = 0; index < SEND_STREAM; index++) begin
+        stimulus::request(port, 4'(port), region[port] + 36'(index), 0, start - 1, 1'b0, start + SEND_STREAM - 2);
+      end
+    end
+    wait_idle("walk_send_order stream", SEND_STREAM + 20_000);
+
+    // Longest wait of each port, and later lookups answered first
+    line = "";
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      longest = 0;
+      longest_index = first[port];
+      over = 0;
+      for (int index = first[port]; index < lookup_log[port].size(); index++) begin
+        wait_cycles = lookup_log[port][index].answered - lookup_log[port][index].accepted;
+        if (wait_cycles > longest) begin
+          longest = wait_cycles;
+          longest_index = index;
+        end
+        over += int'(wait_cycles > SEND_WAIT_BOUND);
+      end
+      line = {line, $sformatf(" %0d/%0d", longest, lookup_log[port].size() - first[port])};
+      if (over > 0) begin
+        lookup = lookup_log[port][longest_index];
+        passed = 0;
+        for (int index = longest_index + 1; index < lookup_log[port].size(); index++) begin
+          passed += int'(lookup_log[port][index].answered < lookup.answered);
+        end
+        fail($sformatf("walk_send_order: port %0d lookup %0d (tag %h, vaddr %h) accepted at stream edge %0d was answered after %0d cycles, at most %0d allowed, after %0d later lookups of the port, and %0d of the port's %0d lookups were over the bound",
+                       port, longest_index - first[port], lookup.tag, lookup.vaddr, lookup.accepted - start,
+                       longest, SEND_WAIT_BOUND, passed, over, lookup_log[port].size() - first[port]));
+      end
+    end
+    $display("walk_send_order, %0d-cycle stream: longest wait and lookups on ports 0 to 7:%s", SEND_STREAM, line);
+
+    arready_percent = 80;
+    rvalid_percent = 80;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4571,6 +4676,7 @@ module iriomote_mmu_tb;
       "answer_queue":      run_answer_queue();
       "replay_kept_entry": run_replay_kept_entry();
       "waiting_lookup":    run_waiting_lookup();
+      "walk_send_order":   run_walk_send_order();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
