@@ -12,7 +12,7 @@
   "bench": {"top": "iriomote_mmu_tb", "files": ["tb/mmu_ref_model.sv", "tb/mmu_stimulus.sv", "tb/iriomote_mmu_tb.sv"], "inc": [], "data": [],
             "timescale": "1ns/1ps", "seconds": 40,
             "plusargs": ["+test=workload", "+test=core_reset", "+test=noc_reset", "+test=invalidate,sweep_sets,walk_cache_sets", "+test=merge",
-                         "+test=faults", "+test=backpressure,answer_queue,waiting_lookup", "+test=config", "+test=model_cex,replay_kept_entry",
+                         "+test=faults", "+test=backpressure,answer_queue,waiting_lookup,answer_backpressure", "+test=config", "+test=model_cex,replay_kept_entry",
                          "+test=random +seed=1", "+test=random +seed=2",
                          "+test=link_reset_skew,fault_retry,hit_rate_misses,toggle_fills,replay_starvation,walk_send_order"]},
   "spec": "doc/interface.rst",

@@ -4651,33 +4651,175 @@ module iriomote_mmu_tb;
   endtask
 
   // ==========================================================================
+  // Miss answer under steady response back-pressure
+  // ==========================================================================
+
+  // One port takes a hit of one of its eight held pages at every edge at
+  // which it is ready, while xl_rsp_ready follows a fixed periodic pattern.
+  // A miss is offered from edge 30 of the trial, its walk reads its leaf
+  // only, and the hits go on for ANSWER_HITS edges more. The core keeps
+  // taking responses, so the miss's answer must be taken within
+  // ANSWER_WAIT_BOUND cycles of its acceptance. Every phase of each pattern
+  // is tried, each trial on the next port.
+  localparam int ANSWER_CONTEXT    = 6;
+  localparam int ANSWER_HOT        = 8;
+  localparam int ANSWER_MISS_EDGE  = 30;
+  localparam int ANSWER_HITS       = 400;
+  localparam int ANSWER_WAIT_BOUND = 200;
+  localparam int ANSWER_LATENCY    = 6;
+
+  int answer_trials = 0;
+
+  // Ready at the edges whose place in the period is set in mask, with
+  // edge 0 of the trial at place phase
+  function automatic bit [63:0] periodic_pattern(int period, bit [63:0] mask, int phase);
+    bit [63:0] pattern;
+    pattern = '0;
+    for (int index = 0; index < period; index++) begin
+      pattern[index] = mask[(index + phase) % period];
+    end
+    return pattern;
+  endfunction
+
+  task automatic answer_trial(bit [35:0] hot [NUM_PORTS], int period, bit [63:0] mask, int phase,
+                              string what, output longint waited);
+    int        port;
+    bit [35:0] vpn;
+    int        first;
+    int        miss;
+    int        taken;
+    longint    start;
+    longint    stop;
+
+    port = answer_trials % NUM_PORTS;
+    answer_trials++;
+    vpn = toggle_page(port, hot[port]);
+    stimulus::map_range(stimulus::root_a[ANSWER_CONTEXT], vpn, 1, 0, 0);
+    first = lookup_log[port].size();
+
+    start = core_cycle + 8;
+    stop = start + ANSWER_MISS_EDGE + ANSWER_HITS;
+    ready_pattern[port] = periodic_pattern(period, mask, phase);
+    pattern_period[port] = period;
+    pattern_from[port] = start;
+    pattern_span[port] = stop - start + 8;
+
+    // Hits from edge 0, the miss from edge 30, then hits again
+    for (int index = 0; index < ANSWER_MISS_EDGE; index++) begin
+      stimulus::request(port, 4'(ANSWER_CONTEXT), hot[port] + 36'(index % ANSWER_HOT), 0, start - 1, 1'b0,
+                        start + ANSWER_MISS_EDGE - 2);
+    end
+    stimulus::request(port, 4'(ANSWER_CONTEXT), vpn, 0, start + ANSWER_MISS_EDGE - 1);
+    for (int index = 0; index < ANSWER_HITS; index++) begin
+      stimulus::request(port, 4'(ANSWER_CONTEXT), hot[port] + 36'(index % ANSWER_HOT), 0, start + ANSWER_MISS_EDGE - 1,
+                        1'b0, stop);
+    end
+    wait_idle($sformatf("answer_backpressure %s phase %0d", what, phase));
+
+    ready_pattern[port] = '1;
+    pattern_from[port] = -64;
+    pattern_span[port] = 64;
+    pattern_period[port] = 64;
+
+    // The miss, and the hit responses taken while it waited
+    miss = -1;
+    for (int index = first; index < lookup_log[port].size(); index++) begin
+      if (lookup_log[port][index].vaddr[47:12] == vpn) begin
+        miss = index;
+      end
+    end
+    waited = -1;
+    if (miss < 0) begin
+      fail($sformatf("answer_backpressure %s phase %0d: port %0d never accepted the miss", what, phase, port));
+      return;
+    end
+    waited = lookup_log[port][miss].answered - lookup_log[port][miss].accepted;
+    taken = 0;
+    for (int index = first; index < lookup_log[port].size(); index++) begin
+      taken += int'(lookup_log[port][index].answered > lookup_log[port][miss].accepted
+                    && lookup_log[port][index].answered < lookup_log[port][miss].answered);
+    end
+    if (waited > ANSWER_WAIT_BOUND) begin
+      fail($sformatf("answer_backpressure %s phase %0d: port %0d miss (tag %h) accepted at trial edge %0d was answered after %0d cycles, at most %0d allowed, while %0d hit responses were taken (hits offered up to edge %0d)",
+                     what, phase, port, lookup_log[port][miss].tag, lookup_log[port][miss].accepted - start,
+                     waited, ANSWER_WAIT_BOUND, taken, stop - start));
+    end
+  endtask
+
+  task automatic answer_pattern(bit [35:0] hot [NUM_PORTS], int period, bit [63:0] mask, string what);
+    longint waited;
+    string  line;
+    line = "";
+    for (int phase = 0; phase < period; phase++) begin
+      answer_trial(hot, period, mask, phase, what, waited);
+      line = {line, $sformatf(" %0d", waited)};
+    end
+    $display("answer_backpressure %s: miss answered after%s cycles at phases 0 to %0d", what, line, period - 1);
+  endtask
+
+  task automatic run_answer_backpressure();
+    bit [35:0] hot [NUM_PORTS];
+    cycle_limit = core_cycle + 60_000;
+
+    enable_context(ANSWER_CONTEXT, stimulus::root_a[ANSWER_CONTEXT]);
+    wait_config();
+    arready_percent = 100;
+    rvalid_percent = 100;
+    axi_latency_min = ANSWER_LATENCY;
+    axi_latency_max = ANSWER_LATENCY;
+    set_backpressure(0);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hot[port] = stimulus::hot_vpn();
+      stimulus::map_range(stimulus::root_a[ANSWER_CONTEXT], hot[port], ANSWER_HOT, 0, 0);
+      toggle_next[port] = 0;
+    end
+    warm(ANSWER_CONTEXT, hot, ANSWER_HOT);
+    hit_stream(ANSWER_CONTEXT, hot, ANSWER_HOT, 64, "answer_backpressure hits", 1'b0);
+
+    answer_pattern(hot, 5, 64'b00001, "one edge in 5");
+    for (int period = 4; period <= 10; period++) begin
+      if (period != 5) begin
+        answer_pattern(hot, period, 64'b1, $sformatf("one edge in %0d", period));
+      end
+    end
+    answer_pattern(hot, 5, 64'b00101, "two edges in 5");
+    answer_pattern(hot, 5, 64'b00011, "two adjacent edges in 5");
+
+    arready_percent = 80;
+    rvalid_percent = 80;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   task automatic run_test(string name);
     case (name)
-      "workload":          run_workload();
-      "merge":             run_merge();
-      "invalidate":        run_invalidate();
-      "faults":            run_faults();
-      "backpressure":      run_backpressure();
-      "config":            run_config();
-      "core_reset":        run_core_reset();
-      "noc_reset":         run_noc_reset();
-      "model_cex":         run_model_cex();
-      "random":            run_random();
-      "link_reset_skew":   run_link_reset_skew();
-      "fault_retry":       run_fault_retry();
-      "hit_rate_misses":   run_hit_rate_misses();
-      "toggle_fills":      run_toggle_fills();
-      "replay_starvation": run_replay_starvation();
-      "sweep_sets":        run_sweep_sets();
-      "walk_cache_sets":   run_walk_cache_sets();
-      "answer_queue":      run_answer_queue();
-      "replay_kept_entry": run_replay_kept_entry();
-      "waiting_lookup":    run_waiting_lookup();
-      "walk_send_order":   run_walk_send_order();
-      default:             fail($sformatf("unknown test %s", name));
+      "workload":            run_workload();
+      "merge":               run_merge();
+      "invalidate":          run_invalidate();
+      "faults":              run_faults();
+      "backpressure":        run_backpressure();
+      "config":              run_config();
+      "core_reset":          run_core_reset();
+      "noc_reset":           run_noc_reset();
+      "model_cex":           run_model_cex();
+      "random":              run_random();
+      "link_reset_skew":     run_link_reset_skew();
+      "fault_retry":         run_fault_retry();
+      "hit_rate_misses":     run_hit_rate_misses();
+      "toggle_fills":        run_toggle_fills();
+      "replay_starvation":   run_replay_starvation();
+      "sweep_sets":          run_sweep_sets();
+      "walk_cache_sets":     run_walk_cache_sets();
+      "answer_queue":        run_answer_queue();
+      "replay_kept_entry":   run_replay_kept_entry();
+      "waiting_lookup":      run_waiting_lookup();
+      "walk_send_order":     run_walk_send_order();
+      "answer_backpressure": run_answer_backpressure();
+      default:               fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
