@@ -4759,7 +4759,7 @@ module iriomote_mmu_tb;
 
   task automatic run_answer_backpressure();
     bit [35:0] hot [NUM_PORTS];
-    cycle_limit = core_cycle + 60_000;
+    cycle_limit = core_cycle + 80_000;
 
     enable_context(ANSWER_CONTEXT, stimulus::root_a[ANSWER_CONTEXT]);
     wait_config();
@@ -4784,6 +4784,9 @@ module iriomote_mmu_tb;
     end
     answer_pattern(hot, 5, 64'b00101, "two edges in 5");
     answer_pattern(hot, 5, 64'b00011, "two adjacent edges in 5");
+    answer_pattern(hot, 10, 64'b0000000011, "two adjacent edges in 10");
+    answer_pattern(hot, 10, 64'b0000000101, "two edges in 10");
+    answer_pattern(hot, 10, 64'b0000001111, "four adjacent edges in 10");
 
     arready_percent = 80;
     rvalid_percent = 80;
