@@ -3967,7 +3967,7 @@ module iriomote_mmu_tb;
   // edge in five) and for the fill of its result. From then it stays low
   // until the answer enters.
   localparam int WAITING_EDGES = 20;
-  localparam int WAITING_TRACE = 60;
+  localparam int WAITING_TRACE = 100;
   localparam int WAITING_EARLY = 10;
 
   function automatic string low_list(int low [NUM_PORTS]);
@@ -4012,13 +4012,8 @@ module iriomote_mmu_tb;
     for (int port = 0; port < NUM_PORTS; port++) begin
       release_cycle[leaf[port]] = returned;
     end
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      while (!rvalid_cycle.exists(leaf[port]) || rvalid_cycle[leaf[port]] < returned) begin
-        @(posedge clk_core);
-      end
-    end
 
-    // Ready at each edge after the read's response
+    // Ready at each edge from the release of the reads
     for (int index = 0; index < WAITING_TRACE; index++) begin
       @(posedge clk_core);
       for (int port = 0; port < NUM_PORTS; port++) begin
@@ -4026,13 +4021,19 @@ module iriomote_mmu_tb;
       end
     end
 
-    // The first low edge is the answer's first gap or its fill's claim
+    // The first low edge after a port's read response is its answer's first
+    // gap or its fill's claim
     for (int port = 0; port < NUM_PORTS; port++) begin
+      if (!rvalid_cycle.exists(leaf[port]) || rvalid_cycle[leaf[port]] < returned
+          || rvalid_cycle[leaf[port]] > returned + WAITING_TRACE - WAITING_EDGES - 40) begin
+        fail($sformatf("answer waiting behind a held response: port %0d's read was not answered within %0d cycles of its release",
+                       port, WAITING_TRACE - WAITING_EDGES - 40));
+      end
       first_low[port] = -1;
       early[port] = 0;
       low[port] = 0;
       for (int index = WAITING_TRACE - 1; index >= 0; index--) begin
-        if (!ready_trace[port][index]) begin
+        if (!ready_trace[port][index] && returned + index >= rvalid_cycle[leaf[port]]) begin
           first_low[port] = index;
         end
       end
@@ -4053,8 +4054,8 @@ module iriomote_mmu_tb;
                        port, early[port], WAITING_EARLY));
       end
       if (low[port] != WAITING_EDGES || xl_rsp_valid[port] !== 1'b1) begin
-        fail($sformatf("port %0d with one response held and a miss answer whose read returned %0d edges before: xl_req_ready low at %0d of %0d edges, expected all (xl_rsp_valid %b)",
-                       port, WAITING_TRACE - WAITING_EDGES, low[port], WAITING_EDGES, xl_rsp_valid[port]));
+        fail($sformatf("port %0d with one response held and a miss answer whose read returned 40 or more edges before: xl_req_ready low at %0d of %0d edges, expected all (xl_rsp_valid %b)",
+                       port, low[port], WAITING_EDGES, xl_rsp_valid[port]));
       end
       hold_until[port] = core_cycle + 1;
     end
