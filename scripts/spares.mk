@@ -8,8 +8,10 @@ SPARE_LEFS   := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef
                   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
 SPARES_PLACED := $(FLOW)/3_place/iriomote_mmu.def
 
-# The shrink's strip starts at its die width, in the base's coordinates
-SPARE_STRIP_X := 286.848
+# The shrink's strip starts at its die width, in the base's coordinates, as
+# the base's floorplan derived it from the frozen netlist. A missing report
+# leaves the option without a value, which stops the check.
+SPARE_STRIP_X = $(shell awk '/^shrink strip starts at/ { print $$5 }' $(FLOW)/2_floorplan/floorplan.rpt 2>/dev/null)
 
 .PHONY: check-spares check-spares-bad check-spares-final check-spares-base check-spares-shrink check-spares-grade
 

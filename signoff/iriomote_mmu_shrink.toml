@@ -217,14 +217,14 @@ sources.VSS = [
 start  = "build/flow/6_final/iriomote_mmu.def"
 keep   = ["logic", "pins", "pin_order"]
 except = ["cfg_*", "scan_*", "test_mode"]
-reason = "the configuration, fault interrupt and scan pins are the east pins, which move 21.654 um west with the east edge at their own heights, so their shapes change and their order stays; the floorplan check holds them to the base's order on the new edge"
+reason = "the configuration, fault interrupt and scan pins are the east pins, which move 20.574 um west with the east edge at their own heights, so their shapes change and their order stays; the floorplan check holds them to the base's order on the new edge"
 
-# Outline of the shrink: 286.848 x 123.390 um, the fewest whole sites that
+# Outline of the shrink: 287.928 x 123.390 um, the fewest whole sites that
 # hold the frozen netlist at 56% utilization
 
 [[goal]]
 figure = "die_area_um2"
-max    = 35395
+max    = 35528
 
 # At most a fifth of the standard cells moved or resized
 
