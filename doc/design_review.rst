@@ -151,7 +151,8 @@ first point changes the architecture, so the changed plan section was
 reviewed in the same way as the plan, with only the requirements and that
 section as its input. The next table keeps the findings in the
 form of section 1. R1 to R5 are the review's findings on the changed rule,
-and P5 records the spare cells added in release 1.3.
+P5 records the spare cells added in release 1.3, and P6 and P7 two waits
+without bound in the translation port, mended in the RTL after release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +213,13 @@ and P5 records the spare cells added in release 1.3.
      - serious
      - Spare groups of fixed mix, tied inputs and open outputs, with clocked and chained flip-flops and a clock gate, stand within 20 um of every core site of the base, the shrink and the grade (plan, section 5.6). A metal-only ECO stage takes a list of pin edits on the routed database and routes the touched nets again.
      - ``make check-spares`` and its broken cases in CI, the spare check among the own checks of the three final designs in ``make signoff``, and ``make trial`` with ``make signoff-trial``, a metal-only change through every spare kind on a copy of the routed base, whose verdict the run records give
+   * - P6
+     - A port sent, answered and filled its miss-queue entries lowest entry first. With every port streaming misses to new pages and the walkers busy, entries 0 to 2 finished, took new leaders and were sent ahead of entry 3 at every credit, so the lookup in entry 3 was answered only after the stream stopped (1,569 to 2,218 cycles in a 4,000-cycle stream, every other lookup within about 400).
+     - serious
+     - Each of the three picks starts after the entry that it served last, so an entry waits for at most three others of its port (interface specification, section 3.5).
+     - bench run walk_send_order (every lookup of eight streaming ports answered within 1,000 cycles; longest 340 to 373)
+   * - P7
+     - A waiting miss answer enters only at an edge after which the answer queue would otherwise be empty. With ``xl_rsp_ready`` high at one edge in four to ten, hits accepted after each departure entered before the next one, the queue never emptied, and the answer waited for as long as the hits went on. The rules of the specification starved it in the same way.
+     - serious
+     - A miss answer that has waited 12 cycles holds ``xl_req_ready`` low from the next edge until the edge after it enters, and it enters once the core has taken at most eleven responses owed (interface specification, sections 3.1 and 3.6). With ``xl_rsp_ready`` high the hold never starts, so hit latency and rates are unchanged; one row of the back-pressure table changes.
+     - bench run answer_backpressure (89 trials of periodic ``xl_rsp_ready`` at every phase, answer within 200 cycles; 33 to 79), and answer_queue's check of an answer behind a held response (at most 4 low edges of the first 10, every one once it has waited), which catches the drain mutant of P4 again
