@@ -22,25 +22,24 @@ the block can grow. It is an ECO on the routed base, whose SRAMs, north pins
 and south pins stay where they are (section 9). Both revisions carry the cell
 name ``iriomote_mmu``.
 
-Every figure of this document comes from run ``final-34d2d7a``, the clean
-``make signoff`` of commit ``34d2d7a`` for release 1.3 (README, section 1),
-unless another run is named. The next table gives the size of each revision
-in that run. Utilization is the synthesized cell area (7,178.6 um2) and the
-SRAM area (12,640.3 um2, both from the shrink ECO's report) over the core
-area, as the design plan defines it (section 5.1), and the routed figure
-counts every cell of the final layout, the 1,748 spare cells of section 11
-among them.
+Every figure of this document comes from run ``final-be5bbc8``, the clean
+``make signoff`` of commit ``be5bbc8`` (README, section 1), unless another
+run is named. The next table gives the size of each revision in that run.
+Utilization is the synthesized cell area (7,253.1 um2) and the SRAM area
+(12,640.3 um2, both from the shrink ECO's report) over the core area, as the
+design plan defines it (section 5.1), and the routed figure counts every
+cell of the final layout, the 1,767 spare cells of section 11 among them.
 
 =====================  ======================  ======================
 Figure                 Base                    Shrink
 =====================  ======================  ======================
-outline (die = core)   308.502 x 123.390 um    286.848 x 123.390 um
+outline (die = core)   308.502 x 123.390 um    287.928 x 123.390 um
 area                   38,066 um2              35,394 um2
-cells and SRAMs        19,818.9 um2            19,818.9 um2
-width over height      2.500                   2.325
-utilization            52.06%                  55.99%
-routed utilization     57.63%                  61.99%
-standard cells         56,127                  56,177
+cells and SRAMs        19,893.4 um2            19,893.4 um2
+width over height      2.500                   2.333
+utilization            52.26%                  55.99%
+routed utilization     57.96%                  62.11%
+standard cells         57,475                  57,519
 =====================  ======================  ======================
 
 2 Clocks
@@ -158,7 +157,7 @@ gives every pin's place.
 .. Generated pins, scripts/pin_table.py
 
 The tables of this section are written by ``scripts/pin_table.py`` from the
-final DEFs of run ``final-34d2d7a``, ``build/flow/6_final/iriomote_mmu.def``
+final DEFs of run ``final-be5bbc8``, ``build/flow/6_final/iriomote_mmu.def``
 (base) and ``build/shrink/6_final/iriomote_mmu.def`` (shrink). Coordinates are
 pin centres in um from the lower-left corner of the die.
 
@@ -170,28 +169,28 @@ Edge   Pins  Layer  Base         Shrink
 =====  ====  =====  ===========  ===========
 south  834   M5     y = 0.042    same
 north  121   M5     y = 123.348  same
-east   69    M4     x = 308.460  x = 286.806
+east   69    M4     x = 308.460  x = 287.886
 =====  ====  =====  ===========  ===========
 
 The next table gives the x range of each translation signal of ports 0 to 3 on
 the south edge, the same in both revisions.
 
-==================  ================  ================  =================  ==================
-Signal              Port 0            Port 1            Port 2             Port 3
-==================  ================  ================  =================  ==================
-``xl_req_valid``    24.972            51.084            94.572             109.548
-``xl_req_ready``    27.276            51.468            94.764             109.932
-``xl_req_vaddr``    18.732 to 32.172  35.916 to 51.948  90.444 to 106.476  108.204 to 123.660
-``xl_req_context``  26.508 to 29.484  47.148 to 47.628  96.684 to 97.644   112.140 to 113.868
-``xl_req_tag``      24.396 to 28.140  45.036 to 48.972  96.204 to 99.564   107.628 to 108.684
-``xl_rsp_valid``    28.044            48.012            95.340             111.180
-``xl_rsp_ready``    26.796            47.820            95.052             111.468
-``xl_rsp_ppn``      30.060 to 34.476  44.076 to 50.988  93.612 to 102.252  113.100 to 120.780
-``xl_rsp_attr``     34.572 to 34.764  46.380 to 47.340  99.756 to 101.004  112.812 to 113.772
-``xl_rsp_fault``    34.380            48.300            96.396             110.892
-``xl_rsp_tag``      27.084 to 28.812  43.116 to 43.980  95.244 to 96.780   109.644 to 111.276
-port, all pins      18.732 to 34.764  35.916 to 51.948  90.444 to 106.476  107.628 to 123.660
-==================  ================  ================  =================  ==================
+==================  ================  ================  ==================  ==================
+Signal              Port 0            Port 1            Port 2              Port 3
+==================  ================  ================  ==================  ==================
+``xl_req_valid``    26.220            50.892            97.452              109.836
+``xl_req_ready``    31.212            52.236            97.740              109.548
+``xl_req_vaddr``    18.732 to 31.596  36.012 to 52.140  90.732 to 106.956   108.492 to 118.860
+``xl_req_context``  29.868 to 30.252  51.276 to 51.564  95.436 to 96.492    110.700 to 111.756
+``xl_req_tag``      25.356 to 28.812  45.324 to 50.988  93.324 to 94.380    108.012 to 110.316
+``xl_rsp_valid``    30.732            47.916            100.044             109.932
+``xl_rsp_ready``    30.924            47.724            99.660              110.124
+``xl_rsp_ppn``      31.692 to 34.764  43.212 to 50.796  95.532 to 103.212   113.484 to 121.644
+``xl_rsp_attr``     34.092 to 34.956  48.588 to 48.780  100.428 to 101.196  117.132 to 117.516
+``xl_rsp_fault``    33.996            49.644            101.964             111.372
+``xl_rsp_tag``      29.388 to 30.828  42.924 to 47.820  93.612 to 94.860    110.508 to 112.140
+port, all pins      18.732 to 34.956  36.012 to 52.236  90.732 to 106.956   108.012 to 121.644
+==================  ================  ================  ==================  ==================
 
 The next table gives the x range of each translation signal of ports 4 to 7 on
 the south edge, the same in both revisions.
@@ -199,57 +198,57 @@ the south edge, the same in both revisions.
 ==================  ==================  ==================  ==================  ==================
 Signal              Port 4              Port 5              Port 6              Port 7
 ==================  ==================  ==================  ==================  ==================
-``xl_req_valid``    176.268             191.916             241.932             261.132
-``xl_req_ready``    176.940             192.684             242.220             260.844
-``xl_req_vaddr``    162.156 to 177.900  179.340 to 195.372  233.868 to 249.900  251.052 to 267.084
-``xl_req_context``  170.316 to 172.524  180.588 to 181.644  244.044 to 245.100  257.580 to 261.420
-``xl_req_tag``      175.020 to 178.188  182.508 to 186.924  246.060 to 249.036  258.732 to 263.340
-``xl_rsp_valid``    175.116             189.612             241.068             259.404
-``xl_rsp_ready``    175.308             189.228             240.780             259.500
-``xl_rsp_ppn``      166.380 to 174.924  185.196 to 194.028  237.804 to 246.348  255.468 to 263.724
-``xl_rsp_attr``     171.276 to 171.660  189.324 to 190.572  237.996 to 238.764  255.660 to 255.852
-``xl_rsp_fault``    175.212             189.996             238.188             256.140
-``xl_rsp_tag``      175.884 to 177.420  187.020 to 188.172  246.540 to 248.172  263.820 to 264.588
-port, all pins      162.156 to 178.188  179.340 to 195.372  233.868 to 249.900  251.052 to 267.084
+``xl_req_valid``    177.996             193.548             243.660             259.884
+``xl_req_ready``    178.764             194.124             243.948             259.020
+``xl_req_vaddr``    162.732 to 178.860  180.012 to 196.140  234.732 to 249.420  252.012 to 268.140
+``xl_req_context``  173.292 to 174.732  189.612 to 189.900  245.388 to 246.828  259.308 to 261.228
+``xl_req_tag``      175.596 to 178.668  189.324 to 191.724  246.540 to 249.036  259.116 to 263.052
+``xl_rsp_valid``    175.308             192.300             240.396             258.060
+``xl_rsp_ready``    174.924             192.396             240.492             258.156
+``xl_rsp_ppn``      166.572 to 174.828  186.252 to 193.452  237.132 to 244.140  256.524 to 264.396
+``xl_rsp_attr``     173.676 to 174.636  191.148 to 191.340  237.228 to 239.628  257.676 to 259.404
+``xl_rsp_fault``    175.500             191.532             239.340             257.388
+``xl_rsp_tag``      176.268 to 177.708  194.220 to 195.084  245.004 to 247.308  263.532 to 265.548
+port, all pins      162.732 to 178.860  180.012 to 196.140  234.732 to 249.420  252.012 to 268.140
 ==================  ==================  ==================  ==================  ==================
 
-The south edge also holds ``clk_core`` at x = 142.668 and ``rst_core_n`` at x
-= 143.148.
+The south edge also holds ``clk_core`` at x = 143.244 and ``rst_core_n`` at x
+= 143.724.
 
 The next table gives the pins of the north edge, the same in both revisions.
 
 ===============  ====  ==================
 Signal           Pins  x
 ===============  ====  ==================
-``axi_araddr``   40    124.716 to 194.220
-``axi_arid``     4     126.828 to 128.460
-``axi_arready``  1     130.380
-``axi_arvalid``  1     130.764
-``axi_rdata``    64    47.724 to 238.092
-``axi_rid``      4     129.036 to 130.476
-``axi_rlast``    1     137.004
-``axi_rready``   1     132.012
-``axi_rresp``    2     137.772 to 137.964
-``axi_rvalid``   1     131.724
-``clk_noc``      1     152.940
-``rst_noc_n``    1     133.836
+``axi_araddr``   40    101.004 to 192.780
+``axi_arid``     4     170.124 to 172.236
+``axi_arready``  1     168.492
+``axi_arvalid``  1     168.780
+``axi_rdata``    64    47.916 to 239.052
+``axi_rid``      4     167.436 to 168.972
+``axi_rlast``    1     94.668
+``axi_rready``   1     167.820
+``axi_rresp``    2     94.860 to 95.340
+``axi_rvalid``   1     167.724
+``clk_noc``      1     133.164
+``rst_noc_n``    1     176.076
 ===============  ====  ==================
 
 The next table gives the heights of the east pins, the same in both revisions,
 which keep their order from south to north.
 
-=================  ====  =================
+=================  ====  ==================
 Signal             Pins  y
-=================  ====  =================
-``cfg_fault_irq``  1     0.780
-``scan_in``        16    0.876 to 118.092
-``scan_en``        1     63.756
-``scan_out``       16    78.924 to 83.532
-``cfg_data``       32    90.060 to 122.604
-``cfg_valid``      1     119.724
+=================  ====  ==================
+``scan_in``        16    0.780 to 118.956
+``scan_en``        1     66.828
+``scan_out``       16    76.812 to 81.228
+``cfg_data``       32    110.892 to 122.604
+``cfg_valid``      1     119.628
+``test_mode``      1     119.724
 ``cfg_ready``      1     120.108
-``test_mode``      1     120.300
-=================  ====  =================
+``cfg_fault_irq``  1     120.396
+=================  ====  ==================
 
 .. End of generated pins
 
@@ -269,7 +268,7 @@ densely.
 .. Generated straps, scripts/pin_table.py
 
 The next table gives the M7 straps of each revision, read from the final DEFs
-of run ``final-34d2d7a`` by ``scripts/pin_table.py``. Every strap runs the
+of run ``final-be5bbc8`` by ``scripts/pin_table.py``. Every strap runs the
 full height of the die.
 
 ========  ===  ======  =======  =======  ======  =====  ============
@@ -307,8 +306,8 @@ fakeram_256x64     2      1.2 mW        2.58 to 2.63 mW    5.2 mW
 ======
 
 The block has 16 scan chains, stitched in layout, the same in both revisions.
-Chains 0 to 14 shift on ``clk_core`` and hold 821 or 822 flip-flops each, and
-chain 15 shifts on ``clk_noc`` and holds 288, the spare flip-flops of
+Chains 0 to 14 shift on ``clk_core`` and hold 826 or 827 flip-flops each, and
+chain 15 shifts on ``clk_noc`` and holds 286, the spare flip-flops of
 section 11 among them (scan report of the placement stage). Each chain runs
 from ``scan_in[i]`` to ``scan_out[i]``. In shift, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz.
@@ -342,13 +341,13 @@ SDC          constraints of ``func`` and ``shift``       ``iriomote_mmu_func.sdc
 ============ =========================================== ===========================
 
 The next table gives the folder of each revision and the outline of its
-abstract as the read-back of the views found it in run ``final-34d2d7a``.
+abstract as the read-back of the views found it in run ``final-be5bbc8``.
 
 ======== ========================== ========================
 Revision Folder                     Abstract
 ======== ========================== ========================
 base     ``build/flow/7_views``     308.502 x 123.390 um
-shrink   ``build/shrink/7_views``   286.848 x 123.390 um
+shrink   ``build/shrink/7_views``   287.928 x 123.390 um
 grade    ``build/grade/7_views``    308.502 x 123.390 um
 ======== ========================== ========================
 
@@ -364,12 +363,12 @@ uses, so the SS and FF timing of every path through an SRAM is an estimate.
 The shrink is an ECO on the routed base of the same run. Its outline is the
 fewest whole sites that hold the netlist at 56% utilization, at the base's
 height. Every limit of the base applies to it unchanged, except the outline
-ratio, which becomes 2.325. The ECO keeps the logic, the SRAM places and the
+ratio, which becomes 2.333. The ECO keeps the logic, the SRAM places and the
 north and south pins. It moves the east pins west with the edge at their own
 heights, in their order, and leaves nothing in the strip that it gives up.
 The next table compares the two revisions. The figures come from the ECO's
 report, the reports of the hold ECO and the final stage of each revision, and
-the tables of sections 5 and 6, all of run ``final-34d2d7a``.
+the tables of sections 5 and 6, all of run ``final-be5bbc8``.
 
 .. list-table::
    :header-rows: 1
@@ -380,38 +379,39 @@ the tables of sections 5 and 6, all of run ``final-34d2d7a``.
      - Shrink
    * - outline
      - 308.502 x 123.390 um
-     - 286.848 x 123.390 um
+     - 287.928 x 123.390 um
    * - east strip given up
      -
-     - 21.654 um wide, 138 rows cut, 22 placement blockages, 776 taps and end caps removed, 138 end caps added at the new row ends
+     - 20.574 um wide, 138 rows cut, 21 placement blockages, 776 taps and end caps removed, 138 end caps added at the new row ends
    * - east pins
      - 69 at x = 308.460 um
-     - 69 at x = 286.806 um, same heights and order
+     - 69 at x = 287.886 um, same heights and order
    * - north and south pins, SRAMs
      -
      - unchanged
    * - cells moved
      -
-     - 339, at most 44.658 um, 336 of them from the strip (228 spare cells)
+     - 334, at most 45.738 um, 331 of them from the strip (228 spare cells)
    * - hold cells (delay cells of the hold ECO)
-     - 1,451 (771)
-     - 1,501 (821)
+     - 1,739 (797)
+     - 1,783 (841)
    * - nets routed again
      -
-     - 243, and 102 by the shrink's hold ECO
+     - 238, and 90 by the shrink's hold ECO
    * - M7 straps (VDD, VSS)
      - 28, 29
      - 26, 27
-   * - grid shapes changed west of 265.2 um
+   * - grid shapes changed west of 266.3 um
      -
-     - 0 of 64,802
+     - 0 of 66,311
    * - IR-drop feed points (VDD, VSS)
      - 140, 145
      - 130, 135
 
-The strip of the base held 12 spare groups (228 cells) and 108 other cells, 67
-of them buffers of the east ports and 9 of the clock tree, and the ECO moved
-all of them west. The three other cells moved are those that reached into the
+The strip of the base held 12 spare groups (228 cells) and 103 other cells,
+and the ECO moved all of them west. In run ``final-34d2d7a``, 67 of the
+strip's 108 other cells were buffers of the east ports and 9 of the clock
+tree. The three other cells moved are those that reached into the
 sites of the new end caps. The grid was built again on the new core by the
 base's grid script and is unchanged up to two M7 pitches from the new edge, so
 the four straps of the strip (VDD at 288.9 and 299.7 um, VSS at 294.3 and
@@ -427,16 +427,20 @@ margin (the worst at -7.2 ps at FF).
 ====================
 
 The grade is the base with ``clk_core`` at 1.0 GHz. It has the base's
-outline, SRAM places, grid, M7 straps, interfaces and pin edges, and
-carries the cell name ``iriomote_mmu`` too, so the chip takes all its views
-from the grade's folder (``build/grade/7_views``) or from the base's, never
-from both. Its netlist is synthesized and laid out at 1.000 ns from the same
-RTL, so its cells and wiring differ from the base's, and it is not an ECO of
-it. Its pins lie on the same edges, but the pin placer
-put 898 of the 1,024 signal pins at other places along their edge, up to
-187 um from the base's, so the pin tables of section 5 hold for the base
-and the shrink alone, and the grade's abstract gives its own. The next table
-gives what differs, from run ``final-34d2d7a``.
+outline, grid, M7 straps, interfaces and pin edges, and carries the cell
+name ``iriomote_mmu`` too, so the chip takes all its views from the grade's
+folder (``build/grade/7_views``) or from the base's, never from both. Its
+netlist is synthesized and laid out at 1.000 ns from the same RTL, so its
+cells and wiring differ from the base's, and it is not an ECO of it. Its
+floorplan derives the TLB channel from its own netlist (37.582 um, against
+37.542 um in the base), so its SRAMs keep the base's order and orientations
+but stand slightly further east, the port 7 TLB SRAM at x = 270.384 um
+against 270.192 um. Its pins lie on the same edges, but in run
+``final-34d2d7a`` the pin placer put 898 of the 1,024 signal pins at other
+places along their edge, up to 187 um from the base's, so the pin tables of
+section 5 hold for the base and the shrink alone, and the grade's abstract
+gives its own. The next table gives what differs, from run
+``final-be5bbc8``.
 
 =====================================  ======================  ======================
 Figure                                 Base                    Grade
@@ -444,10 +448,10 @@ Figure                                 Base                    Grade
 ``clk_core`` period, function          1.111 ns (900 MHz)      1.000 ns (1.0 GHz)
 port budgets outside the block         445, 500, 610 ps        445, 500, 610 ps
 left inside for a translation port     about 540 ps            about 435 ps
-synthesized cells                      45,783                  45,687
-standard cells routed                  56,127                  56,412
-standard-cell area                     9,296.8 um2             9,306.7 um2
-routed utilization                     57.63%                  57.65%
+synthesized cells                      46,379                  46,442
+standard cells routed                  57,475                  57,716
+standard-cell area                     9,422.2 um2             9,419.8 um2
+routed utilization                     57.96%                  57.95%
 SLVT share                             5.51%                   5.84%
 ``clk_core`` insertion, SS mean        252.6 ps                237.8 ps
 ``clk_core`` insertion, FF mean        161.8 ps                151.3 ps
@@ -465,8 +469,8 @@ their Liberty power, with a static drop of 0.96% on VDD and 0.98% on VSS.
 11 Spare cells
 ==============
 
-The base, the shrink and the grade carry 92 groups of spare cells for
-metal-only fixes, each with the mix of the plan (section 5.6): two
+The base and the shrink carry 93 groups of spare cells for metal-only
+fixes, and the grade 92, each with the mix of the plan (section 5.6): two
 ``INVx2``, a ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
 ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2`` and
 ``XNOR2x2`` in LVT, two RVT ``SDFHx1`` scan flip-flops and an LVT ``ICGx1``
@@ -476,10 +480,12 @@ can select them by pattern. They stand in the TLB channels, along the
 south edge, in the north band and in the east strip, with every core site
 within 20 um of each kind. The placement report
 (``build/flow/3_place/spares.rpt``) gives each group's place and clock.
-In the base and the shrink, 90 groups are clocked by ``clk_core`` and the
-two beside the AXI logic by ``clk_noc``. The grade, placed in a build of
-its own, has its groups at the same places, and one of them beside its AXI
-logic on ``clk_noc``. The spare flip-flops are in the scan chains of section 7, and
+In the base and the shrink, 92 groups are clocked by ``clk_core`` and the
+one beside the AXI logic by ``clk_noc``. The grade, placed in a build of
+its own, has its groups near the base's places but none at that of the
+base's ``spare_g47`` (x = 162.810 um, y = 62.100 um), so its later groups
+are numbered one lower, and two of them beside its AXI logic are on
+``clk_noc``. The spare flip-flops are in the scan chains of section 7, and
 every spare's output is open or, for the flip-flops, on its chain.
 
 The GDS, the netlist and the SPEF of every revision's views hold the spares
