@@ -34,7 +34,7 @@ cell of the final layout, the 1,767 spare cells of section 11 among them.
 Figure                 Base                    Shrink
 =====================  ======================  ======================
 outline (die = core)   308.502 x 123.390 um    287.928 x 123.390 um
-area                   38,066 um2              35,394 um2
+area                   38,066 um2              35,527 um2
 cells and SRAMs        19,893.4 um2            19,893.4 um2
 width over height      2.500                   2.333
 utilization            52.26%                  55.99%
@@ -66,27 +66,27 @@ AXI port.
 The next table gives each clock's insertion delay, from its pin to the clock
 pins of the block's registers (SRAMs and clock gates left out), taken midway
 between early and late arrival. It was read by the clock report of the own
-checks, as mended after the run (README, section 1), from the base's final
-DEF of run ``final-34d2d7a`` and the sign-off command's SS and FF
-parasitics. The registers include the spare flip-flops of section 11. The
-shrink's means, read on its own final extraction, lie within 2.6 ps of the
-base's, and its earliest ``clk_core`` registers are 11.1 ps (SS) and 6.4 ps
-(FF) earlier than the base's. The grade's figures are in section 10. The
-``clk_core`` tree also drives the ten SRAM clock pins, whose load comes from
-the typical-only SRAM model at every corner, so its figures are estimates.
+checks from the base's final DEF of run ``final-be5bbc8`` and the sign-off
+command's SS and FF parasitics. The registers include the spare flip-flops of
+section 11. The shrink's means, read on its own final extraction, lie within
+1.7 ps of the base's, and its earliest ``clk_core`` registers are 8.5 ps (SS)
+and 3.3 ps (FF) earlier than the base's. The grade's figures are in
+section 10. The ``clk_core`` tree also drives the ten SRAM clock pins, whose
+load comes from the typical-only SRAM model at every corner, so its figures
+are estimates.
 
 ============ ====== ========= ======== ======== ========
 Clock        Corner Registers Minimum  Mean     Maximum
 ============ ====== ========= ======== ======== ========
-``clk_core`` SS     12,322    237.6 ps 252.6 ps 265.2 ps
-``clk_core`` FF     12,322    150.2 ps 161.8 ps 170.8 ps
-``clk_noc``  SS     292       94.2 ps  95.6 ps  100.7 ps
-``clk_noc``  FF     292       60.6 ps  62.2 ps  67.5 ps
+``clk_core`` SS     12,406    235.3 ps 248.6 ps 264.2 ps
+``clk_core`` FF     12,406    145.8 ps 157.2 ps 167.7 ps
+``clk_noc``  SS     290       89.9 ps  92.4 ps  95.1 ps
+``clk_noc``  FF     290       55.9 ps  58.8 ps  61.5 ps
 ============ ====== ========= ======== ======== ========
 
 Each SRAM is clocked from a branch net of the ``clk_core`` tree through a
-driver of its own, 32.6 to 38.3 ps ahead of the registers that drive its
-inputs at FF and 53.2 to 62.4 ps ahead at SS in the base. The chip sees
+driver of its own, 31.9 to 36.4 ps ahead of the registers that drive its
+inputs at FF and 51.4 to 56.2 ps ahead at SS in the base. The chip sees
 none of this at the block's pins.
 
 3 Resets
@@ -299,7 +299,7 @@ SRAM models and are estimates.
 SRAM               Count  Assumed each  In the analysis    Total
 ================== ====== ============= ================== =========
 fakeram_256x128    8      2.0 mW        2.58 to 2.59 mW    20.7 mW
-fakeram_256x64     2      1.2 mW        2.58 to 2.63 mW    5.2 mW
+fakeram_256x64     2      1.2 mW        2.60 to 2.61 mW    5.2 mW
 ================== ====== ============= ================== =========
 
 7 Scan
@@ -411,17 +411,15 @@ the tables of sections 5 and 6, all of run ``final-be5bbc8``.
 The strip of the base held 12 spare groups (228 cells) and 103 other cells,
 and the ECO moved all of them west. In run ``final-34d2d7a``, 67 of the
 strip's 108 other cells were buffers of the east ports and 9 of the clock
-tree. The three other cells moved are those that reached into the
-sites of the new end caps. The grid was built again on the new core by the
-base's grid script and is unchanged up to two M7 pitches from the new edge, so
-the four straps of the strip (VDD at 288.9 and 299.7 um, VSS at 294.3 and
-305.1 um) are gone. The shrink's hold ECO ran on its own extraction. It moved
-the clock of the port 4 TLB SRAM between two branches of the tree in turn and
-left it on another branch than the base's, through a ``BUFx4f`` placed
-elsewhere, 31.4 ps ahead of its input registers at FF. This driver is the one
-cell resized, and sign-off counts it as a 340th cell moved. It added 50 delay
-cells for the 50 hold endpoints that its first round read under the 10 ps
-margin (the worst at -7.2 ps at FF).
+tree. The three other cells moved are those that reached into the sites of the
+new end caps. The grid was built again on the new core by the base's grid
+script and is unchanged up to two M7 pitches from the new edge, so the four
+straps of the strip (VDD at 288.9 and 299.7 um, VSS at 294.3 and 305.1 um) are
+gone. The shrink's hold ECO ran on its own extraction. It kept the clock of
+every SRAM on the base's branch of the tree and driver, and resized no cell,
+so sign-off counts the same 334 cells moved. It added 44 delay cells for the
+44 hold endpoints that its first round read under the 10 ps margin (the worst
+at -5.1 ps at FF).
 
 10 The 1.0 GHz grade
 ====================
@@ -452,11 +450,11 @@ synthesized cells                      46,379                  46,442
 standard cells routed                  57,475                  57,716
 standard-cell area                     9,422.2 um2             9,419.8 um2
 routed utilization                     57.96%                  57.95%
-SLVT share                             5.51%                   5.84%
-``clk_core`` insertion, SS mean        252.6 ps                237.8 ps
-``clk_core`` insertion, FF mean        161.8 ps                151.3 ps
-worst setup slack at SS                +81.1 ps                +50.3 ps
-worst hold slack at FF                 +7.5 ps                 +6.6 ps
+SLVT share                             4.76%                   5.84%
+``clk_core`` insertion, SS mean        248.6 ps                237.8 ps
+``clk_core`` insertion, FF mean        157.2 ps                151.3 ps
+worst setup slack at SS                +54.2 ps                +50.3 ps
+worst hold slack at FF                 +7.9 ps                 +6.6 ps
 =====================================  ======================  ======================
 
 The chip clocks its own registers of each interface at the insertion delay
