@@ -23,8 +23,10 @@ and south pins stay where they are (section 9). Both revisions carry the cell
 name ``iriomote_mmu``.
 
 Every figure of this document comes from run ``final-be5bbc8``, the clean
-``make signoff`` of commit ``be5bbc8`` (README, section 1), unless another
-run is named. The next table gives the size of each revision in that run.
+``make signoff`` of commit ``be5bbc8`` (README, section 1), which run
+``final-4b10e79`` repeated with the same figures, unless another run is
+named; the grade's insertion delays, pin places and spare groups are read
+from ``final-4b10e79``. The next table gives the size of each revision in that run.
 Utilization is the synthesized cell area (7,253.1 um2) and the SRAM area
 (12,640.3 um2, both from the shrink ECO's report) over the core area, as the
 design plan defines it (section 5.1), and the routed figure counts every
@@ -409,9 +411,8 @@ the tables of sections 5 and 6, all of run ``final-be5bbc8``.
      - 130, 135
 
 The strip of the base held 12 spare groups (228 cells) and 103 other cells,
-and the ECO moved all of them west. In run ``final-34d2d7a``, 67 of the
-strip's 108 other cells were buffers of the east ports and 9 of the clock
-tree. The three other cells moved are those that reached into the sites of the
+and the ECO moved all of them west. Of the 103 other cells, 67 were
+buffers of the east ports and 10 were buffers of the clock tree. The three other cells moved are those that reached into the sites of the
 new end caps. The grid was built again on the new core by the base's grid
 script and is unchanged up to two M7 pitches from the new edge, so the four
 straps of the strip (VDD at 288.9 and 299.7 um, VSS at 294.3 and 305.1 um) are
@@ -433,12 +434,11 @@ cells and wiring differ from the base's, and it is not an ECO of it. Its
 floorplan derives the TLB channel from its own netlist (37.582 um, against
 37.542 um in the base), so its SRAMs keep the base's order and orientations
 but stand slightly further east, the port 7 TLB SRAM at x = 270.384 um
-against 270.192 um. Its pins lie on the same edges, but in run
-``final-34d2d7a`` the pin placer put 898 of the 1,024 signal pins at other
-places along their edge, up to 187 um from the base's, so the pin tables of
-section 5 hold for the base and the shrink alone, and the grade's abstract
-gives its own. The next table gives what differs, from run
-``final-be5bbc8``.
+against 270.192 um. Its pins lie on the same edges, but the pin placer
+put 965 of the 1,024 signal pins at other places along their edge, up to
+188.3 um from the base's, so the pin tables of section 5 hold for the base
+and the shrink alone, and the grade's abstract gives its own. The next table
+gives what differs.
 
 =====================================  ======================  ======================
 Figure                                 Base                    Grade
@@ -446,23 +446,23 @@ Figure                                 Base                    Grade
 ``clk_core`` period, function          1.111 ns (900 MHz)      1.000 ns (1.0 GHz)
 port budgets outside the block         445, 500, 610 ps        445, 500, 610 ps
 left inside for a translation port     about 540 ps            about 435 ps
-synthesized cells                      46,379                  46,442
+synthesized standard cells             46,369                  46,432
 standard cells routed                  57,475                  57,716
 standard-cell area                     9,422.2 um2             9,419.8 um2
 routed utilization                     57.96%                  57.95%
-SLVT share                             4.76%                   5.84%
-``clk_core`` insertion, SS mean        248.6 ps                237.8 ps
-``clk_core`` insertion, FF mean        157.2 ps                151.3 ps
-worst setup slack at SS                +54.2 ps                +50.3 ps
-worst hold slack at FF                 +7.9 ps                 +6.6 ps
+SLVT share                             4.76%                   7.21%
+``clk_core`` insertion, SS mean        248.6 ps                253.1 ps
+``clk_core`` insertion, FF mean        157.2 ps                159.4 ps
+worst setup slack at SS                +54.2 ps                +37.0 ps
+worst hold slack at FF                 +7.9 ps                 +8.0 ps
 =====================================  ======================  ======================
 
 The chip clocks its own registers of each interface at the insertion delay
 of the grade's clock, as section 4 says for the base. The grade's Liberty
 models are timed at its own period, and the SDC of its views sets
 ``clk_core`` to 1.000 ns. The grade's power is measured on the bench's
-workload at 1.000 ns: 40.10 mW at TT, of which 28.62 mW is the SRAMs' at
-their Liberty power, with a static drop of 0.96% on VDD and 0.98% on VSS.
+workload at 1.000 ns: 40.27 mW at TT, the SRAMs at their Liberty power
+(their share was not read again for this release), with a static drop of 1.02% on VDD and 0.87% on VSS.
 
 11 Spare cells
 ==============

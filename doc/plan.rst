@@ -518,29 +518,30 @@ routed utilization is reported beside it. The next table derives the outline
 from the plan's estimate and from the netlist of the first RTL freeze (9
 walkers, six replay entries a port). The outline was frozen there, in whole
 rows of height and whole sites of width, and the floorplan script takes it as
-frozen. The last column gives the netlist of the second freeze on that
+frozen. The last column gives the netlist of the third freeze, which
+carries the translation port's round-robin picks and answer hold, on that
 outline.
 
 ============================================ ========== ========== ==========
-Quantity                                     Estimate   First      Second
+Quantity                                     Estimate   First      Third
                                                         freeze     freeze
 ============================================ ========== ========== ==========
-standard cells                               6,700 um2  7,192 um2  7,179 um2
+standard cells                               6,700 um2  7,192 um2  7,253 um2
 eight TLB SRAMs, 16.72 x 84 um               11,236 um2 11,236 um2 11,236 um2
 two walk-cache SRAMs, 16.72 x 42 um          1,404 um2  1,404 um2  1,404 um2
-cells and SRAMs                              19,340 um2 19,832 um2 19,819 um2
+cells and SRAMs                              19,340 um2 19,832 um2 19,893 um2
 core area at 52%                             37,190 um2 38,066 um2 frozen
 height, sqrt(area / 2.5)                     122 um     123.39 um  123.39 um
 width, 2.5 x height                          305 um     308.50 um  308.50 um
-utilization                                  52%        52.10%     52.06%
+utilization                                  52%        52.10%     52.26%
 ============================================ ========== ========== ==========
 
 The shrink revision keeps the netlist and the height of 123.39 um and raises
 utilization to 56%. Its width is the fewest whole sites that hold the
 netlist's cells and SRAMs at 56%, which the floorplan script computes from
-the netlist. For the netlist of the second freeze that is 5,312 sites,
-286.848 um, at 55.99% utilization, so the east strip that it gives up is
-21.654 um wide. The shrink's width is 2.325 times its height, and this ratio
+the netlist. For the netlist of the third freeze that is 5,332 sites,
+287.928 um, at 55.99% utilization, so the east strip that it gives up is
+20.574 um wide. The shrink's width is 2.333 times its height, and this ratio
 is the shrink's own outline target.
 
 5.2 Macro placement

@@ -132,6 +132,14 @@ trial-34d2d7a          metal-only ECO       +60.8     0          +10.0      n/a 
 trial-signoff-34d2d7a  sign-off, in part    +81.1     0          +7.5       n/a       0      9,297
 clocks-34d2d7a         clock report, three  n/a       n/a        n/a        n/a       n/a    9,297
 final-b76239d          sign-off, three      +81.1     0          +7.5       6         0      9,297
+final-32f7113          sign-off, base       +54.2     0          +7.9       3         0      9,422
+final-32f7113          sign-off, shrink     +60.8     0          +7.3       n/a       0      9,425
+final-be5bbc8          sign-off, base       +54.2     0          +7.9       3         0      9,422
+final-be5bbc8          sign-off, shrink     +60.8     0          +7.3       n/a       0      9,425
+final-be5bbc8          sign-off, grade      +37.0     0          +8.0       1         0      9,420
+release-be5bbc8        release, base        +54.2     0          +7.9       n/a       0      9,422
+final-4b10e79          sign-off, three      +54.2     0          +7.9       3         0      9,422
+release-4b10e79        release, three       +54.2     0          +7.9       n/a       0      9,422
 =====================  ===================  ========  =========  =========  ========  =====  ==========
 
 ``place-w8`` and ``place-w9`` are the first placements with 8 and 9
@@ -334,6 +342,27 @@ signoff-builds`` and then ``make signoff RECORD=1`` on a clean checkout of
 and ``trial-signoff-34d2d7a`` are the metal-only trial on a
 copy of its routed base and the trial's sign-off, with ``--only
 frozen,routing,drc,slack,electrical,clocks,equiv``.
+``final-32f7113`` is ``make signoff-builds`` on a clean checkout of
+``32f7113``, the first commit with the translation port's mended RTL,
+followed by ``make signoff RECORD=1 RELEASE=1`` once the checkout had moved
+to ``8bdac10`` (testbench and documents only). It passed the base and
+failed the shrink's outline goal and spare check, which still held release
+1.3's width, and it was stopped after its grade's build folder was rebuilt
+at the base's period by a picture target run without the grade's settings.
+``final-be5bbc8`` is ``make signoff RECORD=1 RELEASE=1`` on a clean
+checkout of ``be5bbc8``, the release run of README section 1, whose base
+and shrink DEFs equal those of ``final-32f7113`` byte for byte, and
+``release-be5bbc8`` its release runs; it was stopped by the end of a
+working session after the three sign-off runs and the base's release run
+had passed, before the grade's own checks and the shrink's and grade's
+release runs ended. ``final-4b10e79`` is the same make on a clean checkout
+of ``4b10e79`` (documents, pictures and a broken-case patch changed since
+``be5bbc8``), which gave the same figures and pin tables and passed every
+sign-off run, release run (``release-4b10e79``) and own check, with the
+lock compared by ``signoff lock`` beside it. ``bench-old-8bdac10`` (the bench of
+``8bdac10`` on release 1.3's translation port) and ``fn-8bdac10`` (the
+sign-off command's function checks on ``8bdac10``) ran no layout and are
+described in their record.
 
 2 Records
 =========
@@ -397,5 +426,8 @@ The runs are described in these records:
 - ``spare_cells.rst``: the spare cell groups, their pattern, clocks, power
   and figures against release 1.2, and the faults found on the way, runs
   ``spares-dev`` to ``final-34d2d7a``.
+- ``translation_port_waits.rst``: the translation port's two waits without
+  bound, their mend, the bench cases and the layouts laid out again, runs
+  ``bench-old-8bdac10`` to ``release-be5bbc8``.
 - ``metal_eco_trial.rst``: the metal-only ECO stage and its trial on the
   routed base, runs ``trial-40abde3`` to ``trial-signoff-34d2d7a``.

@@ -107,7 +107,65 @@ early window catches it again.
 4 Layout
 ========
 
-SIGN_OFF_FIGURES
+The mend re-froze the netlist at 46,369 synthesized cells (7,253.1 um2,
+74.5 um2 more than release 1.3's), so the shrink's strip, which takes the
+frozen netlist to 56%, moved 1.080 um east to 287.928 um. The three designs
+were laid out again from synthesis with release 1.3's flow. After
+placement the worst setup path of the base ran from a port's answer
+rotation register (``answer_last``) through the answer pick into the head
+of its answer queue, at -4.6 ps; the tree's repair and routing closed it.
+
+Run ``final-32f7113`` built the three designs from a clean checkout of
+``32f7113`` and judged them after the checkout had moved to ``8bdac10``.
+The base passed. The shrink failed its sign-off goal on the die area
+(35,527 um2 against 35,395) and the project's spare check, which both still
+held release 1.3's width: the check judged the strip's groups that the ECO
+had moved west of the new edge against the old edge at 286.848 um. Both now
+follow the derived width (``d4926ab``), and the spare check reads the edge
+from the base's floorplan report. The grade's build folder of that run was
+rebuilt at the base's period by a picture target started without the
+grade's settings, so the run was stopped, and none of its grade figures is
+used. Run ``final-be5bbc8`` then built and judged all three from a clean
+checkout of ``be5bbc8`` with one ``make signoff RECORD=1 RELEASE=1``; its
+base and shrink DEFs equal those of ``final-32f7113`` byte for byte. The
+next table gives the sign-off figures against release 1.3 (base, shrink,
+grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.3 (``final-34d2d7a``)
+     - ``final-be5bbc8``
+   * - Verdict
+     - SIGNOFF PASS on all three
+     - SIGNOFF PASS on all three (28, 29 and 28 passed)
+   * - Setup at SS
+     - +81.1, +80.4, +50.3 ps
+     - +54.2, +60.8, +37.0 ps
+   * - Hold at FF
+     - +7.5, +8.4, +6.6 ps
+     - +7.9, +7.3, +8.0 ps
+   * - Routed cells
+     - 56,127, 56,177, 56,412
+     - 57,475, 57,519, 57,716
+   * - Power at TT
+     - 36.49, 36.48, 40.10 mW
+     - 36.53, 36.53, 40.27 mW
+   * - Static drop, worst rail
+     - 1.44%, 1.44%, 0.98%
+     - 0.91%, 0.91%, 1.02%
+   * - Global-route overflow, base and grade
+     - 6, 1 tracks
+     - 3, 1 tracks
+
+The setup margin of the base fell by 26.9 ps and stays 54.2 ps over the
+limit. At sign-off its worst paths run from the configuration input
+``cfg_data[28]`` into ``u_cfg.control`` (+54.2 and +55.4 ps) and within the
+allocator's walker mask (+60.8 ps), not through the new picks. No further
+repair was tried. Zero global-route overflow stays open, as in
+release 1.3.
 
 5 Not checked
 =============
